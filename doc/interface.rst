@@ -1,0 +1,462 @@
+Sungazer-ERI interface
+======================
+
+Sungazer-ERI takes primitive-quartet records on its north edge and returns
+contracted two-electron integrals, up to (dd|dd), on its south edge. Software
+loads the Boys function grid and reads counters and test results over AHB-Lite
+on the west edge, where the JTAG port and the scan ports also sit. This
+document gives what you see at the ports and registers of ``eri_top`` and of
+its hardened partition ``eri_lane``. Every value is FP32 (IEEE 754 binary32)
+unless a field says otherwise.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Fabric clock, 900 MHz (1.111 ns). Every port except JTAG is sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Active-low reset of the ``clk`` domain. Asynchronous at the pin; synchronized inside.
+   * - ``tck``
+     - in
+     - JTAG clock, up to 50 MHz, asynchronous to ``clk``. It may stop at any level.
+   * - ``trst_n``
+     - in
+     - Active-low JTAG reset. It resets the TAP controller and instruction register at once, with ``tck`` stopped or running.
+
+``rst_n`` passes a two-flop synchronizer and one register stage of
+distribution, and every ``clk`` register uses it as a synchronous reset. The
+logic therefore enters reset on the third rising ``clk`` edge after ``rst_n``
+falls and leaves it on the third rising edge after ``rst_n`` rises. Hold
+``rst_n`` low for at least 8 ``clk`` cycles. In the first cycle after the
+third edge every port accepts transfers again.
+
+The table gives what each reset alone does. A reset of one domain never
+changes the other domain, never starts a BIST run and never changes a BIST
+status word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - Open quartets are lost and the lanes, dispatcher, Boys unit and output FIFO return to idle. ``rec_ready``, ``rec_space`` and ``out_valid`` are low. AHB NONSEQ and SEQ transfers get the two-cycle ERROR response. The CONTROL, ERROR and counter registers return to zero. The Boys grid, the BIST status words and the TAP keep their contents.
+   * - ``rst_n`` released
+     - The dispatcher drops record beats until the first beat (``rec_first`` high) of a quartet header record. A primitive record whose tag has no header accepted since the reset is dropped, however late it arrives. If the TAP's BIST request is high when the reset ends, it is acknowledged without a run (see Test access).
+   * - ``trst_n`` low
+     - The TAP enters Test-Logic-Reset, the instruction becomes IDCODE and the TAP's BIST request falls, at once and without ``tck``. ``tdo_en`` is low. The ``clk`` domain and a BIST run in progress continue.
+
+A quartet cut by a ``clk`` reset on ``out_*`` is never finished. The consumer
+drops an open quartet when it sees the next ``out_first``.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``rec_valid``
+     - in
+     - 1
+     - A record beat is offered.
+   * - ``rec_ready``
+     - out
+     - 1
+     - The beat is taken at a rising edge where ``rec_valid`` and ``rec_ready`` are both high.
+   * - ``rec_first``
+     - in
+     - 1
+     - High on the first beat of a record, low on the second.
+   * - ``rec_data``
+     - in
+     - 256
+     - Beat data. The first beat carries record bits 255 to 0, the second bits 511 to 256.
+   * - ``rec_space``
+     - out
+     - 4
+     - Bit s is high when a record of stream s (tag bits 1 to 0) whose first beat is offered now will be taken without waiting for any other stream.
+
+A record is 512 bits, two beats. Bits 63 to 0 are the record header, and bits
+64 + 32k + 31 to 64 + 32k hold payload word k (k = 0 to 13). Reserved bits are
+written as zero and ignored.
+
+.. list-table:: Record header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - kind
+     - 1 for a quartet header, 2 for a primitive. Other kinds are dropped and set ERROR bit 1.
+   * - 4
+     - last
+     - On a primitive, high on the last primitive of its quartet.
+   * - 15:8
+     - tag
+     - Quartet tag, returned on ``out_*``. Bits 1 to 0 are the stream number.
+   * - 23:16
+     - class
+     - On a quartet header: la (17:16), lb (19:18), lc (21:20) and ld (23:22), each 0 (s), 1 (p) or 2 (d).
+   * - 39:24
+     - count
+     - On a quartet header: the number of primitive records. It is carried for the host and not used by the engine, which follows the last flag.
+
+.. list-table:: Payload words
+   :header-rows: 1
+
+   * - Record
+     - Words
+   * - quartet header
+     - 0 to 2: A-B (x, y, z). 3 to 5: C-D (x, y, z). 6 to 13 reserved.
+   * - primitive
+     - 0: T. 1: K, the prefactor. 2 to 4: P-A. 5 to 7: Q-C. 8 to 10: P-Q. 11: 1/(2 zeta). 12: 1/(2 eta). 13: rho/zeta.
+
+A contracted quartet is its header record followed by its primitive records,
+the last one flagged. The source may interleave the records of up to four
+open quartets, one on each stream, so their tags must differ in bits 1 to 0.
+A quartet opens when its header is taken and closes when its last primitive
+is taken. The class must have la >= lb and lc >= ld, with every momentum at
+most 2; the source orders the shells of a quartet to meet this. A header with
+any other class is dropped, its stream stays closed and ERROR bit 2 is set. A
+header for a stream that is still open is dropped and sets ERROR bit 1. A
+primitive of a closed stream is dropped and sets ERROR bit 3.
+
+A new quartet is given to a lane that has no open quartet. Every later record
+of the quartet goes to the same lane. For a closed stream, ``rec_space`` is
+high only while such a lane is free and no other header waits for it. For an
+open stream, it is high while the stream's lane has room for one more record.
+A source that starts a record only when its stream's bit is high is never
+held up by another stream. ``rec_ready`` stays the handshake, so a source that
+ignores ``rec_space`` is still served correctly, only more slowly. The bits are
+registered, and they are updated within one cycle of a record's first beat,
+so they are valid again when the next record starts.
+
+Records for a lane that is busy wait in that lane's one-record staging slot
+and then at the head of the dispatcher's queue, where they hold up later
+records (``rec_ready`` low). In-order streams are handled this way, more
+slowly.
+
+Integrals
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``out_valid``
+     - out
+     - 1
+     - A beat is offered.
+   * - ``out_ready``
+     - in
+     - 1
+     - The beat is taken at a rising edge where both are high. ``out_ready`` may change in every cycle.
+   * - ``out_first``
+     - out
+     - 1
+     - High on the header beat of a quartet.
+   * - ``out_last``
+     - out
+     - 1
+     - High on the last beat of a quartet.
+   * - ``out_data``
+     - out
+     - 128
+     - Beat data.
+
+Each quartet leaves as one unbroken sequence of beats: a header beat, then
+the integrals four to a beat, word j in bits 32j + 31 to 32j. Unused words of
+the last beat are zero. The header beat carries the tag in bits 7 to 0, the
+class in bits 15 to 8 (as in the record header), the integral count in bits
+31 to 16 and the lane number in bits 33 to 32. Its other bits are zero.
+
+The integrals of class (la lb|lc ld) come in the order (a, b, c, d), with d
+running fastest. Within a shell the Cartesian components are ordered by x
+power descending, then y power descending: for d, (xx, xy, xz, yy, yz, zz).
+The count is the product of the four shell sizes (1, 3 or 6).
+
+Quartets leave in the order in which their lanes finish. When two lanes
+finish together, the lane with the lower number goes first and the other
+lane waits until the first quartet's last beat has entered the FIFO. A lane
+holds the output FIFO for a whole quartet. ``out_ready`` low stalls the FIFO
+and then the lane that holds it. No beat is lost or repeated.
+
+AHB-Lite
+--------
+
+The slave has the usual AHB-Lite ports (``ahb_hsel``, ``ahb_haddr[31:0]``,
+``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hwdata[31:0]``, ``ahb_hready``,
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``). It decodes
+``ahb_haddr[13:0]``. Only 32-bit transfers (``ahb_hsize`` = 2) to word
+addresses are served. Bursts are taken as single transfers. ``ahb_hprot``
+and ``ahb_hmastlock`` are ignored.
+
+A write completes with no wait state. A read takes one wait state, with its
+data in the second data-phase cycle. IDLE and BUSY transfers get a zero-wait
+OKAY. A transfer with another size, an unaligned address, an address outside
+the map, a write to a read-only register, or any transfer while the ``clk``
+domain is in reset gets the two-cycle ERROR response (``ahb_hreadyout`` low
+and ``ahb_hresp`` high, then both high), and a write then changes nothing.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5E21_0001.
+   * - 0x004
+     - CONFIG
+     - RO
+     - Bits 3:0 FMA pipes per lane (FMA_PIPES). Bits 7:4 lanes (4).
+   * - 0x008
+     - CONTROL
+     - RW
+     - Bit 0 COUNT: counters run while set. Bit 1 CLEAR: writing 1 clears the counters. It reads 0.
+   * - 0x00C
+     - STATUS
+     - RO
+     - Bits 3:0 lane busy. Bit 4 output FIFO not empty. Bit 8 BIST busy. Bit 9 BIST done.
+   * - 0x010
+     - ERROR
+     - RW1C
+     - Bit 0 a T was NaN, infinite or negative. Bit 1 a record was dropped for its kind or stream state. Bit 2 a header had a class outside the supported set. Bit 3 a primitive of a closed stream was dropped.
+   * - 0x020 + 4n
+     - FMA_COUNT n (n = 0 to 3)
+     - RO
+     - FMAs issued by lane n while COUNT was set, modulo 2^32.
+   * - 0x030
+     - CYCLES
+     - RO
+     - ``clk`` cycles while COUNT was set, modulo 2^32.
+   * - 0x040
+     - BIST_CTRL
+     - RW
+     - Bit 0 START: writing 1 starts a BIST run unless one is running. It reads 0.
+   * - 0x044
+     - BIST_STATUS
+     - RO
+     - Bit 0 busy. Bit 1 done. Bit 2 fail (any macro). Bit 3 the last run was started from the TAP.
+   * - 0x048
+     - BIST_FAIL_LO
+     - RO
+     - Fail bits of macros 0 to 31.
+   * - 0x04C
+     - BIST_FAIL_HI
+     - RO
+     - Bits 3:0 fail bits of macros 32 to 35.
+   * - 0x100 + 4n
+     - BIST_ADDR n (n = 0 to 35)
+     - RO
+     - Bits 7:0 the first failing address of macro n. Bit 8 the fail bit of macro n.
+   * - 0x2000 + 32k + 4c
+     - GRID k, c
+     - RW
+     - Boys grid word for point k (T = k/8, k = 0 to 255) and column c (0 to 7).
+
+The grid columns hold F_8, F_9, F_10, F_11 and F_12 at T = k/8, then
+exp(-k/8), then two columns that must be zero. Columns 0 to 3 of point k form
+one line of the first grid SRAM and columns 4 to 7 one line of the second.
+The SRAMs have no write mask, so a write is held in a line register and the
+line is written to the SRAM when column 3 or 7 is written. Write the four
+columns of a line in order, ending with column 3 or 7. A read returns the
+word in the SRAM.
+
+An AHB access to the grid and a Boys lookup can meet on one SRAM port. The
+AHB access wins and the lookup waits one cycle, so records and integrals are
+delayed but never changed by a read. A grid write during traffic takes effect
+for lookups after the line is written. Which primitives see the old line and
+which the new one is not specified, so load the grid while no primitive is
+being processed.
+
+Macros are numbered for BIST as follows: lane n bank b is macro 8n + b, the
+two grid SRAMs are 32 and 33, and the two output FIFO SRAMs are 34 and 35.
+
+The FMA counters count every FMA that a lane issues, including coefficient
+set-up. Software can compare them with the operation counts of the reference
+model.
+
+Test access
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tms``, ``tdi``
+     - in
+     - Sampled on the rising edge of ``tck``.
+   * - ``tdo``
+     - out
+     - Driven on the falling edge of ``tck``.
+   * - ``tdo_en``
+     - out
+     - High while the TAP is in Shift-IR or Shift-DR, for the pad's output enable.
+   * - ``test_mode``
+     - in
+     - High in every test mode. It bypasses the reset synchronizer and holds ``trst_n`` inactive, so scan controls every register. Static.
+   * - ``scan_en``
+     - in
+     - High during scan shift.
+   * - ``scan_in[95:0]``, ``scan_out[95:0]``
+     - in, out
+     - Scan chains. Chain definitions come with the layout.
+
+The TAP follows IEEE 1149.1. The instruction register is 4 bits and captures
+0001. Unused codes select BYPASS.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0001
+     - IDCODE
+     - 32 bits, 0x15E2_1001. Selected in Test-Logic-Reset.
+   * - 1000
+     - BIST_CTRL
+     - 8 bits. Bit 0 START, bits 6:1 SELECT (a macro number), bit 7 zero. Capture loads SELECT and bit 0 = BIST busy. Update-DR stores SELECT and, if START is 1, requests a run.
+   * - 1001
+     - BIST_STATUS
+     - 48 bits. Bit 0 done. Bit 1 busy. Bit 2 fail. Bits 38:3 the fail bits of macros 0 to 35. Bits 46:39 the first failing address of the macro that SELECT names. Bit 47 zero.
+   * - 1111
+     - BYPASS
+     - 1 bit, captures 0.
+
+BIST
+----
+
+A BIST run tests all 36 macros at ``clk`` speed with March C- (up w0; up r0
+w1; up r1 w0; down r0 w1; down r1 w0; either r0), first with a solid
+background (all zeros and all ones) and then with a checkerboard (0x5555_5555
+at even addresses and 0xAAAA_AAAA at odd ones, and its complement). Each macro
+records whether it failed and the first address at which it did. A run takes
+about 5,200 cycles (6 us).
+
+Writing BIST_CTRL START over AHB or updating the TAP's BIST_CTRL with START
+set starts a run unless one is running. The TAP's request crosses to ``clk``
+as a four-phase handshake. At the start of a run, done, fail and every failing
+address are cleared and busy is set. At the end, busy falls and done rises.
+The status words do not change again until the next run starts, so the TAP
+can capture them at any time once it has seen done.
+
+A run overwrites every macro. It clears the lanes, dispatcher and output FIFO
+as a ``clk`` reset does, so open quartets are lost. While it runs,
+``rec_ready``, ``rec_space`` and ``out_valid`` are low and AHB accesses to the
+grid get the ERROR response. Reload the grid after every run.
+
+After a ``clk`` reset, the ``clk`` side of the handshake first waits until its
+synchronizer holds samples taken after the reset. If the TAP's request is
+high, it is acknowledged without a run, and a new request is taken only after
+the request has been low. A ``trst_n`` reset lowers the request at once, and a
+run already started goes on to its end.
+
+Lane partition
+--------------
+
+``eri_lane`` is hardened once and placed four times (``u_lane0`` to
+``u_lane3``). Every lane port is registered inside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock and synchronous reset, from the top's distribution register.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     - Lane scan chains.
+   * - ``feed_valid``
+     - in
+     - 1
+     - A feed beat is present. There is no ready; the hub sends only what the lane has room for.
+   * - ``feed_data``
+     - in
+     - 64
+     - Feed beat.
+   * - ``feed_credit``
+     - out
+     - 1
+     - One-cycle pulse when the lane frees its staging slot. The hub holds one credit per lane after reset and sends one record per credit.
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1
+     - Result beat handshake.
+   * - ``res_last``
+     - out
+     - 1
+     - High on the last beat of a quartet.
+   * - ``res_data``
+     - out
+     - 64
+     - Result beat.
+   * - ``fma_issue``
+     - out
+     - 2
+     - Number of FMAs issued in the cycle.
+   * - ``bist_start``
+     - in
+     - 1
+     - One-cycle pulse that starts the lane's BIST engine. The lane's functional state is cleared.
+   * - ``bist_busy``, ``bist_done``
+     - out
+     - 1
+     - Engine running; run finished (held until the next start).
+   * - ``bist_fail``
+     - out
+     - 8
+     - Fail bit of each bank.
+   * - ``bist_select``
+     - in
+     - 3
+     - Bank whose first failing address ``bist_address`` shows.
+   * - ``bist_address``
+     - out
+     - 8
+     - First failing address of the selected bank.
+
+A feed record is the 512-bit record in 8 beats, beat n carrying record bits
+64n + 63 to 64n. A primitive record is followed by 9 beats with K times F_m(T)
+in bits 31 to 0 for m = 8 down to 0. Between a record's beats and its Boys
+beats there may be gaps, but the next record of that lane starts only after
+the lane has returned the credit.
+
+A lane sends a quartet on ``res_*`` as one header beat and then its integrals
+two to a beat (the first in bits 31 to 0), in the order given under
+Integrals, with ``res_last`` on the last beat. The header beat has the tag in
+bits 7 to 0, the class in 15 to 8 and the count in 31 to 16. The unused word
+of a last beat is zero.
