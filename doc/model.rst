@@ -159,6 +159,12 @@ cycle estimate assumes that both FMA pipes of all four lanes are busy.
      - 384
      - 16,067
      - 2,000
+   * - streams
+     - 6
+     - 35
+     - 1950
+     - 267,905
+     - 33,500
 
 Operation counts
 ----------------

@@ -18,7 +18,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STREAMS = 4
 
 FACTORS = {1: [(1, 1, 1, 1)], 2: [(2, 1, 1, 1), (1, 1, 2, 1), (1, 2, 1, 1), (1, 1, 1, 2)],
-           3: [(3, 1, 1, 1), (1, 1, 3, 1)], 4: [(2, 2, 1, 1), (2, 1, 2, 1), (1, 1, 2, 2), (1, 2, 1, 2)]}
+           3: [(3, 1, 1, 1), (1, 1, 3, 1)], 4: [(2, 2, 1, 1), (2, 1, 2, 1), (1, 1, 2, 2), (1, 2, 1, 2)],
+           8: [(2, 2, 2, 1), (2, 1, 2, 2), (1, 2, 2, 2), (2, 2, 1, 2)]}
 
 
 def contracted(rng, cls, primitives):
@@ -126,8 +127,23 @@ def small(rng):
     return interleaved([contracted(rng, cls, k) for cls, k in plan])
 
 
+def streams(rng):
+    # Stream 0 opens new quartets while streams 1 to 3 still have primitives to send.
+    quartets = [contracted(rng, (2, 2, 2, 2), k) for k in (2, 8, 8, 8, 2, 1)]
+    order = []
+    queues = [[] for _ in range(STREAMS)]
+    for index, stream in enumerate((0, 1, 2, 3, 0, 0)):
+        tag = index << 2 | stream
+        queues[stream] += [(tag, n == 0, record) for n, record in enumerate(quartet_records(quartets[index], tag))]
+    while any(queues):
+        for queue in queues:
+            if queue:
+                order.append(queue.pop(0))
+    return order
+
+
 SCENARIOS = {"workload": workload, "classes": classes, "inorder": inorder, "boys_edge": boys_edge,
-             "small": small}
+             "small": small, "streams": streams}
 
 
 # Files
