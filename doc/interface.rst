@@ -29,7 +29,7 @@ Clocks and resets
      - JTAG clock, up to 50 MHz, asynchronous to ``clk``. It may stop at any level.
    * - ``trst_n``
      - in
-     - Active-low JTAG reset. It resets the TAP controller and instruction register at once, with ``tck`` stopped or running.
+     - Active-low JTAG reset. It resets the TAP controller, the instruction register and the TAP's BIST request at once, with ``tck`` stopped or running. The chip must hold it low at power-up.
 
 ``rst_n`` passes a two-flop synchronizer and one register stage of
 distribution, and every ``clk`` register uses it as a synchronous reset. The
@@ -317,7 +317,7 @@ Test access
      - High while the TAP is in Shift-IR or Shift-DR, for the pad's output enable.
    * - ``test_mode``
      - in
-     - High in every test mode. It bypasses the reset synchronizer and holds ``trst_n`` inactive, so scan controls every register. Static.
+     - High in scan shift and scan capture, low in functional operation and during BIST. It bypasses the reset synchronizer and holds ``trst_n`` inactive, so scan controls every register. Static within a mode.
    * - ``scan_en``
      - in
      - High during scan shift.

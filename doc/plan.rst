@@ -1,12 +1,874 @@
 Sungazer-ERI plan
 =================
 
-.. The sections before "Order of operations" are written from the
-   architecture; this section fixes the arithmetic that the reference model
-   and the RTL share bit for bit.
+Sungazer-ERI computes two-electron repulsion integrals up to (dd|dd) in FP32
+for the quantum chemistry accelerator, which carries 16 copies. It is built in
+ASAP7 at 900 MHz (1.111 ns). Primitive-quartet records enter on the north edge
+of a 5:1 strip, four identical lanes run the vertical (VRR) and horizontal
+(HRR) recurrences, and contracted integrals leave on the south edge. Software
+reaches the engine over AHB-Lite on the west edge, where the JTAG and scan
+ports also sit.
+
+This plan is the specification of the design, its floorplan and its clocking.
+What you see at the ports and registers, the record and output formats, the
+reset outcomes, BIST and the TAP are given in the interface document, and this
+plan does not repeat them. The arithmetic that the reference model and the RTL
+share bit for bit is fixed in the section Order of operations at the end.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - top
+     - ``eri_top``
+     - 1
+     - 15,000 of its own
+     - 2 ``fakeram_256x128`` (Boys grid), 2 ``fakeregfile_128x64`` (output FIFO)
+   * - lane partition
+     - ``eri_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 26,000 each
+     - 8 ``fakeram7_256x32`` (scratch banks)
+
+The lane is hardened once and placed four times. The block has about 119,000
+cells and 36 macros. The top's figure has to hold the Boys unit's arithmetic,
+the record queue, about 500 port registers and the hold buffers on the hub's
+macro inputs, and the first synthesis confirms or corrects it.
+
+``FMA_PIPES``, a parameter of ``eri_lane`` with its default in ``eri_pkg``, is
+the only sizing parameter. It is 1 or 2 and planned at 2. It is set after the first synthesis to the value that
+comes nearest 26,000 cells per lane. The CONFIG register reports it.
+
+Units
+-----
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - FMA pipes
+     - ``FMA_PIPES`` FP32 FMA pipes (``eri_fp_fma``, four stages, one operation per cycle). Peak is one FMA per pipe and cycle.
+   * - Crossbar
+     - Operand select from the eight banks to the pipes and the accumulator, and the write path back.
+   * - Scratch banks
+     - Eight single-port 256x32 banks (``eri_sram_256x32``), 2,048 words.
+   * - Sequencer
+     - Walks the index tuples of the class from generated tables, interleaves independent chains and keeps the bank reservation table. It is the one control-heavy unit.
+   * - Accumulator
+     - Pipelined FP32 adder (``eri_fp_add``, three stages) that adds each primitive's targets into the contracted sums.
+   * - Coefficient registers
+     - The 28 coefficient words of the running primitive, and A-B and C-D of the running quartet and of the next one.
+   * - Staging slot
+     - One record and, for a primitive, its nine Boys values, held while the current primitive runs.
+   * - Test and clocking
+     - A BIST engine for the eight banks, a root clock gate and one clock gate for each pipe (``eri_clock_gate``).
+
+The lane holds the next primitive's record and Boys values while the current
+one runs, so a primitive never waits for its feed. A quartet header's A-B and
+C-D are moved into their own registers when the header arrives, beside those
+of the quartet that is running, so the staging slot is free at once for the
+next quartet's first primitive.
+
+Every data and control port of the lane is registered inside the lane. The
+exceptions are ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan
+ports. Because ``res_ready`` is registered and the HRR streams its results
+straight from the pipes, the lane keeps a skid buffer for the results in
+flight when ``res_ready`` falls.
+
+Hub and west end
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Dispatcher
+     - ``eri_dispatch``
+     - Takes record beats on ``rec_*``, keeps a small record queue, drives ``rec_space`` for each of the four streams, gives each new quartet a lane with no open quartet and routes every later record of that quartet to the same lane by its tag. It sends one record per credit on the lane's feed, followed for a primitive by the Boys values.
+   * - Boys unit
+     - ``eri_boys``
+     - One FMA pipe and the two grid SRAMs (``eri_sram_256x128``), with its own clock gate. It returns K F_m(T) for m = 8 down to 0 as a burst of nine values.
+   * - Output FIFO
+     - ``eri_outfifo``
+     - Two ``eri_regfile_128x64`` side by side, 128 lines of 128 bits, and a descriptor queue in flops that keeps quartet boundaries. A lane holds the FIFO for a whole quartet. It is drained 128 bits per cycle on ``out_*``.
+   * - AHB-Lite slave
+     - ``eri_ahb``
+     - The register map of the interface document, including the grid window and the FMA counters.
+   * - BIST
+     - ``eri_bist_ctrl``, ``eri_bist_engine``
+     - The controller in the west end starts every engine and collects the results. One engine sits in each lane, and in the hub one for the grid SRAMs and one for the FIFO SRAMs, since they differ in width and ports.
+   * - TAP
+     - ``eri_tap``
+     - IEEE 1149.1 controller with IDCODE, BYPASS, BIST_CTRL and BIST_STATUS.
+   * - Reset and crossings
+     - ``eri_reset_sync``, ``eri_sync``
+     - The ``rst_n`` synchronizer and distribution registers, and the two-flop synchronizers of the BIST handshake.
+
+Where two requests meet on one resource (an AHB grid access and a Boys
+lookup, two lanes finishing together, records of several streams), the
+interface document gives the outcome.
+
+Records and results
+-------------------
+
+A record is 512 bits, sent as two 256-bit beats with ``rec_first`` on the
+first. A contracted quartet is its header record followed by its primitive
+records, the last one flagged. The source may interleave up to four open
+quartets, one on each stream (tag bits 1 to 0). The lane derives W-P, W-Q,
+rho/eta and the recurrence coefficients from each primitive record (see
+Coefficients). A record reaches its lane as eight 64-bit feed beats, and a
+primitive record is followed by its nine Boys beats. A quartet leaves the
+engine as one unbroken sequence of 128-bit beats, starting with a header beat
+that names its tag, class, count and lane. The interface document gives every
+field and bit position.
+
+Boys unit
+---------
+
+The Boys unit evaluates F_m(T) for m = 0 to 8 for each primitive and scales
+it by the prefactor K. The method depends on T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - Method
+   * - 0 <= T < 32 (and -0)
+     - Grid point k = min(round(8T), 255), T_k = k/8. F_8 and exp(-T) from five-term Taylor series about T_k, then downward recursion F_m = (2T F_(m+1) + exp(-T)) / (2m + 1) for m = 7 to 0.
+   * - T >= 32, finite
+     - F_0 = sqrt(pi/T)/2 from a seed table and two Newton steps for 1/sqrt(T), then upward recursion F_(m+1) = (2m + 1) F_m / (2T). exp(-T) is taken as zero.
+   * - NaN, infinite or negative
+     - The NaN for every order, and ERROR bit 0 is set.
+
+The grid holds 256 points and eight columns for each point: F_8 to F_12 at T_k,
+exp(-T_k) and two columns held at zero. Columns 0 to 3 form one line of the
+first grid SRAM and columns 4 to 7 one line of the second, so one lookup reads
+both SRAMs once. Software loads the grid over AHB after reset and after every
+BIST run, since BIST overwrites it.
+
+The clamp at 255 keeps the index inside the grid for T just below 32, where
+round(8T) would be 256. The Taylor step d = T_k - T is at most 1/16 in size
+below T = 31.9375 and at most 1/8 between 31.9375 and 32. The truncation error
+is about d^5/120 relative for exp(-T), and that times F_13/F_8 for F_8.
+
+.. list-table:: Truncation error
+   :header-rows: 1
+
+   * - Range
+     - Step
+     - F_8, relative
+     - exp(-T), relative
+   * - 0 <= T < 31.9375
+     - at most 1/16
+     - 5.3e-9
+     - 8.4e-9
+   * - 31.9375 <= T < 32
+     - at most 1/8
+     - 1.0e-9 (F_13/F_8 is about 4e-3 there)
+     - 2.9e-7, but exp(-T) is less than 2e-7 of each recursion step there, so it does not show
+   * - T >= 32
+     - asymptotic
+     - 2.3e-7 at T = 32, falling quickly with T
+     - taken as zero
+
+In the grid range every error that shows is below 1e-8, well under the FP32
+rounding. The asymptotic form is the larger source, about two ulp for F_8 at
+T = 32. With FP32 rounding included, the results are expected within about
+6e-7 relative of the exact function in the grid range and within about 2e-6
+above T = 32, where F_m follows y^(2m+1) and the rounding error of y is
+multiplied up. The Boys values are compared bit for bit with the reference
+model, and against a double-precision evaluation with a tolerance of 4e-6
+relative plus 8 x 2^-149 absolute. The high orders at very large T are
+subnormal or zero in FP32, as the exact values are.
+
+A primitive takes 39 operations on the unit's pipe in the grid range (38
+multiplies and FMAs and the exact subtraction for d) and 35 above T = 32. The
+downward and upward steps are loop-carried, so the unit interleaves enough
+primitives to cover its latency. It sustains at least one primitive every 64
+cycles, and it delivers the nine values of a primitive to its lane as a burst,
+one order per cycle, from m = 8 down to 0.
+
+Lane pipeline
+-------------
+
+Every VRR element is a dot product of at most five terms. A pipe computes it as
+a chain of FMAs. Each FMA reads one element from the banks and one coefficient
+from the coefficient registers, and takes its addend from the chain's previous
+result by a bypass at the pipe output. Only the last FMA of a chain writes a
+bank. An HRR step is a single FMA with two bank operands. The stage table
+below holds for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Bank read, bank select in the crossbar and operand register
+   * - 1 to 4
+     - FMA
+   * - 5
+     - Write path through the crossbar. The bank is written at the edge that ends cycle 5.
+   * - 6
+     - No read of that bank can use the edge that begins cycle 6, because a single-port bank cannot read at the edge at which it writes.
+   * - 7
+     - Earliest dependent bank read (cycle 0 of the dependent step)
+
+Two latencies are fixed. Bank read, bank select and operand register take one
+cycle. A result must be readable by the next dependent step at most 7 cycles
+after its operands left the banks, barring bank conflicts. The table meets the
+limit of 7 exactly and leaves no spare cycle.
+
+If layout needs a write-back register after the crossbar, the bank write moves
+to the edge that ends cycle 6 and a bank read of the result to cycle 8. The
+register must then forward its word to the operand select, so that a dependent
+step that starts in cycle 6 takes the word from the register. The limit of 7
+then holds only through that forwarding.
+
+The chain bypass gives the next FMA of a chain its addend four cycles after the
+previous one started, so each pipe needs at least four chains in flight. The
+sequencer interleaves enough independent chains to cover the pipe and the
+7-cycle bank dependency. Its reservation table keeps reads, write-backs and
+the accumulator's accesses from meeting on a bank in one cycle. The lane
+carries an assertion that no step reads an element earlier than 7 cycles after
+the step that wrote it.
+
+Every chain result, m = 0 targets included, is written back in cycle 5, because
+later VRR steps of the same primitive read the targets. The accumulator runs
+its own read, add and write in slots of the reservation table once a target's
+last reader has been issued. The HRR starts only after the last primitive's
+sums are written. It streams the final results straight from the pipes to
+``res_*``, 32 bits per pipe and cycle, behind a header beat, so no drain phase
+holds the banks.
+
+Scratch map
+-----------
+
+The banks hold 2,048 words. They contain the contracted sums, the VRR elements
+of the running primitive and the HRR intermediates. Records and coefficients
+stay in flops, and so do the Boys values while they wait in staging. Once a
+primitive starts, its nine Boys values are VRR operands and are counted with
+its elements. The counts below follow from the rules in Order of operations
+for (dd|dd), the largest class.
+
+.. list-table:: (dd|dd) counts
+   :header-rows: 1
+
+   * - Set
+     - Words
+   * - Contracted sums (e = 2 to 4, f = 2 to 4), live from the first primitive to the HRR
+     - 961
+   * - VRR elements of one primitive, each computed once, and the nine Boys values
+     - 2,330
+   * - Targets that later VRR steps of the same primitive read
+     - 496
+   * - VRR elements live when ket level 4 starts, if each ket level is finished before the next (650 of level 3, 372 of level 2)
+     - 1,022
+   * - Peak live VRR set of such a schedule with ideal reuse and the chains in flight
+     - about 1,026
+   * - Sums and peak live VRR set
+     - about 1,987 of 2,048
+   * - HRR words live at the peak, kets taken one at a time in the bra step
+     - at most 1,190
+
+.. list-table:: VRR elements by ket level f
+   :header-rows: 1
+
+   * - f
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Elements
+     - 210
+     - 405
+     - 600
+     - 650
+     - 465
+
+The scratch therefore fits a level-by-level VRR schedule with about 61 words to
+spare. A depth-first order keeps far fewer words live (427 by the same count)
+but offers the pipes fewer independent chains. The bank map has to place the
+words so that the reservation table seldom finds two accesses on one bank.
+
+The lane's schedule generator produces the bank map and the sequencer tables,
+and its report lists every class. The integrator copies the (dd|dd) row of
+that report into this table.
+
+.. list-table:: (dd|dd) from the schedule generator's report
+   :header-rows: 1
+
+   * - Item
+     - Words or count
+   * - Sums
+     - to be filled from the generator's report
+   * - VRR live peak
+     - to be filled from the generator's report
+   * - VRR words used, with the sums
+     - to be filled from the generator's report
+   * - HRR words used
+     - to be filled from the generator's report
+   * - VRR FMAs
+     - to be filled from the generator's report
+
+Operation counts
+----------------
+
+The reference model document lists the FMA count of every class. A lane
+issues exactly the operations of Order of operations and no others, so the
+FMA_COUNT registers, summed over the lanes, equal the model's count for the
+same records.
+
+.. list-table:: (dd|dd)
+   :header-rows: 1
+
+   * - Count
+     - Value
+   * - Coefficient set-up FMAs per primitive
+     - 21
+   * - VRR FMAs per primitive
+     - 8,122
+   * - HRR FMAs per quartet (bra step 2,449, ket step 2,844)
+     - 5,293
+   * - Integrals per quartet
+     - 1,296
+   * - Accumulator additions per primitive (not FMAs)
+     - 961
+   * - Boys unit operations per primitive (not lane FMAs)
+     - 39, or 35 for T >= 32
+
+Throughput
+----------
+
+Peak is one FMA per cycle per pipe, 4 x FMA_PIPES per cycle for the engine. The
+testbench's sustained (dd|dd) batch prints ``FIGURE fma_utilization_pct N``,
+with
+
+    N = 100 x F / (4 x FMA_PIPES x C)
+
+F is the number of FMAs that the batch needs, from the reference model's
+operation count: for each quartet, K times the set-up and VRR FMAs plus the HRR
+FMAs. C is the number of cycles from the edge at which the first beat of the
+first record is taken to the edge at which the last beat of the last quartet
+is taken, both counted. The testbench reads FMA_PIPES from the CONFIG
+register. N must reach 85. The batch holds contracted quartets (K of 2 or
+more) as well as K = 1. The FMA counters over AHB are a cross-check of F.
+
+On two pipes a (dd|dd) primitive needs 8,143 FMAs, 4,061 cycles for the VRR and
+about 11 for the set-up. The HRR of a quartet needs 2,647 cycles. Its last
+part, the 1,296 final results at two per cycle, is a stream of 648 cycles (649
+with the header) during which the lane holds the output FIFO.
+
+.. list-table:: Ideal cycles per (dd|dd) quartet on one lane, two pipes
+   :header-rows: 1
+
+   * - K
+     - FMAs
+     - Cycles
+   * - 1
+     - 13,436
+     - 6,718
+   * - 2
+     - 21,579
+     - 10,790
+
+The 15% of loss is budgeted as below. The estimates are cycles per quartet on
+one lane and their share of its cycles.
+
+.. list-table:: Loss budget, (dd|dd)
+   :header-rows: 1
+
+   * - Loss
+     - Basis of the estimate
+     - K = 1
+     - K = 2
+     - Budget
+   * - Primitive set-up
+     - The coefficients are at most two FMAs deep, about 15 cycles per primitive before all are in their registers. The first bra steps need only P-A and W-P and hide part of it.
+     - 15 (0.2%)
+     - 30 (0.3%)
+     - 1%
+   * - Chain interleave gaps
+     - Few independent chains in the first bra levels and at the end of ket level 4, about 40 cycles per primitive. The HRR start, the change from bra to ket step and the end of the stream, about 60 per quartet.
+     - 100 (1.4%)
+     - 140 (1.3%)
+     - 3%
+   * - Bank conflicts
+     - The VRR uses about 3.3 bank accesses per cycle of 8 (2.6 for the pipes, up to 0.7 for the accumulator), allowed 1% of its cycles. The HRR uses about 5.5 of 8 (two reads per FMA and a write for all but the final results), allowed 3%.
+     - 120 (1.7%)
+     - 161 (1.4%)
+     - 5%
+   * - Feed waits
+     - Records and Boys values are staged. A lane waits only when its next quartet's header or first primitive arrives after the current quartet ends.
+     - 20 (0.3%)
+     - 20 (0.2%)
+     - 2%
+   * - Output FIFO waits
+     - A lane holds the FIFO for 649 cycles per quartet. It finds the FIFO held by one of the other three lanes with a probability of about 3 x 649 over the quartet time, and then waits half a stream on average.
+     - 90 (1.3%)
+     - 56 (0.5%)
+     - 4%
+   * - Total
+     -
+     - 345 (4.9%)
+     - 407 (3.6%)
+     - 15%
+
+The estimate gives about 95% for K = 1 and 96% for K = 2. The output path is
+the largest risk, and the first workload run shows its real cost. The FIFO
+itself never fills while ``out_ready`` is high, since it is written at 64 bits
+and drained at 128 bits per cycle.
+
+The batch also pays once at its start and end, under the feed and FIFO
+shares. The first FMA follows the first record by about 120 cycles (header,
+primitive record and Boys latency). At worst, lanes that start together wait
+0, 649, 1,298 and 1,947 cycles for the FIFO in their first round, and the batch
+ends in the same stagger, about 8,000 lane-cycles in all. A batch of 32
+quartets per lane, half with K = 1 and half with K = 2, runs about 290,000
+cycles and loses about 0.7% to this.
+
+With FMA_PIPES = 1 every cycle count above doubles, the FIFO stream takes
+1,296 cycles, and the shares stay about the same.
+
+The feed and the Boys unit have ample margin. A (dd|dd) primitive needs 17
+feed beats in about 4,070 cycles, and the four lanes together need one Boys
+evaluation about every 1,020 cycles against one every 64. The Boys unit sets
+the pace only for the smallest classes, such as back-to-back (ss|ss) quartets.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``tck``
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 1.111 ns
+     - 20 ns, asynchronous to ``clk``
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - 1
+     - 1
+   * - ``capture``
+     - 1.111 ns
+     - 20 ns
+     - 1
+     - 0
+   * - ``bist``
+     - 1.111 ns
+     - 20 ns, asynchronous to ``clk``
+     - 0
+     - 0
+
+``clk`` is the fabric clock, one eighth of the 7.2 Gb/s pin rate of the LPDDR5X
+channels, and AHB-Lite runs on it. There is no other clock and no divided
+clock. In shift mode both clock pins are driven from the tester's 100 MHz
+shift clock. Capture is at speed with one clock domain pulsed at a time, so
+``clk`` to ``tck`` paths stay bounded crossings in capture. BIST runs with
+``test_mode`` low, because it is started over AHB or the TAP in normal
+operation and the SRAM wrappers' test bypass would hide the macros.
+
+``test_mode`` and ``scan_en`` are pins. ``test_mode`` is static in every test
+mode, and the TAP does not drive either, so the TAP itself can be scanned. In
+``test_mode`` the ``rst_n`` synchronizer is bypassed by the pin and ``trst_n``
+is held inactive.
+
+.. list-table:: Timing targets
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Setup uncertainty, 3% of the period
+     - 33 ps (1.111 ns), 300 ps (10 ns), 600 ps (20 ns)
+   * - Hold uncertainty
+     - 10 ps
+   * - Corners
+     - SS (0.63 V, 100 C) for setup and hold, FF for hold, every mode
+   * - On-chip variation
+     - 5%
+
+.. list-table:: Port paths
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside, both directions
+     - Left inside at 1.111 ns less 33 ps
+   * - ``rec_*``
+     - 440 ps
+     - 638 ps
+   * - ``out_*``, including ``out_ready`` to the output register and FIFO read enable
+     - 500 ps
+     - 578 ps
+   * - ``ahb_*``, including the ``ahb_hreadyout`` and ``ahb_hresp`` decode
+     - 560 ps
+     - 518 ps
+
+No path runs from an input port to an output port through logic alone. Every
+input goes straight into its first register and every output leaves from a
+register next to its pin, with two exceptions that the protocols need.
+``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the address-phase
+registers through a few gates, and ``out_ready`` enables the output register
+and the FIFO read directly.
+
+.. list-table:: Crossings between ``clk`` and ``tck``
+   :header-rows: 1
+
+   * - Signal
+     - Structure
+   * - TAP BIST request to ``clk``, acknowledge back to ``tck``
+     - Four-phase handshake through ``eri_sync``, idle on both sides in reset
+   * - BIST status words and done to ``tck``
+     - Words held stable from the end of a run to the next start, qualified by the synchronized done
+   * - ``trst_n``
+     - Asynchronous reset of the TAP controller, instruction register and BIST request flop
+   * - ``rst_n``
+     - Asynchronous at the pin, into ``eri_reset_sync``
+
+The handshake and status paths are constrained by a maximum data-path delay of
+one ``clk`` period in the ``func``, ``capture`` and ``bist`` modes, because
+a synchronizer only needs the word settled before its next sample. Each such
+exception states this reason in the constraints.
+
+The ``clk`` pin is at the centre of the north edge, above the hub. Each lane
+has its own clock gate at its root and one for each pipe, and the Boys unit has
+its own. The test enable of every clock gate is ``scan_en``.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``trst_n`` the ``tck`` domain. The
+interface document gives what each reset alone does at the ports. Neither
+reset alone changes the other domain, starts a BIST run or changes a BIST
+status word.
+
+Every ``clk`` flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. ``rst_n`` passes the two-flop ``eri_reset_sync`` in the west
+end and one distribution register for each destination (the hub and west end,
+and each lane's ``rst_n`` port), placed next to it. A lane buffers its
+``rst_n`` to its flops without a further register, so the lanes and the hub
+take the reset on the same edge. This gives the three-edge window that the
+interface document states, on assertion and on release. Datapath registers
+have no reset. Valid, state and control registers do.
+
+While the ``clk`` domain is in reset, no port accepts a transfer. The AHB
+slave's response logic takes the reset as a flag rather than being held in it,
+so that it can answer NONSEQ and SEQ transfers with the two-cycle ERROR
+response.
+
+IEEE 1149.1 needs ``trst_n`` to reset the TAP with ``tck`` stopped. The TAP
+controller, the instruction register and the TAP's BIST request flop use
+asynchronous-reset flops with a scan mux in front, and ``test_mode`` holds
+``trst_n`` inactive. The rest of the ``tck`` logic takes a copy of ``trst_n``
+synchronized to ``tck``. Because the request flop is reset from ``trst_n``, a
+product whose ``tck`` never runs never starts BIST from the TAP. The TAP has no
+power-on reset of its own, so the chip must hold ``trst_n`` low at power-up.
+
+After a ``clk`` reset the ``clk`` side of the handshake ignores its synchronizer
+until the synchronizer holds samples taken after the reset. A request that is
+high then is acknowledged without a run, and a new request is taken only after
+the request has been seen low. A ``trst_n`` reset lowers the request at once,
+and a run already started goes on to its end. The status words and done are
+cleared only when a run starts.
+
+After a ``clk`` reset the dispatcher drops beats until the first beat of a
+quartet header, and it drops every primitive record whose stream has had no
+header since the reset. A stream closes when its last primitive is taken.
+
+Test
+----
+
+Scan
+~~~~
+
+The design has full scan with mux-D scan flops, stitched in placement order
+after the first global placement. Every ``clk`` to ``tck`` crossing and every
+partition crossing in a chain passes a lockup latch. The SRAM wrappers have a
+test bypass so that the logic around each macro is observable in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Structure
+   * - Lane
+     - ``LANE_CHAINS`` = 24 chains of equal length in each lane
+   * - Top
+     - 96 chains (``scan_in[95:0]``, ``scan_out[95:0]``). Each is a segment of top flops, a lockup latch, one lane chain, a second lockup latch and its return to ``scan_out``.
+   * - ``tck`` segment
+     - The ``tck`` flops form their own segment inside one top chain, with a lockup latch at each end.
+
+Every chain must be within 2% of the others at its level, and none may exceed
+400 flops. The final counts follow from the synthesized flop count. The lane's
+24 chains allow up to 9,600 lane flops, and a lane of 26,000 cells is expected
+to hold well under that. The top segments, the ``tck`` segment included, are
+balanced so that the 96 full chains stay within 2%. A load of 400 flops takes
+4 us at the 100 MHz shift rate. The layout writes the chain definitions, and
+the project's scan shift simulation shifts through every chain of the final
+netlist and lists each crossing with its latch.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST covers all 36 macros at 900 MHz with March C- (up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0, r0), first with a solid background and then with a
+checkerboard. That is 10 operations per address and background, so a 256-word
+macro takes 10 x 256 x 2 = 5,120 cycles. All engines run together, and a run
+with its start and collection overhead takes about 5,200 cycles (about 6 us).
+Each engine records pass, fail and the first failing address for each of its
+macros. The interface document gives the macro numbers and the AHB and TAP
+access. A run overwrites every macro and clears the lanes, dispatcher and
+output FIFO as a ``clk`` reset does.
+
+A BIST run and a TAP sequence must pass in simulation on the final netlist.
+
+Floorplan
+---------
+
+The outline is a 5:1 strip with its long axis east-west, set by the quartet
+prefetcher on the north long edge and the Fock-build unit on the south. From
+west to east it holds:
+
+1. the west end, with the AHB slave, TAP, test control, BIST controller and reset synchronizer,
+2. lane 0,
+3. lane 1,
+4. the hub,
+5. lane 2,
+6. lane 3.
+
+Lanes 2 and 3 may be mirrored so that the same lane edge faces the hub. No
+macro is rotated by 90 degrees.
+
+Strip size
+~~~~~~~~~~
+
+Each partition starts at 52% utilization: standard cells with scan, plus
+macros, over the partition's core. With a the average cell area,
+
+    A_lane = (26,000 a + 8 x 8.36 x 42 um2) / 0.52
+
+    A_top = (15,000 a + 2 x 16.72 x 84 um2 + 2 x 8.36 x 33.6 um2) / 0.52
+
+The macros take 2,809 um2 in a lane and 3,371 um2 at the top. A first estimate
+takes the strip from the total area A = 4 A_lane + A_top, with height
+sqrt(A/5) and width 5 times the height.
+
+The lanes are shorter than the strip by the channels along the north and
+south edges, and that channel area is in neither partition's figure. The
+strip therefore has to hold 4 A_lane + A_top plus the channel area. With
+channels of c = 10 um along each long edge of the lanes and 10 um between
+adjacent lanes, the height H solves
+
+    5 H^2 = 4 A_lane + A_top + 2 c x 4 A_lane / (H - 2c) + 2 x 10 um x H
+
+.. list-table:: First estimate
+   :header-rows: 1
+
+   * - Average cell area
+     - 0.10 um2
+     - 0.15 um2
+   * - A_lane
+     - 10,402 um2
+     - 12,902 um2
+   * - A_top
+     - 9,367 um2
+     - 10,809 um2
+   * - Strip from 4 A_lane + A_top alone
+     - 101 x 505 um
+     - 112 x 559 um
+   * - Strip with the channels
+     - 112 x 558 um
+     - 122 x 612 um
+   * - Lane, width x height
+     - 114 x 92 um
+     - 126 x 102 um
+   * - Width left for the west end and hub
+     - 84 um
+     - 88 um
+
+Without the channel area, 10 um channels would leave each lane 81 um tall and
+128 um wide at 0.10 um2 per cell, and the four lanes alone would take 514 um
+of a 505 um strip. The synthesized cell counts and their real average area
+replace these figures in the first floorplan, which fixes the strip's height
+from the total area with the channels and the 5:1 ratio.
+
+Hub columns
+~~~~~~~~~~~
+
+The grid SRAMs are 84 um tall, so the hub is laid out in two columns rather
+than stacked. One column holds the two grid SRAMs side by side at full height
+with the Boys unit beside them. The other holds the dispatcher in the north,
+below the record pins, and the two FIFO SRAMs (33.6 um tall) in the south,
+above the integral pins. The grid column needs 84 um plus its halos, which
+leaves 28 to 38 um of the strip's height, and the channels pass above and
+below it. The floorplan script checks each column's macro height plus halos
+and channels against the strip height. The hub's BIST engines sit next to
+their macros, so that only their control and results run to the west end.
+
+Lane layout
+~~~~~~~~~~~
+
+In each lane the eight banks stand in one row along the lane's north edge, as
+four back-to-back pairs. The pins face outward from each pair, into three pin
+channels between the pairs and the lane's edges at both ends. The row is
+8 x 8.36 = 66.9 um wide before the pin channels. The FMA pipes and the crossbar
+sit below the bank row, and the sequencer, coefficient registers and
+accumulator below them. Feed pins are on the lane's north edge and result pins
+on its south edge, so data flows north to south as it does through the block.
+
+Channels
+~~~~~~~~
+
+No top-level signal can pass east-west over a lane, because the lanes use M1
+to M6, M7 is vertical and M8 and M9 carry power only. The top therefore has a
+horizontal channel along the north edge of the lanes (feed buses west and
+east, scan-in, the AHB register bus, the BIST signals and the FMA issue
+counts) and one along the south edge (result buses, scan-out). Channels
+between partitions are at most 10 um. The north channel is fullest over lane
+0, with about 300 to 340 signals, against 208 M4, 156 M6 and 277 M2 tracks in
+10 um, so it is planned at the full 10 um. Over the hub the top routes on M5
+to M7 above the macros, which block M1 to M4.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - ``rec_*`` and ``rec_space`` (263 pins) over the dispatcher column, ``clk`` at the centre
+   * - South
+     - ``out_*`` (132 pins) over the FIFO column
+   * - West
+     - ``ahb_*`` (114), JTAG (6), ``test_mode``, ``scan_en``, ``scan_in[95:0]``, ``scan_out[95:0]`` and ``rst_n``, 315 pins in all
+   * - East
+     - none
+
+Power
+-----
+
+The top's grid uses M8 (horizontal) and M9 (vertical) straps on the 50 um bump
+grid, with VDD and VSS bumps alternating. It joins each lane's M6 power pins
+by via stacks through M7. Each lane's grid ends on M6. A strip 112 to 122 um
+tall has two rows of bumps, 11 or 12 along its length, and each lane lies
+under two or three bump columns.
+
+The heaviest draw is a (dd|dd) batch with all four lanes at full rate, and its
+power comes from the workload run's activity. The static IR-drop limit is 3%
+per rail at 1.25 times that power. Drop is linear in current, so at the batch
+power the limit is 2.4%, shared as 1.6% at the top and 0.8% inside a lane,
+since the drops of the two levels add. The IR analysis uses the batch power
+with these two limits.
+
+.. list-table:: SRAM power for IR analysis
+   :header-rows: 1
+
+   * - Macro
+     - Power
+     - Count
+     - Total
+   * - ``fakeram7_256x32``
+     - 1.5 mW
+     - 32
+     - 48 mW
+   * - ``fakeregfile_128x64``
+     - 2.5 mW
+     - 2
+     - 5 mW
+   * - ``fakeram_256x128``
+     - 4.0 mW
+     - 2
+     - 8 mW
+
+Layers and cells
+----------------
+
+Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. SLVT cells are at most 25% of the cells of each level, so the block as a
+whole stays within the chip's leakage budget. RVT and LVT are free.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Need
+     - Capacity
+     - Margin
+   * - FMA result to dependent bank read
+     - 7 cycles
+     - 7 cycles
+     - none
+   * - Scratch words, (dd|dd) level-by-level VRR with the sums
+     - about 1,987
+     - 2,048
+     - about 61 words
+   * - Scratch words, (dd|dd) HRR with kets taken one at a time
+     - at most 1,190
+     - 2,048
+     - 858 words
+   * - Boys unit, pipe cycles per primitive
+     - 39
+     - 64
+     - 25 cycles
+   * - Boys evaluations for four (dd|dd) lanes
+     - one per 1,020 cycles
+     - one per 64 cycles
+     - 16 times
+   * - Utilization, (dd|dd) estimate
+     - 85%
+     - 95% (K = 1), 96% (K = 2)
+     - 10 to 11 points
+   * - Grid column height
+     - 84 um plus halos
+     - 112 to 122 um
+     - 28 to 38 um less halos
+   * - Bank row width in a lane
+     - 66.9 um plus three pin channels
+     - 114 to 126 um
+     - 47 to 59 um for the pin channels and ends
+   * - North channel, signals over lane 0
+     - 300 to 340
+     - 641 tracks on M2, M4 and M6 in 10 um
+     - about half the tracks free
+   * - West edge pins
+     - 315
+     - 112 to 122 um of edge
+     - 0.36 to 0.39 um per pin
+   * - Scan chain length
+     - lane flops / 24 plus a top segment
+     - 400 flops
+     - from the synthesized flop count
 
 Order of operations
 -------------------
+
+This section fixes the arithmetic that the reference model and the RTL share
+bit for bit.
 
 Every operation is an IEEE 754 binary32 operation with one rounding to
 nearest even. Subnormal numbers are kept. A NaN result is always the quiet
@@ -85,8 +947,8 @@ result so far.
 
 For c = 0 and a not 0, with i = i(a), a' = a - 1_i and n the i power of a':
 
-1. t = mul(PA_i, [a'|0]^(m))
-2. t = fma(WP_i, [a'|0]^(m+1), t)
+1. t = mul(PA_i, [a'\|0]^(m))
+2. t = fma(WP_i, [a'\|0]^(m+1), t)
 3. if n > 0: t = fma(a3_n, [a'-1_i|0]^(m), t), then t = fma(a4_n, [a'-1_i|0]^(m+1), t)
 
 For c not 0, with i = i(c), c' = c - 1_i, n the i power of c' and p the i
@@ -97,8 +959,8 @@ power of a:
 3. if n > 0: t = fma(b3_n, [a|c'-1_i]^(m), t), then t = fma(b4_n, [a|c'-1_i]^(m+1), t)
 4. if p > 0: t = fma(b5_p, [a-1_i|c']^(m+1), t)
 
-The targets of class (la lb|lc ld) are [a|c]^(0) with |a| from la to la + lb
-and |c| from lc to lc + ld. Exactly the elements that the targets need, by
+The targets of class (la lb|lc ld) are [a|c]^(0) with \|a\| from la to la + lb
+and \|c\| from lc to lc + ld. Exactly the elements that the targets need, by
 these rules, are computed, each once.
 
 Contraction
@@ -112,7 +974,7 @@ Horizontal recurrence
 
 After the last primitive the sums are [a0|c0] for the same ranges. The bra is
 transferred first: for b not 0, with i = i(b) and b' = b - 1_i,
-[a b| = fma(AB_i, [a b'|, [a+1_i b'|), for every ket of the sums. The ket
+[a b\| = fma(AB_i, [a b'\|, [a+1_i b'\|), for every ket of the sums. The ket
 follows: [a b|c d] = fma(CD_i, [a b|c d'], [a b|c+1_i d']) with i = i(d) and
 d' = d - 1_i. Again exactly the needed intermediate values are computed, each
 once. For lb = 0 or ld = 0 that side has no step, and a class with both
