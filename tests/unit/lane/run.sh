@@ -1,0 +1,50 @@
+#!/bin/bash
+# Build and run the lane testbench with one and two FMA pipes
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/lane_unit
+mkdir -p "$build"
+cd "$root"
+
+# Regenerate the block program and check the scratch map
+echo "lane: generating the block program"
+python3 model/lane_program.py --report "$build/scratch_map.txt" > "$build/lane_program.log"
+tail -n 1 "$build/lane_program.log"
+
+# Write the cases from the reference model
+echo "lane: writing cases"
+python3 tests/unit/lane/make_cases.py --out "$build/small" --quartet 0,0,0,0,1 --quartet 0,0,0,0,3 \
+  --quartet 1,0,0,0,1 --quartet 1,0,0,0,3 --quartet 2,0,0,0,1 --quartet 0,0,1,0,1 --quartet 1,0,1,0,2 \
+  --quartet 2,0,2,0,3 --quartet 1,1,1,1,1 --quartet 2,2,0,0,2 --quartet 0,0,2,2,2 --quartet 2,1,1,1,1 \
+  --quartet 2,1,2,1,2 > /dev/null
+python3 tests/unit/lane/make_cases.py --seed 2 --out "$build/dddd" --quartet 2,2,2,2,1 --quartet 2,2,2,2,3 \
+  > /dev/null
+python3 tests/unit/lane/make_cases.py --seed 3 --out "$build/dddd_batch" --quartet 2,2,2,2,3 \
+  --quartet 2,2,2,2,3 --quartet 2,2,2,2,3 > /dev/null
+
+files=(rtl/eri_pkg.sv rtl/macros/fakeram7_256x32.v rtl/eri_sram_256x32.sv rtl/eri_clock_gate.sv
+       rtl/eri_fp_fma.sv rtl/eri_fp_add.sv rtl/eri_bist_engine.sv rtl/eri_lane_program.sv
+       rtl/eri_lane_staging.sv rtl/eri_lane.sv tests/unit/lane/icg_model.sv tests/unit/lane/tb_lane.sv)
+
+passed=0
+failed=0
+for pipes in 2 1; do
+  echo "lane: building with FMA_PIPES=$pipes"
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-LATCH -Wno-INITIALDLY \
+    --top-module tb_lane -GFMA_PIPES=$pipes -Mdir "$build/obj_p$pipes" -o tb_lane "${files[@]}" \
+    > "$build/verilate_p$pipes.log" 2>&1
+  for run in "small 0 0" "small 30 20" "dddd 0 0" "dddd 25 10" "dddd_batch 0 0"; do
+    set -- $run
+    echo "lane: FMA_PIPES=$pipes case $1 stall $2% gap $3%"
+    if "$build/obj_p$pipes/tb_lane" +feed="$build/$1.feed" +exp="$build/$1.exp" +stall=$2 +gap=$3 \
+        > "$build/run_p${pipes}_$1_$2.log" 2>&1; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    grep "tb_lane:" "$build/run_p${pipes}_$1_$2.log" | tail -n 3
+  done
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
