@@ -33,10 +33,12 @@ Clocks and resets
 
 ``rst_n`` passes a two-flop synchronizer and one register stage of
 distribution, and every ``clk`` register uses it as a synchronous reset. The
-logic therefore enters reset on the third rising ``clk`` edge after ``rst_n``
-falls and leaves it on the third rising edge after ``rst_n`` rises. Hold
+logic is therefore in reset from the fourth rising ``clk`` edge after
+``rst_n`` falls until the fourth rising edge after ``rst_n`` rises. Hold
 ``rst_n`` low for at least 8 ``clk`` cycles. In the first cycle after the
-third edge every port accepts transfers again.
+fourth edge every port accepts transfers again. The AHB slave, which takes
+the synchronizer output without the distribution register, already accepts
+transfers in the cycle after the third edge.
 
 The table gives what each reset alone does. A reset of one domain never
 changes the other domain, never starts a BIST run and never changes a BIST
@@ -208,8 +210,10 @@ The slave has the usual AHB-Lite ports (``ahb_hsel``, ``ahb_haddr[31:0]``,
 addresses are served. Bursts are taken as single transfers. ``ahb_hprot``
 and ``ahb_hmastlock`` are ignored.
 
-A write completes with no wait state. A read takes one wait state, with its
-data in the second data-phase cycle. IDLE and BUSY transfers get a zero-wait
+A write completes with no wait state. A register read takes one wait state,
+with its data in the second data-phase cycle. A grid read takes two wait
+states, because the grid SRAM adds a cycle between the address register and
+the read data register, and three when it follows a grid write directly. IDLE and BUSY transfers get a zero-wait
 OKAY. A transfer with another size, an unaligned address, an address outside
 the map, a write to a read-only register, or any transfer while the ``clk``
 domain is in reset gets the two-cycle ERROR response (``ahb_hreadyout`` low
