@@ -35,14 +35,15 @@ Clocks and resets
 distribution, and every ``clk`` register uses it as a synchronous reset. The
 logic is therefore in reset from the fourth rising ``clk`` edge after
 ``rst_n`` falls until the fourth rising edge after ``rst_n`` rises. Hold
-``rst_n`` low for at least 8 ``clk`` cycles. In the first cycle after the
-fourth edge every port accepts transfers again. The AHB slave, which takes
-the synchronizer output without the distribution register, already accepts
-transfers in the cycle after the third edge.
+``rst_n`` low for at least 8 ``clk`` cycles. After release, ``rec_ready``
+first rises in the cycle that follows the fourth rising edge, so the first
+record beat can be taken at the fifth edge. The AHB slave, which takes the
+synchronizer output without the distribution register, already accepts a
+transfer whose address phase is in the cycle that follows the third edge.
 
 The table gives what each reset alone does. A reset of one domain never
-changes the other domain, never starts a BIST run and never changes a BIST
-status word.
+changes the other domain and never starts a BIST run. A ``clk`` reset aborts
+a run in progress (see BIST) but changes no fail bit or address.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +369,10 @@ address are cleared and busy is set. At the end, busy falls and done rises.
 The status words do not change again until the next run starts, so the TAP
 can capture them at any time once it has seen done.
 
+A ``clk`` reset aborts a run in progress: busy falls and done stays low, and
+the fail bits and addresses keep what the run had recorded. A ``trst_n``
+reset does not affect a run.
+
 A run overwrites every macro. It clears the lanes, dispatcher and output FIFO
 as a ``clk`` reset does, so open quartets are lost. While it runs,
 ``rec_ready``, ``rec_space`` and ``out_valid`` are low and AHB accesses to the
@@ -377,7 +382,9 @@ After a ``clk`` reset, the ``clk`` side of the handshake first waits until its
 synchronizer holds samples taken after the reset. If the TAP's request is
 high, it is acknowledged without a run, and a new request is taken only after
 the request has been low. A ``trst_n`` reset lowers the request at once, and a
-run already started goes on to its end.
+run already started goes on to its end. BIST_CTRL takes effect on the falling
+edge of ``tck`` in Update-DR, as IEEE 1149.1 requires, so a run starts even if
+``tck`` stops there.
 
 Lane partition
 --------------
