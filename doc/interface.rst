@@ -43,7 +43,7 @@ transfer whose address phase is in the cycle that follows the third edge.
 
 The table gives what each reset alone does. A reset of one domain never
 changes the other domain and never starts a BIST run. A ``clk`` reset aborts
-a run in progress (see BIST) but changes no fail bit or address.
+a run in progress (see BIST) but changes no status word itself.
 
 .. list-table::
    :header-rows: 1
@@ -369,9 +369,10 @@ address are cleared and busy is set. At the end, busy falls and done rises.
 The status words do not change again until the next run starts, so the TAP
 can capture them at any time once it has seen done.
 
-A ``clk`` reset aborts a run in progress: busy falls and done stays low, and
-the fail bits and addresses keep what the run had recorded. A ``trst_n``
-reset does not affect a run.
+A ``clk`` reset aborts a run in progress: busy falls, done stays low, and the
+fail bits and addresses stay as the run's start cleared them (zero). The
+reset itself changes no status word. A ``trst_n`` reset does not affect a
+run.
 
 A run overwrites every macro. It clears the lanes, dispatcher and output FIFO
 as a ``clk`` reset does, so open quartets are lost. While it runs,
