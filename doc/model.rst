@@ -148,11 +148,11 @@ cycle estimate assumes that both FMA pipes of all four lanes are busy.
      - 62,186
      - 7,800
    * - boys_edge
-     - 19
-     - 38
-     - 1653
-     - 67,474
-     - 8,400
+     - 35
+     - 182
+     - 1685
+     - 70,162
+     - 8,800
    * - small
      - 6
      - 16

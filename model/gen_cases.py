@@ -118,6 +118,17 @@ def boys_edge(rng):
     for target in (0.0, 31.94, 31.99, 32.0, 100.0):
         members = shells.place_for_t((2, 2, 2, 2), (1, 1, 1, 1), target)
         quartets.append(shells.Quartet(members, t_override=target))
+
+    # Sweep every entry of the reciprocal square root seed table, eight primitives to a quartet
+    sweep = [2.0 ** exponent * (1 + (fraction + 0.5) / 64) for exponent in (5, 6) for fraction in range(64)]
+    for start in range(0, len(sweep), 8):
+        members = shells.place_for_t((0, 0, 0, 0), (2, 2, 2, 1), sweep[start], (3,) * 4)
+        quartet = shells.Quartet(members)
+        for fields, target in zip(quartet.primitives, sweep[start:start + 8]):
+            fields["T"] = target
+        quartet.words = [[shells.f32(fields[name]) for name in eri_model.PRIMITIVE_FIELDS]
+                         for fields in quartet.primitives]
+        quartets.append(quartet)
     return interleaved(quartets)
 
 
