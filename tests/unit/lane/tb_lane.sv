@@ -19,6 +19,7 @@ module tb_lane;
   logic         bist_done;
   logic [7:0]   bist_fail;
   logic [7:0]   bist_address;
+  logic [2:0]   bist_select = 3'd0;
   logic [23:0]  scan_out;
 
   eri_lane #(.FMA_PIPES(FMA_PIPES)) dut (
@@ -40,7 +41,7 @@ module tb_lane;
     .bist_busy   (bist_busy),
     .bist_done   (bist_done),
     .bist_fail   (bist_fail),
-    .bist_select (3'd0),
+    .bist_select (bist_select),
     .bist_address(bist_address)
   );
 
@@ -65,6 +66,13 @@ module tb_lane;
   longint      first_cycle;
   longint      last_cycle;
   bit          started;
+  int          bist_before;
+  int          bist_mid;
+  int          expect_fail;
+  int          expect_bank;
+  int          expect_address;
+  bit          restart;
+  bit          restart_done;
 
   // Read the case files
   initial begin
@@ -79,6 +87,11 @@ module tb_lane;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("bist=%d", bist_before)) bist_before = 0;
+    if (!$value$plusargs("bist_mid=%d", bist_mid)) bist_mid = 0;
+    if (!$value$plusargs("expect_fail=%h", expect_fail)) expect_fail = 0;
+    if (!$value$plusargs("expect_bank=%d", expect_bank)) expect_bank = 0;
+    if (!$value$plusargs("expect_address=%d", expect_address)) expect_address = 0;
     void'($urandom(seed));
     fd = $fopen(feed_file, "r");
     if (fd == 0) $fatal(1, "tb_lane: cannot open %s", feed_file);
@@ -104,43 +117,87 @@ module tb_lane;
     $display("tb_lane: %0d records, %0d result beats expected, FMA_PIPES=%0d", records, n, FMA_PIPES);
   end
 
-  // Reset, then feed one record per credit
+  // Run the memory test and check its result
+  task automatic run_bist(input int fail_mask, input int bank, input int address);
+    @(posedge clk);
+    bist_start <= 1'b1;
+    @(posedge clk);
+    bist_start <= 1'b0;
+    wait (bist_busy);
+    wait (bist_done);
+    @(posedge clk);
+    bist_select <= 3'(bank);
+    repeat (3) @(posedge clk);
+    $display("tb_lane: BIST done, fail %02x, bank %0d first failing address %0d", bist_fail, bank, bist_address);
+    if (bist_fail !== 8'(fail_mask) || (fail_mask != 0 && bist_address !== 8'(address))) begin
+      $display("tb_lane: BIST expected fail %02x address %0d", fail_mask, address);
+      errors++;
+    end
+  endtask
+
+  // Reset, then feed one record per credit; a restart begins the records again
   initial begin
     int index;
-    index = 0;
-    credits = 1;
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
-    for (int r = 0; r < records; r++) begin
-      while (credits == 0) @(posedge clk);
-      credits = credits - 1;
-      for (int k = 0; k < beats[r]; k++) begin
-        while (($urandom % 100) < gap_percent) begin
-          feed_valid <= 1'b0;
+    if (bist_before != 0) begin
+      run_bist(expect_fail, expect_bank, expect_address);
+    end
+    forever begin
+      index = 0;
+      credits = 1;
+      restart = 1'b0;
+      for (int r = 0; r < records && !restart; r++) begin
+        while (credits == 0 && !restart) @(posedge clk);
+        credits = credits - 1;
+        for (int k = 0; k < beats[r] && !restart; k++) begin
+          while (($urandom % 100) < gap_percent) begin
+            feed_valid <= 1'b0;
+            @(posedge clk);
+          end
+          feed_valid <= 1'b1;
+          feed_data <= feed_beats[index];
+          index++;
           @(posedge clk);
+          if (!started) begin
+            started = 1'b1;
+            first_cycle = cycles;
+          end
         end
-        feed_valid <= 1'b1;
-        feed_data <= feed_beats[index];
-        index++;
-        @(posedge clk);
-        if (!started) begin
-          started = 1'b1;
-          first_cycle = cycles;
-        end
+        feed_valid <= 1'b0;
       end
+      wait (restart_done);
+      restart_done = 1'b0;
+      @(posedge clk);
+    end
+  end
+
+  // Start a memory test in the middle of the traffic, then send every record again
+  initial begin
+    if (bist_mid != 0) begin
+      wait (started);
+      repeat (bist_mid) @(posedge clk);
+      restart = 1'b1;
+      @(posedge clk);
       feed_valid <= 1'b0;
+      $display("tb_lane: BIST start after %0d of %0d beats", received, expect_data.size());
+      run_bist(0, 0, 0);
+      received = 0;
+      started = 1'b0;
+      issued = 0;
+      restart_done = 1'b1;
     end
   end
 
   always @(posedge clk) begin
-    if (feed_credit) credits = credits + 1;
+    if (feed_credit && !restart) credits = credits + 1;
   end
 
   // Check every result beat
   always @(posedge clk) begin
     cycles <= cycles + 1;
-    if (rst_n) issued <= issued + fma_issue;
+    if (rst_n && !restart) issued <= issued + longint'(fma_issue);
     if (res_valid && res_ready) begin
       if (received >= expect_data.size()) begin
         $display("tb_lane: extra beat %016x", res_data);
