@@ -68,23 +68,31 @@ Lane
    * - Accumulator
      - Pipelined FP32 adder (``eri_fp_add``, three stages) that adds each primitive's targets into the contracted sums.
    * - Coefficient registers
-     - The 28 coefficient words of the running primitive, and A-B and C-D of the running quartet and of the next one.
+     - Two sets of the 28 coefficient words and the nine Boys values, one for the running primitive and one for the next, and A-B and C-D of the running quartet.
    * - Staging slot
      - One record and, for a primitive, its nine Boys values, held while the current primitive runs.
    * - Test and clocking
      - A BIST engine for the eight banks, a root clock gate and one clock gate for each pipe (``eri_clock_gate``).
 
 The lane holds the next primitive's record and Boys values while the current
-one runs, so a primitive never waits for its feed. A quartet header's A-B and
-C-D are moved into their own registers when the header arrives, beside those
-of the quartet that is running, so the staging slot is free at once for the
-next quartet's first primitive.
+one runs, so a primitive never waits for its feed. The set-up of the next
+primitive runs on pipe 0 into the free coefficient set while the walker is
+still on the current one, and its chains follow the current primitive's tail
+into the slots without a drain. A class whose scratch map would let an early
+block of the next primitive overwrite a word that the current one still reads
+within the reuse window waits for the current primitive to drain instead. The
+generator marks these classes, and (dd|dd) is not among them. A quartet header
+waits in the staging slot until the running quartet has sent its last
+integral, so the next quartet's first primitive arrives only after that.
 
 Every data and control port of the lane is registered inside the lane. The
 exceptions are ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan
-ports. Because ``res_ready`` is registered and the HRR streams its results
-straight from the pipes, the lane keeps a skid buffer for the results in
-flight when ``res_ready`` falls.
+ports. ``res_valid``, ``res_last`` and ``res_data`` leave from an output
+register, and ``res_ready`` only selects whether that register and the FIFO
+head advance, so its path from the pin is one select in front of flops. The
+eight-beat output FIFO takes the final results still in the pipes when
+``res_ready`` falls, because the HRR issues a final step only while the FIFO
+has room for every result in flight.
 
 Hub and west end
 ~~~~~~~~~~~~~~~~
@@ -239,20 +247,42 @@ step that starts in cycle 6 takes the word from the register. The limit of 7
 then holds only through that forwarding.
 
 The chain bypass gives the next FMA of a chain its addend four cycles after the
-previous one started, so each pipe needs at least four chains in flight. The
-sequencer interleaves enough independent chains to cover the pipe and the
-7-cycle bank dependency. Its reservation table keeps reads, write-backs and
-the accumulator's accesses from meeting on a bank in one cycle. The lane
-carries an assertion that no step reads an element earlier than 7 cycles after
-the step that wrote it.
+previous one started, so each pipe needs at least four chains in flight. Each
+pipe has six chain slots, and the chain queue loads one chain into each pipe
+in a cycle. A pipe issues, in each cycle, the step of a slot whose previous
+step started four or more cycles before and whose bank read and write-back
+find their banks free. Steps that have waited seven cycles go first. A step
+whose source is still in flight keeps its bank read but is dropped, so the
+comparison with the chains in flight does not delay the bank address. The
+reservation table keeps reads, write-backs and the accumulator's accesses from
+meeting on a bank in one cycle. At most 32 chains are in flight between the
+oldest chain not yet retired and the newest one loaded, and the scratch map
+frees a block only 32 chains after its last reader.
 
 Every chain result, m = 0 targets included, is written back in cycle 5, because
 later VRR steps of the same primitive read the targets. The accumulator runs
 its own read, add and write in slots of the reservation table once a target's
-last reader has been issued. The HRR starts only after the last primitive's
-sums are written. It streams the final results straight from the pipes to
-``res_*``, 32 bits per pipe and cycle, behind a header beat, so no drain phase
-holds the banks.
+last reader has been issued. A target chain issues its last step only while
+the accumulator's queue has room for every target in flight.
+
+The HRR starts only after the last primitive's sums are written. Its walker
+produces two steps a cycle in program order into a queue of six. At the top
+level of a step, the walk visits only the intermediates that the next level
+reads, so no cycle is spent on a skipped one. The two oldest steps issue
+together, one on each pipe, when their four operands find free banks. Every
+queued step reads an operand ahead into a hold register when the operand's bank
+is free and its producer has been written, and an operand that an older step
+reads in the same cycle is shared. Pipe 1 may take the third step past a
+blocked second one when neither is a final step and the third neither reads
+nor overwrites a word of the second. The final steps stay in order and stream
+to ``res_*``, 32 bits per pipe and cycle, behind a header beat, so no drain
+phase holds the banks.
+
+The lane carries two assertions on the bank traffic. No write-back reaches a
+word that a pipe or the accumulator read in the six cycles before it, which
+holds because a later chain never reuses a word that soon, so such a read came
+before the write-back that it needed. No two accesses meet on one bank in a
+cycle.
 
 Scratch map
 -----------
@@ -306,8 +336,8 @@ but offers the pipes fewer independent chains. The bank map has to place the
 words so that the reservation table seldom finds two accesses on one bank.
 
 The lane's schedule generator produces the bank map and the sequencer tables,
-and its report lists every class. The integrator copies the (dd|dd) row of
-that report into this table.
+and its report lists every class. It frees each block 32 chains after its last
+reader, the lane's reuse window. The (dd|dd) row of its report is below.
 
 .. list-table:: (dd|dd) from the schedule generator's report
    :header-rows: 1
@@ -315,15 +345,15 @@ that report into this table.
    * - Item
      - Words or count
    * - Sums
-     - to be filled from the generator's report
+     - 961
    * - VRR live peak
-     - to be filled from the generator's report
-   * - VRR words used, with the sums
-     - to be filled from the generator's report
+     - 790
+   * - VRR words used, with the sums and a ring of 32 targets
+     - 2,023
    * - HRR words used
-     - to be filled from the generator's report
+     - 1,759
    * - VRR FMAs
-     - to be filled from the generator's report
+     - 8,122
 
 Operation counts
 ----------------
@@ -979,3 +1009,70 @@ follows: [a b|c d] = fma(CD_i, [a b|c d'], [a b|c+1_i d']) with i = i(d) and
 d' = d - 1_i. Again exactly the needed intermediate values are computed, each
 once. For lb = 0 or ld = 0 that side has no step, and a class with both
 zero sends its sums.
+
+Lane port budgets
+-----------------
+
+Every lane port is registered inside the lane, and the hub registers what it
+sends to a lane and what it takes from one. A lane input therefore runs from a
+hub register across the north channel, and a lane output from a lane register
+across the south channel into a hub register. The lane's constraints split each
+1.111 ns period between the top's part (outside) and the lane's part (inside)
+as follows, in every mode and with the 33 ps of setup uncertainty taken from the
+lane's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Ports
+     - Outside
+     - Inside
+   * - Input
+     - ``feed_valid``, ``feed_data``, ``res_ready``, ``bist_start``, ``bist_select``, ``rst_n``, ``scan_in``
+     - 600 ps
+     - 478 ps
+   * - Output
+     - ``feed_credit``, ``res_*``, ``fma_issue``, ``bist_busy``, ``bist_done``, ``bist_fail``, ``bist_address``, ``scan_out``
+     - 550 ps
+     - 528 ps
+
+The outside share is sized for a channel of up to 1 mm at the slow corner with
+5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Input
+     - Output
+   * - Hub register clock to output
+     - 60 ps
+     -
+   * - 1 mm of M4 and M6 with repeaters every 100 um, about 35 ps each
+     - 350 ps
+     - 350 ps
+   * - 5% derate on the channel
+     - 20 ps
+     - 20 ps
+   * - Hub logic after or before its register, and setup
+     -
+     - 100 ps
+   * - Detours around the bank row and the hub's macros, clock skew between the levels
+     - 170 ps
+     - 80 ps
+   * - Outside
+     - 600 ps
+     - 550 ps
+
+Inside, a lane input needs an input buffer and a register's setup and an output
+needs a register's clock to output and a buffer to the pin, about 150 ps each,
+so the lane's share keeps more than 300 ps in hand for the wire from a pin to a
+register deep in the lane. Only ``test_mode`` and ``scan_en`` have no budget,
+since each mode holds them constant.
+
+In the first placement of the top, ``feed_valid`` reached the lanes 270 to
+510 ps after the clock edge and ``res_ready`` 250 to 430 ps. ``feed_data``
+passes a select after the dispatcher's register and reached lane 0 at 620 ps,
+and the FIFO's logic behind ``res_valid`` took 560 ps after the lane 0 pin. Both
+are over their share, and the hub must register them closer to the lanes.

@@ -1,0 +1,321 @@
+# Sungazer-ERI layout flow
+
+THREADS ?= 8
+SOURCE ?= rtl
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM)/lib/NLDM
+LANE := build/lane
+TOP := build/top
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# sources
+ifeq ($(SOURCE),standin)
+LANE_RTL := build/flow_standin/eri_lane.sv
+TOP_RTL := build/flow_standin/eri_lane.sv build/flow_standin/eri_top.sv
+else
+LANE_RTL := $(shell python3 scripts/design_files.py designs/eri_lane.json)
+TOP_RTL := $(shell python3 scripts/design_files.py designs/eri_top.json)
+endif
+
+# slow-corner libraries for synthesis, macros last
+VTS := LVT RVT
+LAYOUT_VTS := LVT RVT SLVT
+KIT_LIBS = $(foreach vt,$(if $(2),$(2),$(VTS)),$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+LANE_MACRO_LIBS := $(NLDM)/fakeram7_256x32.lib
+TOP_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DLL* DHL* ICGx*DC*
+
+COMMON := $(wildcard flow/common/*.tcl)
+MODES := func shift capture bist
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
+	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
+	FLOW_LANE_SUMMARY=$(LANE)/synth/summary.tcl FLOW_TOP_SUMMARY=$(TOP)/synth/summary.tcl \
+	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt \
+	FLOW_EXTRA_LEFS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane.lef)" \
+	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane_SS.lib)"
+
+# run one layout script, keep its log, and show the end of it on failure
+define run_layout
+	@echo "== $(1) $(2)"
+	@mkdir -p build/$(1)
+	@start=$$(date +%s); \
+	if env $(call LAYOUT_ENV,$(1)) $(LAYOUT_RUN) $(3) > build/$(1)/$(2).log 2>&1; then \
+		echo "   $(1) $(2) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -40 build/$(1)/$(2).log; echo "   $(1) $(2) FAILED (build/$(1)/$(2).log)"; exit 1; \
+	fi
+endef
+
+.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan lane-pdn lane-gpl lane-dpl lane-abstract \
+	lane-timing lane-equiv top top-synth top-floorplan top-scan top-pdn top-gpl top-dpl top-timing \
+	top-ci lane-ci-selftest check check-floorplan early images status clean-lane clean-top ci ci-bench
+
+all: lane top
+
+# ---------------------------------------------------------------- synthesis
+$(LANE)/synth.hash: FORCE
+	@scripts/stage_hash.sh $@ "$(SOURCE) $(VTS) $(SYNTH_DONT_USE)" $(LANE_RTL) constraints/eri_lane.sdc $(SYNTH_SCRIPT) tools/synth_summary.py
+
+$(LANE)/synth.done: $(LANE)/synth.hash
+	@echo "== lane synthesis"
+	@rm -rf $(LANE)/synth && mkdir -p $(LANE)/synth
+	@SYNTH_TOP=eri_lane SYNTH_OUT=$(LANE)/synth THREADS=$(THREADS) \
+		SYNTH_LIBS="$(call KIT_LIBS,SS) $(LANE_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		SYNTH_BLACKBOX="" SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/eri_lane.sdc \
+		$(SYNTH_RUN) > $(LANE)/synth/synth.log 2>&1 || { tail -30 $(LANE)/synth/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(LANE)/synth/synth_cells.txt lane $(LANE)/synth/summary.tcl $(LANE)/synth/units.txt $(CELL_LEFS)
+	@touch $@
+
+$(TOP)/synth.hash: FORCE
+	@scripts/stage_hash.sh $@ "$(SOURCE) $(VTS) $(SYNTH_DONT_USE)" $(TOP_RTL) constraints/eri_top.sdc $(SYNTH_SCRIPT) tools/synth_summary.py
+
+$(TOP)/synth.done: $(TOP)/synth.hash
+	@echo "== top synthesis"
+	@rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
+	@SYNTH_TOP=eri_top SYNTH_OUT=$(TOP)/synth THREADS=$(THREADS) \
+		SYNTH_LIBS="$(call KIT_LIBS,SS) $(TOP_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		SYNTH_BLACKBOX="eri_lane" SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/eri_top.sdc \
+		$(SYNTH_RUN) > $(TOP)/synth/synth.log 2>&1 || { tail -30 $(TOP)/synth/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(TOP)/synth/synth_cells.txt top $(TOP)/synth/summary.tcl $(TOP)/synth/units.txt $(CELL_LEFS)
+	@touch $@
+
+lane-synth: $(LANE)/synth.done
+top-synth: $(TOP)/synth.done
+
+# ---------------------------------------------------------------- lane layout
+$(LANE)/floorplan.hash: FORCE $(LANE)/synth.done $(TOP)/synth.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/synth/synth.v $(LANE)/synth/summary.tcl $(TOP)/synth/summary.tcl \
+		flow/lane/floorplan.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/floorplan.done: $(LANE)/floorplan.hash
+	$(call run_layout,lane,floorplan,flow/lane/floorplan.tcl)
+	@touch $@
+
+$(LANE)/scan.hash: FORCE $(LANE)/floorplan.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/floorplan.odb flow/lane/scan.tcl $(COMMON)
+$(LANE)/scan.done: $(LANE)/scan.hash
+	$(call run_layout,lane,scan,flow/lane/scan.tcl)
+	@touch $@
+
+$(LANE)/pdn.hash: FORCE $(LANE)/scan.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/scan.odb flow/lane/pdn.tcl $(COMMON)
+$(LANE)/pdn.done: $(LANE)/pdn.hash
+	$(call run_layout,lane,pdn,flow/lane/pdn.tcl)
+	@touch $@
+
+$(LANE)/gpl.hash: FORCE $(LANE)/pdn.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/pdn.odb flow/lane/gpl.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/gpl.done: $(LANE)/gpl.hash
+	$(call run_layout,lane,gpl,flow/lane/gpl.tcl)
+	@touch $@
+
+$(LANE)/dpl.hash: FORCE $(LANE)/gpl.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/gpl.odb flow/lane/dpl.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/dpl.done: $(LANE)/dpl.hash
+	$(call run_layout,lane,dpl,flow/lane/dpl.tcl)
+	@touch $@
+
+$(LANE)/abstract.hash: FORCE $(LANE)/dpl.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/dpl.odb flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/abstract.done: $(LANE)/abstract.hash
+	@mkdir -p $(LANE)/abstract
+	$(call run_layout,lane,abstract_SS,flow/lane/abstract.tcl)
+	@echo "== lane abstract FF"; env FLOW_CORNER=FF $(call LAYOUT_ENV,lane) $(LAYOUT_RUN) flow/lane/abstract.tcl > $(LANE)/abstract_FF.log 2>&1 || { tail -20 $(LANE)/abstract_FF.log; exit 1; }
+	@echo "== lane abstract TT"; env FLOW_CORNER=TT $(call LAYOUT_ENV,lane) $(LAYOUT_RUN) flow/lane/abstract.tcl > $(LANE)/abstract_TT.log 2>&1 || { tail -20 $(LANE)/abstract_TT.log; exit 1; }
+	@touch $@
+
+$(LANE)/timing.hash: FORCE $(LANE)/dpl.done
+	@scripts/stage_hash.sh $@ "$(MODES)" $(LANE)/dpl.odb flow/common/timing.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/timing.done: $(LANE)/timing.hash
+	@for mode in $(MODES); do \
+		env FLOW_MODE=$$mode $(call LAYOUT_ENV,lane) $(LAYOUT_RUN) flow/common/timing.tcl > $(LANE)/timing_$$mode.log 2>&1 \
+			|| { tail -20 $(LANE)/timing_$$mode.log; exit 1; }; \
+		cat $(LANE)/timing_$$mode.summary; \
+	done
+	@touch $@
+
+lane-floorplan: $(LANE)/floorplan.done
+lane-scan: $(LANE)/scan.done
+lane-pdn: $(LANE)/pdn.done
+lane-gpl: $(LANE)/gpl.done
+lane-dpl: $(LANE)/dpl.done
+lane-abstract: $(LANE)/abstract.done
+lane-timing: $(LANE)/timing.done
+lane: lane-abstract lane-timing
+
+# ---------------------------------------------------------------- top layout
+TOP_LANE_VIEWS := $(LANE)/abstract/eri_lane.lef $(LANE)/abstract/eri_lane_SS.lib $(LANE)/scan_chains.txt
+
+$(TOP)/floorplan.hash: FORCE $(TOP)/synth.done $(LANE)/abstract.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/synth/synth.v $(TOP_LANE_VIEWS) flow/top/floorplan.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/floorplan.done: $(TOP)/floorplan.hash
+	$(call run_layout,top,floorplan,flow/top/floorplan.tcl)
+	@touch $@
+
+$(TOP)/scan.hash: FORCE $(TOP)/floorplan.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/floorplan.odb flow/top/scan.tcl $(COMMON)
+$(TOP)/scan.done: $(TOP)/scan.hash
+	$(call run_layout,top,scan,flow/top/scan.tcl)
+	@touch $@
+
+$(TOP)/pdn.hash: FORCE $(TOP)/scan.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/scan.odb flow/top/pdn.tcl $(COMMON)
+$(TOP)/pdn.done: $(TOP)/pdn.hash
+	$(call run_layout,top,pdn,flow/top/pdn.tcl)
+	@touch $@
+
+$(TOP)/gpl.hash: FORCE $(TOP)/pdn.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/pdn.odb $(TOP_LANE_VIEWS) flow/top/gpl.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/gpl.done: $(TOP)/gpl.hash
+	$(call run_layout,top,gpl,flow/top/gpl.tcl)
+	@touch $@
+
+$(TOP)/dpl.hash: FORCE $(TOP)/gpl.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/gpl.odb flow/top/dpl.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/dpl.done: $(TOP)/dpl.hash
+	$(call run_layout,top,dpl,flow/top/dpl.tcl)
+	@touch $@
+
+$(TOP)/timing.hash: FORCE $(TOP)/dpl.done
+	@scripts/stage_hash.sh $@ "$(MODES)" $(TOP)/dpl.odb flow/common/timing.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/timing.done: $(TOP)/timing.hash
+	@for mode in $(MODES); do \
+		env FLOW_MODE=$$mode $(call LAYOUT_ENV,top) $(LAYOUT_RUN) flow/common/timing.tcl > $(TOP)/timing_$$mode.log 2>&1 \
+			|| { tail -20 $(TOP)/timing_$$mode.log; exit 1; }; \
+		cat $(TOP)/timing_$$mode.summary; \
+	done
+	@touch $@
+
+top-floorplan: $(TOP)/floorplan.done
+top-scan: $(TOP)/scan.done
+top-pdn: $(TOP)/pdn.done
+top-gpl: $(TOP)/gpl.done
+top-dpl: $(TOP)/dpl.done
+top-timing: $(TOP)/timing.done
+top: top-dpl top-timing
+
+FORCE:
+
+# ---------------------------------------------------------------- checks
+# constraints, macros and supplies of the lane after global placement, in every mode
+$(LANE)/ci.done: $(LANE)/gpl.done flow/common/ci_checks.tcl
+	@for mode in $(MODES); do \
+		env FLOW_MODE=$$mode FLOW_CHECK_STAGE=gpl $(call LAYOUT_ENV,lane) $(LAYOUT_RUN) flow/common/ci_checks.tcl \
+			> $(LANE)/ci_$$mode.log 2>&1; status=$$?; \
+		grep -E '^(CHECK FAIL|checks of)' $(LANE)/ci_$$mode.log; \
+		[ $$status -eq 0 ] || { echo "lane checks FAILED in mode $$mode ($(LANE)/ci_$$mode.log)"; exit 1; }; \
+	done
+	@touch $@
+
+$(TOP)/ci.done: $(TOP)/gpl.done flow/common/ci_checks.tcl
+	@for mode in $(MODES); do \
+		env FLOW_MODE=$$mode FLOW_CHECK_STAGE=gpl $(call LAYOUT_ENV,top) $(LAYOUT_RUN) flow/common/ci_checks.tcl \
+			> $(TOP)/ci_$$mode.log 2>&1; status=$$?; \
+		grep -E '^(CHECK FAIL|checks of)' $(TOP)/ci_$$mode.log; \
+		[ $$status -eq 0 ] || { echo "top checks FAILED in mode $$mode ($(TOP)/ci_$$mode.log)"; exit 1; }; \
+	done
+	@touch $@
+
+lane-ci: $(LANE)/ci.done
+	@echo "lane-ci passed"
+top-ci: $(TOP)/ci.done
+	@echo "top-ci passed"
+
+# equivalence of the lane's last netlist with the RTL, scan held off
+EQ_NETLIST ?= $(LANE)/gpl.v
+lane-equiv: $(LANE)/gpl.done
+	@EQ_DIR=$(LANE)/eq EQ_TOP=eri_lane EQ_LIBS="$(call KIT_LIBS,SS,$(LAYOUT_VTS)) $(LANE_MACRO_LIBS)" EQ_REMOVE=scan_out \
+		EQ_FILES="$(LANE_RTL)" EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(LANE)/synth/stages EQ_CLOCKS="'clk'" \
+		THREADS=$(THREADS) $(EQUIV_RUN)
+
+# sign-off's early checks: constraints in every mode and corner, and taps
+early: $(LANE)/dpl.done $(TOP)/synth.done
+	signoff run signoff/eri_lane.toml --early $(LANE)/dpl.def
+	signoff run signoff/eri_top.toml --early $(if $(wildcard $(TOP)/dpl.done),$(TOP)/dpl.def,$(TOP)/synth/synth.v)
+
+# floorplan and scan targets held against the placed levels
+check-floorplan: $(LANE)/dpl.done
+	python3 scripts/check_floorplan.py --level lane --def $(LANE)/dpl.def --chains $(LANE)/scan_chains.txt \
+		--settings flow/common/settings.tcl --lef $(PLATFORM)/lef/fakeram7_256x32.lef
+	@if [ -f $(TOP)/dpl.done ]; then \
+		python3 scripts/check_floorplan.py --level top --def $(TOP)/dpl.def --chains $(TOP)/scan_chains.txt \
+			--settings flow/common/settings.tcl --lef $(LANE)/abstract/eri_lane.lef \
+			--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef; \
+	fi
+
+check: lane-ci lane-ci-selftest check-floorplan
+
+# continuous integration: both benches with the top's mutants, the lane through global
+# placement with its checks, equivalence with the RTL, early sign-off and the floorplan check
+CI := build/ci
+ci-bench:
+	signoff run signoff/eri_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/lane_bench
+	signoff run signoff/eri_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/top_bench
+
+ci: ci-bench
+	$(MAKE) lane-ci lane-ci-selftest
+	$(MAKE) lane-equiv
+	$(MAKE) check-floorplan early
+	@echo "ci passed"
+
+# pictures of the placed levels
+IMAGE_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_IMAGE_DEF=build/$(1)/dpl.def \
+	FLOW_IMAGE=build/$(1)/placed.png FLOW_IMAGE_RESOLUTION=$(2) \
+	FLOW_EXTRA_LEFS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane.lef)"
+images: $(LANE)/dpl.done $(TOP)/dpl.done
+	@mkdir -p runs
+	env $(call IMAGE_ENV,lane,0.22) $(VIEWER_RUN) flow/common/image.tcl > $(LANE)/image.log 2>&1
+	env $(call IMAGE_ENV,top,0.22) $(VIEWER_RUN) flow/common/image.tcl > $(TOP)/image.log 2>&1
+	python3 scripts/shrink_png.py $(LANE)/placed.png runs/lane_placed.png
+	python3 scripts/shrink_png.py $(TOP)/placed.png runs/top_placed.png
+	@ls -la runs/*.png
+
+status:
+	@cat build/flow/STATUS.txt
+
+clean-lane:
+	rm -rf $(LANE)
+clean-top:
+	rm -rf $(TOP)
+
+# the checks' own test: each broken input must fail lane-ci's checks
+CI_FAULTS := turned_macro overlapping_macros unconnected_supply
+lane-ci-selftest: $(LANE)/gpl.done
+	@rm -rf $(LANE)/selftest && mkdir -p $(LANE)/selftest
+	@for fault in $(CI_FAULTS); do \
+		mkdir -p $(LANE)/selftest/$$fault; \
+		env FLOW_FAULT=$$fault FLOW_FAULT_DIR=$(LANE)/selftest/$$fault $(call LAYOUT_ENV,lane) \
+			$(LAYOUT_RUN) flow/common/ci_faults.tcl > $(LANE)/selftest/$$fault.log 2>&1 || exit 1; \
+		if env FLOW_MODE=func FLOW_BUILD=$(LANE)/selftest/$$fault $(filter-out FLOW_BUILD=%,$(call LAYOUT_ENV,lane)) \
+			$(LAYOUT_RUN) flow/common/ci_checks.tcl > $(LANE)/selftest/$$fault.check.log 2>&1; then \
+			echo "selftest: $$fault was NOT caught"; exit 1; \
+		fi; \
+		echo "selftest: $$fault caught: $$(grep -m1 '^CHECK FAIL' $(LANE)/selftest/$$fault.check.log)"; \
+	done
+	@sed 's/^set_output_delay {\*}$$outside -max $$output_outside $$lane_outputs/set_output_delay {*}$$outside -max $$output_outside [get_ports {feed_credit res_valid res_last fma_issue* bist_* scan_out*}]/' \
+		constraints/eri_lane.sdc > $(LANE)/selftest/unconstrained.sdc
+	@echo 'set_false_path -hold -to [get_ports no_such_port]' | cat constraints/eri_lane.sdc - > $(LANE)/selftest/unmatched.sdc
+	@for sdc in unconstrained unmatched; do \
+		if env FLOW_MODE=func FLOW_SDC=$(LANE)/selftest/$$sdc.sdc $(filter-out FLOW_SDC=%,$(call LAYOUT_ENV,lane)) \
+			$(LAYOUT_RUN) flow/common/ci_checks.tcl > $(LANE)/selftest/$$sdc.check.log 2>&1; then \
+			echo "selftest: $$sdc constraints were NOT caught"; exit 1; \
+		fi; \
+		echo "selftest: $$sdc constraints caught: $$(grep -m1 '^CHECK FAIL' $(LANE)/selftest/$$sdc.check.log | cut -c1-120)"; \
+	done
+	@sed -E '0,/(fakeram7_256x32 \+ (FIRM|PLACED|FIXED) \( [0-9]+ [0-9]+ \)) N/s//\1 E/' $(LANE)/gpl.def > $(LANE)/selftest/turned.def
+	@if python3 scripts/check_floorplan.py --level lane --def $(LANE)/selftest/turned.def --chains $(LANE)/scan_chains.txt \
+		--settings flow/common/settings.tcl --lef $(PLATFORM)/lef/fakeram7_256x32.lef > $(LANE)/selftest/turned.check.log 2>&1; then \
+		echo "selftest: a turned bank was NOT caught by the floorplan check"; exit 1; \
+	fi
+	@echo "selftest: turned bank caught by the floorplan check: $$(grep -m1 '^FAIL' $(LANE)/selftest/turned.check.log)"
+	@echo "lane-ci-selftest passed: every fault was caught"

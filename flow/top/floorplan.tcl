@@ -1,0 +1,167 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common strip.tcl]
+
+read_verilog $::env(FLOW_NETLIST)
+link_design eri_top
+read_mode flow
+set_wire_values
+set_dont_use $dont_use_cells
+
+proc master_of {cell} { [odb::dbBlock_findInst [ord::get_db_block] [get_full_name $cell]] getMaster }
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# find the partitions and hub macros by master
+set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == eri_lane"] {get_full_name $cell}]]
+set grids [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $top_grid_master"] {get_full_name $cell}]]
+set fifos [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $top_fifo_master"] {get_full_name $cell}]]
+if {[llength $lanes] != 4 || [llength $grids] != 2 || [llength $fifos] != 2} {
+    error "top floorplan: found [llength $lanes] lanes, [llength $grids] grid and [llength $fifos] FIFO SRAMs"
+}
+lassign [master_size eri_lane] lane_w lane_h
+lassign [master_size $top_grid_master] grid_w grid_h
+lassign [master_size $top_fifo_master] fifo_w fifo_h
+
+# cell area with scan of each region, by instance name
+proc region_of {name} {
+    global top_west_units top_boys_units top_dispatch_units
+    foreach {region units} [list west $top_west_units boys $top_boys_units dispatch $top_dispatch_units] {
+        foreach unit $units {
+            if {[string match "$unit.*" $name] || [string match "$unit/*" $name]} { return $region }
+        }
+    }
+    return hub
+}
+set area [dict create west 0.0 boys 0.0 dispatch 0.0 hub 0.0]
+foreach cell [get_cells *] {
+    set master [master_of $cell]
+    if {[$master isBlock]} continue
+    set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set twin [expr {[string match DFF* [$master getName]] ? [string map {DFFHQNx SDFHx DFFLQNx SDFLx} [$master getName]] : ""}]
+    if {$twin ne "" && [[ord::get_db] findMaster $twin] ne "NULL"} {
+        lassign [master_size $twin] twin_w twin_h
+        set cell_area [expr {$twin_w * $twin_h}]
+    }
+    dict set area [region_of [get_full_name $cell]] [expr {[dict get $area [region_of [get_full_name $cell]]] + $cell_area}]
+}
+# cells of no named unit are shared between the two hub columns
+set shared [expr {[dict get $area hub] / 2.0}]
+dict set area boys [expr {[dict get $area boys] + $shared}]
+dict set area dispatch [expr {[dict get $area dispatch] + $shared}]
+
+# strip height from the hardened lane and the channels
+set height [expr {$lane_h + $channel_north + $channel_south}]
+set core_h [expr {$height - 2 * $lane_core_margin}]
+set west_w [snap_up [expr {max([dict get $area west] / $util_target / $core_h, $west_min_width)}] 0.216]
+set column_a_min [expr {2 * $grid_w + 4 * $macro_halo}]
+set column_b_min [expr {2 * $fifo_w + 3 * $macro_halo}]
+set boys_w [expr {[dict get $area boys] / $util_target / $core_h}]
+set dispatch_w [expr {[dict get $area dispatch] / $util_target / ($core_h - $fifo_h - 2 * $macro_halo)}]
+set column_a [snap_up [expr {$column_a_min + $boys_w}] 0.216]
+set column_b [snap_up [expr {max($column_b_min, $dispatch_w)}] 0.216]
+set hub_w [expr {$column_a + $column_b}]
+
+# check each hub column's macros and channels against the strip height
+set columns [dict create grid [expr {$grid_h + 2 * $macro_halo + $channel_north + $channel_south}] \
+                 dispatch [expr {$fifo_h + 2 * $macro_halo + 30.0 + $channel_north + $channel_south}]]
+dict for {name need} $columns {
+    puts [format "column %s: %.2f um of macros and channels in a strip of %.2f um" $name $need $height]
+    if {$need > $height + 1e-6} {
+        error [format "top floorplan: the %s column needs %.2f um, the strip is %.2f um" $name $need $height]
+    }
+}
+
+# die: west end, lane 0, lane 1, hub, lane 2, lane 3, each parted by a channel
+set margin $lane_core_margin
+set x [expr {$margin + $west_w + $channel_between}]
+set lane_x {}
+foreach slot {0 1 hub 2 3} {
+    if {$slot eq "hub"} {
+        set hub_x [snap_down $x $site_width]
+        set x [expr {$hub_x + $hub_w + $channel_between}]
+    } else {
+        lappend lane_x [snap_down $x $site_width]
+        set x [expr {[lindex $lane_x end] + $lane_w + $channel_between}]
+    }
+}
+set width [snap_up [expr {$x + $margin}] 0.216]
+puts [format "strip: %.2f x %.2f um, aspect %.2f; west end %.2f um, hub %.2f um (columns %.2f and %.2f)" \
+          $width $height [expr {$width / $height}] $west_w $hub_w $column_a $column_b]
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# lanes between the north and south channels, unmirrored
+set lane_y [snap_up $channel_south $row_height]
+foreach lane $lanes x $lane_x {
+    place_macro -macro_name $lane -location [list $x $lane_y] -orientation R0 -exact
+}
+
+# grid SRAMs back to back with their pins outwards, the Boys unit beside them to the west
+# The Boys unit gets its own width beside the SRAMs rather than the space above and below
+# them, which would split its FMA pipe in two.
+set grid_y [snap_up [expr {$channel_south + ($height - $channel_south - $channel_north - $grid_h) / 2.0}] $row_height]
+set grid_x [snap_down [expr {$hub_x + $column_a - 2 * $grid_w - $macro_halo}] $site_width]
+place_macro -macro_name [lindex $grids 0] -location [list $grid_x $grid_y] -orientation R0 -exact
+place_macro -macro_name [lindex $grids 1] -location [list [expr {$grid_x + $grid_w}] $grid_y] -orientation MY -exact
+
+# FIFO SRAMs side by side in the south of the second column, dispatcher above them
+set column_b_x [expr {$hub_x + $column_a}]
+set fifo_y [snap_up [expr {$channel_south + $macro_halo}] $row_height]
+set fifo_x [snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $site_width]
+place_macro -macro_name [lindex $fifos 0] -location [list $fifo_x $fifo_y] -orientation R0 -exact
+place_macro -macro_name [lindex $fifos 1] -location [list [expr {$fifo_x + $fifo_w}] $fifo_y] -orientation MY -exact
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# keep the west-end units in the west end
+# Without a region the placer pulls the AHB slave towards the hub, and its address-phase
+# decode to ahb_hreadyout then crosses two lanes and back.
+set block [ord::get_db_block]
+set west_region [odb::dbRegion_create $block west_end]
+$west_region setRegionType INCLUSIVE
+odb::dbBox_create $west_region [ord::microns_to_dbu $margin] [ord::microns_to_dbu $margin] \
+    [ord::microns_to_dbu [expr {$margin + $west_w}]] [ord::microns_to_dbu [expr {$height - $margin}]]
+set west_group [odb::dbGroup_create $west_region west_end]
+set west_cells 0
+foreach inst [$block getInsts] {
+    if {[region_of [$inst getName]] eq "west"} {
+        $west_group addInst $inst
+        incr west_cells
+    }
+}
+puts "west end: $west_cells cells kept in a region of [format %.2f $west_w] um"
+
+# keep rows clear of partitions and SRAMs and add taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# pins: records north and integrals south over the dispatcher column, clk north centre, the rest west
+# The 263 record pins need more than the column's width on one layer, so they use M5 and M7.
+set hub_span [format "%.3f-%.3f" $column_b_x [expr {$column_b_x + $column_b}]]
+set centre [expr {$width / 2.0}]
+set_io_pin_constraint -pin_names [get_full_name [get_ports clk]] -region [format "top:%.3f-%.3f" [expr {$centre - 2}] [expr {$centre + 2}]]
+set_io_pin_constraint -pin_names [lmap port [get_ports rec_*] {get_full_name $port}] -region top:$hub_span
+set_io_pin_constraint -pin_names [lmap port [get_ports out_*] {get_full_name $port}] -region bottom:$hub_span
+set west_ports [get_ports {rst_n ahb_* tck tms tdi tdo tdo_en trst_n test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names [lmap port $west_ports {get_full_name $port}] -region left:*
+place_pins -hor_layers $top_pin_layer_horizontal -ver_layers $top_pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+# report the plan
+set plan_file [open $build/floorplan.txt w]
+puts $plan_file [format "die_um %.3f %.3f" $width $height]
+puts $plan_file [format "core_um %.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+puts $plan_file [format "aspect %.3f" [expr {$width / $height}]]
+puts $plan_file [format "regions_um west %.3f %.3f hub %.3f %.3f" $margin [expr {$margin + $west_w}] $hub_x [expr {$hub_x + $hub_w}]]
+set own [expr {[dict get $area west] + [dict get $area boys] + [dict get $area dispatch] + 2 * $grid_w * $grid_h + 2 * $fifo_w * $fifo_h}]
+puts $plan_file [format "utilization_with_scan %.4f" [expr {$own / (($west_w + $hub_w) * $core_h)}]]
+close $plan_file
+
+save_stage floorplan

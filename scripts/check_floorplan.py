@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+"""Hold a placed level's DEF and the flow's settings to the floorplan and scan targets."""
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+TURNED = {"E", "W", "FE", "FW"}
+NORTH_LANE = ["clk", "rst_n", "test_mode", "scan_en", "scan_in*", "feed_*", "bist_*", "fma_issue*"]
+SOUTH_LANE = ["res_*", "scan_out*"]
+WEST_TOP = ["rst_n", "ahb_*", "tck", "tms", "tdi", "tdo", "tdo_en", "trst_n", "test_mode", "scan_en",
+            "scan_in*", "scan_out*"]
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            value = match.group(2).strip("{}")
+            try:
+                settings[match.group(1)] = float(value)
+            except ValueError:
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for statement in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          statement, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components.append(dict(name=name.replace("\\", ""), master=master, status=status,
+                                   x=int(x) / units, y=int(y) / units, orient=orient))
+        elif re.search(r"-\s+\S+\s+\S+", statement):
+            name, master = re.search(r"-\s+(\S+)\s+(\S+)", statement).groups()
+            components.append(dict(name=name, master=master, status="UNPLACED", x=0, y=0, orient="N"))
+    pins = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    for statement in section.split(";"):
+        name = re.search(r"-\s+(\S+)", statement)
+        if not name:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        use = re.search(r"\+\s+USE\s+(\S+)", statement)
+        pins.append(dict(name=name.group(1).replace("\\", ""), layer=layer.group(1) if layer else None,
+                         x=int(place.group(1)) / units if place else None,
+                         y=int(place.group(2)) / units if place else None,
+                         use=use.group(1) if use else "SIGNAL"))
+    return die, components, pins
+
+
+def read_chains(path):
+    chains = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "chain":
+            chains.append(int(words[4]))
+    return chains
+
+
+def layer_number(name):
+    match = re.match(r"M(\d+)$", name or "")
+    return int(match.group(1)) if match else 0
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, text):
+        print(("PASS " if passed else "FAIL ") + text)
+        if not passed:
+            self.failures += 1
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def edge_of(pin, die):
+    distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
+                 "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=["lane", "top"], required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    platform = Path(__import__("os").environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef + [str(platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")])
+    limits = tomllib.loads(Path(f"signoff/eri_{args.level}.limits.toml").read_text())
+    die, components, pins = read_def(args.def_file)
+    margin = settings["lane_core_margin"]
+    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    checker = Checker()
+    print(f"checking {args.level}: {args.def_file}, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+
+    unknown = sorted({c["master"] for c in components if c["master"] not in sizes})
+    checker.check(not unknown, f"every master has a size ({', '.join(unknown[:5])})")
+    unplaced = [c["name"] for c in components if c["status"] == "UNPLACED"]
+    checker.check(not unplaced, f"every instance is placed ({len(unplaced)} unplaced)")
+
+    macros = [c for c in components if c["master"].startswith(("fakeram", "fakeregfile", "eri_lane"))]
+    cells = [c for c in components if c not in macros]
+    for macro in macros:
+        width, height = sizes.get(macro["master"], (0, 0))
+        macro["box"] = (macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
+
+    # macro orientation and keep-outs
+    turned = [m["name"] for m in macros if m["orient"] in TURNED]
+    checker.check(not turned, f"no macro is turned by 90 degrees ({' '.join(turned)})")
+    inside = [m["name"] for m in macros if not (m["box"][0] >= core[0] - 1e-3 and m["box"][1] >= core[1] - 1e-3
+                                               and m["box"][2] <= core[2] + 1e-3 and m["box"][3] <= core[3] + 1e-3)]
+    checker.check(not inside, f"every macro lies inside the core ({' '.join(inside)})")
+    halo = settings["macro_halo"] - 0.01
+    intruders = 0
+    for cell in cells:
+        width, height = sizes.get(cell["master"], (0, 0))
+        for macro in macros:
+            box = macro["box"]
+            if (cell["x"] < box[2] + halo and cell["x"] + width > box[0] - halo
+                    and cell["y"] < box[3] + halo and cell["y"] + height > box[1] - halo):
+                intruders += 1
+                break
+    checker.check(intruders == 0, f"no cell within the {settings['macro_halo']} um halo of a macro ({intruders} cells)")
+
+    # threshold flavours
+    slvt = sum(1 for c in cells if c["master"].endswith("_SL"))
+    share = slvt / max(1, len(cells))
+    checker.check(share <= settings["slvt_share_max"],
+                  f"SLVT cells {100 * share:.1f}% of the level's cells (at most {100 * settings['slvt_share_max']:.0f}%)")
+
+    # utilization of the level's own cells and macros
+    def area(items):
+        return sum(sizes[i["master"]][0] * sizes[i["master"]][1] for i in items if i["master"] in sizes)
+
+    # The hub's macro columns set the top's own width, so its figure may sit further below
+    low = settings["util_target"] - settings["util_tolerance" if args.level == "lane" else "util_tolerance_top"]
+    high = settings["util_target"] + settings["util_growth"]
+    if args.level == "lane":
+        region = (core[2] - core[0]) * (core[3] - core[1])
+        utilization = (area(cells) + area(macros)) / region
+    else:
+        lanes = sorted((m for m in macros if m["master"] == "eri_lane"), key=lambda m: m["x"])
+        gap = settings["channel_between"]
+        spans = [(core[0], lanes[0]["box"][0] - gap), (lanes[1]["box"][2] + gap, lanes[2]["box"][0] - gap)]
+        own = [i for i in components if i["master"] != "eri_lane" and any(a <= i["x"] < b for a, b in spans)]
+        region = sum(b - a for a, b in spans) * (core[3] - core[1])
+        utilization = area(own) / region
+    checker.check(low <= utilization <= high,
+                  f"utilization {100 * utilization:.1f}% within {100 * low:.0f}% to {100 * high:.0f}% "
+                  f"(target {100 * settings['util_target']:.0f}%, taps and repair buffers included)")
+
+    # pins by interface edge, and layers
+    signal_pins = [p for p in pins if p["use"] not in ("POWER", "GROUND") and p["x"] is not None]
+    top_layer = layer_number(limits["routing"]["top_layer"])
+    supply_layer = layer_number(limits["routing"]["top_supply_layer"])
+    high_pins = [p["name"] for p in signal_pins if layer_number(p["layer"]) > top_layer]
+    checker.check(not high_pins, f"signal pins at or below {limits['routing']['top_layer']} ({len(high_pins)} above)")
+    supply_pins = [p for p in pins if p["use"] in ("POWER", "GROUND")]
+    high_supply = [p["name"] for p in supply_pins if layer_number(p["layer"]) > supply_layer]
+    checker.check(not high_supply, f"supply pins at or below {limits['routing']['top_supply_layer']}")
+    level_layer = settings["lane_top_layer"] if args.level == "lane" else settings["top_signal_layer"]
+    checker.check(level_layer == limits["routing"]["top_layer"],
+                  f"flow's top signal layer {level_layer} is the limits' {limits['routing']['top_layer']}")
+
+    wrong = []
+    if args.level == "lane":
+        for pin in signal_pins:
+            side = "north" if matches(pin["name"], NORTH_LANE) else "south" if matches(pin["name"], SOUTH_LANE) else None
+            if side and edge_of(pin, die) != side:
+                wrong.append(f"{pin['name']}:{edge_of(pin, die)}")
+        checker.check(not wrong, f"feed, control and scan-in pins north, results and scan-out south ({' '.join(wrong[:5])})")
+        banks = sorted((m for m in macros if m["master"] == settings["lane_bank_master"]), key=lambda m: m["x"])
+        row = len(banks) == 8 and len({round(m["y"], 3) for m in banks}) == 1
+        row = row and all(abs(m["box"][3] - core[3]) < 1.0 for m in banks)
+        checker.check(row, "eight banks in one row along the north edge of the core")
+        pairs = all(banks[2 * k]["orient"] == "N" and banks[2 * k + 1]["orient"] == "FN"
+                    and abs(banks[2 * k]["box"][2] - banks[2 * k + 1]["box"][0]) < 1e-3 for k in range(len(banks) // 2))
+        checker.check(pairs, "banks in back-to-back pairs with their pins outwards")
+        channels = [banks[2 * k + 2]["box"][0] - banks[2 * k + 1]["box"][2] for k in range(len(banks) // 2 - 1)]
+        checker.check(len(channels) == 3 and min(channels) >= settings["lane_bank_channel_min"],
+                      f"three pin channels of {' '.join(f'{c:.1f}' for c in channels)} um")
+    else:
+        lanes = sorted((m for m in macros if m["master"] == "eri_lane"), key=lambda m: m["x"])
+        grids = [m for m in macros if m["master"] == settings["top_grid_master"]]
+        column = (max(m["box"][2] for m in grids), lanes[2]["box"][0])
+        for pin in signal_pins:
+            edge = edge_of(pin, die)
+            if pin["name"] == "clk":
+                if edge != "north" or abs(pin["x"] - (die[0] + die[2]) / 2) > 5.0:
+                    wrong.append("clk")
+            elif pin["name"].startswith("rec_"):
+                if edge != "north" or not column[0] <= pin["x"] <= column[1]:
+                    wrong.append(pin["name"])
+            elif pin["name"].startswith("out_"):
+                if edge != "south" or not column[0] <= pin["x"] <= column[1]:
+                    wrong.append(pin["name"])
+            elif matches(pin["name"], WEST_TOP) and edge != "west":
+                wrong.append(pin["name"])
+        checker.check(not wrong, f"records north and integrals south of the dispatcher column, clk north centre, the rest west ({' '.join(wrong[:5])})")
+        order = [m["name"] for m in lanes]
+        checker.check(order == ["u_lane0", "u_lane1", "u_lane2", "u_lane3"] and lanes[1]["box"][2] < lanes[2]["box"][0],
+                      f"lanes west to east with the hub between lanes 1 and 2 ({' '.join(order)})")
+        hub = (lanes[1]["box"][2], lanes[2]["box"][0])
+        gaps = [lanes[k + 1]["box"][0] - lanes[k]["box"][2] for k in (0, 2)]
+        checker.check(all(g <= 10.0 + 1e-3 for g in gaps), f"channels between lanes at most 10 um ({' '.join(f'{g:.1f}' for g in gaps)})")
+        height = die[3] - die[1]
+        fifos = [m for m in macros if m["master"] == settings["top_fifo_master"]]
+        column = all(hub[0] <= m["box"][0] and m["box"][2] <= hub[1] for m in grids + fifos)
+        checker.check(column and len({round(m["y"], 3) for m in grids}) == 1,
+                      "grid SRAMs side by side in the hub, FIFO SRAMs in the hub")
+        checker.check(all(m["y"] < die[1] + height / 2 for m in fifos), "FIFO SRAMs in the south of the hub")
+        aspect = (die[2] - die[0]) / height
+        checker.check(abs(aspect - settings["strip_aspect"]) <= 0.5, f"strip aspect {aspect:.2f} near {settings['strip_aspect']:.0f}:1")
+        lane_h = lanes[0]["box"][3] - lanes[0]["box"][1]
+        checker.check(abs(height - lane_h - settings["channel_north"] - settings["channel_south"]) < 0.5,
+                      "strip height is the lane's height plus the north and south channels")
+
+    # scan chains
+    lengths = read_chains(args.chains)
+    expected = sum(1 for p in pins if re.match(r"scan_in\[\d+\]$", p["name"]))
+    checker.check(len(lengths) == expected, f"{len(lengths)} chains for {expected} scan inputs")
+    if lengths:
+        spread = (max(lengths) - min(lengths)) / min(lengths)
+        checker.check(spread <= settings["chain_balance"],
+                      f"chains of {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.2f}% "
+                      f"(at most {100 * settings['chain_balance']:.0f}%)")
+        checker.check(max(lengths) <= settings["chain_max_length"],
+                      f"longest chain {max(lengths)} flops (at most {settings['chain_max_length']:.0f})")
+        if max(lengths) > settings["chain_max_length"]:
+            needed = -(-sum(lengths) // int(settings["chain_max_length"]))
+            lanes = 4 if args.level == "top" else 1
+            print(f"note: {sum(lengths)} flops need {needed} chains at this level, "
+                  f"LANE_CHAINS {-(-needed // lanes)} or more")
+
+    print(f"{args.level}: {checker.failures} failed")
+    sys.exit(1 if checker.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,173 @@
+# Sungazer-ERI top level: implementation
+
+include = "signoff/eri_top.limits.toml"
+design = "designs/eri_top.json"
+
+[files]
+synth = "build/top/synth/synth.v"
+def = "build/top/dpl.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eri_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eri_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/eri_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/eri_top.sdc"]
+
+# Scan ports: 40% of the shift period while chains shift, 10% of the period at speed
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.1111]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.1111]
+
+# JTAG: 40% of the tck period outside, 20 ns outside shift and 10 ns in it
+[[timing.port]]
+name = "tdi"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "tms"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "tdo*"
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "tdi"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tms"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdo*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their at-speed budgets while chains shift
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+# The hardened lane, placed four times; views from its placed layout for now
+[[macro]]
+name = "eri_lane"
+lef = "build/lane/abstract/eri_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/abstract/eri_lane_SS.lib", typical = "build/lane/abstract/eri_lane_TT.lib", fast = "build/lane/abstract/eri_lane_FF.lib" }
+
+# Memories, each with the project's model
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# Chains are stitched by the layout flow after the first placement
+[[inserted]]
+hold = { scan_en = 0, scan_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan, and chains with their lockup latches are stitched by location after global placement; the RTL ties scan_out low"
+
+# Lockup latches where chains cross a partition or the tck segment
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches hold shift data for half a cycle across clock-tree boundaries"
+
+# Test pins
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held by the tester for a whole test and constant in each mode"
+
+# rst_n enters the two-flop reset synchronizer in functional use
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous at the pin, synchronized by u_reset_sync"
+
+# In test_mode the synchronizer is bypassed and the tester drives rst_n in step with clk
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode selects the pin past the synchronizer; the tester changes rst_n only between shift and capture"
+
+# trst_n resets the TAP controller and instruction register at once, as IEEE 1149.1 asks
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "asynchronous reset of the TAP state and instruction flops; the rest of the tck logic takes the copy synchronized by u_tap.u_reset_sync, and test_mode holds trst_n inactive"
+
+# BIST request from the TAP into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request"]
+reason = "four-phase request, idle on both sides after reset"
+
+# Acknowledge, busy and done back into tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.ack_q", "u_bist.busy_q", "u_bist.done_q"]
+reason = "four-phase acknowledge and the run's status flags"
+
+# Status words, held from the end of a run until the next start
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail_q", "u_bist.address_q"]
+reason = "stable while done is seen through u_tap.u_status_sync; cleared only when a run starts"
