@@ -90,8 +90,8 @@ sed 's/ \&\& !ack_q \&\& armed;/ \&\& !ack_q;/' rtl/eri_bist_ctrl.sv > "$mutants
 python3 - rtl/eri_tap.sv "$mutants/eri_tap.sv" <<'PYTHON'
 import sys
 text = open(sys.argv[1]).read()
-old = "  always_ff @(posedge tck or negedge tap_reset_n) begin\n    if (!tap_reset_n)\n      bist_request <= 1'b0;"
-new = "  always_ff @(posedge tck) begin\n    if (!sync_reset_n)\n      bist_request <= 1'b0;"
+old = "  always_ff @(negedge tck or negedge tap_reset_n) begin\n    if (!tap_reset_n)\n      bist_request <= 1'b0;"
+new = "  always_ff @(negedge tck) begin\n    if (!sync_reset_n)\n      bist_request <= 1'b0;"
 assert old in text
 open(sys.argv[2], "w").write(text.replace(old, new))
 PYTHON
@@ -118,7 +118,7 @@ for unit in eri_lane eri_dispatch eri_boys eri_outfifo; do
         units_present=no
     fi
 done
-top_sources="$pkg $(ls rtl/*.sv | grep -v eri_pkg.sv) $macros"
+top_sources="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v _pkg.sv) $macros"
 top_sources="$top_sources $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 if [ "$units_present" = yes ] && compile tb_top_smoke $top_sources tests/unit/control/tb_top_smoke.sv; then
     run tb_top_smoke clean pass

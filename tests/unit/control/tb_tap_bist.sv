@@ -6,6 +6,7 @@ module tb_tap_bist;
 
   localparam real CLK_HALF = 0.5555;
   localparam int RUN_CYCLES = 300;
+  localparam logic [7:0] PARKED_CONTROL = {1'b0, 6'd4, 1'b1};
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -275,6 +276,24 @@ module tb_tap_bist;
       check("lane 2 bank 5 in the controller", 64'(status_address[21*8 +: 8]), 64'd38);
       check("FIFO macro 34 address", 64'(status_address[34*8 +: 8]), 64'd42);
       check("no run without START", 64'(runs - runs_before), 64'd1);
+
+      // Update-DR acts on its falling edge, so a run starts with tck parked low there
+      $display("tb_tap_bist: BIST_CTRL update with tck parked in Update-DR");
+      runs_before = runs;
+      scan_ir(4'b1000, captured);
+      tms_step(1'b1);
+      tms_step(1'b0);
+      tms_step(1'b0);
+      for (int index = 0; index < 8; index++)
+        tck_cycle(index == 7, PARKED_CONTROL[index], out[index]);
+      tms_step(1'b1);
+      wait_clk(40);
+      check("request with tck parked in Update-DR", 64'(tap_request), 64'd1);
+      check("run with tck parked in Update-DR", 64'(runs - runs_before), 64'd1);
+      tms_step(1'b0);
+      poll_done(status);
+      check("status address of macro 4 after a parked update", 64'(status[46:39]), 64'(16 * 0 + 4 + 1));
+      check("one run from a parked update", 64'(runs - runs_before), 64'd1);
 
       // AHB start, and a start while running is ignored
       $display("tb_tap_bist: run from AHB");

@@ -62,6 +62,14 @@ module boys_tb;
   int nan_expected = 0;
   longint last_burst_cycle = 0;
   longint cycle = 0;
+  longint accept_cycle [4];
+  longint shortest_wait = 1000;
+
+  // Note the cycle in which each request is taken
+  always @(posedge clk) begin
+    if (req_valid && req_ready)
+      accept_cycle[req_lane] = cycle;
+  end
 
   always @(negedge clk) begin
     cycle++;
@@ -79,7 +87,19 @@ module boys_tb;
         automatic int v = lane_vector[l];
         automatic int b = lane_beat[l];
         automatic logic [31:0] expected = vector_words[1 + v * WORDS + 3 + b];
+        automatic longint wait_cycles = cycle - accept_cycle[l];
         checks++;
+
+        // The dispatcher still sends the record's feed beats in the first
+        // RECORD_BEATS cycles after the request, so no burst may start there
+        if (b == 0) begin
+          checks++;
+          if (wait_cycles < shortest_wait)
+            shortest_wait = wait_cycles;
+          if (wait_cycles < eri_pkg::RECORD_BEATS)
+            fail($sformatf("vector %0d T=%08h: burst %0d cycles after the request, expected at least %0d",
+                           v, vector_words[1 + v * WORDS], wait_cycles, eri_pkg::RECORD_BEATS));
+        end
         if (result !== expected)
           fail($sformatf("vector %0d T=%08h K=%08h order %0d: got %08h, expected %08h",
                          v, vector_words[1 + v * WORDS], vector_words[2 + v * WORDS], 8 - b, result, expected));
@@ -309,6 +329,7 @@ module boys_tb;
     if (nan_pulses != nan_expected)
       fail($sformatf("%0d error_nan pulses, expected %0d", nan_pulses, nan_expected));
 
+    $display("boys_tb: shortest wait from request to burst %0d cycles", shortest_wait);
     $display("boys_tb: %0d bursts, %0d checks", bursts_done, checks);
     $display("boys: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0)
