@@ -26,6 +26,23 @@ module fakeregfile_128x64 (
   string fault_spec;
   string fault_entry;
   string fault_path;
+  string fault_key;
+  string fault_suffix;
+
+  // Letters and digits of a path alone, so that a netlist's flattened or
+  // escaped instance names match the RTL's hierarchical ones
+  function automatic string squeeze(input string text);
+    string kept;
+    byte character;
+    kept = "";
+    for (int n = 0; n < text.len(); n++) begin
+      character = text.getc(n);
+      if ((character >= "a" && character <= "z") || (character >= "A" && character <= "Z")
+          || (character >= "0" && character <= "9"))
+        kept = {kept, string'(character)};
+    end
+    return kept;
+  endfunction
   string fault_field [0:3];
   integer fault_fields;
   integer fault_start;
@@ -34,6 +51,7 @@ module fakeregfile_128x64 (
 
   initial begin
     fault_path = $sformatf("%m");
+    fault_key = squeeze(fault_path);
     if ($value$plusargs("fault=%s", fault_spec)) begin
       fault_start = 0;
       for (fault_pos = 0; fault_pos <= fault_spec.len(); fault_pos = fault_pos + 1) begin
@@ -58,11 +76,10 @@ module fakeregfile_128x64 (
           end
 
           // Keep the entry if its suffix ends this instance's path
+          fault_suffix = squeeze(fault_field[0]);
           if (fault_fields >= 2 && fault_count < MAX_FAULTS
-              && fault_field[0].len() > 0 && fault_field[0].len() <= fault_path.len()
-              && fault_path.substr(fault_path.len() - fault_field[0].len(), fault_path.len() - 1) == fault_field[0]
-              && (fault_field[0].len() == fault_path.len()
-                  || fault_path.getc(fault_path.len() - fault_field[0].len() - 1) == ".")) begin
+              && fault_suffix.len() > 0 && fault_suffix.len() <= fault_key.len()
+              && fault_key.substr(fault_key.len() - fault_suffix.len(), fault_key.len() - 1) == fault_suffix) begin
             fault_addr[fault_count] = fault_field[1].atoi();
             fault_bit[fault_count] = fault_field[2].atoi();
             fault_value[fault_count] = fault_field[3].atoi();
