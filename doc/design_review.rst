@@ -22,87 +22,87 @@ Findings R1 to R14
    * - R1
      - With ``ahb_hreadyout`` driven from a flop behind the pin registers, the slave cannot tell an IDLE, which must be answered at once, from a NONSEQ read whose data is not there yet. On ``out_*`` a beat taken at one edge is still offered in the next cycle, so it is sent twice or the port runs at half rate.
      - high
-     - No logic path from an input to an output except two. ``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the address-phase registers (518 ps inside), and ``out_ready`` enables the output register and the FIFO read (578 ps inside). An AHB read takes one wait state.
+     - No logic path from an input to an output except two. ``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the address-phase registers (518 ps inside), and ``out_ready`` enables the output register and the FIFO read (578 ps inside). A register read takes one wait state and a grid read two.
      - ``ahb`` (protocol checker for zero-wait IDLE, read data and wait states), ``backpressure`` (``out_ready`` toggled every cycle, no beat lost or repeated)
-     - open until the run passes
+     - passes on RTL
    * - R2
      - (dd|dd) quartets with K = 4 in an in-order stream. The next header waits behind the current quartet's records until lane 0 has finished two primitives (about 8,900 cycles), so on average 2.3 lanes are busy and utilization is about 56%, and about 30% at K = 16.
      - high
      - Every record carries its quartet's tag, and up to four open quartets are interleaved on ``rec_*``, one per stream. The dispatcher gives a new quartet a free lane and routes the later records by tag.
      - ``workload`` (interleaved K >= 2 quartets reach 85), ``inorder`` (an in-order stream still gives correct results)
-     - open until the run passes
+     - passes on RTL (95.6%)
    * - R3
      - A K = 16 quartet runs on lane 0 and a K = 1 quartet on lane 1. Lane 1's 1,296 integrals leave first with nothing that names them, and a (ps|ss) quartet fills only 3 of the 4 words of a beat.
      - high
      - Each quartet on ``out_*`` starts with a header beat (tag, class, count, lane) marked by ``out_first`` and ends with ``out_last``. Unused words are zero. A lane holds the FIFO for a whole quartet, and a descriptor queue keeps the boundaries.
      - ``classes`` (quartets checked by tag in completion order, including counts that are not a multiple of four)
-     - open until the run passes
+     - passes on RTL
    * - R4
      - K = 2. In the second primitive the step for [d|f]^(0) reads [d|d]^(0), which the accumulator has already replaced by the sum of both primitives. 496 of the 961 targets are read by later steps of the same primitive. The extra read and the add also do not fit between cycles 0 and 5.
      - high
      - Every chain result is written back in cycle 5. The accumulator runs its own read, add and write in reservation-table slots after a target's last reader, and the HRR waits for the last sums.
      - ``classes`` (every class, bit-exact against the model with K = 1 and 2), ``inorder`` (K up to 4), ``workload``
-     - open until the run passes
+     - passes on RTL
    * - R5
      - T = 31.94 gives round(8T) = 256, which an 8-bit index turns into 0. The Taylor step is then taken about T = 0 with a step of 31.94, and F_8 comes out near 1e3 instead of 1.15e-9.
      - high
      - The index is min(round(8T), 255). At the clamped step of 1/8 the truncation error of F_8 is about 1e-9 relative.
      - ``boys_edge`` (T = 31.9, 31.94 and 31.99 against the model and a double-precision reference)
-     - open until the run passes
+     - passes on RTL
    * - R6
      - Starting the downward recursion from an asymptotic F_8 fails for large T. F_8 is subnormal above T = 8.2e4 and zero above 5.8e5, so F_0 comes out 0 at T = 1e6, where it is 8.86e-4. Such T are common (tight s pairs 10 bohr apart).
      - high
      - For T >= 32 the unit starts from F_0 = sqrt(pi/T)/2 and recurs upward. NaN, infinite or negative T gives the NaN and sets a sticky error bit.
      - ``boys_edge`` (T = 0, 32, 1e5, 1e6, infinity and NaN)
-     - open until the run passes
+     - passes on RTL
    * - R7
      - With a toggle request, after a TAP-started run the toggle is 1 on both sides. ``trst_n`` alone clears the ``tck`` toggle, the ``clk`` side sees a change and starts March C-, which overwrites the banks, FIFO and grid in mid-batch. ``rst_n`` alone does the same from the other side.
      - high
      - A four-phase handshake whose reset state is idle on both sides. Done and the status words are cleared only when a run starts.
      - ``reset_clk``, ``reset_jtag`` (each reset alone, in mid-traffic, after a TAP-started run, with no run started and results still correct)
-     - open until the run passes
+     - passes on RTL
    * - R8
      - ``rst_n`` falls after the first beat of a record. With a synchronous reset the ports go on handshaking for about three edges, and after release the next beat is taken as a first beat, with nothing in the payload to show otherwise. The record stream stays misframed.
      - high
      - ``rec_first`` marks the first beat, and after a reset the dispatcher drops beats until the first beat of a header. The interface document states the reset window. A quartet cut on ``out_*`` is never finished, and the consumer drops an open quartet at the next ``out_first``.
      - ``reset_clk`` (resets between beats, during a quartet's primitives and during an output stream, each followed by a beat in the first cycle after release)
-     - open until the run passes
+     - passes on RTL
    * - R9
      - With ``rst_n`` low an AHB write completes with OKAY and is lost, and a read returns 0 with OKAY, so a port accepts a transfer while its logic is in reset.
      - medium
      - NONSEQ and SEQ transfers during reset get the two-cycle ERROR response.
      - ``reset_clk`` (an AHB write and read during ``rst_n`` and an access in the first cycle after release), ``ahb``
-     - open until the run passes
+     - passes on RTL
    * - R10
      - A host asserts ``trst_n`` with ``tck`` stopped. A synchronized reset never reaches the TAP, which stays unknown, and the synchronizer then swallows the first TMS edges after release, so an IDCODE read fails.
      - medium
      - The TAP controller and instruction register use asynchronous-reset flops behind a scan mux, and ``test_mode`` holds ``trst_n`` inactive. The raw ``trst_n`` has its own crossing entry with its reason.
      - ``reset_jtag`` (a ``trst_n`` pulse with ``tck`` stopped, TMS on the first edge after release and an IDCODE read, on RTL and on the final netlist), the four-state reset simulation (``tdo_en`` known after reset)
-     - open until the run passes
+     - passes on RTL; not yet run on a final netlist
    * - R11
      - A primitive needs 39 FP32 operations for its nine orders (lookup, Taylor series, exp, the recursion with its scaling by 1/(2m+1), and the scaling by K). Delivering one order per cycle would take about four FP32 pipes, 20,000 cells or more, against 15,000 for the whole top.
      - high
      - One FMA pipe, with a multiplier if the schedule needs it, interleaving primitives. It delivers a primitive's nine values to its lane as a burst of one per cycle and sustains at least one primitive every 64 cycles.
      - the first synthesis's cell count for each unit, ``boys_edge`` (back-to-back (ss|ss) quartets, where the Boys unit sets the pace)
-     - open until the run passes
+     - top 18,200 cells, 21% over its estimate (run r02); Boys unit 8,537 cells; boys_edge passes on RTL
    * - R12
      - At 0.10 to 0.15 um2 a cell the strip is 101 to 112 um tall, but the grid SRAMs (84 um) stacked over the FIFO SRAMs (33.6 um) need 117.6 um before halos and channels.
      - high
      - The hub is laid out in two columns, the grid SRAMs at full height beside the Boys unit, and the dispatcher and the FIFO SRAMs in the second column.
      - the floorplan check of each column's height against the strip, and the first placed floorplan's picture
-     - open until the run passes
+     - floorplan check passes (run r02)
    * - R13
      - With FMA_PIPES = 1, which the requirements accept, a batch that keeps every pipe busy prints 50.
      - medium
      - The figure divides by 4 x FMA_PIPES. The testbench reads FMA_PIPES from the CONFIG register, since it may not read parameters.
      - ``workload`` (prints the peak it used)
-     - open until the run passes
+     - passes on RTL (peak 4, FMA_PIPES 1)
    * - R14
      - A chain goes from the last scan flop of ``u_lane3`` straight into the top's ``scan_out`` register, and out of the ``tck`` segment into ``clk`` flops, with no latch.
      - medium
      - A lockup latch at each lane's entry and exit and at both ends of the ``tck`` segment.
      - the scan shift simulation through every chain of the final netlist, with its list of each crossing and its latch
-     - open until the run passes
+     - open: no scan shift simulation yet; lockup latches are inserted (run r02)
 
 Further cases S1 to S5
 ----------------------
@@ -124,28 +124,28 @@ These cases were found by working through the plan after the fixes above.
      - high
      - The request flop is reset asynchronously from ``trst_n``, with the TAP's scan mux in front and ``test_mode`` holding ``trst_n`` inactive. The chip holds ``trst_n`` low at power-up.
      - ``powerup``, including a random initial state in the gate-level runs
-     - open until the run passes
+     - passes on RTL; gate-level random starts not run yet
    * - S2
      - A ``clk`` reset falls while a quartet is open on stream 1. After release the dispatcher drops beats until the first header, which belongs to stream 0. The remaining primitive records of stream 1 then arrive and are taken again, routed by their tag to a lane that no longer holds their quartet.
      - high
      - Every primitive record whose stream has had no header since the reset is dropped, however late it arrives, and sets ERROR bit 3. A stream closes when its last primitive is taken.
      - ``reset_clk``
-     - open until the run passes
+     - passes on RTL
    * - S3
      - The TAP requests a run and the ``clk`` side acknowledges it. A ``clk`` reset then clears the acknowledge while the request is still high, and after release the ``clk`` side takes the request as new and starts a second run, which overwrites a grid that software may have reloaded.
      - high
      - After a ``clk`` reset the ``clk`` side waits until its synchronizer holds samples taken after the reset. A request that is high then is acknowledged without a run, and a new request is taken only after the request has been low.
      - ``bist_tap``
-     - open until the run passes
+     - passes on RTL
    * - S4
      - Four streams are open on four lanes, and the source starts a new header as soon as a stream closes. The header waits at the head of the dispatcher's queue until a lane is free, and the records of the other streams wait behind it, so their lanes run dry. By a rough count this costs about 17% of peak.
      - high
      - ``rec_space`` beside the record port has one bit per stream. For a closed stream it is high only while a lane is free and no other header waits for it, so a new header is offered only when it can be granted.
      - ``streams``, ``workload``
-     - open until the run passes
+     - passes on RTL (streams: lanes idle 0.06%)
    * - S5
      - The plan put the earliest dependent read in cycle 6 and kept a spare cycle for a write-back register. The bank is written at the edge that ends cycle 5, and a single-port bank cannot read at that edge, so the earliest dependent read is in cycle 7 and there is no spare cycle. A write-back register would push the read to cycle 8, past the limit of 7.
      - high
      - The stage table now puts the earliest dependent read in cycle 7 with no spare. A write-back register, if layout needs one, must forward its word to the operand select.
      - the lane's dependency assertion, ``workload``
-     - open until the run passes
+     - assertions pass in the lane unit bench and in every bench run

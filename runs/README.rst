@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. The commit is the one whose files the run read. WNS, TNS and hold
+are at the SS corner in the functional mode, with ideal clocks before the
+clock tree, 5% derates and the specification's uncertainty. Overflow and DRC
+counts need a global and a detailed route, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - f10805c
+     - lane
+     - synthesis
+     - -620 (FMA_PIPES 2), -643 (FMA_PIPES 1)
+     - 
+     - 
+     - 
+     - 
+     - 45,636 and 35,332 cells
+   * - r02
+     - a9d8e99
+     - lane
+     - detailed placement
+     - -67.1
+     - -10.4
+     - -2.4
+     - not routed
+     - not routed
+     - 152.28 x 135.54 um, 51,955 cells
+   * - r02
+     - a9d8e99
+     - top
+     - detailed placement
+     - -67.5
+     - -0.28
+     - -2.5
+     - not routed
+     - not routed
+     - 765.07 x 155.54 um, 18,200 cells of its own
+
+Records:
+
+- ``r01_first_synthesis.rst``: cell counts by unit against the estimates, and the choice of FMA_PIPES.
+- ``r02_placed_trial.rst``: the first placement of both levels on the designed floorplan.
