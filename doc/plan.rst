@@ -43,8 +43,19 @@ the record queue, about 500 port registers and the hold buffers on the hub's
 macro inputs, and the first synthesis confirms or corrects it.
 
 ``FMA_PIPES``, a parameter of ``eri_lane`` with its default in ``eri_pkg``, is
-the only sizing parameter. It is 1 or 2 and planned at 2. It is set after the first synthesis to the value that
-comes nearest 26,000 cells per lane. The CONFIG register reports it.
+the only sizing parameter. It is 1 or 2 and was planned at 2. It is set after
+the first synthesis to the value that comes nearest 26,000 cells per lane. The
+CONFIG register reports it.
+
+The first synthesis (run r01) gave 45,636 cells for a lane with two pipes and
+35,332 with one, so ``FMA_PIPES`` is 1. The count is still off the estimate,
+by 36%. The excess is in the lane's control logic (block walker, issue slots
+and HRR walker), which came out larger than the plan assumed, and not in the
+arithmetic. The top came out at 18,200 cells of its own (run r02), 21% over
+its estimate, with the Boys unit at 8,537 cells. Neither level was padded or
+cut to meet a figure. Later RTL changes for throughput brought the lane to
+51,955 cells (run r02), at its ceiling of 52,000. The next step is to reduce
+the lane's control logic without removing function.
 
 Units
 -----
@@ -68,7 +79,7 @@ Lane
    * - Accumulator
      - Pipelined FP32 adder (``eri_fp_add``, three stages) that adds each primitive's targets into the contracted sums.
    * - Coefficient registers
-     - Two sets of the 28 coefficient words and the nine Boys values, one for the running primitive and one for the next, and A-B and C-D of the running quartet.
+     - The 28 coefficient words and the nine Boys values of the running primitive, and A-B and C-D of the running quartet.
    * - Staging slot
      - One record and, for a primitive, its nine Boys values, held while the current primitive runs.
    * - Test and clocking
@@ -76,21 +87,22 @@ Lane
 
 The lane holds the next primitive's record and Boys values while the current
 one runs, so a primitive never waits for its feed. The set-up of the next
-primitive runs on pipe 0 into the free coefficient set while the walker is
-still on the current one, and its chains follow the current primitive's tail
-into the slots without a drain. A class whose scratch map would let an early
-block of the next primitive overwrite a word that the current one still reads
-within the reuse window waits for the current primitive to drain instead. The
-generator marks these classes, and (dd|dd) is not among them. A quartet header
-waits in the staging slot until the running quartet has sent its last
-integral, so the next quartet's first primitive arrives only after that.
+primitive runs on pipe 0 once the last step of the current one has taken its
+operands, because both share the one coefficient set. The walk of the new
+primitive starts when the set-up is written and the accumulator has read every
+target of the previous one, so no early block of the new primitive can
+overwrite a word that is still to be read. This costs about 60 cycles per
+primitive, under 1% of a (dd|dd) primitive on one pipe, and saves a second
+coefficient set. A quartet header waits in the staging slot until the running
+quartet has sent its last integral, so the next quartet's first primitive
+arrives only after that.
 
 Every data and control port of the lane is registered inside the lane. The
 exceptions are ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan
 ports. ``res_valid``, ``res_last`` and ``res_data`` leave from an output
 register, and ``res_ready`` only selects whether that register and the FIFO
 head advance, so its path from the pin is one select in front of flops. The
-eight-beat output FIFO takes the final results still in the pipes when
+four-beat output FIFO takes the final results still in the pipes when
 ``res_ready`` falls, because the HRR issues a final step only while the FIFO
 has room for every result in flight.
 
@@ -224,6 +236,10 @@ below holds for both.
 
    * - Cycle
      - Step
+   * - -2
+     - The step is picked from registered slot state (VRR), or its operand reads are chosen (HRR)
+   * - -1
+     - The issue register (VRR) or the read register (HRR) drives the bank address and the reservations
    * - 0
      - Bank read, bank select in the crossbar and operand register
    * - 1 to 4
@@ -238,7 +254,9 @@ below holds for both.
 Two latencies are fixed. Bank read, bank select and operand register take one
 cycle. A result must be readable by the next dependent step at most 7 cycles
 after its operands left the banks, barring bank conflicts. The table meets the
-limit of 7 exactly and leaves no spare cycle.
+limit of 7 exactly and leaves no spare cycle. Cycles -2 and -1 add latency ahead
+of the read but not between a result and its reader, since the reader's pick in
+cycle 5 already sees the write of that cycle.
 
 If layout needs a write-back register after the crossbar, the bank write moves
 to the edge that ends cycle 6 and a bank read of the result to cycle 8. The
@@ -247,36 +265,48 @@ step that starts in cycle 6 takes the word from the register. The limit of 7
 then holds only through that forwarding.
 
 The chain bypass gives the next FMA of a chain its addend four cycles after the
-previous one started, so each pipe needs at least four chains in flight. Each
-pipe has six chain slots, and the chain queue loads one chain into each pipe
-in a cycle. A pipe issues, in each cycle, the step of a slot whose previous
-step started four or more cycles before and whose bank read and write-back
-find their banks free. Steps that have waited seven cycles go first. A step
-whose source is still in flight keeps its bank read but is dropped, so the
-comparison with the chains in flight does not delay the bank address. The
-reservation table keeps reads, write-backs and the accumulator's accesses from
-meeting on a bank in one cycle. At most 32 chains are in flight between the
-oldest chain not yet retired and the newest one loaded, and the scratch map
-frees a block only 32 chains after its last reader.
+previous one started, so each pipe needs at least four chains in flight. A
+pipe has five chain slots with ``FMA_PIPES`` = 1 and four with 2. The walker
+decodes each element over two registered stages into a chain queue of one
+entry per pipe, and the queue loads one chain into each pipe in a cycle.
+
+In cycle -2 a pipe picks the step of a slot whose previous step was picked four
+or more cycles before, whose source bank is not written in cycle -1 and which
+is not blocked. Steps that have waited seven cycles go first. Each slot keeps
+the source of its next step in a register and a blocked flag, which is set
+while any chain in the slots, in an issue register or in stages 1 to 4 writes
+that source. The flag is one cycle old when it is used, and it counts every
+producer not written by the end of that cycle, so it is exact at the limit of
+7. With two pipes, pipe 1 gives way when both picks read one bank or both last
+steps write one. The picked step goes to the issue register, which drives the
+bank address, the write reservation and the retire window in cycle -1, so no
+comparison lies between a slot and a bank port. The accumulator sees the issued
+reads from that register and takes the banks that are left. The reservation
+table keeps reads, write-backs and the accumulator's accesses from meeting on a
+bank in one cycle.
+
+At most 32 chains are in flight between the oldest chain not yet retired and
+the newest one loaded, and the scratch map frees a block only 32 chains after
+its last reader.
 
 Every chain result, m = 0 targets included, is written back in cycle 5, because
 later VRR steps of the same primitive read the targets. The accumulator runs
 its own read, add and write in slots of the reservation table once a target's
 last reader has been issued. A target chain issues its last step only while
-the accumulator's queue has room for every target in flight.
+the accumulator's queue of eight has room for every target in flight.
 
 The HRR starts only after the last primitive's sums are written. Its walker
-produces two steps a cycle in program order into a queue of six. At the top
-level of a step, the walk visits only the intermediates that the next level
-reads, so no cycle is spent on a skipped one. The two oldest steps issue
-together, one on each pipe, when their four operands find free banks. Every
-queued step reads an operand ahead into a hold register when the operand's bank
-is free and its producer has been written, and an operand that an older step
-reads in the same cycle is shared. Pipe 1 may take the third step past a
-blocked second one when neither is a final step and the third neither reads
-nor overwrites a word of the second. The final steps stay in order and stream
-to ``res_*``, 32 bits per pipe and cycle, behind a header beat, so no drain
-phase holds the banks.
+produces one step a cycle in program order. The walk position passes three
+registered address stages (tuples and component indices, rows, then words as
+base plus row times width) into a queue of five steps. At the top level of a
+step, the walk visits only the intermediates that the next level reads, so no
+cycle is spent on a skipped one. Both operands of every queued step are read
+ahead into hold registers. A read is chosen in cycle -2, oldest operand first
+on each bank, once its producer has been written and no write-back takes the
+bank in cycle -1, and a register drives it to the bank. The oldest step issues
+on pipe 0 when both its operands are held or on the bank outputs. With two
+pipes the HRR still runs on pipe 0 alone. The final steps stay in order and
+stream to ``res_*`` behind a header beat, so no drain phase holds the banks.
 
 The lane carries two assertions on the bank traffic. No write-back reaches a
 word that a pipe or the accumulator read in the six cycles before it, which
@@ -428,9 +458,9 @@ one lane and their share of its cycles.
      - K = 2
      - Budget
    * - Primitive set-up
-     - The coefficients are at most two FMAs deep, about 15 cycles per primitive before all are in their registers. The first bra steps need only P-A and W-P and hide part of it.
-     - 15 (0.2%)
-     - 30 (0.3%)
+     - The set-up waits for the previous primitive's last step and runs alone, and the walk waits for the accumulator, about 60 cycles per primitive.
+     - 60 (0.9%)
+     - 120 (1.1%)
      - 1%
    * - Chain interleave gaps
      - Few independent chains in the first bra levels and at the end of ket level 4, about 40 cycles per primitive. The HRR start, the change from bra to ket step and the end of the stream, about 60 per quartet.
@@ -472,7 +502,11 @@ quartets per lane, half with K = 1 and half with K = 2, runs about 290,000
 cycles and loses about 0.7% to this.
 
 With FMA_PIPES = 1 every cycle count above doubles, the FIFO stream takes
-1,296 cycles, and the shares stay about the same.
+1,296 cycles, and the shares stay about the same. The lane's testbench
+measures 97% of peak on its sustained (dd|dd) batch with one pipe. With
+FMA_PIPES = 2 the HRR runs on pipe 0 alone, so a quartet's HRR takes its full
+5,293 cycles and the same batch reaches about 67% of the two pipes. Two pipes
+are kept correct, not fast.
 
 The feed and the Boys unit have ample margin. A (dd|dd) primitive needs 17
 feed beats in about 4,070 cycles, and the four lanes together need one Boys
