@@ -148,11 +148,11 @@ cycle estimate assumes that both FMA pipes of all four lanes are busy.
      - 62,186
      - 7,800
    * - boys_edge
-     - 35
-     - 182
-     - 1685
-     - 70,162
-     - 8,800
+     - 49
+     - 216
+     - 1799
+     - 73,792
+     - 9,200
    * - small
      - 6
      - 16

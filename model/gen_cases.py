@@ -119,6 +119,22 @@ def boys_edge(rng):
         members = shells.place_for_t((2, 2, 2, 2), (1, 1, 1, 1), target)
         quartets.append(shells.Quartet(members, t_override=target))
 
+    # NaN and infinite T in classes whose lanes run FMAs on the NaN
+    for momenta in ((1, 0, 0, 0), (1, 1, 0, 0), (1, 1, 1, 1), (2, 0, 0, 0)) * 2:
+        members = shells.place_for_t(momenta, (1, 1, 1, 1), 1.0e6)
+        quartets.append(shells.Quartet(members, t_override=math.nan if len(quartets) % 2 else math.inf))
+
+    # Two primitives that nearly cancel, so the accumulator normalizes across many bit positions
+    for depth in (2, 5, 9, 14, 19, 23):
+        momenta = (0, 0, 0, 0) if depth % 2 else (1, 1, 1, 1)
+        quartet = shells.Quartet(shells.place_for_t(momenta, (2, 1, 1, 1), 3.0))
+        second = dict(quartet.primitives[0])
+        second["K"] = -quartet.primitives[0]["K"] * (1 - 2.0 ** -depth)
+        quartet.primitives[1] = second
+        quartet.words = [[shells.f32(fields[name]) for name in eri_model.PRIMITIVE_FIELDS]
+                         for fields in quartet.primitives]
+        quartets.append(quartet)
+
     # Sweep every entry of the reciprocal square root seed table, eight primitives to a quartet
     sweep = [2.0 ** exponent * (1 + (fraction + 0.5) / 64) for exponent in (5, 6) for fraction in range(64)]
     for start in range(0, len(sweep), 8):
