@@ -203,24 +203,8 @@ def vrr_map(cls):
         peak_address = max(peak_address, start + length)
         pending.append((last_read.get(block, last_seq[block]) + WINDOW + 1, start, length))
 
-    # A primitive may start while the previous one drains only if no block of
-    # the new one overwrites a word of the old one within the reuse window.
-    overlap = chains > 0
-    for old in order:
-        if old in ring:
-            continue
-        use = last_read.get(old, last_seq[old])
-        old_end = base[old] + size(old[0]) * size(old[2])
-        for new in order:
-            if new in ring:
-                continue
-            new_end = base[new] + size(new[0]) * size(new[2])
-            if base[new] < old_end and base[old] < new_end and use > chains + first_seq[new] - WINDOW - 1:
-                overlap = False
-
     fmas = sum(sum(chain_terms(block)) for block in order)
     return {
-        "overlap": overlap,
         "order": order,
         "base": base,
         "ring": ring,
@@ -283,8 +267,7 @@ def emit(maps, path):
     lines.append("  output logic [10:0] base,")
     lines.append("  output logic [10:0] output_base,")
     lines.append("  output logic [10:0] temp_base,")
-    lines.append("  output logic [10:0] ket_base,")
-    lines.append("  output logic        overlap")
+    lines.append("  output logic [10:0] ket_base")
     lines.append(");")
     lines.append("")
     lines.append("  // Block bases")
@@ -309,9 +292,8 @@ def emit(maps, path):
     lines.append("    case (class_code)")
     for cls, vrr, hrr in maps:
         lines.append(f"      8'h{class_code(cls):02x}: begin output_base = 11'd{hrr['output_base']}; "
-                     f"temp_base = 11'd{hrr['temp_base']}; ket_base = 11'd{hrr['ket_base']}; "
-                     f"overlap = 1'b{int(vrr['overlap'])}; end")
-    lines.append("      default: begin output_base = 11'd0; temp_base = 11'd0; ket_base = 11'd0; overlap = 1'b0; end")
+                     f"temp_base = 11'd{hrr['temp_base']}; ket_base = 11'd{hrr['ket_base']}; end")
+    lines.append("      default: begin output_base = 11'd0; temp_base = 11'd0; ket_base = 11'd0; end")
     lines.append("    endcase")
     lines.append("  end")
     lines.append("")

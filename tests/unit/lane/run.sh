@@ -32,7 +32,7 @@ passed=0
 failed=0
 for pipes in 2 1; do
   echo "lane: building with FMA_PIPES=$pipes"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-LATCH -Wno-INITIALDLY \
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-LATCH -Wno-INITIALDLY \
     --top-module tb_lane -GFMA_PIPES=$pipes -Mdir "$build/obj_p$pipes" -o tb_lane "${files[@]}" \
     > "$build/verilate_p$pipes.log" 2>&1
   if grep -q "%Warning" "$build/verilate_p$pipes.log"; then
