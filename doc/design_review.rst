@@ -22,7 +22,7 @@ Findings R1 to R14
    * - R1
      - With ``ahb_hreadyout`` driven from a flop behind the pin registers, the slave cannot tell an IDLE, which must be answered at once, from a NONSEQ read whose data is not there yet. On ``out_*`` a beat taken at one edge is still offered in the next cycle, so it is sent twice or the port runs at half rate.
      - high
-     - No logic path from an input to an output except two. ``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the address-phase registers (518 ps inside), and ``out_ready`` enables the output register and the FIFO read (578 ps inside). A register read takes one wait state and a grid read two.
+     - No logic path from an input to an output except two. ``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the address-phase registers (518 ps inside), and ``out_ready`` enables the output register and the FIFO read (578 ps inside). A register read takes one wait state and a grid read three.
      - ``ahb`` (protocol checker for zero-wait IDLE, read data and wait states), ``backpressure`` (``out_ready`` toggled every cycle, no beat lost or repeated)
      - passes on RTL
    * - R2

@@ -212,9 +212,10 @@ addresses are served. Bursts are taken as single transfers. ``ahb_hprot``
 and ``ahb_hmastlock`` are ignored.
 
 A write completes with no wait state. A register read takes one wait state,
-with its data in the second data-phase cycle. A grid read takes two wait
-states, because the grid SRAM adds a cycle between the address register and
-the read data register, and three when it follows a grid write directly. IDLE and BUSY transfers get a zero-wait
+with its data in the second data-phase cycle. A grid read takes three wait
+states, because the grid SRAM and the read register beside it each add a
+cycle between the address register and the read data register, and four when
+it follows a grid write directly. IDLE and BUSY transfers get a zero-wait
 OKAY. A transfer with another size, an unaligned address, an address outside
 the map, a write to a read-only register, or any transfer while the ``clk``
 domain is in reset gets the two-cycle ERROR response (``ahb_hreadyout`` low

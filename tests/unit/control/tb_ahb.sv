@@ -96,10 +96,13 @@ module tb_ahb;
     .bist_address  (bist_address)
   );
 
-  // Grid port as the Boys unit serves it: line register, data the cycle after
+  // Grid port as the Boys unit serves it: line register, SRAM data the cycle
+  // after, registered word the cycle after that
   logic [31:0] grid_memory [256][8];
   logic [31:0] grid_line [3];
   logic [31:0] grid_out;
+  logic        grid_reading = 1'b0;
+  logic [31:0] grid_word;
 
   always_ff @(posedge clk) begin
     if (grid_valid && grid_write) begin
@@ -113,9 +116,12 @@ module tb_ahb;
     end
     if (grid_valid && !grid_write)
       grid_out <= grid_memory[grid_index[10:3]][grid_index[2:0]];
+    grid_reading <= grid_valid && !grid_write;
+    if (grid_reading)
+      grid_word <= grid_out;
   end
 
-  assign grid_rdata = grid_out;
+  assign grid_rdata = grid_word;
 
   int bist_starts = 0;
 
@@ -152,8 +158,8 @@ module tb_ahb;
         complain("protocol: write inserted a wait state");
       if (!seen_resp && !phase_write && !phase_grid && phase_waits >= 1)
         complain("protocol: register read with more than one wait state");
-      if (!seen_resp && phase_grid && phase_waits >= 3)
-        complain("protocol: grid read with more than three wait states");
+      if (!seen_resp && phase_grid && phase_waits >= 4)
+        complain("protocol: grid read with more than four wait states");
     end else begin
       checks++;
       if (seen_resp && !phase_error)
@@ -162,8 +168,8 @@ module tb_ahb;
         complain("protocol: ERROR ended with OKAY");
       if (!seen_resp && !phase_write && phase_waits == 0)
         complain("protocol: read completed with no wait state");
-      if (!seen_resp && phase_grid && !phase_write && phase_waits < 2)
-        complain("protocol: grid read shorter than two wait states");
+      if (!seen_resp && phase_grid && !phase_write && phase_waits < 3)
+        complain("protocol: grid read shorter than three wait states");
     end
 
     if (phase_active && !seen_ready) begin
