@@ -301,12 +301,15 @@ registered address stages (tuples and component indices, rows, then words as
 base plus row times width) into a queue of five steps. At the top level of a
 step, the walk visits only the intermediates that the next level reads, so no
 cycle is spent on a skipped one. Both operands of every queued step are read
-ahead into hold registers. A read is chosen in cycle -2, oldest operand first
-on each bank, once its producer has been written and no write-back takes the
-bank in cycle -1, and a register drives it to the bank. The oldest step issues
-on pipe 0 when both its operands are held or on the bank outputs. With two
-pipes the HRR still runs on pipe 0 alone. The final steps stay in order and
-stream to ``res_*`` behind a header beat, so no drain phase holds the banks.
+ahead into hold registers, over two read channels. In cycle -2 the first
+channel takes the oldest operand whose producer has been written and whose bank
+no write-back takes in cycle -1, and the second channel the oldest such operand
+on another bank. A register drives each channel to its bank, and each channel
+returns its word on a bus of its own, so a hold register selects one of two
+words. The oldest step issues on pipe 0 when both its operands are held or on
+the return buses. With two pipes the HRR still runs on pipe 0 alone. The final
+steps stay in order and stream to ``res_*`` behind a header beat, so no drain
+phase holds the banks.
 
 The lane carries two assertions on the bank traffic. No write-back reaches a
 word that a pipe or the accumulator read in the six cycles before it, which
@@ -503,9 +506,9 @@ cycles and loses about 0.7% to this.
 
 With FMA_PIPES = 1 every cycle count above doubles, the FIFO stream takes
 1,296 cycles, and the shares stay about the same. The lane's testbench
-measures 97% of peak on its sustained (dd|dd) batch with one pipe. With
+measures 96% of peak on its sustained (dd|dd) batch with one pipe. With
 FMA_PIPES = 2 the HRR runs on pipe 0 alone, so a quartet's HRR takes its full
-5,293 cycles and the same batch reaches about 67% of the two pipes. Two pipes
+5,293 cycles and the same batch reaches about 66% of the two pipes. Two pipes
 are kept correct, not fast.
 
 The feed and the Boys unit have ample margin. A (dd|dd) primitive needs 17
