@@ -258,9 +258,10 @@ check: lane-ci lane-ci-selftest check-floorplan
 # continuous integration: both benches with the top's mutants, the lane through global
 # placement with its checks, equivalence with the RTL, early sign-off and the floorplan check
 CI := build/ci
+SIGNOFF_JOBS ?= 12
 ci-bench:
-	signoff run signoff/eri_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/lane_bench
-	signoff run signoff/eri_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/top_bench
+	signoff run signoff/eri_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/lane_bench
+	signoff run signoff/eri_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_bench
 
 ci: ci-bench
 	$(MAKE) lane-ci lane-ci-selftest

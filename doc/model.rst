@@ -148,11 +148,11 @@ cycle estimate assumes that both FMA pipes of all four lanes are busy.
      - 62,186
      - 7,800
    * - boys_edge
-     - 49
-     - 216
-     - 1799
-     - 73,792
-     - 9,200
+     - 53
+     - 224
+     - 1827
+     - 74,390
+     - 9,300
    * - small
      - 6
      - 16

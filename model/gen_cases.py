@@ -120,7 +120,7 @@ def boys_edge(rng):
         quartets.append(shells.Quartet(members, t_override=target))
 
     # NaN and infinite T in classes whose lanes run FMAs on the NaN
-    for momenta in ((1, 0, 0, 0), (1, 1, 0, 0), (1, 1, 1, 1), (2, 0, 0, 0)) * 2:
+    for momenta in ((1, 0, 0, 0), (1, 1, 0, 0), (1, 1, 1, 1), (2, 0, 0, 0), (2, 1, 0, 0), (1, 0, 1, 1)) * 2:
         members = shells.place_for_t(momenta, (1, 1, 1, 1), 1.0e6)
         quartets.append(shells.Quartet(members, t_override=math.nan if len(quartets) % 2 else math.inf))
 
