@@ -30,9 +30,15 @@ if {$path ne ""} {
         if {[$pin is_driver] && ![$pin is_top_level_port]} { incr depth }
     }
 }
+# Lockup latches borrow time and show zero slack, so give the worst path into a flip-flop too;
+# path slack comes in seconds
+set flop_paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack \
+                    -to [all_registers -edge_triggered -data_pins]]
+set flop_setup [expr {[llength $flop_paths] ? 1e12 * [[lindex $flop_paths 0] slack] : "nan"}]
+
 set summary [open $build/timing_$mode.summary w]
-puts $summary [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f levels %d from %s to %s" \
-                   $level $mode $setup $tns $hold [expr {max($depth - 1, 0)}] $start $end]
+puts $summary [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f flop_wns_ps %.1f levels %d from %s to %s" \
+                   $level $mode $setup $tns $hold $flop_setup [expr {max($depth - 1, 0)}] $start $end]
 close $summary
 puts [format "timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps; worst path %d levels from %s to %s" \
           $level $mode $setup $tns $hold [expr {max($depth - 1, 0)}] $start $end]
