@@ -54,8 +54,9 @@ and HRR walker), which came out larger than the plan assumed, and not in the
 arithmetic. The top came out at 18,200 cells of its own (run r02), 21% over
 its estimate, with the Boys unit at 8,537 cells. Neither level was padded or
 cut to meet a figure. Later RTL changes for throughput brought the lane to
-51,955 cells (run r02), at its ceiling of 52,000. The next step is to reduce
-the lane's control logic without removing function.
+51,955 cells (run r02), at its ceiling of 52,000, and a rework of the lane's
+issue logic and HRR addressing for area and timing brought it to 36,523
+(run r03), still 40% over the estimate, with the top at 17,995.
 
 Units
 -----

@@ -51,7 +51,29 @@ counts need a global and a detailed route, which no run has reached yet.
      - not routed
      - 765.07 x 155.54 um, 18,200 cells of its own
 
+   * - r03
+     - 72152b5
+     - lane
+     - detailed placement
+     - +60.6
+     - 0
+     - -8.2
+     - not routed
+     - not routed
+     - 135.22 x 122.85 um, 36,523 cells
+   * - r03
+     - 72152b5
+     - top
+     - detailed placement
+     - +101.9 into flip-flops (0.0 at lockup latches)
+     - 0
+     - -7.5
+     - not routed
+     - not routed
+     - 699.19 x 142.85 um, 17,995 cells of its own
+
 Records:
 
 - ``r01_first_synthesis.rst``: cell counts by unit against the estimates, and the choice of FMA_PIPES.
 - ``r02_placed_trial.rst``: the first placement of both levels on the designed floorplan.
+- ``r03_reworked_rtl.rst``: both levels placed within the timing target after the RTL rework.

@@ -10,7 +10,7 @@ the top (`eri_top`) holds the dispatcher, the Boys unit, the output FIFO, an
 AHB-Lite slave, the memory BIST controller and an IEEE 1149.1 TAP. The design
 has full scan and March C- BIST over all 36 SRAM macros.
 
-![Placed top level, run r02](runs/top_placed.png)
+![Placed top level, run r03](runs/top_placed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review (`doc/design_review.rst`)
@@ -25,15 +25,15 @@ which have typical timing only, so every timing figure here is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 95.57% (peak 4 FMAs per cycle, FMA_PIPES 1) | bench workload, 40f1d7c |
-| Lane size | about 26,000 cells, ceiling 52,000 | 51,955 cells | r02, a9d8e99 |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,200 cells | r02, a9d8e99 |
-| Placed setup slack at SS | no worse than -55 ps (issue target before routing) | lane -67.1 ps, top -67.5 ps | r02, a9d8e99 |
-| Starting utilization per partition | 52% | lane 51.9% at floorplan, 55.0% placed | r02, a9d8e99 |
-| Strip outline | 5:1 | 765.07 x 155.54 um (4.92:1) | r02, a9d8e99 |
-| Channels between partitions | at most 10 um | 10 um | r02, a9d8e99 |
-| SLVT share | at most 25% of cells | lane 18.1%, top 8.1% | r02, a9d8e99 |
-| Scan chains | within 2%, at most 400 flops | lane 359 to 360; top 403 to 404 (over) | r02, a9d8e99 |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 92.86% (peak 4 FMAs per cycle, FMA_PIPES 1) | bench workload, 96fcefc |
+| Lane size | about 26,000 cells, ceiling 52,000 | 36,523 cells (40% over the estimate) | r03, 72152b5 |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 17,995 cells | r03, 72152b5 |
+| Placed setup slack at SS | no worse than -55 ps (target before the clock tree) | lane +60.6 ps; top +101.9 ps into flip-flops, 0.0 at lockup latches that borrow | r03, 72152b5 (timing script of 96fcefc) |
+| Starting utilization per partition | 52% | lane 53.4% placed, top 43.8% placed | r03, 72152b5 |
+| Strip outline | 5:1 | 699.19 x 142.85 um (4.89:1) | r03, 72152b5 |
+| Channels between partitions | at most 10 um | 10 um | r03, 72152b5 |
+| SLVT share | at most 25% of cells | lane 3.3%, top 5.3% | r03, 72152b5 |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 284 to 285; top 96 chains of 328 to 329 | r03, 72152b5 |
 | Setup and hold at SS and FF, every mode | slack not negative | not measured: no routed layout | |
 | Static IR drop | 3% per rail at 1.25 x batch power | not measured | |
 
@@ -45,14 +45,21 @@ independent double-precision check within its stated tolerance, and the
 lane's flow through global placement passes its constraint, macro and supply
 checks and its equivalence proof against the RTL.
 
-Open, each with its figure in `signoff/pending` and `tb/pending`:
+Placed timing at SS is within the -55 ps target at both levels (run r03),
+and every item of the floorplan check passes at both levels.
 
-- placed timing misses the -55 ps target at both levels by about 12 ps
-  (RTL logic depth)
-- the lane is at the 52,000-cell ceiling, double the plan's estimate
-- the top's scan chains are 4 flops over the limit of 400
+Open, each with its figure in `signoff/pending`:
+
+- the lane is 36,523 cells, 40% over the plan's estimate of 26,000 (under
+  the ceiling of 52,000); its control logic holds the excess
+- hold is not yet repaired (about -8 ps before repair at both levels)
 - clock trees, routing, GDS, extraction and the full sign-off run have not
   been done, so no level is signed off
+- with FMA_PIPES of 2, the lane reaches only 62.5% of its doubled peak
+- four mutants survive the testbench and need better tests: a stuck HRR
+  channel bit, a stuck header-push count compare in the result FIFO, a
+  stuck single-operation step in the BIST engine, and a stuck bit of the
+  HRR's ket base address
 
 ## Running it
 
