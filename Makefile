@@ -125,8 +125,8 @@ $(LANE)/dpl.done: $(LANE)/dpl.hash
 	$(call run_layout,lane,dpl,flow/lane/dpl.tcl)
 	@touch $@
 
-$(LANE)/abstract.hash: FORCE $(LANE)/dpl.done
-	@scripts/stage_hash.sh $@ "" $(LANE)/dpl.odb flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/abstract.hash: FORCE $(LANE)/route.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/route.odb flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
 $(LANE)/abstract.done: $(LANE)/abstract.hash
 	@mkdir -p $(LANE)/abstract
 	$(call run_layout,lane,abstract_SS,flow/lane/abstract.tcl)
@@ -143,6 +143,37 @@ $(LANE)/timing.done: $(LANE)/timing.hash
 		cat $(LANE)/timing_$$mode.summary; \
 	done
 	@touch $@
+
+# ---------------------------------------------------------------- lane clock tree, routing and GDS
+SIGNOFF_CORNERS := SS FF
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_RUN = $(PYTHON_EXE) scripts/def_to_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt
+
+$(LANE)/cts.hash: FORCE $(LANE)/dpl.done
+	@scripts/stage_hash.sh $@ "$(SIGNOFF_CORNERS)" $(LANE)/dpl.odb flow/lane/cts.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/cts.done: $(LANE)/cts.hash
+	$(call run_layout,lane,cts,flow/lane/cts.tcl)
+	@touch $@
+
+$(LANE)/route.hash: FORCE $(LANE)/cts.done
+	@scripts/stage_hash.sh $@ "$(SIGNOFF_CORNERS)" $(LANE)/cts.odb flow/lane/route.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/route.done: $(LANE)/route.hash
+	$(call run_layout,lane,route,flow/lane/route.tcl)
+	@touch $@
+
+$(LANE)/gds.hash: FORCE $(LANE)/route.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/route.def scripts/def_to_gds.py
+$(LANE)/gds.done: $(LANE)/gds.hash
+	@echo "== lane GDS"
+	$(GDS_RUN) --def $(LANE)/route.def --top eri_lane --out $(LANE)/final.gds \
+		--lef $(GDS_LEFS) $(PLATFORM)/lef/fakeram7_256x32.lef --gds $(CELL_GDS) > $(LANE)/gds.log 2>&1 \
+		|| { tail -20 $(LANE)/gds.log; exit 1; }
+	@touch $@
+
+lane-cts: $(LANE)/cts.done
+lane-route: $(LANE)/route.done
+lane-gds: $(LANE)/gds.done
 
 lane-floorplan: $(LANE)/floorplan.done
 lane-scan: $(LANE)/scan.done

@@ -43,3 +43,17 @@ set slvt_share_max 0.25
 set place_density 0.62
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_R
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set hold_margin 15
+set setup_margin 5
+
+# routing
+set lane_routing_layers M2-M6
+set top_routing_layers M2-M7
+set clock_routing_bottom M4
+set routing_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

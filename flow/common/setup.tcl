@@ -44,14 +44,23 @@ foreach lef [expr {[info exists ::env(FLOW_EXTRA_LEFS)] ? $::env(FLOW_EXTRA_LEFS
     read_lef $lef
 }
 
-foreach lib [kit_libs $corner] {
-    read_liberty $lib
+# From the clock tree on, stages load the slow and the fast corner together, so that hold is
+# repaired where it binds. The SRAMs have one typical view, which serves both corners.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
-foreach lib [expr {[info exists ::env(FLOW_EXTRA_LIBS)] ? $::env(FLOW_EXTRA_LIBS) : ""}] {
-    read_liberty $lib
+foreach lib_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+    foreach lib [kit_libs $lib_corner] {
+        read_liberty {*}$corner_option $lib
+    }
+    foreach master $macro_masters {
+        read_liberty {*}$corner_option $platform/lib/NLDM/$master.lib
+    }
+    foreach lib [expr {[info exists ::env(FLOW_EXTRA_LIBS)] ? $::env(FLOW_EXTRA_LIBS) : ""}] {
+        read_liberty {*}$corner_option [string map [list _SS. _$lib_corner.] $lib]
+    }
 }
 
 # bar what the platform bars, and flops without a scan twin

@@ -2,11 +2,16 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-load_stage dpl
+load_stage route
+
+# write views without the input driver, whose delay would enter every arc
 set ::views_without_drivers 1
+set ::clock_tree_built 1
 read_mode flow
+set_propagated_clock [all_clocks]
 set_wire_values
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_clock_latency -digits 1
 
 file mkdir $build/abstract
 if {$corner eq "SS"} {
