@@ -71,9 +71,20 @@ counts need a global and a detailed route, which no run has reached yet.
      - not routed
      - not routed
      - 699.19 x 142.85 um, 17,995 cells of its own
+   * - r04
+     - 4a6e89e
+     - lane
+     - clock tree; detailed routing stopped
+     - +47.1 after the tree, +33.5 at global route
+     - 0
+     - +15.0 after repair
+     - 0 (global route)
+     - router stopped: no access point on 600 bank pins
+     - 135.22 x 122.85 um, lane of r03
 
 Records:
 
 - ``r01_first_synthesis.rst``: cell counts by unit against the estimates, and the choice of FMA_PIPES.
 - ``r02_placed_trial.rst``: the first placement of both levels on the designed floorplan.
 - ``r03_reworked_rtl.rst``: both levels placed within the timing target after the RTL rework.
+- ``r04_lane_clock_tree.rst``: the lane's clock tree and global route, and why detailed routing stopped.
