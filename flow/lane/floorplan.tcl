@@ -45,7 +45,9 @@ set channel [expr {$pair_pitch - 2 * $bank_w}]
 if {$channel < $lane_bank_channel_min} {
     error [format "lane floorplan: bank channels of %.2f um, under the %.2f um needed" $channel $lane_bank_channel_min]
 }
-set bank_y [snap_down [expr {$core_uy - $bank_h}] $row_height]
+# Snap the bank row to 2.16 um, a multiple of both the row height and the M4 track pitch, so that
+# the banks' M4 pins lie on routing tracks; off the tracks the router finds no access to them.
+set bank_y [snap_down [expr {$core_uy - $bank_h}] 2.16]
 set openings {}
 for {set pair 0} {$pair < 4} {incr pair} {
     set centre [expr {$core_lx + ($pair + 0.5) * $pair_pitch}]
