@@ -46,7 +46,7 @@ for cells in macro_layouts:
 missing = []
 for index in top.each_child_cell():
     child = layout.cell(index)
-    if child.name.startswith(args.allow_empty):
+    if child.name.startswith(args.allow_empty) or child.name.startswith("VIA"):
         continue
     if child.name not in library_names and child.name.split("$")[0] not in library_names:
         missing.append(child.name)

@@ -5,7 +5,7 @@ design = "designs/eri_lane.json"
 
 [files]
 synth = "build/lane/synth/synth.v"
-def = "build/lane/dpl.def"
+def = "build/lane/route.def"
 gds = "build/lane/final.gds"
 
 [[mode]]
