@@ -351,3 +351,5 @@ lane-ci-selftest: $(LANE)/gpl.done
 	fi
 	@echo "selftest: turned bank caught by the floorplan check: $$(grep -m1 '^FAIL' $(LANE)/selftest/turned.check.log)"
 	@echo "lane-ci-selftest passed: every fault was caught"
+
+include checks.mk

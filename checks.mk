@@ -1,0 +1,115 @@
+# Gate-level scan shift and power-up X checks
+
+# Keep the including makefile's default goal.
+GATECHECK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+ifndef SIM_RUN
+include tools/sim.mk
+endif
+
+GATECHECK := build/gatecheck
+GATECHECK_TIMEOUT ?= 600
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(GATECHECK)/cells.v
+MACRO_MODELS = $(wildcard rtl/macros/*.v)
+
+# netlists: routed ones by default, NETLIST= and LANE_NETLIST= for others
+LANE_NETLIST ?= build/signoff/eri_lane/layout/final.v
+TOP_NETLIST ?= build/signoff/eri_top/layout/final.v
+LANE_SCAN_CHAINS ?= build/lane/scan_chains.txt
+SCAN_CHAINS ?= build/$(LEVEL)/scan_chains.txt
+SCAN_NETLIST = $(or $(NETLIST),$(if $(filter lane,$(LEVEL)),$(LANE_NETLIST),$(TOP_NETLIST)))
+SCAN_NETLISTS = $(SCAN_NETLIST) $(if $(filter top,$(LEVEL)),$(LANE_NETLIST))
+
+.PHONY: scan-shift scan-shift-selftest x-check x-check-selftest
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(GATECHECK)
+	python3 scripts/cell_models.py --kit $(CELL_MODEL_DIR) --out $@
+
+# scan shift: prepare, simulate, compare; $(1) level, $(2) chain file, $(3) netlists, $(4) folder
+define scan_shift
+	( rm -rf $(4) && mkdir -p $(4) && \
+	python3 scripts/scan_shift.py prepare --level $(1) --chains $(2) \
+		$(if $(filter top,$(1)),--lane-chains $(LANE_SCAN_CHAINS)) $(foreach netlist,$(3),--netlist $(netlist)) \
+		--out $(4) && \
+	echo "== scan shift simulation of $(1) ($(4)/sim.log)" && \
+	{ timeout $(GATECHECK_TIMEOUT) $(SIM_GATE_RUN) --top scan_shift_tb $(4)/scan_shift_tb.sv $(CELL_MODELS) \
+		$(3) $(MACRO_MODELS) > $(4)/sim.log 2>&1 || { tail -20 $(4)/sim.log; echo "scan shift: simulation FAILED"; false; }; } && \
+	python3 scripts/scan_shift.py check --out $(4) )
+endef
+
+scan-shift: $(CELL_MODELS)
+	@if [ "$(LEVEL)" != lane ] && [ "$(LEVEL)" != top ]; then echo "scan-shift: give LEVEL=lane or LEVEL=top"; exit 1; fi
+	@start=$$(date +%s); \
+	if $(call scan_shift,$(LEVEL),$(SCAN_CHAINS),$(SCAN_NETLISTS),$(GATECHECK)/scan_$(LEVEL)); then \
+		echo "scan-shift $(LEVEL) passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "scan-shift $(LEVEL) FAILED in $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+# Each broken input must fail the lane's scan shift on the chain that it breaks.
+SCAN_SELFTEST := $(GATECHECK)/scan_selftest
+scan-shift-selftest: $(CELL_MODELS)
+	@rm -rf $(SCAN_SELFTEST) && mkdir -p $(SCAN_SELFTEST)
+	@python3 scripts/scan_shift.py drop-flop --chains $(LANE_SCAN_CHAINS) --chain 5 --position 100 \
+		--output $(SCAN_SELFTEST)/dropped_chains.txt
+	@if $(call scan_shift,lane,$(SCAN_SELFTEST)/dropped_chains.txt,$(LANE_NETLIST),$(SCAN_SELFTEST)/dropped) \
+		> $(SCAN_SELFTEST)/dropped.log 2>&1; then \
+		echo "selftest: a dropped flop was NOT caught"; exit 1; fi
+	@grep -E '^ +5 .*FAIL' $(SCAN_SELFTEST)/dropped/report.txt \
+		|| { echo "selftest: the dropped flop failed the run but not chain 5"; tail $(SCAN_SELFTEST)/dropped.log; exit 1; }
+	@echo "selftest: dropped flop caught"
+	@python3 scripts/scan_shift.py swap-flops --chains $(LANE_SCAN_CHAINS) --netlist $(LANE_NETLIST) \
+		--chain 3 --position 50 --distance 1 --output $(SCAN_SELFTEST)/swapped.v
+	@if $(call scan_shift,lane,$(LANE_SCAN_CHAINS),$(SCAN_SELFTEST)/swapped.v,$(SCAN_SELFTEST)/swapped) \
+		> $(SCAN_SELFTEST)/swapped.log 2>&1; then \
+		echo "selftest: two swapped flops were NOT caught"; exit 1; fi
+	@grep -E '^ +3 .*FAIL' $(SCAN_SELFTEST)/swapped/report.txt \
+		|| { echo "selftest: the swap failed the run but not chain 3"; tail $(SCAN_SELFTEST)/swapped.log; exit 1; }
+	@echo "selftest: swapped flops caught"
+	@if $(call scan_shift,lane,$(SCAN_SELFTEST)/no_such_chains.txt,$(LANE_NETLIST),$(SCAN_SELFTEST)/missing) \
+		> $(SCAN_SELFTEST)/missing.log 2>&1; then \
+		echo "selftest: a missing chain file was NOT caught"; exit 1; fi
+	@echo "selftest: missing chain file caught: $$(grep -m1 FAIL $(SCAN_SELFTEST)/missing.log)"
+	@echo "scan-shift-selftest passed: every broken input failed"
+
+# power-up X check of the top, on the RTL or on NETLIST with LANE_NETLIST
+XCHECK_RTL = $(shell python3 scripts/design_files.py designs/eri_top.json)
+XCHECK_DIR = $(GATECHECK)/xcheck_$(if $(NETLIST),netlist,rtl)
+XCHECK_FILES = $(if $(NETLIST),$(NETLIST) $(LANE_NETLIST),$(XCHECK_RTL)) $(MACRO_MODELS) $(CELL_MODELS)
+XCHECK_SIM = $(if $(NETLIST),$(SIM_GATE_RUN),$(SIM_RUN))
+
+# $(1) simulator command, $(2) files, $(3) folder
+define x_check
+	( mkdir -p $(3) && \
+	timeout $(GATECHECK_TIMEOUT) $(1) --top x_check_tb tb/x_check_tb.sv $(2) > $(3)/sim.log 2>&1; status=$$?; \
+	grep -E '^(x check|X CHECK|ERROR)' $(3)/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^X CHECK PASS' $(3)/sim.log )
+endef
+
+x-check: $(CELL_MODELS)
+	@for file in $(if $(NETLIST),$(NETLIST) $(LANE_NETLIST)); do \
+		[ -f $$file ] || { echo "x-check: no netlist $$file"; exit 1; }; done
+	@echo "== x check on $(if $(NETLIST),$(NETLIST) with $(LANE_NETLIST),the RTL) ($(XCHECK_DIR)/sim.log)"
+	@start=$$(date +%s); \
+	if $(call x_check,$(XCHECK_SIM),$(XCHECK_FILES),$(XCHECK_DIR)); then \
+		echo "x-check passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "x-check FAILED in $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+# The RTL with the reset of out_valid removed must fail.
+XCHECK_SELFTEST := $(GATECHECK)/xcheck_selftest
+x-check-selftest: $(CELL_MODELS)
+	@rm -rf $(XCHECK_SELFTEST) && mkdir -p $(XCHECK_SELFTEST)
+	@python3 scripts/x_check.py --file rtl/eri_outfifo.sv --register out_valid_q --output $(XCHECK_SELFTEST)/eri_outfifo.sv
+	@if $(call x_check,$(SIM_RUN),$(patsubst rtl/eri_outfifo.sv,$(XCHECK_SELFTEST)/eri_outfifo.sv,$(XCHECK_RTL)) \
+		$(MACRO_MODELS) $(CELL_MODELS),$(XCHECK_SELFTEST)) > $(XCHECK_SELFTEST)/check.log 2>&1; then \
+		echo "selftest: out_valid without reset was NOT caught"; exit 1; fi
+	@grep -q 'FAIL out_valid is x' $(XCHECK_SELFTEST)/sim.log \
+		|| { echo "selftest: the run failed, but not on out_valid"; tail $(XCHECK_SELFTEST)/sim.log; exit 1; }
+	@echo "selftest: out_valid without reset caught: $$(grep -m1 'FAIL out_valid' $(XCHECK_SELFTEST)/sim.log)"
+	@echo "x-check-selftest passed"
+
+.DEFAULT_GOAL := $(GATECHECK_DEFAULT_GOAL)
