@@ -227,6 +227,32 @@ $(TOP)/timing.done: $(TOP)/timing.hash
 	done
 	@touch $@
 
+$(TOP)/cts.hash: FORCE $(TOP)/dpl.done
+	@scripts/stage_hash.sh $@ "$(SIGNOFF_CORNERS)" $(TOP)/dpl.odb $(TOP_LANE_VIEWS) flow/top/cts.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/cts.done: $(TOP)/cts.hash
+	$(call run_layout,top,cts,flow/top/cts.tcl)
+	@touch $@
+
+$(TOP)/route.hash: FORCE $(TOP)/cts.done
+	@scripts/stage_hash.sh $@ "$(SIGNOFF_CORNERS)" $(TOP)/cts.odb flow/top/route.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/route.done: $(TOP)/route.hash
+	$(call run_layout,top,route,flow/top/route.tcl)
+	@touch $@
+
+$(TOP)/gds.hash: FORCE $(TOP)/route.done $(LANE)/gds.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/route.def $(LANE)/final.gds scripts/def_to_gds.py
+$(TOP)/gds.done: $(TOP)/gds.hash
+	@echo "== top GDS"
+	$(GDS_RUN) --def $(TOP)/route.def --top eri_top --out $(TOP)/final.gds \
+		--lef $(GDS_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+		$(LANE)/abstract/eri_lane.lef --gds $(CELL_GDS) $(LANE)/final.gds --expect-filled eri_lane > $(TOP)/gds.log 2>&1 \
+		|| { tail -20 $(TOP)/gds.log; exit 1; }
+	@touch $@
+
+top-cts: $(TOP)/cts.done
+top-route: $(TOP)/route.done
+top-gds: $(TOP)/gds.done
+
 top-floorplan: $(TOP)/floorplan.done
 top-scan: $(TOP)/scan.done
 top-pdn: $(TOP)/pdn.done

@@ -1,5 +1,6 @@
 """Stream a routed DEF to GDS with the kit's cell layouts."""
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -9,8 +10,9 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
 parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and hardened blocks")
-parser.add_argument("--allow-empty", default="fakeram", help="prefix of macros that have no layout")
+parser.add_argument("--allow-empty", default="fake", help="prefix of macros that have no layout (fakeram, fakeregfile)")
 parser.add_argument("--top", required=True)
+parser.add_argument("--expect-filled", nargs="*", default=[], help="hardened blocks whose layout must be merged")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -19,7 +21,8 @@ tech = db.Technology()
 tech.load(args.tech)
 options = tech.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+# The reader takes relative LEF paths from the DEF's folder, so pass them absolute
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 
 # use the cell layouts for every LEF macro that has one
@@ -50,6 +53,9 @@ for index in top.each_child_cell():
         continue
     if child.name not in library_names and child.name.split("$")[0] not in library_names:
         missing.append(child.name)
+hardened = [name for name in args.expect_filled if layout.cell(name) is None or layout.cell(name).is_empty()]
+if hardened:
+    sys.exit(f"def_to_gds: hardened blocks without layout: {hardened}")
 if missing:
     sys.exit(f"def_to_gds: no layout for {len(missing)} cells, for example {sorted(missing)[:5]}")
 

@@ -75,6 +75,11 @@ dict for {name need} $columns {
     }
 }
 
+# Lanes and SRAMs stand on a grid that is a multiple of the site, the row and the M4 and M5
+# track pitches, so that their pins lie on the top's routing tracks.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
 # die: west end, lane 0, lane 1, hub, lane 2, lane 3, each parted by a channel
 set margin $lane_core_margin
 set x [expr {$margin + $west_w + $channel_between}]
@@ -84,7 +89,7 @@ foreach slot {0 1 hub 2 3} {
         set hub_x [snap_down $x $site_width]
         set x [expr {$hub_x + $hub_w + $channel_between}]
     } else {
-        lappend lane_x [snap_down $x $site_width]
+        lappend lane_x [snap_down $x $macro_grid_x]
         set x [expr {[lindex $lane_x end] + $lane_w + $channel_between}]
     }
 }
@@ -97,7 +102,7 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
 source $platform/openRoad/make_tracks.tcl
 
 # lanes between the north and south channels, unmirrored
-set lane_y [snap_up $channel_south $row_height]
+set lane_y [snap_up $channel_south $macro_grid_y]
 foreach lane $lanes x $lane_x {
     place_macro -macro_name $lane -location [list $x $lane_y] -orientation R0 -exact
 }
@@ -105,14 +110,14 @@ foreach lane $lanes x $lane_x {
 # grid SRAMs back to back with their pins outwards, the Boys unit beside them to the west
 # The Boys unit gets its own width beside the SRAMs rather than the space above and below
 # them, which would split its FMA pipe in two.
-set grid_y [snap_up [expr {$channel_south + ($height - $channel_south - $channel_north - $grid_h) / 2.0}] $row_height]
+set grid_y [snap_up [expr {$channel_south + ($height - $channel_south - $channel_north - $grid_h) / 2.0}] $macro_grid_y]
 set grid_x [snap_down [expr {$hub_x + $column_a - 2 * $grid_w - $macro_halo}] $site_width]
 place_macro -macro_name [lindex $grids 0] -location [list $grid_x $grid_y] -orientation R0 -exact
 place_macro -macro_name [lindex $grids 1] -location [list [expr {$grid_x + $grid_w}] $grid_y] -orientation MY -exact
 
 # FIFO SRAMs side by side in the south of the second column, dispatcher above them
 set column_b_x [expr {$hub_x + $column_a}]
-set fifo_y [snap_up [expr {$channel_south + $macro_halo}] $row_height]
+set fifo_y [snap_up [expr {$channel_south + $macro_halo}] $macro_grid_y]
 set fifo_x [snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $site_width]
 place_macro -macro_name [lindex $fifos 0] -location [list $fifo_x $fifo_y] -orientation R0 -exact
 place_macro -macro_name [lindex $fifos 1] -location [list [expr {$fifo_x + $fifo_w}] $fifo_y] -orientation MY -exact

@@ -1,0 +1,38 @@
+# Top clock tree and timing repair
+
+# time the slow and the fast corner together
+set ::env(FLOW_CORNERS) {SS FF}
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+load_stage dpl
+read_mode flow
+set_wire_values
+set_dont_use $dont_use_cells
+
+# build the trees of clk and tck on the legal placement
+# The lanes' and SRAMs' clock pins carry their insertion delay in their views, and the tree
+# balances the top's registers against it.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -max_skew $clock_max_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+
+# count port budgets from the built tree
+set ::clock_tree_built 1
+read_mode flow
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+save_stage cts
