@@ -44,6 +44,9 @@ if {$spread > $chain_balance || [tcl::mathfunc::max {*}$lengths] > $chain_max_le
     puts "scan: chains out of balance or too long; the lane needs [expr {int(ceil([llength $flops] / double($chain_max_length)))}] chains or more"
 }
 
+# buffer every signal port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # repair load and fan-out, scan_en included
 estimate_parasitics -placement
 repair_design -case_ports

@@ -111,16 +111,20 @@ foreach lane $lanes x $lane_x {
 # The Boys unit gets its own width beside the SRAMs rather than the space above and below
 # them, which would split its FMA pipe in two.
 set grid_y [snap_up [expr {$channel_south + ($height - $channel_south - $channel_north - $grid_h) / 2.0}] $macro_grid_y]
-set grid_x [snap_down [expr {$hub_x + $column_a - 2 * $grid_w - $macro_halo}] $site_width]
+# The mirrored SRAM's pins face east, so a gap of under one M5 pitch puts its east edge on the
+# track grid too.
+set grid_gap [expr {[snap_up [expr {2 * $grid_w}] 0.048] - 2 * $grid_w}]
+set grid_x [snap_down [expr {$hub_x + $column_a - 2 * $grid_w - $grid_gap - $macro_halo}] $macro_grid_x]
 place_macro -macro_name [lindex $grids 0] -location [list $grid_x $grid_y] -orientation R0 -exact
-place_macro -macro_name [lindex $grids 1] -location [list [expr {$grid_x + $grid_w}] $grid_y] -orientation MY -exact
+place_macro -macro_name [lindex $grids 1] -location [list [expr {$grid_x + $grid_w + $grid_gap}] $grid_y] -orientation MY -exact
 
 # FIFO SRAMs side by side in the south of the second column, dispatcher above them
 set column_b_x [expr {$hub_x + $column_a}]
 set fifo_y [snap_up [expr {$channel_south + $macro_halo}] $macro_grid_y]
-set fifo_x [snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $site_width]
+set fifo_gap [expr {[snap_up [expr {2 * $fifo_w}] 0.048] - 2 * $fifo_w}]
+set fifo_x [snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $macro_grid_x]
 place_macro -macro_name [lindex $fifos 0] -location [list $fifo_x $fifo_y] -orientation R0 -exact
-place_macro -macro_name [lindex $fifos 1] -location [list [expr {$fifo_x + $fifo_w}] $fifo_y] -orientation MY -exact
+place_macro -macro_name [lindex $fifos 1] -location [list [expr {$fifo_x + $fifo_w + $fifo_gap}] $fifo_y] -orientation MY -exact
 
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
