@@ -81,6 +81,16 @@ counts need a global and a detailed route, which no run has reached yet.
      - 0 (global route)
      - router stopped: no access point on 600 bank pins
      - 135.22 x 122.85 um, lane of r03
+   * - r05
+     - cab9aed
+     - lane
+     - routed, GDS, full sign-off (FAIL)
+     - +57.0 (SS, extracted)
+     - 0
+     - +4.8 (FF, extracted)
+     - 0
+     - 0 router markers; DRC passed
+     - 16,611 um2 die, 36,523 cells, 46.1 mW
 
 Records:
 
@@ -88,3 +98,4 @@ Records:
 - ``r02_placed_trial.rst``: the first placement of both levels on the designed floorplan.
 - ``r03_reworked_rtl.rst``: both levels placed within the timing target after the RTL rework.
 - ``r04_lane_clock_tree.rst``: the lane's clock tree and global route, and why detailed routing stopped.
+- ``r05_lane_signoff.rst``: the first full sign-off of the routed lane.
