@@ -5,7 +5,7 @@ design = "designs/eri_top.json"
 
 [files]
 synth = "build/top/synth/synth.v"
-def = "build/top/dpl.def"
+def = "build/top/route.def"
 gds = "build/top/final.gds"
 
 [[mode]]

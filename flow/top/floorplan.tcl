@@ -126,6 +126,20 @@ set fifo_x [snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $ma
 place_macro -macro_name [lindex $fifos 0] -location [list $fifo_x $fifo_y] -orientation R0 -exact
 place_macro -macro_name [lindex $fifos 1] -location [list [expr {$fifo_x + $fifo_w + $fifo_gap}] $fifo_y] -orientation MY -exact
 
+# The FIFO SRAMs have a pin every 0.144 um on M4, between their own M4 supply bars. Bar M5 and M6
+# along each pin edge, so that the router leaves every pin on M4 before it turns upwards; vias
+# stacked at the edge shorted neighbouring pins.
+set fifo_bar 0.4
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set fifo_east [expr {$fifo_x + 2 * $fifo_w + $fifo_gap}]
+foreach layer {M5 M6} {
+    foreach {left right} [list [expr {$fifo_x - $fifo_bar}] $fifo_x $fifo_east [expr {$fifo_east + $fifo_bar}]] {
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+            [expr {round($left * $dbu)}] [expr {round($fifo_y * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round(($fifo_y + $fifo_h) * $dbu)}]
+    }
+}
+
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
