@@ -327,10 +327,10 @@ ci: ci-bench
 	@echo "ci passed"
 
 # pictures of the placed levels
-IMAGE_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_IMAGE_DEF=build/$(1)/dpl.def \
+IMAGE_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_IMAGE_DEF=build/$(1)/route.def \
 	FLOW_IMAGE=build/$(1)/placed.png FLOW_IMAGE_RESOLUTION=$(2) \
 	FLOW_EXTRA_LEFS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane.lef)"
-images: $(LANE)/dpl.done $(TOP)/dpl.done
+images: $(LANE)/route.done $(TOP)/route.done
 	@mkdir -p runs
 	env $(call IMAGE_ENV,lane,0.22) $(VIEWER_RUN) flow/common/image.tcl > $(LANE)/image.log 2>&1
 	env $(call IMAGE_ENV,top,0.22) $(VIEWER_RUN) flow/common/image.tcl > $(TOP)/image.log 2>&1
