@@ -175,6 +175,32 @@ lane-cts: $(LANE)/cts.done
 lane-route: $(LANE)/route.done
 lane-gds: $(LANE)/gds.done
 
+# hand-off netlists and parasitics, and flat timing of the top with its lanes
+%/export.done: %/route.done flow/common/export.tcl
+	$(call run_layout,$(notdir $*),export,flow/common/export.tcl)
+	@touch $@
+
+FLAT := build/flat
+flat-timing: $(LANE)/export.done $(TOP)/export.done
+	@mkdir -p $(FLAT)
+	@for mode in $(MODES); do for corner in $(SIGNOFF_CORNERS); do \
+		env FLAT_MODE=$$mode FLOW_CORNER=$$corner FLAT_OUT=$(FLAT)/$${mode}_$$corner \
+			FLAT_TOP_NETLIST=$(TOP)/export/top.v FLAT_LANE_NETLIST=$(LANE)/export/lane.v \
+			FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+			$(filter-out FLOW_EXTRA_LIBS=%,$(call LAYOUT_ENV,top)) FLOW_EXTRA_LIBS= \
+			$(LAYOUT_RUN) scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(FLAT)/$${mode}_$$corner.log; echo "flat timing FAILED in $$mode $$corner"; exit 1; }; \
+		cat $(FLAT)/$${mode}_$$corner.summary; \
+	done; done
+	@python3 scripts/flat_verdict.py $(FLAT)/*.summary
+
+FLAT_TOP_SPEF ?= $(TOP)/export/top.spef
+FLAT_LANE_SPEF ?= $(LANE)/export/lane.spef
+flat-timing-selftest: $(LANE)/export.done $(TOP)/export.done
+	@if $(MAKE) --no-print-directory flat-timing FLAT=build/flat_selftest FLAT_LANE_SPEF=build/no_such.spef > /dev/null 2>&1; then \
+		echo "flat timing selftest FAILED: a missing lane SPEF passed"; exit 1; \
+	else echo "flat timing selftest: a missing lane SPEF fails"; fi
+
 lane-floorplan: $(LANE)/floorplan.done
 lane-scan: $(LANE)/scan.done
 lane-pdn: $(LANE)/pdn.done

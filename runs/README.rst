@@ -91,6 +91,16 @@ counts need a global and a detailed route, which no run has reached yet.
      - 0
      - 0 router markers; DRC passed
      - 16,611 um2 die, 36,523 cells, 46.1 mW
+   * - r06
+     - 5fc46b1
+     - lane
+     - routed, GDS, full sign-off (FAIL: mutants; open: rtl, record)
+     - +49.3 (SS, extracted)
+     - 0
+     - +10.9 (extracted)
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - 16,611 um2 die, 36,523 cells, 46.1 mW
 
 Records:
 

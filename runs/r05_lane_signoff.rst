@@ -43,5 +43,18 @@ Causes and fixes:
 - coverage passed in this run, but with testbench changes that had not
   landed, so it is not claimed.
 
-A second full run on the lane with buffered ports was started; its result
-is not recorded here.
+Run r06 repeated the full sign-off on the lane with every port buffered
+(commit 5fc46b1). Gate-level simulation now passes every run on both
+netlists from all four starts, and the electrical check passes. What still
+fails:
+
+.. code-block:: text
+
+   figures: cell_area_um2=5770.2 wire_length_um=2.3976e+05 power_mw=46.149
+            setup_slack_ns=0.049281 hold_slack_ns=0.010921
+   FAIL  mutants  83.333 % (at least 85), 25 of 30 caught
+   open  rtl      521 of 5450 registers' next states differ from the RTL; 72 of 344 macro inputs
+   open  record   runs/signoff.csv has no row for eri_lane
+
+Coverage passed in both runs, but with testbench changes in the work tree
+that had not landed, so no coverage figure is claimed here.
