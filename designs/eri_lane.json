@@ -69,7 +69,10 @@
       "tests/cases/small.txt",
       "tests/cases/streams.rec",
       "tests/cases/streams.exp",
-      "tests/cases/streams.txt"
+      "tests/cases/streams.txt",
+      "tests/cases/fill.rec",
+      "tests/cases/fill.exp",
+      "tests/cases/fill.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -145,6 +145,21 @@ def boys_edge(rng):
         quartet.words = [[shells.f32(fields[name]) for name in eri_model.PRIMITIVE_FIELDS]
                          for fields in quartet.primitives]
         quartets.append(quartet)
+
+    # Infinite and near-overflow prefactors, and a long P-A against a large one, so the lanes' FMAs and
+    # the accumulator meet infinities and overflow
+    far = {"PA_x": 4.0, "PA_y": -4.0, "PA_z": 4.0}
+    for momenta, lengths, target, prefactor, changes in (((1, 0, 1, 0), (2, 1, 1, 1), 3.0, math.inf, {}),
+                                                         ((1, 0, 1, 0), (2, 1, 1, 1), 3.0, -math.inf, {}),
+                                                         ((0, 0, 0, 0), (3, 1, 1, 1), 0.0, 3.0e38, {}),
+                                                         ((1, 0, 0, 0), (2, 1, 1, 1), 0.5, 3.0e38, far)):
+        quartet = shells.Quartet(shells.place_for_t(momenta, lengths, target), t_override=target)
+        for fields in quartet.primitives:
+            fields["K"] = prefactor
+            fields.update(changes)
+        quartet.words = [[shells.f32(fields[name]) for name in eri_model.PRIMITIVE_FIELDS]
+                         for fields in quartet.primitives]
+        quartets.append(quartet)
     return interleaved(quartets)
 
 
@@ -169,8 +184,23 @@ def streams(rng):
     return order
 
 
+def fill(rng):
+    # Four rounds of six (ss|ss), a (ps|ss) and an (ss|ss) on stream 0, one round for each lane, fill
+    # the lane's result FIFO behind a blocked output. An (ss|ss) quartet on each of streams 1 to 3
+    # holds the lower lanes open, and four (dd|dp) quartets end the scenario.
+    rounds = [(0, 0, 0, 0)] * 6 + [(1, 0, 0, 0), (0, 0, 0, 0)]
+    plan = [(cls, 0) for _ in range(4) for cls in rounds]
+    plan += [((0, 0, 0, 0), stream) for stream in (1, 2, 3)]
+    plan += [((2, 2, 2, 1), stream) for stream in range(STREAMS)]
+    order = []
+    for index, (cls, stream) in enumerate(plan):
+        tag = index << 2 | stream
+        order += [(tag, n == 0, record) for n, record in enumerate(quartet_records(contracted(rng, cls, 1), tag))]
+    return order
+
+
 SCENARIOS = {"workload": workload, "classes": classes, "inorder": inorder, "boys_edge": boys_edge,
-             "small": small, "streams": streams}
+             "small": small, "streams": streams, "fill": fill}
 
 
 # Files
