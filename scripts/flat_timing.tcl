@@ -17,10 +17,12 @@ read_liberty $platform/lib/NLDM/$lane_bank_master.lib
 # link the top's netlist over the lane's
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design eri_top
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == eri_lane"] {get_full_name $cell}]]
-if {[llength $lanes] != 4} {
-    error "flat timing: [llength $lanes] lane instances, not 4"
+link_design -hier eri_top
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+foreach lane $lanes {
+    if {[llength [get_cells $lane/*]] == 0} {
+        error "flat timing: lane $lane has no cells"
+    }
 }
 
 # constraints of the mode on the built trees
