@@ -181,9 +181,11 @@ lane-gds: $(LANE)/gds.done
 	@touch $@
 
 FLAT := build/flat
+FLAT_CORNERS ?= $(SIGNOFF_CORNERS)
+FLAT_MODES ?= $(MODES)
 flat-timing: $(LANE)/export.done $(TOP)/export.done
 	@mkdir -p $(FLAT)
-	@for mode in $(MODES); do for corner in $(SIGNOFF_CORNERS); do \
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		env FLAT_MODE=$$mode FLOW_CORNER=$$corner FLAT_OUT=$(FLAT)/$${mode}_$$corner \
 			FLAT_TOP_NETLIST=$(TOP)/export/top.v FLAT_LANE_NETLIST=$(LANE)/export/lane.v \
 			FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
@@ -200,6 +202,12 @@ flat-timing-selftest: $(LANE)/export.done $(TOP)/export.done
 	@if $(MAKE) --no-print-directory flat-timing FLAT=build/flat_selftest FLAT_LANE_SPEF=build/no_such.spef > /dev/null 2>&1; then \
 		echo "flat timing selftest FAILED: a missing lane SPEF passed"; exit 1; \
 	else echo "flat timing selftest: a missing lane SPEF fails"; fi
+	@mkdir -p build/flat_selftest
+	@echo "flat func SS setup_wns_ps 12.0 hold_wns_ps -0.4 port_setup_ps none port_hold_ps none" \
+		> build/flat_selftest/negative_hold.summary
+	@if python3 scripts/flat_verdict.py build/flat_selftest/negative_hold.summary > /dev/null; then \
+		echo "flat timing selftest FAILED: a negative hold slack passed"; exit 1; \
+	else echo "flat timing selftest: a negative hold slack fails"; fi
 
 lane-floorplan: $(LANE)/floorplan.done
 lane-scan: $(LANE)/scan.done
@@ -405,3 +413,59 @@ lane-ci-selftest: $(LANE)/gpl.done
 	@echo "lane-ci-selftest passed: every fault was caught"
 
 include checks.mk
+
+# ---------------------------------------------------------------- full sign-off
+
+# Every level to GDS, the sign-off command on the lane and then the top, and the project's own
+# checks on the final layouts. Every step runs, so that one report shows all that fails.
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final flat-timing ir-split
+signoff:
+	$(MAKE) lane-gds top-gds $(LANE)/export.done $(TOP)/export.done
+	@rm -f $(SIGNOFF_OUT)/failed
+	@for level in eri_lane eri_top; do \
+		echo "== sign-off of $$level ($(SIGNOFF_OUT)/$$level)"; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+			| tee $(SIGNOFF_OUT)/$$level.txt || echo "sign-off of $$level" >> $(SIGNOFF_OUT)/failed; \
+		grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.txt || echo "sign-off of $$level not PASS" >> $(SIGNOFF_OUT)/failed; \
+	done
+	@for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_OUT)/failed; \
+	done
+	@if [ -s $(SIGNOFF_OUT)/failed ]; then echo "make signoff: open:"; sed 's/^/  /' $(SIGNOFF_OUT)/failed; exit 1; fi
+	@echo "make signoff: every level signed off and every own check passed"
+
+final-floorplan: $(LANE)/route.done $(TOP)/route.done
+	python3 scripts/check_floorplan.py --level lane --def $(LANE)/route.def --chains $(LANE)/scan_chains.txt \
+		--settings flow/common/settings.tcl --lef $(PLATFORM)/lef/fakeram7_256x32.lef
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/route.def --chains $(TOP)/scan_chains.txt \
+		--settings flow/common/settings.tcl --lef $(LANE)/abstract/eri_lane.lef \
+		--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lane-def $(LANE)/route.def
+
+# scan shift and the X check on the final netlists, the chain definitions handed off
+scan-shift-lane:
+	$(MAKE) --no-print-directory scan-shift LEVEL=lane
+	@mkdir -p build/handoff && cp $(GATECHECK)/scan_lane/scan_chains.txt build/handoff/eri_lane_scan_chains.txt
+scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift LEVEL=top
+	@mkdir -p build/handoff && cp $(GATECHECK)/scan_top/scan_chains.txt build/handoff/eri_top_scan_chains.txt
+x-check-final:
+	$(MAKE) --no-print-directory x-check NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST)
+
+ir-split:
+	python3 scripts/ir_split.py --lane $(SIGNOFF_OUT)/eri_lane/report.json --top $(SIGNOFF_OUT)/eri_top/report.json
+
+# A missing report and a lane over its share must each fail.
+ir-split-selftest:
+	@mkdir -p build/ir_selftest
+	@if python3 scripts/ir_split.py --lane build/ir_selftest/none.json --top build/ir_selftest/none.json > /dev/null; then \
+		echo "ir split selftest FAILED: missing reports passed"; exit 1; fi
+	@echo "ir split selftest: missing reports fail"
+	@python3 -c 'import json; [json.dump({"name": n, "checks": {"ir": {"status": "pass"}}, "figures": {"ir_drop_pct": d}}, open(f"build/ir_selftest/{n}.json", "w")) for n, d in (("eri_lane", 0.95), ("eri_top", 1.2))]'
+	@if python3 scripts/ir_split.py --lane build/ir_selftest/eri_lane.json --top build/ir_selftest/eri_top.json > /dev/null; then \
+		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
+	@echo "ir split selftest: a lane over its share fails"
+
+.PHONY: signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest flat-timing flat-timing-selftest
+

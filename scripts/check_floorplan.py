@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--lane-def", help="the lane's DEF, to judge the SLVT share of the whole chip")
     args = parser.parse_args()
 
     platform = Path(__import__("os").environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
@@ -130,6 +131,8 @@ def main():
     unplaced = [c["name"] for c in components if c["status"] == "UNPLACED"]
     checker.check(not unplaced, f"every instance is placed ({len(unplaced)} unplaced)")
 
+    # Filler cells of a routed level fill the rows and count neither as logic nor as area used.
+    components = [c for c in components if not c["master"].startswith(("FILLER", "DECAP"))]
     macros = [c for c in components if c["master"].startswith(("fakeram", "fakeregfile", "eri_lane"))]
     cells = [c for c in components if c not in macros]
     for macro in macros:
@@ -159,6 +162,18 @@ def main():
     share = slvt / max(1, len(cells))
     checker.check(share <= settings["slvt_share_max"],
                   f"SLVT cells {100 * share:.1f}% of the level's cells (at most {100 * settings['slvt_share_max']:.0f}%)")
+
+    # threshold flavours of the whole chip, each lane instance counted
+    if args.level == "top" and args.lane_def:
+        _die, lane_components, _pins = read_def(args.lane_def)
+        lane_cells = [c for c in lane_components
+                      if not c["master"].startswith(("FILLER", "DECAP", "fakeram"))]
+        lane_count = sum(1 for m in macros if m["master"] == "eri_lane")
+        lane_slvt = sum(1 for c in lane_cells if c["master"].endswith("_SL"))
+        chip_share = (slvt + lane_count * lane_slvt) / max(1, len(cells) + lane_count * len(lane_cells))
+        checker.check(chip_share <= settings["slvt_share_max"] and lane_count == 4,
+                      f"SLVT cells {100 * chip_share:.1f}% of the chip's {len(cells) + lane_count * len(lane_cells)} "
+                      f"cells, {lane_count} lanes counted (at most {100 * settings['slvt_share_max']:.0f}%)")
 
     # utilization of the level's own cells and macros
     def area(items):

@@ -42,12 +42,41 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]} {
     error "flat timing: no annotation count in the report"
 }
 
-# report the worst paths and whether they cross a lane boundary
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+# report the worst paths
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out.hold.rpt
+
+# Split the worst slack into paths inside the chip and paths to or from a port. Port budgets are
+# referenced to the mean clock arrival of the registers, and here the lanes' registers move that
+# mean, so ports are judged by the top's own sign-off and only reported here.
+proc worst_split {delay} {
+    set internal ""
+    set port ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+        set ends [list [get_property $path startpoint] [get_property $path endpoint]]
+        set at_port [expr {[llength [lsearch -all -inline [lmap pin $ends {$pin is_top_level_port}] 1]] > 0}]
+        set slack [get_property $path slack]
+        if {$at_port} {
+            if {$port eq ""} { set port $slack }
+        } elseif {$internal eq ""} {
+            set internal $slack
+        }
+        if {$internal ne "" && $port ne ""} break
+    }
+    if {$internal eq ""} {
+        error "flat timing: no path inside the chip among the $delay paths"
+    }
+    set port [expr {$port eq "" ? "none" : [format %.1f $port]}]
+    return [list $internal $port]
+}
+lassign [worst_split max] setup setup_port
+lassign [worst_split min] hold hold_port
+report_checks -path_delay max -group_path_count 3 -digits 1 -from [all_registers] -to [all_registers] > $out.setup_internal.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 -from [all_registers] -to [all_registers] > $out.hold_internal.rpt
+
 set summary [open $out.summary w]
-puts $summary [format "flat %s %s setup_wns_ps %.1f hold_wns_ps %.1f" $mode $corner $setup $hold]
+puts $summary [format "flat %s %s setup_wns_ps %.1f hold_wns_ps %.1f port_setup_ps %s port_hold_ps %s" \
+    $mode $corner $setup $hold $setup_port $hold_port]
 close $summary
-puts [format "flat timing %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup $hold]
+puts [format "flat timing %s %s: setup WNS %.1f ps, hold WNS %.1f ps inside; ports %s and %s ps" \
+    $mode $corner $setup $hold $setup_port $hold_port]
