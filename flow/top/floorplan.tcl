@@ -111,9 +111,9 @@ foreach lane $lanes x $lane_x {
 # The Boys unit gets its own width beside the SRAMs rather than the space above and below
 # them, which would split its FMA pipe in two.
 set grid_y [snap_up [expr {$channel_south + ($height - $channel_south - $channel_north - $grid_h) / 2.0}] $macro_grid_y]
-# The mirrored SRAM's pins face east, so a gap of under one M5 pitch puts its east edge on the
-# track grid too.
-set grid_gap [expr {[snap_up [expr {2 * $grid_w}] 0.048] - 2 * $grid_w}]
+# The mirrored SRAM's pins face east, so the gap puts its east edge on the M5 track grid too.
+# The SRAMs' obstructions count as wide metal, which needs 72 nm of space on M4.
+set grid_gap [expr {[snap_up [expr {2 * $grid_w + 0.072}] 0.048] - 2 * $grid_w}]
 set grid_x [snap_down [expr {$hub_x + $column_a - 2 * $grid_w - $grid_gap - $macro_halo}] $macro_grid_x]
 place_macro -macro_name [lindex $grids 0] -location [list $grid_x $grid_y] -orientation R0 -exact
 place_macro -macro_name [lindex $grids 1] -location [list [expr {$grid_x + $grid_w + $grid_gap}] $grid_y] -orientation MY -exact
