@@ -72,7 +72,10 @@
       "tests/cases/streams.txt",
       "tests/cases/fill.rec",
       "tests/cases/fill.exp",
-      "tests/cases/fill.txt"
+      "tests/cases/fill.txt",
+      "tests/cases/fma_edge.rec",
+      "tests/cases/fma_edge.exp",
+      "tests/cases/fma_edge.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

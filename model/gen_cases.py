@@ -199,8 +199,28 @@ def fill(rng):
     return order
 
 
+def fma_edge(rng):
+    # An infinite P-Q makes the set-up of W-Q compute -inf + inf, which must give NaN.
+    quartet = shells.Quartet(shells.place_for_t((0, 0, 1, 0), (1, 1, 1, 1), 1.0))
+    quartet.primitives[0].update({"PQ_x": math.inf, "PQ_y": -math.inf, "PQ_z": math.inf})
+    quartet.words = [[shells.f32(fields[name]) for name in eri_model.PRIMITIVE_FIELDS]
+                     for fields in quartet.primitives]
+    quartets = [quartet]
+
+    # A prefactor of 2^-145 leaves subnormal sums, and short A-B and C-D round the horizontal recurrence
+    # to zeros of either sign. Some outputs add a product of -0 to -0 and must stay -0.
+    quartet = shells.Quartet(shells.place_for_t((2, 2, 1, 1), (1, 1, 1, 1), 1.0))
+    quartet.primitives[0]["K"] = 2.0 ** -145
+    quartet.words = [[shells.f32(fields[name]) for name in eri_model.PRIMITIVE_FIELDS]
+                     for fields in quartet.primitives]
+    quartet.ab_words = [shells.f32(x) for x in (0.25, -0.25, 0.25)]
+    quartet.cd_words = [shells.f32(x) for x in (-0.25, 0.25, -0.25)]
+    quartets.append(quartet)
+    return in_order(quartets)
+
+
 SCENARIOS = {"workload": workload, "classes": classes, "inorder": inorder, "boys_edge": boys_edge,
-             "small": small, "streams": streams, "fill": fill}
+             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge}
 
 
 # Files
