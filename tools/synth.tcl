@@ -32,6 +32,16 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# keep the kit cells that the RTL places for the reset bypass
+# Merged into the logic around them, they let the raw reset pin reach a register through gates
+# that test_mode low no longer blocks.
+foreach master {AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R} {
+    set placed [get_cells -hierarchical -filter "ref_name == $master"]
+    if {[llength $placed]} {
+        set_dont_touch $placed
+    }
+}
+
 synthesize -effort medium -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
