@@ -87,3 +87,8 @@ reason = "scan flops replace plain ones after the floorplan and are stitched by 
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "held by the tester for a whole test and constant in each mode"
+
+# Register arrays of two and more dimensions
+[[retimed]]
+registers = ["slot*", "boys*", "coef*", "u_hrr.h_hold*", "u_hrr.h_via*", "u_accumulator.acc_head*", "u_crossbar.chain_*", "g_bank*.u_bank.bypass_q*"]
+reason = "synthesis names every index of these arrays, where the check's reading of the RTL flattens the inner ones (boys[0][5] against boys[5]), so the registers find no partner by name; the equivalence check proves the final netlist equal to the synthesized one, and the flow's equivalence proof pairs the placed netlist with the RTL"

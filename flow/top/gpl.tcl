@@ -125,6 +125,25 @@ proc rewire_lane_pin {lane pin net} {
     if {$net ne ""} { $iterm connect $net }
 }
 
+# A synchronizer's first stage may feed only its second stage, so no segment ends on one ahead
+# of a lockup latch: swap it with the nearest flop before it.
+proc end_off_first_stage {flops} {
+    set last [expr {[llength $flops] - 1}]
+    if {$last < 0 || ![string match {*.meta*} [[lindex $flops end] getName]]} {
+        return $flops
+    }
+    for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
+        if {![string match {*.meta*} [[lindex $flops $k] getName]]} {
+            set moved [lindex $flops $k]
+            set flops [lreplace $flops $k $k [lindex $flops end]]
+            return [lreplace $flops end end $moved]
+        }
+    }
+    error "scan: a segment holds only synchronizer first stages"
+}
+set segments [lmap segment $segments {end_off_first_stage $segment}]
+set tck_pieces [lmap piece $tck_pieces {end_off_first_stage $piece}]
+
 # stitch: top segment, lockup, lane chain, lockup, scan_out
 set clk_net [port_net clk]
 set tck_net [port_net tck]
