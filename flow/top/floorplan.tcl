@@ -122,7 +122,9 @@ place_macro -macro_name [lindex $grids 1] -location [list [expr {$grid_x + $grid
 set column_b_x [expr {$hub_x + $column_a}]
 set fifo_y [snap_up [expr {$channel_south + $macro_halo}] $macro_grid_y]
 set fifo_gap [expr {[snap_up [expr {2 * $fifo_w}] 0.048] - 2 * $fifo_w}]
-set fifo_x [snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $macro_grid_x]
+# The pair stands one grid step west of the column's centre. At the centre, with the RTL at
+# freeze, the router left 150 shorts at the pins of both SRAMs; one step west it left none.
+set fifo_x [expr {[snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $macro_grid_x] - $macro_grid_x}]
 place_macro -macro_name [lindex $fifos 0] -location [list $fifo_x $fifo_y] -orientation R0 -exact
 place_macro -macro_name [lindex $fifos 1] -location [list [expr {$fifo_x + $fifo_w + $fifo_gap}] $fifo_y] -orientation MY -exact
 
@@ -164,6 +166,42 @@ puts "west end: $west_cells cells kept in a region of [format %.2f $west_w] um"
 
 # keep rows clear of partitions and SRAMs and add taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# keep rows 5 um clear of the FIFO pin edges
+# With only the halo, placement packed about 800 cells within 7 um of the pins, and the router
+# left 130 M4 shorts at the pin columns.
+proc cut_row_span {left right bottom top} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set pieces [list [list [$box xMin] $left] [list $right [$box xMax]]]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set part 0
+        foreach piece $pieces {
+            lassign $piece from to
+            set from [expr {$from + (($from - [lindex $pieces 0 0]) % $site_width ? $site_width - ($from - [lindex $pieces 0 0]) % $site_width : 0)}]
+            set sites [expr {($to - $from) / $site_width}]
+            if {$sites >= 4} {
+                odb::dbRow_create $block ${name}_keep$part $site $from $y $orient HORIZONTAL $sites $site_width
+            }
+            incr part
+        }
+    }
+}
+set fifo_keepout 5.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set keepout_bottom [expr {round(($fifo_y - $macro_halo) * $dbu)}]
+set keepout_top [expr {round(($fifo_y + $fifo_h + $macro_halo) * $dbu)}]
+cut_row_span [expr {round(($fifo_x - $fifo_keepout) * $dbu)}] [expr {round($fifo_x * $dbu)}] $keepout_bottom $keepout_top
+cut_row_span [expr {round($fifo_east * $dbu)}] [expr {round(($fifo_east + $fifo_keepout) * $dbu)}] $keepout_bottom $keepout_top
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # pins: records north and integrals south over the dispatcher column, clk north centre, the rest west

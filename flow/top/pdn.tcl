@@ -16,32 +16,57 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# M7 carries the lanes' current from their M6 pins to the M8 straps over up to 30 um, and no M7
+# strap may be wider than 0.544 um, so the straps stand close.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.4
 
-# M8 and M9 straps on the bump pitch, VDD and VSS alternating
-set strap_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$bump_pitch - $strap_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2.0 - $strap_width / 2.0}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$bump_pitch - $strap_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2.0 - $strap_width / 2.0}]
+# M9 bands on the bump pitch, M8 straps of both nets across them
+# Bumps land on M9 bands centred on the bump columns at multiples of 50 um from the core's corner,
+# VDD on even ones. Each band is 40 um of 2 um straps, the widest that M8 and M9 allow, 1 um
+# apart as the wide-metal rule asks. M8 straps of VDD and VSS alternate every 3 um, so that no
+# cell or SRAM is more than 3 um of M7 from either net. With M8 in bands on the bump rows as well, the FIFO SRAMs lay up to 25 um of M7
+# from one net and dropped 2.6% against the top's share of 1.6%.
+set strap_width 2.0
+set strap_step 3.0
+set band_half 20.0
+set edge_clearance 2.5
+set core [[ord::get_db_block] getCoreArea]
+
+# Straps keep clear of the core's edges, where the pins of the north and south edges turn.
+set last [expr {[ord::dbu_to_microns [$core dx]] - $edge_clearance - $strap_width}]
+for {set offset $edge_clearance} {$offset <= $last} {set offset [expr {$offset + $strap_step}]} {
+    set centre [expr {round(($offset + $strap_width / 2.0) / $bump_pitch)}]
+    if {abs($offset + $strap_width / 2.0 - $centre * $bump_pitch) > $band_half - $strap_width / 2.0} {
+        continue
+    }
+    set net [expr {$centre % 2 ? "VSS" : "VDD"}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch [expr {2 * $last}] -offset $offset
+}
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
+    -pitch [expr {2 * $strap_step}] -offset $edge_clearance
 
 # vias; pdngen's default arrays break the cut spacing above M6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 4
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # lanes: their M6 supply pins meet the M7 straps
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells eri_lane \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# grid and FIFO SRAMs: M4 supply bars meet the M5 straps
+# grid and FIFO SRAMs: M4 supply bars meet close M5 straps
+# With the core's M5 straps alone, the FIFO SRAMs dropped 1.9% against the top's share of 1.6%.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [list $top_grid_master $top_fifo_master] \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
