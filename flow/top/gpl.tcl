@@ -198,6 +198,9 @@ if {$spread > $chain_balance || $longest > $chain_max_length} {
     puts "scan: chains out of balance or over $chain_max_length flops; LANE_CHAINS must be $needed or more"
 }
 
+# buffer every signal port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # repair load and fan-out, scan_en included
 estimate_parasitics -placement
 repair_design -case_ports
