@@ -344,20 +344,38 @@ check-floorplan: $(LANE)/dpl.done
 			--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef; \
 	fi
 
+# A chain over its length and out of balance, and a turned bank, must each fail the check.
+FLOORPLAN_SELFTEST := $(LANE)/floorplan_selftest
+LANE_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level lane --settings flow/common/settings.tcl \
+	--lef $(PLATFORM)/lef/fakeram7_256x32.lef
+check-floorplan-selftest: $(LANE)/dpl.done
+	@rm -rf $(FLOORPLAN_SELFTEST) && mkdir -p $(FLOORPLAN_SELFTEST)
+	@awk '$$1 == "chain" && $$2 == "0" { $$5 = 420 } { print }' $(LANE)/scan_chains.txt > $(FLOORPLAN_SELFTEST)/long_chain.txt
+	@if $(LANE_FLOORPLAN_CHECK) --def $(LANE)/dpl.def --chains $(FLOORPLAN_SELFTEST)/long_chain.txt \
+		> $(FLOORPLAN_SELFTEST)/long_chain.log; then echo "selftest: a chain of 420 flops was NOT caught"; exit 1; fi
+	@grep -q '^FAIL longest chain 420' $(FLOORPLAN_SELFTEST)/long_chain.log \
+		|| { echo "selftest: the long chain failed the check, but not on its length"; exit 1; }
+	@echo "selftest: long chain caught: $$(grep -m1 '^FAIL chains' $(FLOORPLAN_SELFTEST)/long_chain.log)"
+	@sed -E '0,/fakeram7_256x32 \+ (FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) [A-Z]+/s//fakeram7_256x32 + \1 ( \2 \3 ) E/' \
+		$(LANE)/dpl.def > $(FLOORPLAN_SELFTEST)/turned.def
+	@if $(LANE_FLOORPLAN_CHECK) --def $(FLOORPLAN_SELFTEST)/turned.def --chains $(LANE)/scan_chains.txt \
+		> $(FLOORPLAN_SELFTEST)/turned.log; then echo "selftest: a turned bank was NOT caught"; exit 1; fi
+	@echo "selftest: turned bank caught: $$(grep -m1 '^FAIL no macro is turned' $(FLOORPLAN_SELFTEST)/turned.log)"
+
 check: lane-ci lane-ci-selftest check-floorplan
 
-# continuous integration: both benches with the top's mutants, the lane through global
+# continuous integration: both benches with coverage and the top's mutants, the lane through global
 # placement with its checks, equivalence with the RTL, early sign-off and the floorplan check
 CI := build/ci
 SIGNOFF_JOBS ?= 12
 ci-bench:
-	signoff run signoff/eri_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/lane_bench
-	signoff run signoff/eri_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_bench
+	signoff run signoff/eri_lane.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/lane_bench
+	signoff run signoff/eri_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_bench
 
 ci: ci-bench
 	$(MAKE) lane-ci lane-ci-selftest
 	$(MAKE) lane-equiv
-	$(MAKE) check-floorplan early
+	$(MAKE) check-floorplan check-floorplan-selftest early
 	@echo "ci passed"
 
 # pictures of the placed levels
@@ -467,5 +485,5 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest flat-timing flat-timing-selftest
+.PHONY: check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest flat-timing flat-timing-selftest
 
