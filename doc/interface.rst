@@ -183,6 +183,9 @@ Integrals
      - 128
      - Beat data.
 
+While ``out_valid`` is low, ``out_first``, ``out_last`` and ``out_data`` have
+no meaning and can change in any cycle.
+
 Each quartet leaves as one unbroken sequence of beats: a header beat, then
 the integrals four to a beat, word j in bits 32j + 31 to 32j. Unused words of
 the last beat are zero. The header beat carries the tag in bits 7 to 0, the

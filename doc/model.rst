@@ -148,10 +148,10 @@ cycle estimate assumes that both FMA pipes of all four lanes are busy.
      - 62,186
      - 7,800
    * - boys_edge
-     - 53
-     - 224
-     - 1827
-     - 74,390
+     - 57
+     - 237
+     - 1839
+     - 74,723
      - 9,300
    * - small
      - 6
@@ -165,6 +165,18 @@ cycle estimate assumes that both FMA pipes of all four lanes are busy.
      - 1950
      - 267,905
      - 33,500
+   * - fill
+     - 39
+     - 78
+     - 722
+     - 23,983
+     - 3,000
+   * - fma_edge
+     - 2
+     - 4
+     - 84
+     - 2,666
+     - 300
 
 Operation counts
 ----------------

@@ -780,6 +780,31 @@ of a 505 um strip. The synthesized cell counts and their real average area
 replace these figures in the first floorplan, which fixes the strip's height
 from the total area with the channels and the 5:1 ratio.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized counts replace the first estimate. A lane has 36,523 cells
+(5,770 um2 of cells with scan after routing) and its eight banks. At 52%
+starting utilization its core is 133.06 x 120.69 um and its die, with a
+1.08 um margin, is 135.22 x 122.85 um (16,611 um2). The lane was placed at
+53.4%. The top's own 18,136 cells and its four SRAMs fill the west end and
+the hub. With four lanes, 10 um channels and the 5:1 ratio, the strip is
+698.98 x 142.85 um (99,849 um2, 4.89:1). This is the die outline of
+``eri_top``, and its area is the figure ``die_area_um2`` of sign-off.
+
+.. list-table:: Die outline
+   :header-rows: 1
+
+   * - Level
+     - Width x height
+     - die_area_um2
+   * - ``eri_lane``
+     - 135.22 x 122.85 um
+     - 16,611
+   * - ``eri_top``
+     - 698.98 x 142.85 um
+     - 99,849
+
 Hub columns
 ~~~~~~~~~~~
 

@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off command that decided
-something. The commit is the one whose files the run read. WNS, TNS and hold
-are at the SS corner in the functional mode, with ideal clocks before the
-clock tree, 5% derates and the specification's uncertainty. Overflow and DRC
-counts need a global and a detailed route, which no run has reached yet.
+something. The commit is the one whose files the run read. WNS and TNS are
+at the SS corner in the functional mode, hold is the worst over the corners,
+with ideal clocks before the clock tree and extracted parasitics after
+routing, 5% derates and the specification's uncertainty. Overflow is the
+global router's, DRC the detailed router's markers and the sign-off DRC.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +103,57 @@ counts need a global and a detailed route, which no run has reached yet.
      - 0 router markers; DRC and LVS passed
      - 16,611 um2 die, 36,523 cells, 46.1 mW
 
+   * - r07
+     - f6f7348
+     - lane
+     - routed, GDS, full sign-off (FAIL: record row; open: mutants, rtl)
+     - +49.3 (SS, extracted)
+     - 0
+     - +10.9 (extracted)
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - 16,611 um2 die, 36,523 cells, 46.1 mW
+   * - r08
+     - 1af119e
+     - top
+     - routed, GDS, first full sign-off (open: ir, crossings, structure, rtl, equiv, gatesim, electrical)
+     - 0.0 at lockup latches that borrow
+     - 0
+     - +11.4 (extracted)
+     - 0
+     - 0 router markers
+     - 99,786 um2 die, 18,049 cells of its own, 214.8 mW with the lanes
+   * - r09
+     - b1977ec
+     - lane
+     - full sign-off: SIGNOFF PASS
+     - +49.3 (SS, extracted)
+     - 0
+     - +10.9 (extracted)
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - 16,611 um2 die, 36,523 cells, 46.1 mW
+   * - r09
+     - b1977ec
+     - top
+     - full sign-off (FAIL: ir, VSS 1.73% against 1.6%)
+     - 0.0 at lockup latches that borrow
+     - 0
+     - +13.0 (extracted)
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - 99,849 um2 die, 18,136 cells of its own, 214.9 mW with the lanes
+   * - r10
+     - ff36543
+     - top
+     - full sign-off: SIGNOFF PASS
+     - 0.0 at lockup latches that borrow
+     - 0
+     - +12.5 (extracted)
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - 99,849 um2 die, 18,136 cells of its own, 215.2 mW with the lanes
+
 Records:
 
 - ``r01_first_synthesis.rst``: cell counts by unit against the estimates, and the choice of FMA_PIPES.
@@ -109,3 +161,6 @@ Records:
 - ``r03_reworked_rtl.rst``: both levels placed within the timing target after the RTL rework.
 - ``r04_lane_clock_tree.rst``: the lane's clock tree and global route, and why detailed routing stopped.
 - ``r05_lane_signoff.rst``: the first full sign-off of the routed lane.
+- ``r07_lane_signoff_clean.rst``: the lane's sign-off with the landed testbench, and how its register arrays and last mutants were answered.
+- ``r08_top_signoff_first.rst``: the top's first full sign-off, its power grid rework and the crossing, structure and gate simulation fixes.
+- ``r09_signoff.rst``: both levels after the fixes of r07 and r08, flat timing and the project's own checks.
