@@ -148,6 +148,8 @@ $(LANE)/timing.done: $(LANE)/timing.hash
 SIGNOFF_CORNERS := SS FF
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# The GDS merge needs a Python with klayout's module.
+PYTHON_EXE ?= python3
 GDS_RUN = $(PYTHON_EXE) scripts/def_to_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt
 
 $(LANE)/cts.hash: FORCE $(LANE)/dpl.done
