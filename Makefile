@@ -442,7 +442,7 @@ SIGNOFF_OUT := build/signoff
 OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final flat-timing ir-split
 signoff:
 	$(MAKE) lane-gds top-gds $(LANE)/export.done $(TOP)/export.done
-	@rm -f $(SIGNOFF_OUT)/failed
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
 	@for level in eri_lane eri_top; do \
 		echo "== sign-off of $$level ($(SIGNOFF_OUT)/$$level)"; \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \

@@ -153,6 +153,16 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0 router markers; DRC and LVS passed
      - 99,849 um2 die, 18,136 cells of its own, 215.2 mW with the lanes
+   * - r11
+     - a02142b
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, own checks pass
+     - lane +49.3; top 0.0 at lockup latches
+     - 0
+     - lane +10.9, top +12.5
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - as r09 and r10
 
 Records:
 
@@ -164,3 +174,4 @@ Records:
 - ``r07_lane_signoff_clean.rst``: the lane's sign-off with the landed testbench, and how its register arrays and last mutants were answered.
 - ``r08_top_signoff_first.rst``: the top's first full sign-off, its power grid rework and the crossing, structure and gate simulation fixes.
 - ``r09_signoff.rst``: both levels after the fixes of r07 and r08, flat timing and the project's own checks.
+- Run r11 has no record of its own: ``make signoff`` rebuilt the layouts of r09 and r10 unchanged and gave the same figures (flat timing hold +12.8 ps at FF, IR split 1.974%); its make target misreported the lane because ``tee`` could not open the report copy in a folder that did not yet exist, which is fixed in the Makefile.

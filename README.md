@@ -33,7 +33,13 @@ routed lane (run r09, commit b1977ec, whose lane files later commits leave
 unchanged). `eri_top` is signed off as well: SIGNOFF PASS on the routed top
 with its four lanes (run r10, commit ff36543), and the project's own checks
 pass on both routed levels (run r10). Runs r09 and r10 were started level by
-level; no run of `make signoff` from a clean checkout has finished yet.
+level. `make signoff` was then run from a clean checkout of commit a02142b
+(run r11, 64 minutes): it rebuilt both levels to GDS, both gave SIGNOFF PASS
+(the lane with 28 checks passed, the top with 30, the record figures within
+2% of run r10), and every own check passed. Its final tally still reported
+the lane as failed, because the folder for the lane's report copy did not
+exist when the run started; that fault of the make target is fixed, and the
+target has not been run again since.
 
 ## Targets and results
 
@@ -110,7 +116,7 @@ command on the lane and then on the top, and then the project's own checks
 on the routed layouts: the floorplan check, the scan shift simulation (which
 writes the chain definitions to `build/handoff/` for pattern generation),
 the four-state power-up check, flat timing and the IR-drop split. It takes
-about an hour on 15 cores and 36 GB.
+about an hour on 15 cores.
 
 | Command | Result |
 |---|---|
