@@ -34,7 +34,7 @@ unchanged). `eri_top` is signed off as well: SIGNOFF PASS on the routed top
 with its four lanes (run r10, commit ff36543), and the project's own checks
 pass on both routed levels (run r10). Runs r09 and r10 were started level by
 level. `make signoff` was then run from a clean checkout of commit a02142b
-(run r11, 64 minutes): it rebuilt both levels to GDS, both gave SIGNOFF PASS
+(run r11, 43 minutes): it rebuilt both levels to GDS, both gave SIGNOFF PASS
 (the lane with 28 checks passed, the top with 30, the record figures within
 2% of run r10), and every own check passed. Its final tally still reported
 the lane as failed, because the folder for the lane's report copy did not
