@@ -58,6 +58,18 @@ cut to meet a figure. Later RTL changes for throughput brought the lane to
 issue logic and HRR addressing for area and timing brought it to 36,523
 (run r03), still 40% over the estimate, with the top at 17,995.
 
+The top reads the routed lane through its views: an abstract LEF with its
+occupied layers blocked, and a Liberty timing view for each of the SS, TT and
+FF corners. Each view is written in a session of its own with only that
+corner's libraries loaded, from the routed lane with extracted parasitics and
+propagated clocks, so that the fast view carries the fast corner's
+clock-to-output delays and hold at the top is judged on them. The views are
+written from the lane's constraints without the input driving cell, whose
+delay would otherwise enter every arc of the view. The top's clock tree
+balances its registers against the lane's clock-pin latency as the views give
+it, and the flat timing run reads both levels' netlists with their own
+parasitics to confirm the result across the hierarchy.
+
 Units
 -----
 

@@ -38,8 +38,10 @@ level. `make signoff` was then run from a clean checkout of commit a02142b
 (the lane with 28 checks passed, the top with 30, the record figures within
 2% of run r10), and every own check passed. Its final tally still reported
 the lane as failed, because the folder for the lane's report copy did not
-exist when the run started; that fault of the make target is fixed, and the
-target has not been run again since.
+exist when the run started. With that fault of the make target fixed, `make
+signoff` from a clean checkout of commit 887d2fe (run r12, 32 minutes) gave
+SIGNOFF PASS at both levels with the same figures and reported every level
+signed off and every own check passed.
 
 ## Targets and results
 
@@ -88,9 +90,12 @@ Open:
 - the FIFO SRAM pair stands one grid step west of its column's centre
   because that position routed with no marker and the centre did not; the
   cause at the pins was not found
-- at the top, one mutant in the main draw (an HRR channel bit stuck at 1)
-  and one in the control draw (a bit of the HRR's ket base stuck at 1)
-  survive
+- at the top, one mutant in the main draw (an HRR operand's read request
+  stuck at 1, which in the netlist delays the read and costs lane 0 cycles
+  only) and one in the control draw (a bit of the HRR's ket base stuck at 1,
+  which moves the (dp|dd) ket intermediates into unused words and is
+  equivalent) survive; `tb/README.rst`, section "Known misses", gives what
+  was tried
 - the lane is 36,523 cells, 40% over the plan's estimate of 26,000 and
   under the ceiling of 52,000; its control logic holds the excess
 - with FMA_PIPES of 2, the lane reaches only 62.5% of its doubled peak
@@ -116,7 +121,7 @@ command on the lane and then on the top, and then the project's own checks
 on the routed layouts: the floorplan check, the scan shift simulation (which
 writes the chain definitions to `build/handoff/` for pattern generation),
 the four-state power-up check, flat timing and the IR-drop split. It takes
-about an hour on 15 cores.
+30 to 45 minutes on 15 cores (runs r11 and r12).
 
 | Command | Result |
 |---|---|
