@@ -149,3 +149,27 @@ These cases were found by working through the plan after the fixes above.
      - The stage table now puts the earliest dependent read in cycle 7 with no spare. A write-back register, if layout needs one, must forward its word to the operand select.
      - the lane's dependency assertion, ``workload``
      - assertions pass in the lane unit bench and in every bench run
+
+Later findings
+--------------
+
+This case was found by reading the frozen RTL and the specification as a
+receiving team would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - The BIST controller's done, fail, first-failing-address and TAP-origin registers take no reset. After power-up and ``rst_n``, a read of BIST_STATUS over AHB or over the TAP can show done with random fail bits and addresses for a run that never took place, and a tester or driver that polls done before its first START logs a false memory failure.
+     - high
+     - A ``clk`` reset clears every status word (done, busy and fail 0, every fail bit and address 0, TAP-origin bit 0); no reset starts a run. The specification's reset table and its BIST section say so.
+     - ``bist_powerup`` (random start state, status read over AHB and the TAP before any START), the four-state power-up check of the status outputs
+     - open
+

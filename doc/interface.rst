@@ -43,7 +43,7 @@ transfer whose address phase is in the cycle that follows the third edge.
 
 The table gives what each reset alone does. A reset of one domain never
 changes the other domain and never starts a BIST run. A ``clk`` reset aborts
-a run in progress (see BIST) but changes no status word itself.
+a run in progress and clears the BIST status words (see BIST).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ a run in progress (see BIST) but changes no status word itself.
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - Open quartets are lost and the lanes, dispatcher, Boys unit and output FIFO return to idle. ``rec_ready``, ``rec_space`` and ``out_valid`` are low. AHB NONSEQ and SEQ transfers get the two-cycle ERROR response. The CONTROL, ERROR and counter registers return to zero. The Boys grid, the BIST status words and the TAP keep their contents.
+     - Open quartets are lost and the lanes, dispatcher, Boys unit and output FIFO return to idle. ``rec_ready``, ``rec_space`` and ``out_valid`` are low. AHB NONSEQ and SEQ transfers get the two-cycle ERROR response. The CONTROL, ERROR and counter registers return to zero. The BIST status words clear: busy, done and fail read 0, every fail bit and first failing address reads 0, and the bit that names the TAP as the last run's origin reads 0. The Boys grid and the TAP keep their contents.
    * - ``rst_n`` released
      - The dispatcher drops record beats until the first beat (``rec_first`` high) of a quartet header record. A primitive record whose tag has no header accepted since the reset is dropped, however late it arrives. If the TAP's BIST request is high when the reset ends, it is acknowledged without a run (see Test access).
    * - ``trst_n`` low
@@ -370,13 +370,18 @@ Writing BIST_CTRL START over AHB or updating the TAP's BIST_CTRL with START
 set starts a run unless one is running. The TAP's request crosses to ``clk``
 as a four-phase handshake. At the start of a run, done, fail and every failing
 address are cleared and busy is set. At the end, busy falls and done rises.
-The status words do not change again until the next run starts, so the TAP
-can capture them at any time once it has seen done.
+The status words do not change again until the next run starts or a ``clk``
+reset clears them, so the TAP can capture them at any time once it has seen
+done.
 
-A ``clk`` reset aborts a run in progress: busy falls, done stays low, and the
-fail bits and addresses stay as the run's start cleared them (zero). The
-reset itself changes no status word. A ``trst_n`` reset does not affect a
-run.
+A ``clk`` reset aborts a run in progress and clears every status word: busy,
+done and fail read 0, every fail bit and first failing address reads 0, and
+BIST_STATUS bit 3 (started from the TAP) reads 0. The same holds after
+power-up once ``rst_n`` has been applied, so BIST_STATUS, BIST_FAIL_LO/HI,
+BIST_ADDR n and the TAP's BIST_STATUS register read zero until the first run
+ends, and done never reads 1 for a run that did not take place. Read a run's
+results before a ``clk`` reset, which discards them. No reset starts a run. A
+``trst_n`` reset does not affect a run or the status words.
 
 A run overwrites every macro. It clears the lanes, dispatcher and output FIFO
 as a ``clk`` reset does, so open quartets are lost. While it runs,

@@ -804,6 +804,15 @@ the hub. With four lanes, 10 um channels and the 5:1 ratio, the strip is
 698.98 x 142.85 um (99,849 um2, 4.89:1). This is the die outline of
 ``eri_top``, and its area is the figure ``die_area_um2`` of sign-off.
 
+The RTL was frozen at commit 25a5517. One change came after the freeze: the
+BIST controller's status words (done, fail, first failing addresses and the
+TAP-origin bit) took no reset, so after power-up a read of BIST_STATUS over
+AHB or the TAP could show done with random fail bits for a run that never
+took place, and a tester that polls done before its first START would log a
+false memory failure. They now clear on a ``clk`` reset (design review,
+finding L1). The change is in the top only; the lane's RTL and layout are
+unchanged, and the top's outline stays as given below.
+
 .. list-table:: Die outline
    :header-rows: 1
 
