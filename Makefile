@@ -59,7 +59,7 @@ endef
 
 .PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan lane-pdn lane-gpl lane-dpl lane-abstract \
 	lane-timing lane-equiv top top-synth top-floorplan top-scan top-pdn top-gpl top-dpl top-timing \
-	top-ci lane-ci-selftest check check-floorplan early images status clean-lane clean-top ci ci-bench
+	top-ci lane-ci-selftest check check-floorplan early images picture status clean-lane clean-top ci ci-bench
 
 all: lane top
 
@@ -391,6 +391,12 @@ images: $(LANE)/route.done $(TOP)/route.done
 	python3 scripts/shrink_png.py $(LANE)/placed.png runs/lane_placed.png
 	python3 scripts/shrink_png.py $(TOP)/placed.png runs/top_placed.png
 	@ls -la runs/*.png
+
+# the README's picture: the routed top with the lanes' layouts and the M9 bands
+PICTURE_LEFS := $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeregfile_128x64,--lef $(PLATFORM)/lef/$(macro).lef)
+picture: $(TOP)/gds.done
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --gds $(TOP)/final.gds --width 1400 \
+		--def eri_top=$(TOP)/route.def --def eri_lane=$(LANE)/route.def $(PICTURE_LEFS) --out runs/top_routed.png
 
 status:
 	@cat build/flow/STATUS.txt

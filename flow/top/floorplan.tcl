@@ -94,6 +94,14 @@ foreach slot {0 1 hub 2 3} {
     }
 }
 set width [snap_up [expr {$x + $margin}] 0.216]
+
+# Hold the outline frozen with the RTL, so that a later change inside the top moves no pin of the
+# chip. The strip must fit in it, and what it leaves goes to the east end, which has no pins.
+if {$width > $top_die_width + 1e-6} {
+    error [format "top floorplan: the strip needs %.3f um, the frozen outline is %.3f um" $width $top_die_width]
+}
+puts [format "strip: %.3f um of %.3f um frozen, %.3f um left at the east end" $width $top_die_width [expr {$top_die_width - $width}]]
+set width $top_die_width
 puts [format "strip: %.2f x %.2f um, aspect %.2f; west end %.2f um, hub %.2f um (columns %.2f and %.2f)" \
           $width $height [expr {$width / $height}] $west_w $hub_w $column_a $column_b]
 
