@@ -99,17 +99,29 @@ x-check: $(CELL_MODELS)
 		echo "x-check FAILED in $$(( $$(date +%s) - start )) s"; exit 1; \
 	fi
 
-# The RTL with the reset of out_valid removed must fail.
+# The RTL with the reset of out_valid removed must fail, and so must the RTL
+# with the reset of the BIST status words removed.
 XCHECK_SELFTEST := $(GATECHECK)/xcheck_selftest
 x-check-selftest: $(CELL_MODELS)
 	@rm -rf $(XCHECK_SELFTEST) && mkdir -p $(XCHECK_SELFTEST)
 	@python3 scripts/x_check.py --file rtl/eri_outfifo.sv --register out_valid_q --output $(XCHECK_SELFTEST)/eri_outfifo.sv
 	@if $(call x_check,$(SIM_RUN),$(patsubst rtl/eri_outfifo.sv,$(XCHECK_SELFTEST)/eri_outfifo.sv,$(XCHECK_RTL)) \
-		$(MACRO_MODELS) $(CELL_MODELS),$(XCHECK_SELFTEST)) > $(XCHECK_SELFTEST)/check.log 2>&1; then \
+		$(MACRO_MODELS) $(CELL_MODELS),$(XCHECK_SELFTEST)/out_valid) > $(XCHECK_SELFTEST)/out_valid.log 2>&1; then \
 		echo "selftest: out_valid without reset was NOT caught"; exit 1; fi
-	@grep -q 'FAIL out_valid is x' $(XCHECK_SELFTEST)/sim.log \
-		|| { echo "selftest: the run failed, but not on out_valid"; tail $(XCHECK_SELFTEST)/sim.log; exit 1; }
-	@echo "selftest: out_valid without reset caught: $$(grep -m1 'FAIL out_valid' $(XCHECK_SELFTEST)/sim.log)"
+	@grep -q 'FAIL out_valid is x' $(XCHECK_SELFTEST)/out_valid/sim.log \
+		|| { echo "selftest: the run failed, but not on out_valid"; tail $(XCHECK_SELFTEST)/out_valid/sim.log; exit 1; }
+	@echo "selftest: out_valid without reset caught: $$(grep -m1 'FAIL out_valid' $(XCHECK_SELFTEST)/out_valid/sim.log)"
+	@python3 scripts/x_check.py --file rtl/eri_bist_ctrl.sv --register done_q --register tap_q --register fail_q \
+		--register address_q --output $(XCHECK_SELFTEST)/eri_bist_ctrl.sv
+	@if $(call x_check,$(SIM_RUN),$(patsubst rtl/eri_bist_ctrl.sv,$(XCHECK_SELFTEST)/eri_bist_ctrl.sv,$(XCHECK_RTL)) \
+		$(MACRO_MODELS) $(CELL_MODELS),$(XCHECK_SELFTEST)/bist_status) > $(XCHECK_SELFTEST)/bist_status.log 2>&1; then \
+		echo "selftest: BIST status words without reset were NOT caught"; exit 1; fi
+	@grep -q 'FAIL AHB BIST_STATUS reads' $(XCHECK_SELFTEST)/bist_status/sim.log \
+		&& grep -q 'FAIL TAP BIST_STATUS' $(XCHECK_SELFTEST)/bist_status/sim.log \
+		|| { echo "selftest: the run failed, but not on BIST_STATUS over AHB and the TAP"; \
+			tail $(XCHECK_SELFTEST)/bist_status/sim.log; exit 1; }
+	@echo "selftest: BIST status without reset caught: $$(grep -m1 'FAIL AHB BIST_STATUS' $(XCHECK_SELFTEST)/bist_status/sim.log)"
+	@echo "selftest: and over the TAP: $$(grep -m1 'FAIL TAP BIST_STATUS' $(XCHECK_SELFTEST)/bist_status/sim.log)"
 	@echo "x-check-selftest passed"
 
 .DEFAULT_GOAL := $(GATECHECK_DEFAULT_GOAL)
