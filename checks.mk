@@ -1,4 +1,4 @@
-# Gate-level scan shift and power-up X checks
+# Gate-level scan shift, power-up X and whole-chip BIST and TAP checks
 
 # Keep the including makefile's default goal.
 GATECHECK_DEFAULT_GOAL := $(.DEFAULT_GOAL)
@@ -21,7 +21,7 @@ SCAN_CHAINS ?= build/$(LEVEL)/scan_chains.txt
 SCAN_NETLIST = $(or $(NETLIST),$(if $(filter lane,$(LEVEL)),$(LANE_NETLIST),$(TOP_NETLIST)))
 SCAN_NETLISTS = $(SCAN_NETLIST) $(if $(filter top,$(LEVEL)),$(LANE_NETLIST))
 
-.PHONY: scan-shift scan-shift-selftest x-check x-check-selftest
+.PHONY: scan-shift scan-shift-selftest x-check x-check-selftest chip-test chip-test-selftest chip-test-final
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(GATECHECK)
@@ -123,5 +123,84 @@ x-check-selftest: $(CELL_MODELS)
 	@echo "selftest: BIST status without reset caught: $$(grep -m1 'FAIL AHB BIST_STATUS' $(XCHECK_SELFTEST)/bist_status/sim.log)"
 	@echo "selftest: and over the TAP: $$(grep -m1 'FAIL TAP BIST_STATUS' $(XCHECK_SELFTEST)/bist_status/sim.log)"
 	@echo "x-check-selftest passed"
+
+# whole-chip BIST and TAP test of the top, on the RTL or on NETLIST with LANE_NETLIST
+CHIP_TEST_DIR = $(GATECHECK)/chip_test_$(if $(NETLIST),netlist,rtl)
+CHIP_TEST_OUT = $(if $(NETLIST),build/handoff/chip_test.txt,$(CHIP_TEST_DIR)/chip_test.txt)
+CHIP_TEST_DESIGN = $(if $(NETLIST),$(NETLIST) with four instances of $(LANE_NETLIST),the RTL)
+CHIP_TEST_TIMEOUT ?= $(GATECHECK_TIMEOUT)
+
+# Planted stuck-at faults (instance, address, bit, value) in lane 1 bank 3, grid SRAM 1
+# and the upper FIFO SRAM, and what the bench expects (macro, address, bit, value).
+CHIP_TEST_FAULTS := u_lane1.g_bank[3].u_bank.u_macro,77,18,1:u_boys.g_grid[1].u_sram.u_macro,200,101,0:u_outfifo.u_high.u_macro,45,60,1
+CHIP_TEST_EXPECT := 11,77,18,1:33,200,101,0:35,45,60,1
+
+# one simulation: $(1) folder, $(2) part, $(3) plusargs; writes PART.status, PART.txt and PART.log
+define chip_test_part
+	( mkdir -p $(1) && rm -f $(1)/$(2).status $(1)/$(2).txt && \
+	echo "== chip test, $(2) part, on $(CHIP_TEST_DESIGN) ($(1)/$(2).log)" && \
+	start=$$(date +%s); \
+	timeout $(CHIP_TEST_TIMEOUT) $(XCHECK_SIM) --top chip_test_tb tb/chip_test_tb.sv $(XCHECK_FILES) \
+		+part=$(2) +results=$(1)/$(2).txt $(3) > $(1)/$(2).log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(1)/$(2).status; \
+	echo "   $(2) part: exit $$(cut -d' ' -f1 $(1)/$(2).status) in $$(cut -d' ' -f2 $(1)/$(2).status) s" )
+endef
+
+# the verdict of the parts: $(1) folder, $(2) parts, $(3) hand-off file
+define chip_test_verdict
+	python3 scripts/chip_test.py --folder $(1) $(foreach part,$(2),--part $(part)) \
+		--design "$(CHIP_TEST_DESIGN)" --out $(3)
+endef
+
+chip-test: $(CELL_MODELS)
+	@for file in $(if $(NETLIST),$(NETLIST) $(LANE_NETLIST)); do \
+		[ -f $$file ] || { echo "chip-test: no netlist $$file"; exit 1; }; done
+	@rm -rf $(CHIP_TEST_DIR)
+	@start=$$(date +%s); \
+	$(call chip_test_part,$(CHIP_TEST_DIR),clean,); \
+	$(call chip_test_part,$(CHIP_TEST_DIR),fault,'+fault=$(CHIP_TEST_FAULTS)' +expect_faults=$(CHIP_TEST_EXPECT)); \
+	if $(call chip_test_verdict,$(CHIP_TEST_DIR),clean fault,$(CHIP_TEST_OUT)); then \
+		echo "chip-test passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "chip-test FAILED in $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+chip-test-final:
+	$(MAKE) --no-print-directory chip-test NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST)
+
+# A wrong IDCODE, a planted fault that the expectation misses, a hung run, a
+# run past the wall-clock limit and a part that never ran must each fail, on
+# the check that they break.
+CHIP_SELFTEST = $(GATECHECK)/chip_test_selftest_$(if $(NETLIST),netlist,rtl)
+CHIP_SELFTEST_EXTRA := u_lane3.g_bank[7].u_bank.u_macro,100,5,1
+
+# $(1) case, $(2) part, $(3) plusargs, $(4) pattern that the hand-off must hold
+define chip_selftest_case
+	$(call chip_test_part,$(CHIP_SELFTEST)/$(1),$(2),$(3)) > $(CHIP_SELFTEST)/$(1).log 2>&1; \
+	if $(call chip_test_verdict,$(CHIP_SELFTEST)/$(1),$(2),$(CHIP_SELFTEST)/$(1)/chip_test.txt) \
+		>> $(CHIP_SELFTEST)/$(1).log 2>&1; then \
+		echo "selftest: $(1) was NOT caught"; exit 1; fi; \
+	grep -q -E '$(4)' $(CHIP_SELFTEST)/$(1)/chip_test.txt \
+		|| { echo "selftest: $(1) failed the test, but not on $(4)"; tail $(CHIP_SELFTEST)/$(1).log; exit 1; }; \
+	echo "selftest: $(1) caught: $$(grep -m1 -E '$(4)' $(CHIP_SELFTEST)/$(1)/chip_test.txt)"
+endef
+
+chip-test-selftest: $(CELL_MODELS)
+	@rm -rf $(CHIP_SELFTEST) && mkdir -p $(CHIP_SELFTEST)
+	@$(call chip_selftest_case,wrong_idcode,tap,+idcode=15E21003,^FAIL tap tap.idcode.after_trst read 15e21001 expected 15e21003)
+	@$(call chip_selftest_case,missed_fault,fault,'+fault=$(CHIP_TEST_FAULTS):$(CHIP_SELFTEST_EXTRA)' \
+		+expect_faults=$(CHIP_TEST_EXPECT),^FAIL fault fault_run.ahb.bist_fail_lo read 80000800 expected 800)
+	@$(call chip_selftest_case,time_out,clean,+limit_us=5,^# problem: clean: no closing line)
+	@if $(MAKE) --no-print-directory chip-test CHIP_TEST_TIMEOUT=1 CHIP_TEST_DIR=$(CHIP_SELFTEST)/wall_clock \
+		CHIP_TEST_OUT=$(CHIP_SELFTEST)/wall_clock/chip_test.txt > $(CHIP_SELFTEST)/wall_clock.log 2>&1; then \
+		echo "selftest: a run past the wall-clock limit was NOT caught"; exit 1; fi
+	@grep -q '^# problem: clean: time-out' $(CHIP_SELFTEST)/wall_clock/chip_test.txt \
+		|| { echo "selftest: the limited run failed, but not on its time-out"; tail $(CHIP_SELFTEST)/wall_clock.log; exit 1; }
+	@echo "selftest: wall-clock limit caught: $$(grep -m1 'time-out' $(CHIP_SELFTEST)/wall_clock/chip_test.txt)"
+	@mkdir -p $(CHIP_SELFTEST)/not_run
+	@if $(call chip_test_verdict,$(CHIP_SELFTEST)/not_run,clean,$(CHIP_SELFTEST)/not_run/chip_test.txt) \
+		> $(CHIP_SELFTEST)/not_run.log 2>&1; then echo "selftest: a part that never ran was NOT caught"; exit 1; fi
+	@echo "selftest: a part that never ran caught: $$(grep -m1 'problem' $(CHIP_SELFTEST)/not_run/chip_test.txt)"
+	@echo "chip-test-selftest passed: every broken input failed"
 
 .DEFAULT_GOAL := $(GATECHECK_DEFAULT_GOAL)
