@@ -82,25 +82,34 @@ set macro_grid_y 2.16
 
 # die: west end, lane 0, lane 1, hub, lane 2, lane 3, each parted by a channel
 set margin $lane_core_margin
-set x [expr {$margin + $west_w + $channel_between}]
-set lane_x {}
-foreach slot {0 1 hub 2 3} {
-    if {$slot eq "hub"} {
-        set hub_x [snap_down $x $site_width]
-        set x [expr {$hub_x + $hub_w + $channel_between}]
-    } else {
-        lappend lane_x [snap_down $x $macro_grid_x]
-        set x [expr {[lindex $lane_x end] + $lane_w + $channel_between}]
+proc strip_positions {west_w} {
+    global margin channel_between site_width macro_grid_x hub_w lane_w hub_x lane_x
+    set x [expr {$margin + $west_w + $channel_between}]
+    set lane_x {}
+    foreach slot {0 1 hub 2 3} {
+        if {$slot eq "hub"} {
+            set hub_x [snap_down $x $site_width]
+            set x [expr {$hub_x + $hub_w + $channel_between}]
+        } else {
+            lappend lane_x [snap_down $x $macro_grid_x]
+            set x [expr {[lindex $lane_x end] + $lane_w + $channel_between}]
+        }
     }
+    return [snap_up [expr {$x + $margin}] 0.216]
 }
-set width [snap_up [expr {$x + $margin}] 0.216]
+set width [strip_positions $west_w]
 
-# Hold the outline frozen with the RTL, so that a later change inside the top moves no pin of the
-# chip. The strip must fit in it, and what it leaves goes to the east end, which has no pins.
+# Hold the outline frozen with the RTL, so that a later change inside the top moves no pin or
+# macro against the chip's bumps. The strip must fit in it, and the west end takes what it leaves.
 if {$width > $top_die_width + 1e-6} {
     error [format "top floorplan: the strip needs %.3f um, the frozen outline is %.3f um" $width $top_die_width]
 }
-puts [format "strip: %.3f um of %.3f um frozen, %.3f um left at the east end" $width $top_die_width [expr {$top_die_width - $width}]]
+puts [format "strip: %.3f um of %.3f um frozen, %.3f um added to the west end" $width $top_die_width [expr {$top_die_width - $width}]]
+set west_w [expr {$west_w + $top_die_width - $width}]
+set width [strip_positions $west_w]
+if {$width > $top_die_width + 1e-6} {
+    error [format "top floorplan: the widened strip needs %.3f um, the frozen outline is %.3f um" $width $top_die_width]
+}
 set width $top_die_width
 puts [format "strip: %.2f x %.2f um, aspect %.2f; west end %.2f um, hub %.2f um (columns %.2f and %.2f)" \
           $width $height [expr {$width / $height}] $west_w $hub_w $column_a $column_b]
