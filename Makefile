@@ -36,7 +36,8 @@ LANE_MACRO_LIBS := $(NLDM)/fakeram7_256x32.lib
 TOP_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DLL* DHL* ICGx*DC*
 
-COMMON := $(wildcard flow/common/*.tcl)
+# the ECO's procedures feed the ECO stage alone
+COMMON := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
 MODES := func shift capture bist
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
 	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
@@ -125,8 +126,8 @@ $(LANE)/dpl.done: $(LANE)/dpl.hash
 	$(call run_layout,lane,dpl,flow/lane/dpl.tcl)
 	@touch $@
 
-$(LANE)/abstract.hash: FORCE $(LANE)/route.done
-	@scripts/stage_hash.sh $@ "" $(LANE)/route.odb flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/abstract.hash: FORCE $(LANE)/eco.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/eco.odb flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
 $(LANE)/abstract.done: $(LANE)/abstract.hash
 	@mkdir -p $(LANE)/abstract
 	$(call run_layout,lane,abstract_SS,flow/lane/abstract.tcl)
@@ -164,21 +165,34 @@ $(LANE)/route.done: $(LANE)/route.hash
 	$(call run_layout,lane,route,flow/lane/route.tcl)
 	@touch $@
 
-$(LANE)/gds.hash: FORCE $(LANE)/route.done
-	@scripts/stage_hash.sh $@ "" $(LANE)/route.def scripts/def_to_gds.py
+# ECO after routing, on its own pinned thread count so that its result repeats
+ECO_THREADS := 4
+ECO_SETTINGS = $(SIGNOFF_CORNERS) $(MODES) $(ECO_THREADS) $(FLOW_ECO_SETUP_GUARD) $(FLOW_ECO_HOLD_GUARD)
+$(LANE)/eco.hash: FORCE $(LANE)/route.done
+	@scripts/stage_hash.sh $@ "$(ECO_SETTINGS)" $(LANE)/route.odb $(LANE)/route.def flow/lane/eco.tcl flow/common/eco.tcl \
+		$(COMMON) constraints/eri_lane.sdc
+$(LANE)/eco.done: private THREADS := $(ECO_THREADS)
+$(LANE)/eco.done: $(LANE)/eco.hash
+	$(call run_layout,lane,eco,flow/lane/eco.tcl)
+	@grep -v ' setup_ps ' $(LANE)/eco.rpt
+	@touch $@
+
+$(LANE)/gds.hash: FORCE $(LANE)/eco.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/eco.def scripts/def_to_gds.py
 $(LANE)/gds.done: $(LANE)/gds.hash
 	@echo "== lane GDS"
-	$(GDS_RUN) --def $(LANE)/route.def --top eri_lane --out $(LANE)/final.gds \
+	$(GDS_RUN) --def $(LANE)/eco.def --top eri_lane --out $(LANE)/final.gds \
 		--lef $(GDS_LEFS) $(PLATFORM)/lef/fakeram7_256x32.lef --gds $(CELL_GDS) > $(LANE)/gds.log 2>&1 \
 		|| { tail -20 $(LANE)/gds.log; exit 1; }
 	@touch $@
 
 lane-cts: $(LANE)/cts.done
 lane-route: $(LANE)/route.done
+lane-eco: $(LANE)/eco.done
 lane-gds: $(LANE)/gds.done
 
 # hand-off netlists and parasitics, and flat timing of the top with its lanes
-%/export.done: %/route.done flow/common/export.tcl
+%/export.done: %/eco.done flow/common/export.tcl
 	$(call run_layout,$(notdir $*),export,flow/common/export.tcl)
 	@touch $@
 
@@ -275,11 +289,20 @@ $(TOP)/route.done: $(TOP)/route.hash
 	$(call run_layout,top,route,flow/top/route.tcl)
 	@touch $@
 
-$(TOP)/gds.hash: FORCE $(TOP)/route.done $(LANE)/gds.done
-	@scripts/stage_hash.sh $@ "" $(TOP)/route.def $(LANE)/final.gds scripts/def_to_gds.py
+$(TOP)/eco.hash: FORCE $(TOP)/route.done
+	@scripts/stage_hash.sh $@ "$(ECO_SETTINGS)" $(TOP)/route.odb $(TOP)/route.def $(TOP_LANE_VIEWS) flow/top/eco.tcl \
+		flow/common/eco.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/eco.done: private THREADS := $(ECO_THREADS)
+$(TOP)/eco.done: $(TOP)/eco.hash
+	$(call run_layout,top,eco,flow/top/eco.tcl)
+	@grep -v ' setup_ps ' $(TOP)/eco.rpt
+	@touch $@
+
+$(TOP)/gds.hash: FORCE $(TOP)/eco.done $(LANE)/gds.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/eco.def $(LANE)/final.gds scripts/def_to_gds.py
 $(TOP)/gds.done: $(TOP)/gds.hash
 	@echo "== top GDS"
-	$(GDS_RUN) --def $(TOP)/route.def --top eri_top --out $(TOP)/final.gds \
+	$(GDS_RUN) --def $(TOP)/eco.def --top eri_top --out $(TOP)/final.gds \
 		--lef $(GDS_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
 		$(LANE)/abstract/eri_lane.lef --gds $(CELL_GDS) $(LANE)/final.gds --expect-filled eri_lane > $(TOP)/gds.log 2>&1 \
 		|| { tail -20 $(TOP)/gds.log; exit 1; }
@@ -287,6 +310,7 @@ $(TOP)/gds.done: $(TOP)/gds.hash
 
 top-cts: $(TOP)/cts.done
 top-route: $(TOP)/route.done
+top-eco: $(TOP)/eco.done
 top-gds: $(TOP)/gds.done
 
 top-floorplan: $(TOP)/floorplan.done
@@ -381,10 +405,10 @@ ci: ci-bench
 	@echo "ci passed"
 
 # pictures of the placed levels
-IMAGE_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_IMAGE_DEF=build/$(1)/route.def \
+IMAGE_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_IMAGE_DEF=build/$(1)/eco.def \
 	FLOW_IMAGE=build/$(1)/placed.png FLOW_IMAGE_RESOLUTION=$(2) \
 	FLOW_EXTRA_LEFS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane.lef)"
-images: $(LANE)/route.done $(TOP)/route.done
+images: $(LANE)/eco.done $(TOP)/eco.done
 	@mkdir -p runs
 	env $(call IMAGE_ENV,lane,0.22) $(VIEWER_RUN) flow/common/image.tcl > $(LANE)/image.log 2>&1
 	env $(call IMAGE_ENV,top,0.22) $(VIEWER_RUN) flow/common/image.tcl > $(TOP)/image.log 2>&1
@@ -456,12 +480,12 @@ signoff:
 	@if [ -s $(SIGNOFF_OUT)/failed ]; then echo "make signoff: open:"; sed 's/^/  /' $(SIGNOFF_OUT)/failed; exit 1; fi
 	@echo "make signoff: every level signed off and every own check passed"
 
-final-floorplan: $(LANE)/route.done $(TOP)/route.done
-	python3 scripts/check_floorplan.py --level lane --def $(LANE)/route.def --chains $(LANE)/scan_chains.txt \
+final-floorplan: $(LANE)/eco.done $(TOP)/eco.done
+	python3 scripts/check_floorplan.py --level lane --def $(LANE)/eco.def --chains $(LANE)/scan_chains.txt \
 		--settings flow/common/settings.tcl --lef $(PLATFORM)/lef/fakeram7_256x32.lef
-	python3 scripts/check_floorplan.py --level top --def $(TOP)/route.def --chains $(TOP)/scan_chains.txt \
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/eco.def --chains $(TOP)/scan_chains.txt \
 		--settings flow/common/settings.tcl --lef $(LANE)/abstract/eri_lane.lef \
-		--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lane-def $(LANE)/route.def
+		--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lane-def $(LANE)/eco.def
 
 # scan shift and the X check on the final netlists, the chain definitions handed off
 scan-shift-lane:
@@ -487,5 +511,5 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest flat-timing flat-timing-selftest
+.PHONY: lane-eco top-eco check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest flat-timing flat-timing-selftest
 

@@ -5,7 +5,7 @@ design = "designs/eri_lane.json"
 
 [files]
 synth = "build/lane/synth/synth.v"
-def = "build/lane/route.def"
+def = "build/lane/eco.def"
 gds = "build/lane/final.gds"
 
 [[mode]]

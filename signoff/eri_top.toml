@@ -5,7 +5,7 @@ design = "designs/eri_top.json"
 
 [files]
 synth = "build/top/synth/synth.v"
-def = "build/top/route.def"
+def = "build/top/eco.def"
 gds = "build/top/final.gds"
 
 [[mode]]

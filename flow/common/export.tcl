@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_mode flow
 set_propagated_clock [all_clocks]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-load_stage route
+load_stage eco
 
 # write views without the input driver, whose delay would enter every arc
 set ::views_without_drivers 1
