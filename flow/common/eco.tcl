@@ -15,6 +15,7 @@ foreach name {setup_guard hold_guard} {
     }
 }
 
+# print a line to the log and the stage's report
 set eco_report_file [open $build/eco.rpt w]
 proc eco_say {line} {
     global eco_report_file
@@ -23,6 +24,7 @@ proc eco_say {line} {
     flush $eco_report_file
 }
 
+# The func mode takes over the session's first scenes, which setup.tcl names SS and FF.
 proc eco_scene_name {mode corner} {
     expr {$mode eq "func" ? $corner : "${mode}_$corner"}
 }
