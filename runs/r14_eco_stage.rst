@@ -1,0 +1,239 @@
+r14: the ECO stage after routing
+================================
+
+Both levels now pass through an ECO stage between routing and everything
+that reads the routed layout. ``make lane-eco`` and ``make top-eco`` load
+``route.odb`` and time it in one session in the four sign-off modes (func,
+shift, capture and bist) at SS and FF, with propagated clocks and with the
+parasitics that the kit's rules extract from the routed metal, read into
+each of the eight mode and corner scenes by name. The constraints are read
+after the parasitics, as the sign-off command reads them. The stage then
+counts the slew, capacitance and fanout violations and the router's
+markers, and repairs only what misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Lane
+     - Top
+     - Repair
+   * - Slew, capacitance or fanout over a limit
+     - any
+     - any
+     - ``repair_design``
+   * - Worst setup slack
+     - under 0 ps
+     - under 0 ps
+     - ``repair_timing -setup`` to the flow's setup margin of 5 ps
+   * - Worst hold slack
+     - under 6 ps
+     - under 0 ps
+     - ``repair_timing -hold`` to the flow's hold margin of 15 ps
+
+The lane's hold guard band of 6 ps is there because flat timing of a block
+inside its top reads hold 4 to 6 ps worse than the block alone. A run can
+widen either guard band with ``FLOW_ECO_SETUP_GUARD`` or
+``FLOW_ECO_HOLD_GUARD`` (ps), and the stage's hash takes both.
+
+When it repairs, the stage removes the fillers, opens an incremental global
+route, repairs without moving any cell, locks every cell that the repair
+left alone while the legalizer places the new and resized ones, destroys
+the wires of every net whose pins changed or whose cells changed, closes the
+incremental route and routes those nets in detail. It then fills the rows
+again, reconnects the supplies, counts the router's markers on the filled
+layout and saves ``eco.odb`` and ``eco.def``, and times the result as
+before. It stops with an error on any marker. When no cell changes, it
+copies ``route.odb`` and ``route.def`` to ``eco.odb`` and ``eco.def`` byte
+for byte and routes nothing. GDS, the hand-off exports, the lane's abstract
+and timing views, the pictures and the final floorplan check read the ECO
+stage's files, and so do both sign-off configurations. The stage runs on
+4 threads whatever ``THREADS`` is, so that its result repeats.
+
+Hand-off layouts
+----------------
+
+Both levels were rebuilt from the floorplan on 4 threads with the flow of
+commit c721083 (every stage's inputs changed with the export script). The
+routed DEFs came out identical to those of the previous build (SHA-256
+``e0f0b179...`` for the lane and ``888a1b0c...`` for the top). Later commits
+change only comments in the stage's scripts. The ECO stage found nothing to
+repair at either level, the lane first and then the top:
+
+.. code-block:: text
+
+   eco before setup_SS_ps 40.3 setup_FF_ps 224.2 hold_SS_ps 31.5 hold_FF_ps 11.7 slew 0 capacitance 0 fanout 0 cells 41173 drc 0
+   eco before misses: limits 0, setup no under 0.0 ps, hold no under 6.0 ps
+   eco cells: 0 added, 0 removed, 0 resized, 0 moved
+   eco: no cell changed, eco.odb and eco.def are copies of the routed database
+   eco run time 54 s
+
+   eco before setup_SS_ps 0.0 setup_FF_ps 0.0 hold_SS_ps 39.1 hold_FF_ps 10.4 slew 0 capacitance 0 fanout 0 cells 36725 drc 0
+   eco before misses: limits 0, setup no under 0.0 ps, hold no under 0.0 ps
+   eco cells: 0 added, 0 removed, 0 resized, 0 moved
+   eco: no cell changed, eco.odb and eco.def are copies of the routed database
+   eco run time 67 s
+
+The top's setup slack of 0 ps is the lockup latch that borrows time. Most
+of the minute goes to
+reading the libraries and the eight scenes. ``eco.def`` equals
+``route.def``, so the GDS and the abstract's inputs did not change. The
+sign-off command's slack and electrical groups on these layouts
+(``signoff run signoff/eri_lane.toml --only slack,electrical -j 4``, and the
+same for the top) gave:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 672 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        72 of 72 items passed, 675 s
+   figures: period_ns=1.111 setup_slack_ns=0.049281 hold_slack_ns=0.010921
+
+   PASS  electrical   25 of 25 items passed, 518 s
+   PASS  slack        78 of 78 items passed, 519 s
+   figures: period_ns=1.111 setup_slack_ns=0 hold_slack_ns=0.0103
+
+.. list-table:: ECO stage against the sign-off command, same layouts
+   :header-rows: 1
+
+   * - Figure
+     - Lane, ECO stage
+     - Lane, sign-off
+     - Top, ECO stage
+     - Top, sign-off
+   * - Setup at SS (ps)
+     - +40.3
+     - +49.3
+     - 0.0
+     - 0.0
+   * - Hold at SS (ps)
+     - +31.5
+     - +29.6
+     - +39.1
+     - +38.4
+   * - Hold at FF (ps)
+     - +11.7
+     - +10.9
+     - +10.4
+     - +10.3
+
+The stage reads hold within 2 ps of the sign-off command and the lane's
+setup 9 ps low, so its decisions err on the side of a repair.
+
+Demonstrations
+--------------
+
+To see the stage act, it was run on a copy of the routed lane with the hold
+guard band widened to 15 ps, the margin that the route stage's own hold
+repair aims at on global-route parasitics, of which the lane keeps 11.7 ps
+once routed (``FLOW_ECO_HOLD_GUARD=15``, 4 threads, in a folder of its
+own). The repair found 20 endpoints under the guard band and padded them,
+ending at a scan input of a pipe register:
+
+.. code-block:: text
+
+   eco before misses: limits 0, setup no under 0.0 ps, hold yes under 15.0 ps
+   [INFO RSZ-0046] Found 20 endpoints with hold violations.
+       final |      92 |     695 |            0 |    +0.6% |  17.129 |   0.000 | g_pipe\[0\].u_pipe.stage\[57\]$_DFFE_PP_/SI
+   eco cells: 695 added, 0 removed, 90 resized, 0 moved
+   eco nets: 1537 touched, 157 wires destroyed
+   [INFO DRT-0199]   Number of violations = 32.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco after misses: limits 0, setup no under 0.0 ps, hold no under 15.0 ps
+
+The repair itself took the wires off the 685 nets that it changed, so the
+stage found wires on only 157 of the 1,537 touched nets. The repair counts
+92 resized cells because it also resized some of its own new buffers, which
+the stage counts as added. The detailed router cleared its 32 markers in
+three passes, and the filled layout had none.
+
+.. list-table:: Demonstration, lane with a 15 ps hold guard band
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup at SS (ps)
+     - +40.3
+     - +39.9
+   * - Setup at FF (ps)
+     - +224.2
+     - +221.6
+   * - Hold at SS (ps)
+     - +31.5
+     - +41.7
+   * - Hold at FF (ps)
+     - +11.7
+     - +17.1
+   * - Endpoints under 15 ps of hold
+     - 20
+     - 0
+   * - Slew, capacitance, fanout violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Cells without fillers
+     - 41,173
+     - 41,868
+   * - Cells added, resized, moved
+     -
+     - 695, 90, 0
+   * - Router markers
+     - 0
+     - 0
+   * - Run time
+     -
+     - 91 s (hold repair 15.5 s, detailed route 4.7 s)
+
+A second run on the same copy, at commit c721083, gave a byte-identical
+``eco.def`` (77 s).
+The sign-off command's slack and electrical groups on that layout, from a
+scratch checkout of commit c721083 holding only the demonstration's lane,
+passed, and read hold at FF within 0.3 ps of the stage:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 577 s
+   PASS  slack        72 of 72 items passed, 581 s
+   figures: period_ns=1.111 setup_slack_ns=0.048918 hold_slack_ns=0.016872
+
+The same guard band on a copy of the routed top exercised the top's
+script (95 s). The repair found 12 endpoints under 15 ps and inserted 1,319
+hold buffers, a high price for 7.6 ps more hold at FF, and the router cleared 100
+markers in six passes:
+
+.. code-block:: text
+
+   eco before setup_SS_ps 0.0 setup_FF_ps 0.0 hold_SS_ps 39.1 hold_FF_ps 10.4 slew 0 capacitance 0 fanout 0 cells 36725 drc 0
+   eco cells: 1319 added, 0 removed, 182 resized, 0 moved
+   eco nets: 2903 touched, 278 wires destroyed
+   eco after setup_SS_ps 0.0 setup_FF_ps 0.0 hold_SS_ps 41.9 hold_FF_ps 18.0 slew 0 capacitance 0 fanout 0 cells 38044 drc 0
+
+The sign-off command's slack and electrical groups passed on it as well
+(``setup_slack_ns=0 hold_slack_ns=0.017462``, 630 s).
+
+The marker count reads the router's report line by line. On a report of
+the routed lane with three cells moved by hand it counted 40 markers, and a
+report with a line of another form stopped it with an error.
+
+Neither demonstration's database is handed on: at the guard bands of the
+flow (6 ps in the lane, none at the top) the routed layouts need no repair.
+
+Not checked
+-----------
+
+- The sign-off command's drc, lvs, antenna, routing and equivalence groups
+  were not run on the demonstration's layout, nor the scan shift and the
+  four-state check on its netlist, so hold buffers on scan paths are not
+  confirmed by simulation. Only slack and electrical were run.
+- The DRT-1231 stop (a pin without access point on an untouched net), a
+  known hazard of incremental detailed routes, did not occur. The stage has no
+  retry for it and fails with the router's error if it does.
+- After a repair the constraints are not read again, so the port budgets
+  stay referenced to the clock arrivals of the routed layout before the ECO.
+  A repair that resizes or adds clock buffers would shift that reference.
+- Neither Liberty nor the SDC sets a fanout limit, so the fanout count is
+  0 by construction.
+- The stage was not run on a layout with setup or limit misses, so the
+  ``repair_design`` and setup branches ran only in the sense that their
+  triggers were evaluated.
