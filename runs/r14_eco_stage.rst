@@ -212,6 +212,14 @@ markers in six passes:
 The sign-off command's slack and electrical groups passed on it as well
 (``setup_slack_ns=0 hold_slack_ns=0.017462``, 630 s).
 
+A setup guard band of 45 ps on the routed lane (``FLOW_ECO_SETUP_GUARD=45``,
+83 s) exercised the setup branch. The repair found 2 endpoints in the FMA's
+first stage under the guard band, swapped 7 cells to a faster threshold
+voltage, upsized 2 and added one hold buffer, and the router rerouted the
+41 touched nets with no marker left. Setup at SS went from +40.3 to
++48.2 ps, and hold at FF stayed at +11.7 ps. The sign-off command was not
+run on that layout.
+
 The marker count reads the router's report line by line. On a report of
 the routed lane with three cells moved by hand it counted 40 markers, and a
 report with a line of another form stopped it with an error.
@@ -234,6 +242,5 @@ Not checked
   A repair that resizes or adds clock buffers would shift that reference.
 - Neither Liberty nor the SDC sets a fanout limit, so the fanout count is
   0 by construction.
-- The stage was not run on a layout with setup or limit misses, so the
-  ``repair_design`` and setup branches ran only in the sense that their
-  triggers were evaluated.
+- No layout with a slew or capacitance miss was at hand, so the
+  ``repair_design`` branch has not run.
