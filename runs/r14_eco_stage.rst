@@ -127,26 +127,22 @@ To see the stage act, it was run on a copy of the routed lane with the hold
 guard band widened to 15 ps, the margin that the route stage's own hold
 repair aims at on global-route parasitics, of which the lane keeps 11.7 ps
 once routed (``FLOW_ECO_HOLD_GUARD=15``, 4 threads, in a folder of its
-own). The repair found 20 endpoints under the guard band and padded them,
-ending at a scan input of a pipe register:
+own). The repair found 20 endpoints under the guard band and padded them:
 
 .. code-block:: text
 
    eco before misses: limits 0, setup no under 0.0 ps, hold yes under 15.0 ps
-   [INFO RSZ-0046] Found 20 endpoints with hold violations.
-       final |      92 |     695 |            0 |    +0.6% |  17.129 |   0.000 | g_pipe\[0\].u_pipe.stage\[57\]$_DFFE_PP_/SI
    eco cells: 695 added, 0 removed, 90 resized, 0 moved
    eco nets: 1537 touched, 157 wires destroyed
-   [INFO DRT-0199]   Number of violations = 32.
-   [INFO DRT-0199]   Number of violations = 5.
-   [INFO DRT-0199]   Number of violations = 0.
+   eco after setup_SS_ps 39.9 setup_FF_ps 221.6 hold_SS_ps 41.7 hold_FF_ps 17.1 slew 0 capacitance 0 fanout 0 cells 41868 drc 0
    eco after misses: limits 0, setup no under 0.0 ps, hold no under 15.0 ps
 
 The repair itself took the wires off the 685 nets that it changed, so the
-stage found wires on only 157 of the 1,537 touched nets. The repair counts
-92 resized cells because it also resized some of its own new buffers, which
-the stage counts as added. The detailed router cleared its 32 markers in
-three passes, and the filled layout had none.
+stage found wires on only 157 of the 1,537 touched nets. The repair's own
+log counts 92 resized cells, because it also resized some of its new
+buffers, which the stage counts as added. The detailed router left 32
+markers after its first pass, 5 after the second and none after the third,
+and the filled layout had none.
 
 .. list-table:: Demonstration, lane with a 15 ps hold guard band
    :header-rows: 1
