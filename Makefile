@@ -418,9 +418,9 @@ images: $(LANE)/eco.done $(TOP)/eco.done
 
 # the README's picture: the routed top with the lanes' layouts and the M9 bands
 PICTURE_LEFS := $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeregfile_128x64,--lef $(PLATFORM)/lef/$(macro).lef)
-picture: $(TOP)/gds.done
+picture: $(TOP)/gds.done $(LANE)/eco.done
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --gds $(TOP)/final.gds --width 1400 \
-		--def eri_top=$(TOP)/route.def --def eri_lane=$(LANE)/route.def $(PICTURE_LEFS) --out runs/top_routed.png
+		--def eri_top=$(TOP)/eco.def --def eri_lane=$(LANE)/eco.def $(PICTURE_LEFS) --out runs/top_routed.png
 
 status:
 	@cat build/flow/STATUS.txt
