@@ -120,11 +120,30 @@ place_macro -macro_name [lindex $grids 1] -location [list [expr {$grid_x + $grid
 
 # FIFO SRAMs side by side in the south of the second column, dispatcher above them
 set column_b_x [expr {$hub_x + $column_a}]
-set fifo_y [snap_up [expr {$channel_south + $macro_halo}] $macro_grid_y]
 set fifo_gap [expr {[snap_up [expr {2 * $fifo_w}] 0.048] - 2 * $fifo_w}]
-# The pair stands one grid step west of the column's centre. At the centre, with the RTL at
-# freeze, the router left 150 shorts at the pins of both SRAMs; one step west it left none.
-set fifo_x [expr {[snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $macro_grid_x] - $macro_grid_x}]
+
+# stand the pin rows on M4 tracks
+# The pins are 24 nm squares on the SRAM's edge, on one M4 track in three, and M4 takes wires
+# along its tracks only, so a pin between tracks could be reached by a via alone. The macro grid
+# already does this for the present master, whose shift is zero.
+lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
+set pin_phase {}
+foreach mterm [[[ord::get_db] findMaster $top_fifo_master] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    lappend pin_phase [expr {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch}]
+}
+if {[llength [lsort -unique $pin_phase]] != 1} {
+    error "top floorplan: the pins of $top_fifo_master do not share one place against the M4 tracks"
+}
+set fifo_shift [ord::dbu_to_microns [expr {(-[lindex $pin_phase 0]) % $m4_pitch}]]
+set fifo_y [expr {[snap_up [expr {$channel_south + $macro_halo - $fifo_shift}] $macro_grid_y] + $fifo_shift}]
+
+# centre the pair in its column on the macro grid
+# Every grid position puts the pins at the same place against the tracks and the site, and the
+# power grid cuts its core straps inside the halo, so no offset from the centre gives the pins
+# more room; the pair leaves the centre by the snap alone.
+set fifo_x [snap_down [expr {$column_b_x + ($column_b - 2 * $fifo_w) / 2.0}] $macro_grid_x]
 place_macro -macro_name [lindex $fifos 0] -location [list $fifo_x $fifo_y] -orientation R0 -exact
 place_macro -macro_name [lindex $fifos 1] -location [list [expr {$fifo_x + $fifo_w + $fifo_gap}] $fifo_y] -orientation MY -exact
 
