@@ -839,6 +839,20 @@ below it. The floorplan script checks each column's macro height plus halos
 and channels against the strip height. The hub's BIST engines sit next to
 their macros, so that only their control and results run to the west end.
 
+The two FIFO SRAMs stand back to back with their pin edges outwards. The
+floorplan centres the pair in its column on the 0.432 x 2.16 um macro grid,
+snapped west where the centre falls between grid points. The grid is a
+multiple of the site, the row and the M3 to M5 track pitches, so every FIFO
+pin lies on an M4 track and the pins keep the same place against the tracks
+and sites wherever the pair stands on the grid. The pins can be reached on
+M4 only, because the SRAM's wide M4 obstruction starts 0.1 um inside the
+edge and a via on a pin comes within 72 nm of it. M5 and M6 are barred for
+0.4 um beside each pin edge, and rows are kept 5 um clear of it, so that the
+router has room to take every pin out on M4. Do not move the pair off the
+centre to clear router markers at these pins: the router's early passes
+leave markers there at every grid position, and its last repair clears them
+(run r13).
+
 Lane layout
 ~~~~~~~~~~~
 

@@ -173,6 +173,16 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0 router markers; DRC and LVS passed
      - as r09 and r10
+   * - r13
+     - 17d297f
+     - top
+     - routed with the FIFO SRAMs at their column's centre; slack and electrical pass
+     - 0.0 at lockup latches
+     - 0
+     - +13.1 (extracted)
+     - 0 (583 with the pair one step west)
+     - 0 router markers; sign-off DRC not run
+     - 99,787 um2 die (RTL of aaa6d8a)
 
 Records:
 
@@ -184,5 +194,6 @@ Records:
 - ``r07_lane_signoff_clean.rst``: the lane's sign-off with the landed testbench, and how its register arrays and last mutants were answered.
 - ``r08_top_signoff_first.rst``: the top's first full sign-off, its power grid rework and the crossing, structure and gate simulation fixes.
 - ``r09_signoff.rst``: both levels after the fixes of r07 and r08, flat timing and the project's own checks.
+- ``r13_fifo_placement.rst``: why the FIFO SRAMs' pins are the router's hardest spot at every position, and the pair placed at its column's centre by rule.
 - Run r11 has no record of its own: ``make signoff`` rebuilt the layouts of r09 and r10 unchanged and gave the same figures (flat timing hold +12.8 ps at FF, IR split 1.974%); its make target misreported the lane because ``tee`` could not open the report copy in a folder that did not yet exist, which is fixed in the Makefile.
 - Run r12 has no record of its own either: ``make signoff`` from a clean checkout of commit 887d2fe, with the make target fixed, took 32 minutes on 15 cores, gave SIGNOFF PASS at both levels (28 and 30 checks passed) with the figures of r09 and r10 unchanged, and ended with "every level signed off and every own check passed".
