@@ -130,7 +130,8 @@ The floorplan now computes the pair's place:
 
 - the height puts the pin rows on M4 tracks, from the M4 track grid and the
   master's pins (the shift is zero for this master, and the floorplan stops
-  if the pins do not all share one place against the tracks),
+  if the pins do not all share one place against the tracks, as it did for
+  a copy of the master with one pin moved by half an M4 pitch),
 - the pair stands at its column's centre, snapped west to the 0.432 um
   grid. Here that is 0.338 um west of the exact centre, and a column whose
   centre falls on the grid gets the centre itself.
