@@ -10,7 +10,9 @@ set ::clock_tree_built 1
 read_mode flow
 set_propagated_clock [all_clocks]
 set_wire_values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extraction reaches the timer only with -for_timing; without it the views carried no wire
+# delay, and the clock-to-output arcs read 95 ps short at SS.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_clock_latency -digits 1
 
 file mkdir $build/abstract

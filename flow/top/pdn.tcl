@@ -60,8 +60,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # grid and FIFO SRAMs: M4 supply bars meet close M5 straps
 # With the core's M5 straps alone, the FIFO SRAMs dropped 1.9% against the top's share of 1.6%.
+# The core's M5 straps stop at the SRAMs' halo, and the first rails above and below stand on its
+# edge. With the full halo there, the rail over the FIFO pair had no via for 26 um and a clock
+# buffer on it dropped 2.1% on VSS, so the straps reach half a row closer.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [list $top_grid_master $top_fifo_master] \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo [expr {$macro_halo - 0.5}] $macro_halo [expr {$macro_halo - 0.5}]]
 add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid srams -layers {M4 M5}
