@@ -177,39 +177,10 @@ lane-cts: $(LANE)/cts.done
 lane-route: $(LANE)/route.done
 lane-gds: $(LANE)/gds.done
 
-# hand-off netlists and parasitics, and flat timing of the top with its lanes
+# hand-off netlists and parasitics
 %/export.done: %/route.done flow/common/export.tcl
 	$(call run_layout,$(notdir $*),export,flow/common/export.tcl)
 	@touch $@
-
-FLAT := build/flat
-FLAT_CORNERS ?= $(SIGNOFF_CORNERS)
-FLAT_MODES ?= $(MODES)
-flat-timing: $(LANE)/export.done $(TOP)/export.done
-	@mkdir -p $(FLAT)
-	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-		env FLAT_MODE=$$mode FLOW_CORNER=$$corner FLAT_OUT=$(FLAT)/$${mode}_$$corner \
-			FLAT_TOP_NETLIST=$(TOP)/export/top.v FLAT_LANE_NETLIST=$(LANE)/export/lane.v \
-			FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
-			$(filter-out FLOW_EXTRA_LIBS=%,$(call LAYOUT_ENV,top)) FLOW_EXTRA_LIBS= \
-			$(LAYOUT_RUN) scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 \
-			|| { tail -20 $(FLAT)/$${mode}_$$corner.log; echo "flat timing FAILED in $$mode $$corner"; exit 1; }; \
-		cat $(FLAT)/$${mode}_$$corner.summary; \
-	done; done
-	@python3 scripts/flat_verdict.py $(FLAT)/*.summary
-
-FLAT_TOP_SPEF ?= $(TOP)/export/top.spef
-FLAT_LANE_SPEF ?= $(LANE)/export/lane.spef
-flat-timing-selftest: $(LANE)/export.done $(TOP)/export.done
-	@if $(MAKE) --no-print-directory flat-timing FLAT=build/flat_selftest FLAT_LANE_SPEF=build/no_such.spef > /dev/null 2>&1; then \
-		echo "flat timing selftest FAILED: a missing lane SPEF passed"; exit 1; \
-	else echo "flat timing selftest: a missing lane SPEF fails"; fi
-	@mkdir -p build/flat_selftest
-	@echo "flat func SS setup_wns_ps 12.0 hold_wns_ps -0.4 port_setup_ps none port_hold_ps none" \
-		> build/flat_selftest/negative_hold.summary
-	@if python3 scripts/flat_verdict.py build/flat_selftest/negative_hold.summary > /dev/null; then \
-		echo "flat timing selftest FAILED: a negative hold slack passed"; exit 1; \
-	else echo "flat timing selftest: a negative hold slack fails"; fi
 
 lane-floorplan: $(LANE)/floorplan.done
 lane-scan: $(LANE)/scan.done
@@ -439,7 +410,7 @@ include checks.mk
 # Every level to GDS, the sign-off command on the lane and then the top, and the project's own
 # checks on the final layouts. Every step runs, so that one report shows all that fails.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final flat-timing ir-split
+OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final flat-timing timing-figures clock-figures ir-split
 signoff:
 	$(MAKE) lane-gds top-gds $(LANE)/export.done $(TOP)/export.done
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
@@ -487,5 +458,6 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest flat-timing flat-timing-selftest
+.PHONY: check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
+include timing.mk

@@ -25,16 +25,62 @@ foreach lane $lanes {
     }
 }
 
+# annotate the top, then each lane by its path
+proc read_parasitics {} {
+    global lanes
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach lane $lanes {
+        read_spef -path $lane $::env(FLAT_LANE_SPEF)
+    }
+}
+read_parasitics
+
+# Cut each lane's clock input while the constraints are read, and restore it after. Port budgets
+# count from the mean clock arrival of the registers. The top's sign-off takes that mean over the
+# top's own registers, because it sees the lanes as macros, and the cut keeps the lanes' registers
+# out of the mean here as well.
+set lane_clock_pins {}
+foreach lane $lanes {
+    set roots {}
+    foreach pin [get_pins -of_objects [get_nets $lane/clk]] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+            lappend roots [get_full_name $pin]
+        }
+    }
+    if {[llength $roots] == 0} {
+        error "flat timing: no clock input inside $lane"
+    }
+    lappend lane_clock_pins {*}$roots
+}
+puts "flat timing: lane clock inputs cut while the constraints are read: $lane_clock_pins"
+set_disable_timing [get_pins $lane_clock_pins]
+
 # constraints of the mode on the built trees
 set ::clock_tree_built 1
 read_mode $mode
 set_propagated_clock [all_clocks]
 
-# annotate the top, then each lane by its path
-read_spef $::env(FLAT_TOP_SPEF)
-foreach lane $lanes {
-    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+# note the registers that the port budgets count from
+set references {}
+foreach clock {clk tck} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+        error "flat timing: the port budgets of $clock have no reference pin"
+    }
+    set pin [get_full_name [lindex $words $at+1]]
+    if {[lsearch -exact $lanes [lindex [split $pin /] 0]] >= 0} {
+        error "flat timing: the port budgets of $clock count from $pin inside a lane"
+    }
+    set latency [expr {([get_property [get_pins $pin] arrival_min_rise] + [get_property [get_pins $pin] arrival_max_rise]) / 2.0}]
+    lappend references $clock [list $pin $latency]
+    puts [format "flat timing: port budgets of %s count from %s at %.1f ps" $clock $pin $latency]
 }
+unset_disable_timing [get_pins $lane_clock_pins]
+
+# Read the parasitics again, because the loads that the constraints set on the outputs are timed
+# wrongly until then.
+read_parasitics
 report_parasitic_annotation > $out.annotation.txt
 set annotation [read [open $out.annotation.txt]]
 puts $annotation
@@ -45,38 +91,43 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]} {
 # report the worst paths
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out.hold.rpt
+report_checks -path_delay max -group_path_count 3 -digits 1 -from [all_inputs] > $out.setup_inputs.rpt
+report_checks -path_delay max -group_path_count 3 -digits 1 -to [all_outputs] > $out.setup_outputs.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 -from [all_inputs] > $out.hold_inputs.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 -to [all_outputs] > $out.hold_outputs.rpt
 
-# Split the worst slack into paths inside the chip and paths to or from a port. Port budgets are
-# referenced to the mean clock arrival of the registers, and here the lanes' registers move that
-# mean, so ports are judged by the top's own sign-off and only reported here.
-proc worst_split {delay} {
-    set internal ""
-    set port ""
+# worst slack of the paths inside the chip and of those from or to a port
+proc worst_inside {delay} {
     foreach path [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
         set ends [list [get_property $path startpoint] [get_property $path endpoint]]
-        set at_port [expr {[llength [lsearch -all -inline [lmap pin $ends {$pin is_top_level_port}] 1]] > 0}]
-        set slack [get_property $path slack]
-        if {$at_port} {
-            if {$port eq ""} { set port $slack }
-        } elseif {$internal eq ""} {
-            set internal $slack
+        if {1 ni [lmap pin $ends {$pin is_top_level_port}]} {
+            return [get_property $path slack]
         }
-        if {$internal ne "" && $port ne ""} break
     }
-    if {$internal eq ""} {
-        error "flat timing: no path inside the chip among the $delay paths"
-    }
-    set port [expr {$port eq "" ? "none" : [format %.1f $port]}]
-    return [list $internal $port]
+    error "flat timing: no path inside the chip among the $delay paths"
 }
-lassign [worst_split max] setup setup_port
-lassign [worst_split min] hold hold_port
+proc worst_port {delay} {
+    set slacks {}
+    foreach ends [list [list -from [all_inputs]] [list -to [all_outputs]]] {
+        foreach path [find_timing_paths -path_delay $delay {*}$ends -group_path_count 1 -sort_by_slack] {
+            lappend slacks [get_property $path slack]
+        }
+    }
+    if {[llength $slacks] == 0} {
+        error "flat timing: no $delay path from or to a port"
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+set setup [worst_inside max]
+set hold [worst_inside min]
+set setup_port [worst_port max]
+set hold_port [worst_port min]
 report_checks -path_delay max -group_path_count 3 -digits 1 -from [all_registers] -to [all_registers] > $out.setup_internal.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 -from [all_registers] -to [all_registers] > $out.hold_internal.rpt
 
 set summary [open $out.summary w]
-puts $summary [format "flat %s %s setup_wns_ps %.1f hold_wns_ps %.1f port_setup_ps %s port_hold_ps %s" \
-    $mode $corner $setup $hold $setup_port $hold_port]
+puts $summary [format "flat %s %s setup_ps %.1f hold_ps %.1f port_setup_ps %.1f port_hold_ps %.1f clk_reference %s clk_reference_ps %.1f tck_reference %s tck_reference_ps %.1f" \
+    $mode $corner $setup $hold $setup_port $hold_port {*}[dict get $references clk] {*}[dict get $references tck]]
 close $summary
-puts [format "flat timing %s %s: setup WNS %.1f ps, hold WNS %.1f ps inside; ports %s and %s ps" \
+puts [format "flat timing %s %s: setup %.1f ps and hold %.1f ps inside; ports %.1f ps and %.1f ps" \
     $mode $corner $setup $hold $setup_port $hold_port]
