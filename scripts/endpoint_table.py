@@ -12,7 +12,7 @@ KINDS = {
     "eri_top": ("flops", "latches", "srams", "lane pins", "outputs"),
 }
 LABELS = {"flops": "flip-flops", "latches": "latches", "srams": "SRAM pins", "lane pins": "lane pins",
-          "outputs": "output ports", "clock gates": "clock gate pins"}
+          "outputs": "output ports", "clock gates": "clock gate pins", "bounds": "reset bounds"}
 
 
 class Missing(Exception):
@@ -33,7 +33,7 @@ def masters(netlist):
     return found
 
 
-def kind_of(endpoint, check, cells):
+def kind_of(endpoint, start, check, cells):
     if check.startswith("output"):
         return "outputs"
     instance = endpoint.rsplit("/", 1)[0]
@@ -50,6 +50,9 @@ def kind_of(endpoint, check, cells):
         return "clock gates"
     if re.match(r"S?DFF|SDF|DFF", master):
         return "flops"
+    # A gate pin is an end only for a set_max_delay from an asynchronous input port.
+    if "/" not in start:
+        return "bounds"
     return f"other ({master})"
 
 
@@ -62,10 +65,10 @@ def setup_by_kind(table, cells):
             continue
         if len(fields) != 7:
             raise Missing(f"{table}: unparsed slack line: {line}")
-        check, slack, endpoint = fields[2], float(fields[4]) * 1000.0, fields[5]
+        check, slack, endpoint, start = fields[2], float(fields[4]) * 1000.0, fields[5], fields[6]
         if check not in ("setup", "latch setup", "output setup"):
             continue
-        kind = kind_of(endpoint, check, cells)
+        kind = kind_of(endpoint, start, check, cells)
         if check == "latch setup" and kind != "latches":
             raise Missing(f"{table}: a latch check at {endpoint}, which is no latch")
         count, least, at = worst.get(kind, (0, None, None))
