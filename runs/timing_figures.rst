@@ -194,9 +194,8 @@ The lane's timing views understate its own tree. Their clock-tree latency
 (``min_clock_tree_path`` and ``max_clock_tree_path``) is 113 to 174 ps at SS,
 and the lane abstract's session reports 107 to 150 ps, where the routed lane
 measures 187 to 196 ps alone and about as much inside the top. That
-session runs ``extract_parasitics`` without ``-for_timing``, so its timer
-keeps the estimated wire values (the clock on M5) instead of the extracted
-ones. The same shortfall shows in the views' output arcs (see below). This
+session extracts the parasitics but does not hand them to its timer, which
+keeps the estimated wire values (the clock on M5) instead. The same shortfall shows in the views' output arcs (see below). This
 was found and left for the lane's abstract step.
 
 Flat timing judges the ports
