@@ -495,3 +495,5 @@ ir-split-selftest:
 
 .PHONY: check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest flat-timing flat-timing-selftest
 
+
+include handoff.mk

@@ -1,0 +1,119 @@
+# Hand-off views of the routed levels
+
+# The hand-off scripts are no input of the layout stages: keep them out of the stages' hashes,
+# which are taken when their recipes run, after this file is read.
+COMMON := $(filter-out flow/common/handoff%.tcl,$(COMMON))
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+
+# The database that the views are written from; the GDS comes from the levels' GDS merge.
+HANDOFF_STAGE ?= route
+
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LEVELS := lane top
+HANDOFF_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+HANDOFF_SS_LIBS = $(call KIT_LIBS,SS,$(LAYOUT_VTS))
+
+# The top's views read the lane's hand-off models, which carry the lane's extracted wires.
+HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF) \
+	$(filter-out FLOW_EXTRA_LIBS=%,$(call LAYOUT_ENV,$(1))) \
+	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(HANDOFF)/eri_lane_SS.lib)"
+
+# files that other targets leave in the hand-off folder
+HANDOFF_TEST_FILES := $(HANDOFF)/eri_lane_scan_chains.txt $(HANDOFF)/eri_top_scan_chains.txt $(HANDOFF)/chip_test.txt
+
+# run one hand-off script with its log in the work folder; $(1) level, $(2) step, $(3) script, $(4) settings
+handoff_step = start=$$(date +%s); \
+	if env $(4) $(call HANDOFF_ENV,$(1)) $(LAYOUT_RUN) $(3) > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1; then \
+		echo "   $(1) $(2) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -30 $(HANDOFF_WORK)/$(1)_$(2).log; echo "   $(1) $(2) FAILED ($(HANDOFF_WORK)/$(1)_$(2).log)"; exit 1; \
+	fi
+
+.PHONY: handoff handoff-views handoff-readback handoff-manifest handoff-selftest
+
+# netlists, parasitics, abstract and one model a corner, the slow corner first
+$(HANDOFF_WORK)/lane_views.done: $(LANE)/$(HANDOFF_STAGE).done flow/common/handoff_views.tcl $(COMMON) constraints/eri_lane.sdc
+	@echo "== lane hand-off views"
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_step,lane,views_$$corner,flow/common/handoff_views.tcl,FLOW_CORNER=$$corner); \
+	done
+	@touch $@
+
+$(HANDOFF_WORK)/top_views.done: $(TOP)/$(HANDOFF_STAGE).done $(HANDOFF_WORK)/lane_views.done flow/common/handoff_views.tcl \
+		$(COMMON) constraints/eri_top.sdc
+	@echo "== top hand-off views"
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_step,top,views_$$corner,flow/common/handoff_views.tcl,FLOW_CORNER=$$corner); \
+	done
+	@touch $@
+
+# constraints of every mode, written out by the timer
+$(HANDOFF_WORK)/%_sdc.done: $(HANDOFF_WORK)/%_views.done flow/common/handoff_sdc.tcl constraints/eri_%.sdc
+	@echo "== $* hand-off constraints"
+	@for mode in $(MODES); do \
+		$(call handoff_step,$*,sdc_$$mode,flow/common/handoff_sdc.tcl,FLOW_MODE=$$mode); \
+	done
+	@touch $@
+
+# layouts
+$(HANDOFF)/eri_%.gds: build/%/gds.done
+	@mkdir -p $(HANDOFF)
+	cp build/$*/final.gds $@
+
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)_views.done $(HANDOFF_WORK)/$(level)_sdc.done \
+	$(HANDOFF)/eri_$(level).gds)
+handoff-views: $(HANDOFF_VIEWS)
+
+# read every view back with the open tools
+HANDOFF_READBACK = python3 scripts/handoff_readback.py --stage $(HANDOFF_STAGE) --tech-lef $(HANDOFF_TECH_LEF) \
+	--libs $(HANDOFF_SS_LIBS) --lane-macro-libs $(LANE_MACRO_LIBS) --top-macro-libs $(TOP_MACRO_LIBS) \
+	--settings flow/common/settings.tcl --klayout-python $(PYTHON_EXE) --threads $(THREADS)
+$(HANDOFF_WORK)/readback.done: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_read_views.tcl \
+		scripts/handoff_read_sdc.tcl scripts/handoff_read_netlist.tcl scripts/handoff_gds.py
+	@echo "== hand-off read-back"
+	@$(HANDOFF_READBACK) --dir $(HANDOFF) --work $(HANDOFF_WORK)/readback --report $(HANDOFF)/READBACK.txt
+	@touch $@
+handoff-readback: $(HANDOFF_WORK)/readback.done
+
+handoff-manifest:
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --stage $(HANDOFF_STAGE) --require $(HANDOFF_TEST_FILES)
+
+handoff: $(HANDOFF_WORK)/readback.done
+	@$(MAKE) --no-print-directory handoff-manifest
+
+# An SDC that sources an installed file, a truncated abstract and a missing test result must each fail.
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+handoff_copy = rm -rf $(HANDOFF_SELFTEST)/$(1) && mkdir -p $(HANDOFF_SELFTEST)/$(1) && \
+	for file in $(HANDOFF)/*; do [ $${file\#\#*/} = MANIFEST.txt ] || ln -s $(CURDIR)/$$file $(HANDOFF_SELFTEST)/$(1)/; done
+handoff-selftest: $(HANDOFF_WORK)/readback.done
+	@$(call handoff_copy,installed)
+	@rm $(HANDOFF_SELFTEST)/installed/eri_lane_func.sdc
+	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/eri_lane_func.sdc; } > $(HANDOFF_SELFTEST)/installed/eri_lane_func.sdc
+	@if $(HANDOFF_READBACK) --dir $(HANDOFF_SELFTEST)/installed --work $(HANDOFF_SELFTEST)/installed_work --only sdc \
+		--levels lane --modes func --report $(HANDOFF_SELFTEST)/installed.txt > $(HANDOFF_SELFTEST)/installed.log 2>&1; then \
+		echo "selftest: an SDC that sources an installed file was NOT caught"; exit 1; fi
+	@grep -q '^FAIL eri_lane_func.sdc names installed files' $(HANDOFF_SELFTEST)/installed.txt \
+		|| { echo "selftest: the SDC failed the read-back, but not on the installed file"; exit 1; }
+	@echo "selftest: installed file caught: $$(grep -m1 '^FAIL' $(HANDOFF_SELFTEST)/installed.txt | cut -c1-140)"
+	@$(call handoff_copy,truncated)
+	@rm $(HANDOFF_SELFTEST)/truncated/eri_top.lef
+	@head -c 60000 $(HANDOFF)/eri_top.lef > $(HANDOFF_SELFTEST)/truncated/eri_top.lef
+	@if $(HANDOFF_READBACK) --dir $(HANDOFF_SELFTEST)/truncated --work $(HANDOFF_SELFTEST)/truncated_work --only lef \
+		--report $(HANDOFF_SELFTEST)/truncated.txt > $(HANDOFF_SELFTEST)/truncated.log 2>&1; then \
+		echo "selftest: a truncated abstract was NOT caught"; exit 1; fi
+	@grep -q '^FAIL openroad read the abstracts' $(HANDOFF_SELFTEST)/truncated.txt \
+		|| { echo "selftest: the truncated abstract failed the read-back, but not on reading"; exit 1; }
+	@echo "selftest: truncated abstract caught: $$(grep -m1 '^FAIL' $(HANDOFF_SELFTEST)/truncated.txt | cut -c1-140)"
+	@$(call handoff_copy,untested)
+	@rm -f $(HANDOFF_SELFTEST)/untested/chip_test.txt
+	@if python3 scripts/handoff_manifest.py --dir $(HANDOFF_SELFTEST)/untested --stage $(HANDOFF_STAGE) \
+		--require $(HANDOFF_SELFTEST)/untested/chip_test.txt > $(HANDOFF_SELFTEST)/untested.log 2>&1; then \
+		echo "selftest: a missing chip test result was NOT caught"; exit 1; fi
+	@grep -q '^FAIL missing chip_test.txt' $(HANDOFF_SELFTEST)/untested.log \
+		|| { echo "selftest: the manifest failed, but not on the missing result"; exit 1; }
+	@echo "selftest: missing chip test result caught: $$(grep -m1 '^FAIL' $(HANDOFF_SELFTEST)/untested.log)"
+	@echo "handoff-selftest passed: every bad input failed"
