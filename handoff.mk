@@ -69,9 +69,10 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)_view
 handoff-views: $(HANDOFF_VIEWS)
 
 # read every view back with the open tools
+HANDOFF_JOBS ?= 4
 HANDOFF_READBACK = python3 scripts/handoff_readback.py --stage $(HANDOFF_STAGE) --tech-lef $(HANDOFF_TECH_LEF) \
 	--libs $(HANDOFF_SS_LIBS) --lane-macro-libs $(LANE_MACRO_LIBS) --top-macro-libs $(TOP_MACRO_LIBS) \
-	--settings flow/common/settings.tcl --klayout-python $(PYTHON_EXE) --threads $(THREADS)
+	--settings flow/common/settings.tcl --klayout-python $(PYTHON_EXE) --threads $(THREADS) --jobs $(HANDOFF_JOBS)
 $(HANDOFF_WORK)/readback.done: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_read_views.tcl \
 		scripts/handoff_read_sdc.tcl scripts/handoff_read_netlist.tcl scripts/handoff_gds.py
 	@echo "== hand-off read-back"

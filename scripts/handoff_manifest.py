@@ -25,7 +25,7 @@ KINDS = [
 SOURCES = {
     "eri_lane_scan_chains.txt": "make scan-shift-lane",
     "eri_top_scan_chains.txt": "make scan-shift-top",
-    "chip_test.txt": "the whole-chip BIST and TAP simulation",
+    "chip_test.txt": "make chip-test-final",
 }
 
 parser = argparse.ArgumentParser()

@@ -15,6 +15,7 @@ LEVELS = ("lane", "top")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift", "capture", "bist")
 SCRIPTS = Path(__file__).resolve().parent
+TIMEOUT = 1800
 
 # what an installed tool's file looks like inside an SDC
 INSTALLED = [
@@ -35,7 +36,8 @@ parser.add_argument("--lane-macro-libs", nargs="+", required=True)
 parser.add_argument("--top-macro-libs", nargs="+", required=True)
 parser.add_argument("--settings", required=True, help="flow settings with bump_pitch")
 parser.add_argument("--klayout-python", required=True)
-parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--threads", type=int, default=4, help="threads of the openroad session")
+parser.add_argument("--jobs", type=int, default=4, help="timing sessions run side by side, one thread each")
 parser.add_argument("--only", nargs="+", choices=("lef", "gds", "sdc", "netlist"), help="read only these views")
 parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS, help="levels whose constraints are timed")
 parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES, help="modes whose constraints are timed")
@@ -65,9 +67,17 @@ def run(command, log, env=None):
     """Run a tool with its output in a log; return the exit code and the output."""
     started = time.time()
     with open(log, "w") as out:
-        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env={**os.environ, **(env or {})})
-    print(f"   {Path(log).name}: exit {result.returncode} in {time.time() - started:.0f} s", flush=True)
-    return result.returncode, Path(log).read_text(errors="replace")
+        try:
+            code = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env={**os.environ, **(env or {})},
+                                  timeout=TIMEOUT).returncode
+        except FileNotFoundError:
+            out.write(f"Error: no {command[0]} on the path\n")
+            code = 127
+        except subprocess.TimeoutExpired:
+            out.write(f"\nError: stopped after {TIMEOUT} s\n")
+            code = 124
+    print(f"   {Path(log).name}: exit {code} in {time.time() - started:.0f} s", flush=True)
+    return code, Path(log).read_text(errors="replace")
 
 
 def bits(declarations):
@@ -507,7 +517,7 @@ if not failures and "sdc" in parts:
             if found:
                 fail(f"{path.name} names installed files: " + "; ".join(found[:4]))
     jobs = [(level, mode, committed) for level in args.levels for mode in args.modes for committed in (False, True)]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda job: sta_session(*job), jobs))
     facts = {label: session_facts(label, code, output) for label, code, output in results}
     for level in args.levels:
@@ -549,6 +559,10 @@ if not failures and "sdc" in parts:
              f"{sample.get('unannotated', 'no count of')} unannotated drivers")
         if "unannotated" not in sample:
             fail(f"eri_{level}.spef: no annotation count")
+    note("The hand-off constraints tie each port budget to the register clock pin that the router's timer "
+         "found at the mean clock arrival, and sta picks its own pin for the committed constraints, so the two "
+         "may differ by a few tenths of a picosecond. More than 1 ps, or any other difference in the "
+         "constraints as sta writes them back, fails.")
     detached = sorted({pin for fact in facts.values() for pin in fact["detached"]})
     enables = [pin for pin in detached if pin.endswith("/ENA")]
     note(f"detached in every timing session: the test enables (SE) of {len(detached) - len(enables)} clock gates, "
@@ -566,7 +580,7 @@ if not failures and "netlist" in parts:
                    work / f"{name}_pg.log", {"READ_LEVEL": level, "READ_LIBS": " ".join(libs),
                                              "READ_NETLIST": str(views / f"{name}.pg.v")})
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         linked = dict(zip(args.levels, pool.map(link_session, args.levels)))
     for level in args.levels:
         name = f"eri_{level}"
@@ -605,7 +619,7 @@ if not failures and "netlist" in parts:
 
 # ------------------------------------------------------------------ report
 unchecked += [
-    "The netlists were not simulated or proved equal to the RTL here; the layout flow's checks cover that.",
+    "The netlists were neither simulated nor proved equal to the RTL by the read-back.",
     "The SPEF was read and its annotation counted, not compared with a second extraction.",
     "Timing in the read-back is at SS only, with the SRAMs' typical models, so its slacks are estimates.",
     "The clock gates' enable checks are left out of the timing sessions (see the detached pins above).",
