@@ -388,6 +388,9 @@ if not failures and "lef" in parts:
             if summary["clock_tree"] is None or summary["clock_to_output"] is None:
                 fail(f"{library}.lib has no clock tree path or no clock-to-output arc")
                 continue
+            model_constraints = Path(args.build) / level / f"handoff_model_{corner}.sdc"
+            if not model_constraints.is_file() or "set_driving_cell" in model_constraints.read_text():
+                fail(f"{library}.lib: {model_constraints} is missing or sets an input driver")
             arcs = ", ".join(f"{count} {kind}" for kind, count in sorted(summary["arcs"].items()))
             note(f"{library}.lib: {summary['voltage']} V, {summary['temperature']:g} C, pins as the netlist; "
                  f"clock tree {summary['clock_tree']:.1f} ps, mean clock to output {summary['clock_to_output']:.1f} ps; "
@@ -402,7 +405,8 @@ if not failures and "lef" in parts:
             if len(set(voltages)) != 3:
                 fail(f"{name}: the three models give voltages {voltages}")
             else:
-                note(f"{name}: clock tree and clock-to-output delays fall from SS to TT to FF, each model at its own voltage")
+                note(f"{name}: clock tree and clock-to-output delays fall from SS to TT to FF, each model at its own "
+                     f"voltage, and each written from constraints without set_driving_cell")
 
 # ------------------------------------------------------------------ layouts
 if not failures and "gds" in parts:

@@ -54,6 +54,13 @@ if {$corner eq "SS"} {
     }
 }
 
+# keep the constraints that the model is written with, and check that they set no input driver
+set model_constraints $build/handoff_model_$corner.sdc
+write_sdc $model_constraints
+if {[string first set_driving_cell [read [open $model_constraints]]] >= 0} {
+    error "handoff: the constraints of the $corner model of $name set an input driver ($model_constraints)"
+}
+
 # timing model of this corner alone
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 puts "wrote ${name}_$corner.lib"
