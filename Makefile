@@ -37,7 +37,8 @@ TOP_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DLL* DHL* ICGx*DC*
 
 # the ECO's procedures feed the ECO stage alone
-COMMON := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
+# the ECO and hand-off scripts are no input of the layout stages before them
+COMMON := $(filter-out flow/common/eco.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
 MODES := func shift capture bist
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
 	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
@@ -491,3 +492,4 @@ ir-split-selftest:
 .PHONY: lane-eco top-eco check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
+include handoff.mk
