@@ -36,7 +36,6 @@ LANE_MACRO_LIBS := $(NLDM)/fakeram7_256x32.lib
 TOP_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DLL* DHL* ICGx*DC*
 
-# the ECO's procedures feed the ECO stage alone
 # the ECO and hand-off scripts are no input of the layout stages before them
 COMMON := $(filter-out flow/common/eco.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
 MODES := func shift capture bist
