@@ -75,7 +75,8 @@
       "tests/cases/fill.txt",
       "tests/cases/fma_edge.rec",
       "tests/cases/fma_edge.exp",
-      "tests/cases/fma_edge.txt"
+      "tests/cases/fma_edge.txt",
+      "tests/cases/quartet_cycles.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

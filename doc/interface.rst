@@ -203,6 +203,86 @@ lane waits until the first quartet's last beat has entered the FIFO. A lane
 holds the output FIFO for a whole quartet. ``out_ready`` low stalls the FIFO
 and then the lane that holds it. No beat is lost or repeated.
 
+Quartet cycle counts
+~~~~~~~~~~~~~~~~~~~~
+
+A lane issues at most one FMA per pipe and cycle, and its HRR runs on pipe 0.
+With ``FMA_PIPES`` = 1, as CONFIG reports it, a primitive therefore takes at
+least as many cycles as its set-up and VRR FMAs, and a quartet of K primitives
+at least K times that plus its HRR FMAs. The table gives these counts from the
+reference model's operation counts, and the bound that every quartet must meet
+under the conditions below.
+
+The cycle count of a quartet runs from the rising edge at which the first
+beat of its header record is taken to the edge at which its last beat on
+``out_*`` is taken, both counted. If the previous quartet of the same lane
+(the lane number is in the header beat on ``out_*``) ends later than the
+header is taken, the count starts at the edge that takes that quartet's last
+beat instead. The bound holds when, from the header to the last beat:
+
+- ``out_ready`` is high in every cycle.
+- Every record of the quartet is offered as soon as the source may offer it,
+  with no gap of its own making.
+- No ``clk`` reset, no BIST run and no AHB transfer to the grid takes place.
+- The quartet's header beat leaves at least 4 cycles after the last beat of
+  any other quartet, so the lane did not wait for the output FIFO.
+
+The bound is K x P + Q. P adds 200 cycles to the FMAs of a primitive, for the
+set-up that waits for the previous primitive's last step, the accumulator and
+the gaps between chains. Q adds to the HRR FMAs the rest of a quartet as the
+lane takes it with the other lanes idle (the header, the first record and its
+Boys evaluation, the start of the HRR and its bank conflicts, and the end of
+the output stream), and 250 cycles for the Boys unit and the dispatcher,
+which the lane shares with three busy lanes. A quartet that takes longer has
+lost cycles in its lane.
+
+=======  =========  ===============  ===============
+Class    Primitive  Quartet          Bound
+=======  =========  ===============  ===============
+(ss|ss)  21         21 K             221 K + 360
+(ss|ps)  27         27 K             227 K + 250
+(ss|pp)  51         51 K + 9         251 K + 379
+(ss|ds)  51         51 K             251 K + 360
+(ss|dp)  107        107 K + 18       307 K + 338
+(ss|dd)  213        213 K + 79       413 K + 409
+(ps|ss)  27         27 K             227 K + 250
+(ps|ps)  54         54 K             254 K + 360
+(ps|pp)  147        147 K + 27       347 K + 357
+(ps|ds)  147        147 K            347 K + 320
+(ps|dp)  364        364 K + 54       564 K + 404
+(ps|dd)  778        778 K + 237      978 K + 567
+(pp|ss)  51         51 K + 9         251 K + 279
+(pp|ps)  141        141 K + 27       341 K + 297
+(pp|pp)  423        423 K + 162      623 K + 472
+(pp|ds)  423        423 K + 54       623 K + 344
+(pp|dp)  1,051      1,051 K + 306    1,251 K + 796
+(pp|dd)  2,221      2,221 K + 990    2,421 K + 1,420
+(ds|ss)  51         51 K             251 K + 360
+(ds|ps)  120        120 K            320 K + 300
+(ds|pp)  336        336 K + 54       536 K + 354
+(ds|ds)  336        336 K            536 K + 290
+(ds|dp)  840        840 K + 108      1,040 K + 508
+(ds|dd)  1,813      1,813 K + 474    2,013 K + 934
+(dp|ss)  107        107 K + 18       307 K + 288
+(dp|ps)  286        286 K + 54       486 K + 344
+(dp|pp)  828        828 K + 324      1,028 K + 664
+(dp|ds)  828        828 K + 108      1,028 K + 478
+(dp|dp)  2,038      2,038 K + 612    2,238 K + 1,522
+(dp|dd)  4,307      4,307 K + 1,980  4,507 K + 2,670
+(dd|ss)  213        213 K + 79       413 K + 349
+(dd|ps)  562        562 K + 237      762 K + 577
+(dd|pp)  1,604      1,604 K + 1,035  1,804 K + 1,535
+(dd|ds)  1,604      1,604 K + 474    1,804 K + 814
+(dd|dp)  3,894      3,894 K + 1,912  4,094 K + 3,372
+(dd|dd)  8,143      8,143 K + 5,293  8,343 K + 6,153
+=======  =========  ===============  ===============
+
+For (dd|dd) the bound lies 7.9% above the FMA count with K = 1 and 4.4% with
+K = 4. Both are within the 11% of lost cycles that the loss budget of
+"Sungazer-ERI plan", section "Throughput", allows a lane for everything but
+the output FIFO, so quartets that meet the bound reach the sustained
+utilization target when the output FIFO costs no more than its share.
+
 AHB-Lite
 --------
 
