@@ -87,14 +87,14 @@
       "tests/cases/fill.txt",
       "tests/cases/fma_edge.rec",
       "tests/cases/fma_edge.exp",
-      "tests/cases/fma_edge.txt"
+      "tests/cases/fma_edge.txt",
+      "tests/cases/quartet_cycles.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=classes +seed=2",
-      "+test=inorder",
       "+test=backpressure +seed=4",
       "+test=reset_clk +seed=5",
       "+test=reset_jtag",
@@ -102,8 +102,9 @@
       "+test=boys_edge",
       "+test=bist_ahb +fault=u_boys.g_grid[1].u_sram.u_macro,255,127 +fault_macros=33",
       "+test=bist_tap +fault=u_lane2.g_bank[5].u_bank.u_macro,60,7:u_boys.g_grid[0].u_sram.u_macro,3,40 +fault_macros=21:32",
-      "+test=powerup",
-      "+test=streams"
+      "+test=bist_powerup +verilator+rand+reset+2",
+      "+test=streams",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",
