@@ -1,5 +1,5 @@
-Timing figures: endpoints, clock trees and flat timing with port budgets
-=======================================================================
+r16: timing figures by endpoint, clock trees and flat timing with port budgets
+==============================================================================
 
 These figures come from the routed layouts of commit aaa6d8a and from the
 sign-off command's reports of the ``make signoff`` run on that commit. The
