@@ -373,6 +373,7 @@ ci: ci-bench
 	$(MAKE) lane-ci lane-ci-selftest
 	$(MAKE) lane-equiv
 	$(MAKE) check-floorplan check-floorplan-selftest early
+	$(MAKE) bank-check bank-check-selftest
 	@echo "ci passed"
 
 # pictures of the placed levels
@@ -440,7 +441,7 @@ include checks.mk
 # Every level to GDS, the sign-off command on the lane and then the top, and the project's own
 # checks on the final layouts. Every step runs, so that one report shows all that fails.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final chip-test-final flat-timing timing-figures clock-figures ir-split
+OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final chip-test-final bank-check flat-timing timing-figures clock-figures ir-split
 signoff:
 	$(MAKE) lane-gds top-gds $(LANE)/export.done $(TOP)/export.done
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed

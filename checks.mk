@@ -203,4 +203,55 @@ chip-test-selftest: $(CELL_MODELS)
 	@echo "selftest: a part that never ran caught: $$(grep -m1 'problem' $(CHIP_SELFTEST)/not_run/chip_test.txt)"
 	@echo "chip-test-selftest passed: every broken input failed"
 
+# bank checker: every bench run of the design description on the RTL, with the checker bound into
+# every lane bank wrapper, which the sign-off bench cannot hold
+BANK_CHECK := $(GATECHECK)/bank_check
+BANK_CHECK_RTL ?= $(XCHECK_RTL)
+BANK_CHECK_FILES = tb/eri_ahb_monitor.sv tb/eri_tb.sv tb/eri_bank_check.sv $(BANK_CHECK_RTL) $(MACRO_MODELS) $(CELL_MODELS)
+
+# $(1) folder, $(2) design files
+define bank_check
+	( rm -rf $(1) && mkdir -p $(1) && \
+	python3 -c 'import json; [print(p) for p in json.load(open("designs/eri_top.json"))["bench"]["plusargs"]]' > $(1)/runs.txt && \
+	[ -s $(1)/runs.txt ] && status=0 && \
+	while read -r args; do \
+		name=$$(echo "$$args" | sed 's/^+test=//; s/ .*//'); \
+		timeout $(GATECHECK_TIMEOUT) $(SIM_RUN) --top eri_tb tb/eri_ahb_monitor.sv tb/eri_tb.sv tb/eri_bank_check.sv \
+			$(2) $(MACRO_MODELS) $(CELL_MODELS) $$args > $(1)/$$name.log 2>&1; code=$$?; \
+		line=$$(grep -a '^bank checkers:' $(1)/$$name.log | tail -1); \
+		if [ $$code -eq 0 ] && grep -aq '^BENCH PASS' $(1)/$$name.log && echo "$$line" | grep -q ' 32 bound, [1-9][0-9]* chip enable cycles checked, .* 0 failed$$'; then \
+			echo "  $$name: pass, $${line#bank checkers: }"; \
+		else \
+			echo "  $$name: FAIL (exit $$code) $${line:-no checker line} $$(grep -a -m1 -E 'FAIL|rror' $(1)/$$name.log | cut -c1-120)"; status=1; \
+		fi; \
+	done < $(1)/runs.txt && \
+	exit $$status )
+endef
+
+bank-check: $(CELL_MODELS)
+	@echo "== bank checker on every bench run ($(BANK_CHECK))"
+	@start=$$(date +%s); \
+	if $(call bank_check,$(BANK_CHECK),$(BANK_CHECK_RTL)) | tee $(BANK_CHECK).txt; then \
+		if grep -q '^  capture: pass, .* [1-9][0-9]* captured words compared' $(BANK_CHECK).txt; then \
+			echo "bank-check passed in $$(( $$(date +%s) - start )) s"; \
+		else echo "bank-check FAILED: the capture run compared no captured word"; exit 1; fi; \
+	else \
+		echo "bank-check FAILED in $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+# A bank wrapper whose macro chip enable follows BIST's on every BIST cycle must fail.
+BANK_SELFTEST := $(GATECHECK)/bank_check_selftest
+bank-check-selftest: $(CELL_MODELS)
+	@rm -rf $(BANK_SELFTEST) && mkdir -p $(BANK_SELFTEST)
+	@sed 's/assign macro_ce = bist_active ? bist_ce : ce;/assign macro_ce = bist_active ? 1'"'"'b1 : ce;/' rtl/eri_sram_256x32.sv \
+		> $(BANK_SELFTEST)/eri_sram_256x32.sv
+	@! cmp -s rtl/eri_sram_256x32.sv $(BANK_SELFTEST)/eri_sram_256x32.sv || { echo "selftest: the wrapper copy is unchanged"; exit 1; }
+	@if $(call bank_check,$(BANK_SELFTEST)/runs,$(patsubst rtl/eri_sram_256x32.sv,$(BANK_SELFTEST)/eri_sram_256x32.sv,$(BANK_CHECK_RTL))) \
+		> $(BANK_SELFTEST)/check.log 2>&1; then echo "selftest: an extra chip enable was NOT caught"; exit 1; fi
+	@grep -q '^  bist_ahb: FAIL' $(BANK_SELFTEST)/check.log \
+		|| { echo "selftest: the run failed, but not in bist_ahb"; cat $(BANK_SELFTEST)/check.log; exit 1; }
+	@echo "selftest: an extra chip enable caught: $$(grep -m1 '^  bist_ahb: FAIL' $(BANK_SELFTEST)/check.log | cut -c1-140)"
+
+.PHONY: bank-check bank-check-selftest
+
 .DEFAULT_GOAL := $(GATECHECK_DEFAULT_GOAL)

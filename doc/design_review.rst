@@ -123,8 +123,8 @@ These cases were found by working through the plan after the fixes above.
      - A product never runs ``tck``. The TAP's BIST request flop powers up at a random value, and a high value is taken as a request once ``rst_n`` is released. BIST then runs at power-up, and the first grid writes get the ERROR response.
      - high
      - The request flop is reset asynchronously from ``trst_n``, with the TAP's scan mux in front and ``test_mode`` holding ``trst_n`` inactive. The chip holds ``trst_n`` low at power-up.
-     - ``powerup``, including a random initial state in the gate-level runs
-     - passes on RTL; gate-level random starts not run yet
+     - ``bist_powerup`` (which took over the checks of the former ``powerup`` run), from a random initial state; the whole-chip netlist test from an unknown state
+     - passes on RTL and on the routed netlists (runs r15 and r17)
    * - S2
      - A ``clk`` reset falls while a quartet is open on stream 1. After release the dispatcher drops beats until the first header, which belongs to stream 0. The remaining primitive records of stream 1 then arrive and are taken again, routed by their tag to a lane that no longer holds their quartet.
      - high
@@ -170,6 +170,6 @@ receiving team would.
      - The BIST controller's done, fail, first-failing-address and TAP-origin registers take no reset. After power-up and ``rst_n``, a read of BIST_STATUS over AHB or over the TAP can show done with random fail bits and addresses for a run that never took place, and a tester or driver that polls done before its first START logs a false memory failure.
      - high
      - A ``clk`` reset clears every status word (done, busy and fail 0, every fail bit and address 0, TAP-origin bit 0); no reset starts a run. The specification's reset table and its BIST section say so.
-     - ``bist_powerup`` (random start state, status read over AHB and the TAP before any START), the four-state power-up check of the status outputs
-     - open
+     - ``bist_powerup`` (random start state, status read over AHB and the TAP before any START), the four-state power-up check of the status words on the RTL and the routed netlists
+     - fixed; passes on RTL and on the routed netlists (runs r15 and r17)
 
