@@ -183,6 +183,56 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0 (583 with the pair one step west)
      - 0 router markers; sign-off DRC not run
      - 99,787 um2 die (RTL of aaa6d8a)
+   * - r14
+     - c721083
+     - both
+     - ECO stage on the routed layouts: nothing to repair; with a 15 ps hold guard band it adds 695 (lane) and 1,319 (top) buffers with no marker
+     - lane +40.3 (ECO's own timer); top 0.0 at lockup latches
+     - 0
+     - lane +11.7, top +10.4 (ECO's own timer)
+     - 
+     - 0 router markers after the ECO's reroute
+     - as r13
+   * - r15
+     - aaa6d8a layouts, 1e1b6ec bench
+     - chip
+     - whole-chip BIST and TAP test on the routed netlists of aaa6d8a: 209 of 209 checks pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 182,709 cells and 36 macros simulated
+   * - r16
+     - aaa6d8a layouts, 7f58a72 scripts
+     - both
+     - setup by endpoint kind, latch borrowing, clock trees and flat timing with ports judged, on the sign-off data of aaa6d8a
+     - top +32.0 into flip-flops, 0.0 at latches
+     - 
+     - flat port hold +21.9 at FF
+     - 
+     - 
+     - lane views found without wires
+   * - r17
+     - d7228d9
+     - both
+     - make signoff in the working tree after the lane views, the ECO stage, the FIFO rule and the grid halo: SIGNOFF PASS at both levels, every own check passes
+     - lane +49.3; top 0.0 at lockup latches, +61.6 into flip-flops
+     - 0
+     - lane +10.9, top +13.3
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - top 698.976 x 142.85 um, IR 1.20% and 1.51%
+   * - r18
+     - bc63dd9
+     - both
+     - make signoff and make handoff from a clean checkout, the closure and release 1.0 run: SIGNOFF PASS at both levels, every own check passes, READBACK PASS
+     - as r17
+     - 0
+     - as r17
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - as r17
 
 Records:
 
@@ -195,5 +245,10 @@ Records:
 - ``r08_top_signoff_first.rst``: the top's first full sign-off, its power grid rework and the crossing, structure and gate simulation fixes.
 - ``r09_signoff.rst``: both levels after the fixes of r07 and r08, flat timing and the project's own checks.
 - ``r13_fifo_placement.rst``: why the FIFO SRAMs' pins are the router's hardest spot at every position, and the pair placed at its column's centre by rule.
+- ``r14_eco_stage.rst``: the ECO stage after routing, with nothing to repair on the hand-off layouts and its hold and setup repairs shown on guard-banded copies.
+- ``r15_chip_test.rst``: the BIST runs, planted faults and TAP sequence on the routed netlists of the whole chip.
+- ``r16_timing_figures.rst``: setup by endpoint kind, latch borrowing and clock trees, and flat timing that judges the ports from the top's own port registers.
+- ``r18_closure.rst``: the closure and release run from a clean checkout, its hand-off, and what changed since r12.
+- Run r17 has no record of its own: ``make signoff`` in the working tree at commit d7228d9 gave the figures of r18 to the last digit.
 - Run r11 has no record of its own: ``make signoff`` rebuilt the layouts of r09 and r10 unchanged and gave the same figures (flat timing hold +12.8 ps at FF, IR split 1.974%); its make target misreported the lane because ``tee`` could not open the report copy in a folder that did not yet exist, which is fixed in the Makefile.
 - Run r12 has no record of its own either: ``make signoff`` from a clean checkout of commit 887d2fe, with the make target fixed, took 32 minutes on 15 cores, gave SIGNOFF PASS at both levels (28 and 30 checks passed) with the figures of r09 and r10 unchanged, and ended with "every level signed off and every own check passed".

@@ -1,0 +1,279 @@
+Sungazer-ERI integration notes
+==============================
+
+``eri_top`` is a hardened block of 698.976 x 142.85 um in ASAP7 that computes
+two-electron repulsion integrals at 900 MHz. It holds four instances of the
+hardened lane ``eri_lane`` and 36 SRAM macros, and it is placed as a whole: you
+integrate the top, never a lane on its own. A chip that places 16 engines
+places 16 copies of ``eri_top``. This document gives what you need to place,
+power, clock, test and time it. The ports and registers are specified in the
+interface document, and the floorplan and clocking in the plan.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 698.976 x 142.85 um (99,849 um2), origin at the south-west corner
+   * - Core
+     - 1.08 um inside the die on every side
+   * - Orientation
+     - Long axis east-west (R0). Other orientations were not analysed, and a rotation by 90 degrees would turn the block's M8 and M9 power against the chip's.
+   * - Routing inside
+     - M1 to M7 for signals, M8 and M9 for power. The LEF obstructs M1 to M9 over the whole outline, so route nothing of the chip over the block.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Neighbour
+   * - North
+     - ``rec_*`` and ``rec_space`` (263 pins) over the hub, and ``clk`` at the centre of the edge
+     - M5 and M7
+     - Quartet prefetcher
+   * - South
+     - ``out_*`` (132 pins) over the hub
+     - M5 and M7
+     - Fock-build unit
+   * - West
+     - ``ahb_*`` (114), ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[95:0]`` and ``scan_out[95:0]`` (315 pins)
+     - M4
+     - AHB fabric, test controller
+   * - East
+     - none
+     -
+     -
+
+The pins' exact positions, widths and layers are in the block's LEF. The
+layout flow's pin placer put them inside the ranges above, so read the order
+from the LEF rather than assume one.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V nominal, and VSS. Its grid ends on M9
+in 15 vertical bands, one on each column of the 50 um bump grid (columns 0 to
+14, counted from the core's west edge at x = 1.08 um). Bands on even columns
+carry VDD and bands on odd columns VSS. Each band is a set of 2 um straps
+about 48 um wide, and the LEF gives its straps as the block's power pins. Put
+the chip's bumps on the bands at the 50 um pitch, two rows over the block's
+height. The block's IR analysis fed each rail over every one of its M9 pin
+shapes.
+
+The static IR-drop limit is 3% per rail at 1.25 times the power of a (dd|dd)
+batch with all four lanes busy. At the batch power that is 2.4%, shared as
+1.6% in the top's grid and 0.8% in each lane's. The chip's package and bump
+network are not part of that budget and must be added by the chip team.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Use
+   * - ``clk``
+     - north edge, centre
+     - 1.111 ns (900 MHz); 10 ns in scan shift
+     - Every function register, AHB-Lite, BIST
+   * - ``tck``
+     - west edge
+     - 20 ns; 10 ns in scan shift
+     - TAP
+
+``tck`` is asynchronous to ``clk`` in operation. In scan shift both pins are
+driven from one 100 MHz shift clock. The block's tree figures at each pin, for
+balancing the chip's tree to the block, are in the table below. The insertion
+delay is from the clock pin to the register clock pins of the whole block,
+lanes included.
+
+.. list-table:: Clock tree, functional mode, run r18
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Insertion delay at SS
+     - Skew at SS
+     - Insertion delay at FF
+     - Skew at FF
+   * - ``clk``, every register of the block, lanes included
+     - 332.8 to 376.8 ps
+     - 44.1 ps
+     - 195.2 to 237.9 ps
+     - 42.7 ps
+   * - ``clk``, the lanes' registers alone
+     - 344.6 to 369.0 ps
+     - 24.4 ps
+     - 207.2 to 237.9 ps
+     - 30.7 ps
+   * - ``tck``, every register
+     - 75.9 to 79.7 ps
+     - 3.8 ps
+     - 42.9 to 45.0 ps
+     - 2.1 ps
+
+The block's registers therefore see ``clk`` about 355 ps at SS (216 ps at FF)
+after its pin. Balance the chip's tree so that it reaches the block's pin
+that much ahead of the chip registers that exchange data with the block. The
+Liberty models carry this latency as their clock tree arcs. The port budgets
+below count from the clock at the block's own port registers, so the
+ports' timing moves with the chip tree's arrival at the pin.
+
+Resets and power-up
+-------------------
+
+``rst_n`` is the active-low reset of the ``clk`` domain, asynchronous at the
+pin and synchronized inside. ``trst_n`` is the active-low JTAG reset. At
+power-up the chip must:
+
+1. hold ``trst_n`` low and ``test_mode`` low while the supply ramps,
+2. hold ``rst_n`` low for at least 8 ``clk`` cycles with ``clk`` running,
+3. release ``rst_n``, after which the record port accepts its first beat at the fifth rising edge,
+4. release ``trst_n`` whenever the TAP is needed, or keep it low if the product never uses it.
+
+``test_mode`` must stay low in operation, because it bypasses the reset
+synchronizer and holds ``trst_n`` inactive. A ``clk`` reset never starts a
+BIST run and clears every BIST status word.
+
+Port budgets
+------------
+
+Each port is registered next to its pin, except the AHB ready and response
+decode and ``out_ready``, which the interface document names. The block
+leaves the chip the budgets below outside it at 1.111 ns, both directions,
+measured from the clock at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Neighbour
+     - Budget outside the block
+   * - ``rec_*``, ``rec_space``
+     - Quartet prefetcher
+     - 440 ps
+   * - ``out_*``
+     - Fock-build unit
+     - 500 ps
+   * - ``ahb_*``
+     - AHB fabric
+     - 560 ps
+   * - ``tdi``, ``tms``, ``tdo``
+     - Test controller
+     - 8 ns of the 20 ns ``tck`` period; 4 ns of 10 ns in scan shift
+   * - ``scan_in*``, ``scan_out*``
+     - Tester
+     - 4 ns of the 10 ns shift period
+
+Scan
+----
+
+The block has full scan with mux-D scan flops and 96 chains, ``scan_in[i]``
+to ``scan_out[i]``, each of 328 or 329 flops. Every chain runs through a
+segment of top flops, a lockup latch, one of the 24 chains of a lane, a
+second lockup latch and back. The ``tck`` flops form their own segment inside
+one chain, with a lockup latch at each end. Shift at up to 100 MHz with
+``test_mode`` and ``scan_en`` high; capture at speed with ``test_mode`` high
+and ``scan_en`` low, pulsing one clock at a time. The SRAMs are bypassed in
+scan capture, so the logic around them is observed. The hand-off gives the
+chain definitions of both levels, flop by flop.
+
+BIST and TAP
+------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the IDCODE
+0x15E2_1001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0001
+     - IDCODE
+     - 32 bits
+   * - 1000
+     - BIST_CTRL
+     - 8 bits: START, SELECT (a macro number)
+   * - 1001
+     - BIST_STATUS
+     - 48 bits: done, busy, fail, 36 fail bits, the selected macro's first failing address
+   * - 1111
+     - BYPASS (and every unused code)
+     - 1 bit
+
+A BIST run tests all 36 SRAMs with March C- at 900 MHz in about 5,200 cycles.
+It overwrites every SRAM, clears open quartets and needs the Boys grid to be
+reloaded afterwards. To run it over the TAP:
+
+1. load BIST_CTRL with START = 1,
+2. load BIST_STATUS repeatedly until done is 1,
+3. read the fail bits, then load BIST_CTRL with SELECT = n and read BIST_STATUS again for the first failing address of each failing macro n.
+
+Over AHB, write 1 to BIST_CTRL (0x040), poll BIST_STATUS (0x044) until done,
+and read BIST_FAIL_LO/HI and BIST_ADDR n. Macro n is lane n/8 bank n mod 8 for
+n below 32, the two grid SRAMs are 32 and 33 and the two output FIFO SRAMs are
+34 and 35.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below into build/handoff/ from a clean
+checkout and lists them in build/handoff/MANIFEST.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Notes
+   * - GDS
+     - ``eri_top.gds``, ``eri_lane.gds``
+     - The top holds the four lanes merged. The SRAM cells are empty, because the kit has no layout for its generated SRAMs.
+   * - LEF abstract
+     - ``eri_top.lef``, ``eri_lane.lef``
+     - Outline, pins by side and layer, obstructions on M1 to M9, and the M9 power bands as the supply pins
+   * - Liberty timing models
+     - ``eri_top_{SS,TT,FF}.lib``, ``eri_lane_{SS,TT,FF}.lib``
+     - Written from the routed database with extracted wires, each corner in a session of its own and without an input driving cell
+   * - Netlists
+     - ``eri_top.v``, ``eri_top.pg.v``, ``eri_lane.v``, ``eri_lane.pg.v``
+     - Without and with power pins
+   * - Parasitics
+     - ``eri_top.spef``, ``eri_lane.spef``
+     - One RC set, which serves every corner
+   * - Constraints
+     - ``eri_top_{func,shift,capture,bist}.sdc`` and the lane's
+     - One file per mode. Each stands alone and names no installed file, and each exception keeps its reason as a comment.
+   * - Scan chains
+     - ``eri_top_scan_chains.txt``, ``eri_lane_scan_chains.txt``
+     - Every chain flop by flop, with its lockup latches
+   * - Test results
+     - ``chip_test.txt``
+     - The BIST and TAP checks on the routed netlists of the whole block
+   * - Read-back
+     - ``READBACK.txt``
+     - What the open tools read back and compared, and what they did not check
+
+``make handoff`` needs the scan chain files and the test results, which ``make
+signoff`` writes. The read-back reads each LEF and Liberty view into OpenROAD,
+each GDS into KLayout and each SDC with its netlist and parasitics into the
+open timer.
+
+Estimates and open items
+------------------------
+
+The SRAMs are the kit's generated models, whose Liberty has typical timing
+only. Every path into or out of an SRAM is therefore an estimate at the SS
+and FF corners, and so are the SRAMs' share of power and IR drop. Replace
+the views with the foundry's characterized SRAMs before tape-out. The README
+lists what remains open, with its figure and reason.

@@ -10,38 +10,54 @@ the top (`eri_top`) holds the dispatcher, the Boys unit, the output FIFO, an
 AHB-Lite slave, the memory BIST controller and an IEEE 1149.1 TAP. The design
 has full scan and March C- BIST over all 36 SRAM macros.
 
-![Routed top level with its four lanes, commit ff36543](runs/top_placed.png)
+![Routed eri_top with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 power bands hatched; run r18, commit bc63dd9](runs/top_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
-registers (`doc/interface.rst`), the design review (`doc/design_review.rst`)
-and the reference model's guide (`doc/model.rst`).
+registers (`doc/interface.rst`), the design review (`doc/design_review.rst`),
+the reference model's guide (`doc/model.rst`) and the integration notes for
+the chip team (`doc/integration.rst`).
 
 ## Status
 
-The RTL is frozen at commit 25a5517. The last RTL changes were the kept
-reset bypass cells (the top's crossings check, run r08) and the arming of
-the lane's bank assertions at the first reset (the top's gate simulation,
-run r08); the second changes no netlist.
+Both levels are signed off. `make signoff` from a clean checkout of commit
+bc63dd9 (run r18) rebuilt both levels from the RTL to GDS, gave SIGNOFF PASS
+for `eri_lane` (29 checks passed) and for `eri_top` (30 passed), and every
+own check passed: the floorplan check, scan shift through every chain, the
+four-state power-up check, the whole-chip BIST and TAP test, the bank
+checker, flat timing with the ports judged, the endpoint and clock tree
+figures and the IR-drop split.
 
-The die outline that 52% starting utilization per partition and the 5:1
-strip give is 698.98 x 142.85 um for `eri_top` (die_area_um2 99,849, aspect
-4.89) and 135.22 x 122.85 um for each `eri_lane` (die_area_um2 16,611). The
+The RTL was frozen at commit 25a5517. One change followed: the BIST
+controller's status words now clear on a `clk` reset, so that no run reads
+as done before the first start (design review, finding L1). The die outline
+is held at the RTL-freeze figures, 698.976 x 142.85 um for `eri_top`
+(die_area_um2 99,849) and 135.22 x 122.85 um for `eri_lane` (16,611). The
 derivation is in the plan, section "Outline at RTL freeze".
 
-`eri_lane` is signed off: the sign-off command gave SIGNOFF PASS on the
-routed lane (run r09, commit b1977ec, whose lane files later commits leave
-unchanged). `eri_top` is signed off as well: SIGNOFF PASS on the routed top
-with its four lanes (run r10, commit ff36543), and the project's own checks
-pass on both routed levels (run r10). Runs r09 and r10 were started level by
-level. `make signoff` was then run from a clean checkout of commit a02142b
-(run r11, 43 minutes): it rebuilt both levels to GDS, both gave SIGNOFF PASS
-(the lane with 28 checks passed, the top with 30, the record figures within
-2% of run r10), and every own check passed. Its final tally still reported
-the lane as failed, because the folder for the lane's report copy did not
-exist when the run started. With that fault of the make target fixed, `make
-signoff` from a clean checkout of commit 887d2fe (run r12, 32 minutes) gave
-SIGNOFF PASS at both levels with the same figures and reported every level
-signed off and every own check passed.
+Since run r12 the lane's timing views carry the extracted wires (they had
+none, so their clock-to-output arcs read about 95 ps short at SS and the top
+was balanced to a lane latency 56 ps too low), the top was rebuilt against
+them, an ECO stage follows routing at both levels, the FIFO SRAM pair stands
+at its column's centre by rule, and the top's SRAM grid halo lets the core
+straps reach the rail over the FIFO pair, whose clock buffer had dropped
+2.08% on VSS in an intermediate build.
+
+## Release 1.0
+
+Release 1.0 is commit bc63dd9. From one clean checkout of it, `make
+signoff` (run r18) gave SIGNOFF PASS for both levels with every own check
+passing, and `make handoff` then wrote every hand-off view and read it back
+(28 files listed in its manifest, READBACK PASS with no fault, 6 minutes). The closure run and the release run are this one run: a
+second full run from a clean checkout would not have finished in the time
+left, so none was made. The commits after bc63dd9 change documents only.
+The sign-off command's `--release` mode was not run.
+
+Signed off: both levels at SS, TT and FF in every mode, with the figures
+below. Open, with the reasons given under "What is closed and what is
+open": the small VSS margin of the top's IR drop, the FIFO SRAMs' pin
+columns as the router's hardest spot, the lane's size against the estimate
+and FMA_PIPES = 2, the listed mutant survivors, and the SRAM figures that
+rest on typical-only models.
 
 ## Targets and results
 
@@ -53,59 +69,81 @@ SRAM path is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 92.86% (peak 4 FMAs per cycle, FMA_PIPES 1) | r09 bench, b1977ec |
-| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +49.3 ps at SS, hold +10.9 ps at FF; top setup 0.0 ps at a lockup latch that borrows time (a pass), hold +12.5 ps at FF | lane r09, b1977ec; top r10, ff36543 |
-| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | lane r09, b1977ec; top r10, ff36543 |
-| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass inside the chip: setup 0.0 ps at lockup latches, hold +33.7 ps at SS and +12.8 ps at FF | r10 flat timing, ff36543 |
-| Lane size | about 26,000 cells, ceiling 52,000 | 36,523 cells synthesized (40% over the estimate) | r09, b1977ec |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,136 cells synthesized | r10, ff36543 |
-| Starting utilization per partition | 52% | lane 53.4% placed, 54.0% routed; top 46.1% of its own regions routed | r03 and r10 |
-| Strip outline | 5:1 | 698.98 x 142.85 um (4.89:1) | r10, ff36543 |
-| Channels between partitions | at most 10 um | 9.9 um | r10, ff36543 |
-| SLVT share | at most 25% of cells | lane 3.7%, top 12.0%, chip 5.2% of 201,438 cells | lane r09, b1977ec; top r10, ff36543 |
-| Scan chains | within 2%, at most 400 flops | lane 24 chains of 284 to 285; top 96 chains of 328 to 329 | lane r09, b1977ec; top r10, ff36543 |
-| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | lane r09, b1977ec; top r10, ff36543 |
-| Power at the (dd\|dd) workload | (for IR analysis) | lane 46.1 mW; top 215.2 mW with its four lanes | r10, ff36543 |
-| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.45%; top 1.30% on VDD, 1.53% on VSS; sum 1.97% at the batch power (2.47% at 1.25 times) | lane r09, b1977ec; top r10, ff36543 |
-| Line and branch coverage | at least 90% | lane 98.98% and 98.73%; top 99.33% and 99.02% | lane r09, b1977ec; top r10, ff36543 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20; top 29 of 30 (96.7%), 19 of 20 | lane r09, b1977ec; top r10, ff36543 |
-| DRC and LVS | no violation | lane 0 and pass; top 0 and pass | lane r09, b1977ec; top r10, ff36543 |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 92.86% (peak 4 FMAs per cycle, FMA_PIPES 1) | r18 bench, bc63dd9 |
+| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +49.3 ps at SS, hold +10.9 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +61.6 ps into flip-flops, hold +13.3 ps at FF | r18, bc63dd9 |
+| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r18, bc63dd9 |
+| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.1 ps at SS and +12.9 ps at FF inside, port setup +103.5 ps and port hold +7.6 ps at FF | r18, bc63dd9 |
+| Lane size | about 26,000 cells, ceiling 52,000 | 36,523 cells synthesized (40% over the estimate) | r18, bc63dd9 |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 cells synthesized | r18, bc63dd9 |
+| Starting utilization per partition | 52% | lane 53.4% placed, 54.0% routed; top 46.5% of its own regions routed | r03; r18, bc63dd9 |
+| Strip outline | 5:1, at most 99,850 um2 (lane 16,612) | 698.976 x 142.85 um (4.89:1, 99,849 um2); lane 135.22 x 122.85 um (16,611 um2) | r18, bc63dd9 |
+| Channels between partitions | at most 10 um | 9.9 um | r18, bc63dd9 |
+| SLVT share | at most 25% of cells | lane 3.7%, top 10.9%, chip 5.0% of 202,019 cells | r18, bc63dd9 |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 284 to 285; top 96 chains of 328 to 329 | r18, bc63dd9 |
+| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r18, bc63dd9 |
+| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r18, bc63dd9 |
+| Power at the (dd\|dd) workload | (for IR analysis) | lane 46.1 mW; top 215.0 mW with its four lanes (estimates: SRAM power from the plan's table) | r18, bc63dd9 |
+| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.45%; top 1.20% on VDD, 1.51% on VSS; sum 1.96% at the batch power (2.45% at 1.25 times) | r18, bc63dd9 |
+| Line and branch coverage | at least 90% | lane 99.12% and 99.05%; top 99.42% and 99.35% | r18, bc63dd9 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 18 of 20; top 29 of 30 (96.7%), 19 of 20 | r18, bc63dd9 |
+| DRC and LVS | no violation | lane 0 and pass; top 0 and pass | r18, bc63dd9 |
+
+Worst setup slack at SS by endpoint kind, in ps (`make timing-figures`;
+func, capture and bist read alike; shift runs at 10 ns):
+
+| Level | Flip-flops | Latches | SRAM pins (estimate) | Lane pins | Output ports |
+|---|---|---|---|---|---|
+| `eri_lane`, func | +49.3 | none | +133.7 | | +250.6 |
+| `eri_lane`, shift | +8,671.6 | none | +8,756.0 | | +8,873.0 |
+| `eri_top`, func | +61.6 | 0.0, 37 of 192 `clk` latches borrowing up to 191.0 ps of 536.1 ps | +160.8 | +188.4 | +215.0 |
+| `eri_top`, shift | +3,926.1 | 0.0, one `tck` latch borrowing 394.1 ps of 4,975.7 ps | +8,783.2 | +4,372.1 | +514.0 |
+
+Clock trees in the functional mode, insertion delay from the clock pin and
+skew in ps (`make clock-figures`):
+
+| Sinks | SS min to max | SS skew | FF min to max | FF skew |
+|---|---|---|---|---|
+| `eri_lane` alone, `clk` | 186.9 to 196.2 | 9.3 | 112.3 to 122.4 | 10.0 |
+| `eri_top`, `clk` at its own registers | 332.8 to 376.8 | 44.1 | 195.2 to 237.3 | 42.1 |
+| `eri_top`, `clk` at the four lane pins | 162.5 to 178.3 | 15.7 | 96.9 to 118.1 | 21.2 |
+| `eri_top`, `tck` | 75.9 to 79.7 | 3.8 | 42.9 to 45.0 | 2.1 |
+| flat, every register of the top and its lanes | 332.8 to 376.8 | 44.1 | 195.2 to 237.9 | 42.7 |
 
 ## What is closed and what is open
 
-Closed: both levels are routed with no router marker and streamed to GDS;
-the lane passes every sign-off check; the top passes every sign-off check with its four lanes. Flat timing across the
-top and its lanes, the scan shift simulation through every chain on the
-routed netlists, the four-state power-up check on the routed netlists, the
-floorplan and chain check, the SLVT share and the IR-drop split pass, and
-each of these scripts fails on a broken input (`make flat-timing-selftest`,
-`scan-shift-selftest`, `x-check-selftest`, `check-floorplan-selftest`,
-`ir-split-selftest`).
+Closed: both levels are routed with no router marker, pass the ECO stage
+unchanged and are streamed to GDS; both pass every sign-off check. Flat
+timing across the top and its lanes with the ports judged, scan shift
+through every chain, the four-state power-up check and the whole-chip BIST
+and TAP test on the routed netlists, the bank checker, the floorplan and
+chain check, the SLVT share and the IR-drop split pass, and each of these
+checks fails on a broken input (`make flat-timing-selftest`,
+`scan-shift-selftest`, `x-check-selftest`, `chip-test-selftest`,
+`bank-check-selftest`, `check-floorplan-selftest`, `ir-split-selftest`,
+`timing-figures-selftest`, `clock-figures-selftest`, `handoff-selftest`).
+`make handoff` writes every hand-off view and reads it back.
 
 Open:
 
-- the top's IR drop on VSS is 1.53% against its share of 1.6%, a small
-  margin, and the worst points are the lane instances, whose current the
-  analysis draws at the block
-- the FIFO SRAM pair stands one grid step west of its column's centre
-  because that position routed with no marker and the centre did not; the
-  cause at the pins was not found
-- at the top, one mutant in the main draw (an HRR operand's read request
-  stuck at 1, which in the netlist delays the read and costs lane 0 cycles
-  only) and one in the control draw (a bit of the HRR's ket base stuck at 1,
-  which moves the (dp|dd) ket intermediates into unused words and is
-  equivalent) survive; `tb/README.rst`, section "Known misses", gives what
-  was tried
+- the top's IR drop on VSS is 1.51% against its share of 1.6%, a small
+  margin; the IR analysis feeds each rail over all of its M9 straps, so the
+  chip's bump network comes on top (see the integration notes)
+- the FIFO SRAMs' pin columns are the router's hardest spot at every
+  position tried; the router clears them, but no placement or pin access
+  setting keeps it from trying vias on pins that only M4 can reach (run r13)
 - the lane is 36,523 cells, 40% over the plan's estimate of 26,000 and
   under the ceiling of 52,000; its control logic holds the excess
-- with FMA_PIPES of 2, the lane reaches only 62.5% of its doubled peak
-- three mutants in the lane's draw and one in its control draw survive:
-  the bank's observe XOR and BIST chip enable act only in test mode or on
-  idle RAM pins, one bit of the tuple counter's compare gives a match that
-  is never decoded, and an HRR held-operand condition costs only time
-- BIST status words hold random values from power-up until the first run
+- with FMA_PIPES of 2, the lane reaches only 62.5% of its doubled peak, and
+  the bench's quartet cycle bounds hold for FMA_PIPES of 1 only
+- surviving mutants: at the top, an HRR read-channel net that costs no
+  cycle in any quartet and a ket base bit that is equivalent; at the lane,
+  the bank wrapper's observe XOR and BIST chip enable, which only the bank
+  checker catches because the sign-off command's bench refuses its bind, a
+  tuple compare bit and an HRR operand-state condition that are equivalent
+  by reasoning, and the HRR in-flight check, not yet analysed
+  (`tb/README.rst`, section "Known misses")
 - the SRAM timing rests on typical-only models, so no SRAM path is signed
-  off at SS or FF in earnest
+  off at SS or FF in earnest, and the SRAMs' GDS cells are empty
 
 ## Running it
 
@@ -113,26 +151,35 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench and coverage checks at both levels with the
 top's mutants, the lane's flow through global placement with its checks and
 their self-test, the equivalence proof of the placed lane netlist, the
-sign-off command's early checks at both levels, and the floorplan check with
-its self-test.
+sign-off command's early checks at both levels, the floorplan check with its
+self-test, and the bank checker with its self-test.
 
-`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
-command on the lane and then on the top, and then the project's own checks
-on the routed layouts: the floorplan check, the scan shift simulation (which
-writes the chain definitions to `build/handoff/` for pattern generation),
-the four-state power-up check, flat timing and the IR-drop split. It takes
-30 to 45 minutes on 15 cores (runs r11 and r12).
+`make signoff` rebuilds both levels from the RTL to GDS through the ECO
+stage, runs the sign-off command on the lane and then on the top, and then
+the project's own checks on the routed layouts: the floorplan check, the
+scan shift simulation (which writes the chain definitions to
+`build/handoff/`), the four-state power-up check, the whole-chip BIST and
+TAP test (which writes `build/handoff/chip_test.txt`), the bank checker,
+flat timing, the endpoint and clock tree figures and the IR-drop split. It
+took 99 minutes on 15 cores in run r18. `make handoff` then writes the
+hand-off views.
 
 | Command | Result |
 |---|---|
 | `make lane top` | both levels through detailed placement, with the lane's abstract |
-| `make lane-gds top-gds` | both levels routed and streamed to GDS |
+| `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
+| `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database and reroutes the touched nets |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`) |
 | `make check-floorplan`, `make final-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers and SLVT share of the placed or routed levels |
 | `make scan-shift LEVEL=lane` or `LEVEL=top` | shift simulation through every chain |
-| `make x-check`, with `NETLIST=` for a netlist | four-state power-up check |
-| `make flat-timing` | the top and its lanes in one timing run, every mode and corner |
+| `make x-check`, with `NETLIST=` for a netlist | four-state power-up check, BIST status words included |
+| `make chip-test`, with `NETLIST=` for a netlist; `make chip-test-final` | BIST runs and TAP sequence on the whole chip |
+| `make bank-check` | every bench run with the checker bound into the lanes' bank wrappers |
+| `make flat-timing` | the top and its lanes in one timing run, every mode and corner, ports judged (reads the sign-off's netlists and parasitics) |
+| `make timing-figures`, `make clock-figures` | setup by endpoint kind with latch borrowing, and clock tree insertion and skew (`build/figures/`) |
 | `make ir-split` | the lane's and the top's drops against the shared limit |
-| `python3 model/gen_cases.py --check` | the committed vectors equal the model's |
+| `make picture` | the layout picture above, from the merged GDS |
+| `python3 model/gen_cases.py --check`, `python3 model/quartet_cycles.py --check` | the committed vectors and quartet cycle bounds equal the model's |
 | `python3 model/check_double.py` | the model against double precision |
 | `bash tests/unit/run_fp.sh` and the scripts in `tests/unit/*/` | unit benches of the FP units, lane, hub and control logic |
 
@@ -143,8 +190,10 @@ Build outputs go to `build/`, which you can make a link to a large disk.
 The sign-off command `signoff` (1.6d) judges the design; the project never
 copies or wraps its checks. Synthesis, placement and routing, simulation and
 equivalence checking run on the tools that `tools/README.rst` lists with
-their versions. The rest is open: OpenROAD (26Q2) for pictures and as the
-command language of the layout scripts, Verilator 5.046 for the benches,
-Yosys, Python 3.11 with the standard library (the double-precision check also
-needs numpy and mpmath) and GNU make. The PDK is ASAP7 with its fakeram
+their versions. The rest is open: OpenROAD (26Q2) as the command language of
+the layout scripts and, with its timer sta, for the hand-off read-back,
+KLayout's Python module (0.30, the one that `PYTHON_EXE` names) for the GDS
+merge, the layout picture and the GDS read-back, Verilator 5.046 for the
+benches, Yosys, Python 3.11 with the standard library (the double-precision
+check also needs numpy and mpmath) and GNU make. The PDK is ASAP7 with its fakeram
 macros, as installed with OpenROAD-flow-scripts; nothing of it is copied here.
