@@ -22,10 +22,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offs
 
 # M9 bands on the bump pitch, M8 straps of both nets across them
 # Bumps land on M9 bands centred on the bump columns at multiples of 50 um from the core's corner,
-# VDD on even ones. Each band is 48 um of 2 um straps, the widest that M8 and M9 allow, 1 um
-# apart as the wide-metal rule asks. M8 straps of VDD and VSS alternate every 3 um, so that no
-# cell or SRAM is more than 3 um of M7 from either net. With M8 in bands on the bump rows as well, the FIFO SRAMs lay up to 25 um of M7
-# from one net and dropped 2.6% against the top's share of 1.6%.
+# VDD on even ones. Each band is 48 um wide and holds 2 um straps, the widest that M8 and M9
+# allow. The loop below offers one every 3 um, but the grid as built keeps every second one, so
+# a band's straps stand at a 6 um pitch, 4 um apart, eight to a band and fewer at the die's ends.
+# M8 straps of VDD and VSS alternate every 3 um, so that no cell or SRAM is more than 3 um of M7
+# from either net. With M8 in bands on the bump rows as well, the FIFO SRAMs lay up to 25 um of
+# M7 from one net and dropped 2.6% against the top's share of 1.6%.
 set strap_width 2.0
 set strap_step 3.0
 set band_half 24.0
