@@ -447,7 +447,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
 	@for level in eri_lane eri_top; do \
 		echo "== sign-off of $$level ($(SIGNOFF_OUT)/$$level)"; \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/$$level \
 			| tee $(SIGNOFF_OUT)/$$level.txt || echo "sign-off of $$level" >> $(SIGNOFF_OUT)/failed; \
 		grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.txt || echo "sign-off of $$level not PASS" >> $(SIGNOFF_OUT)/failed; \
 	done
@@ -457,6 +457,20 @@ signoff:
 	done
 	@if [ -s $(SIGNOFF_OUT)/failed ]; then echo "make signoff: open:"; sed 's/^/  /' $(SIGNOFF_OUT)/failed; exit 1; fi
 	@echo "make signoff: every level signed off and every own check passed"
+
+# The release bars on the layouts that make signoff built: nothing may be open. The command
+# refuses --record with --release, so record the figures in make signoff (SIGNOFF_RECORD=1).
+RELEASE_OUT := build/release
+release-bars:
+	@mkdir -p $(RELEASE_OUT) && rm -f $(RELEASE_OUT)/failed
+	@for level in eri_lane eri_top; do \
+		echo "== release bars of $$level ($(RELEASE_OUT)/$$level)"; \
+		signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$$level \
+			| tee $(RELEASE_OUT)/$$level.txt || echo "release bars of $$level" >> $(RELEASE_OUT)/failed; \
+		grep -q '^SIGNOFF PASS' $(RELEASE_OUT)/$$level.txt || echo "release bars of $$level not PASS" >> $(RELEASE_OUT)/failed; \
+	done
+	@if [ -s $(RELEASE_OUT)/failed ]; then echo "make release-bars: open:"; sed 's/^/  /' $(RELEASE_OUT)/failed; exit 1; fi
+	@echo "make release-bars: both levels pass the release bars"
 
 final-floorplan: $(LANE)/eco.done $(TOP)/eco.done
 	python3 scripts/check_floorplan.py --level lane --def $(LANE)/eco.def --chains $(LANE)/scan_chains.txt \
@@ -489,7 +503,7 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: lane-eco top-eco check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
+.PHONY: lane-eco top-eco check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
 include handoff.mk

@@ -83,7 +83,7 @@ Results
      - 1.20%, 1.51%
    * - Top cells synthesized, routed
      - 18,136 (r10 count)
-     - 18,077, 30,519 placed with taps, fill and buffers
+     - 18,077 standard cells in the synthesized netlist; 30,519 placed standard cells with clock tree and buffers, taps and fill not counted (corrected for release 1.0.1: this line first said taps and fill were counted)
    * - Top die
      - 698.98 x 142.85 um
      - 698.976 x 142.85 um (99,849 um2)

@@ -73,12 +73,12 @@ SRAM path is an estimate.
 | Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +49.3 ps at SS, hold +10.9 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +61.6 ps into flip-flops, hold +13.3 ps at FF | r18, bc63dd9 |
 | Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r18, bc63dd9 |
 | Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.1 ps at SS and +12.9 ps at FF inside, port setup +103.5 ps and port hold +7.6 ps at FF | r18, bc63dd9 |
-| Lane size | about 26,000 cells, ceiling 52,000 | 36,523 cells synthesized (40% over the estimate) | r18, bc63dd9 |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 cells synthesized | r18, bc63dd9 |
+| Lane size | about 26,000 cells, ceiling 52,000 | 36,523 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (40% over the estimate) | r18, bc63dd9 |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells` | r18, bc63dd9 |
 | Starting utilization per partition | 52% | lane 53.4% placed, 54.0% routed; top 46.5% of its own regions routed | r03; r18, bc63dd9 |
 | Strip outline | 5:1, at most 99,850 um2 (lane 16,612) | 698.976 x 142.85 um (4.89:1, 99,849 um2); lane 135.22 x 122.85 um (16,611 um2) | r18, bc63dd9 |
 | Channels between partitions | at most 10 um | 9.9 um | r18, bc63dd9 |
-| SLVT share | at most 25% of cells | lane 3.7%, top 10.9%, chip 5.0% of 202,019 cells | r18, bc63dd9 |
+| SLVT share | at most 25% of cells | lane 3.7%, top 10.9%, chip 5.0% of 202,019 placed standard cells and taps (fill left out) | r18, bc63dd9 |
 | Scan chains | within 2%, at most 400 flops | lane 24 chains of 284 to 285; top 96 chains of 328 to 329 | r18, bc63dd9 |
 | Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r18, bc63dd9 |
 | BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r18, bc63dd9 |
@@ -87,6 +87,21 @@ SRAM path is an estimate.
 | Line and branch coverage | at least 90% | lane 99.12% and 99.05%; top 99.42% and 99.35% | r18, bc63dd9 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 18 of 20; top 29 of 30 (96.7%), 19 of 20 | r18, bc63dd9 |
 | DRC and LVS | no violation | lane 0 and pass; top 0 and pass | r18, bc63dd9 |
+
+Cell counts come from four counters, which differ by what they include, so
+compare a figure only with one from the same counter. The figures below are
+from run r18 and agree with run r19.
+
+| Counter | What it counts | `eri_lane` | `eri_top` |
+|---|---|---|---|
+| Sign-off command, `synth_cells` | standard cells in the synthesized netlist | 36,523 | 18,077 |
+| Synthesis log, `cells` | every instance of the synthesized netlist, SRAMs and lanes included | 36,531 | 18,085 |
+| Synthesis step, summary line | standard cells of each module counted once, however often it is placed | 36,523 | 18,019 |
+| Routed database (ECO stage) | placed standard cells with clock tree and repair buffers; taps; SRAMs and lanes; fill and decap cells | 38,208; 2,957; 8; 223,820 | 30,519; 6,840; 8; 641,212 |
+
+The ECO stage's report gives the first three kinds together (lane 41,173),
+and the chip's SLVT share counts standard cells and taps of the top and of
+four lanes (202,019).
 
 Worst setup slack at SS by endpoint kind, in ps (`make timing-figures`;
 func, capture and bist read alike; shift runs at 10 ns):
@@ -131,7 +146,7 @@ Open:
 - the FIFO SRAMs' pin columns are the router's hardest spot at every
   position tried; the router clears them, but no placement or pin access
   setting keeps it from trying vias on pins that only M4 can reach (run r13)
-- the lane is 36,523 cells, 40% over the plan's estimate of 26,000 and
+- the lane is 36,523 standard cells synthesized, 40% over the plan's estimate of 26,000 and
   under the ceiling of 52,000; its control logic holds the excess
 - with FMA_PIPES of 2, the lane reaches only 62.5% of its doubled peak, and
   the bench's quartet cycle bounds hold for FMA_PIPES of 1 only
