@@ -191,6 +191,36 @@ lane-route: $(LANE)/route.done
 lane-eco: $(LANE)/eco.done
 lane-gds: $(LANE)/gds.done
 
+# Run the ECO stage on a copy of the routed lane with weak drivers planted, in a folder of its
+# own, so that its repair_design branch acts. The macro takes the folder and the number of drivers.
+ECO_DEMO := build/eco_demo
+ECO_DEMO_ENV = $(filter-out FLOW_BUILD=%,$(call LAYOUT_ENV,lane)) FLOW_BUILD=$(1)
+ECO_DEMO_REAL := $(LANE)/route.odb $(LANE)/route.def $(LANE)/eco.odb $(LANE)/eco.def $(LANE)/eco.rpt
+define eco_demo
+	rm -rf $(1) && mkdir -p $(1) && \
+	sha256sum $(ECO_DEMO_REAL) > $(1)/real_lane.sha256 && \
+	cp $(LANE)/route.odb $(LANE)/route.def $(1)/ && \
+	echo "== plant $(2) weak drivers in the copy ($(1)/plant.log)" && \
+	start=$$(date +%s) && \
+	{ env FLOW_PLANT_COUNT=$(2) $(call ECO_DEMO_ENV,$(1)) $(LAYOUT_RUN) flow/lane/eco_plant.tcl > $(1)/plant.log 2>&1 \
+		|| { tail -20 $(1)/plant.log; echo "eco demo: plant FAILED"; false; }; } && \
+	grep '^plant' $(1)/plant.log && \
+	echo "   plant done in $$(( $$(date +%s) - start )) s" && \
+	echo "== ECO stage on the planted copy ($(1)/eco.log)" && \
+	start=$$(date +%s) && \
+	{ env $(call ECO_DEMO_ENV,$(1)) $(LAYOUT_RUN) flow/lane/eco.tcl > $(1)/eco.log 2>&1 \
+		|| { tail -40 $(1)/eco.log; echo "eco demo: ECO stage FAILED"; false; }; } && \
+	echo "   ECO stage done in $$(( $$(date +%s) - start )) s" && \
+	grep -v ' setup_ps ' $(1)/eco.rpt && \
+	{ sha256sum --quiet -c $(1)/real_lane.sha256 || { echo "eco demo: FAIL: the real lane's files changed"; false; }; } && \
+	echo "eco demo: the real lane's routed and ECO files are unchanged" && \
+	python3 scripts/check_eco_demo.py --report $(1)/eco.rpt
+endef
+
+eco-repair-demo: private THREADS := $(ECO_THREADS)
+eco-repair-demo: $(LANE)/eco.done
+	@$(call eco_demo,$(ECO_DEMO)/lane,4)
+
 # hand-off netlists and parasitics
 %/export.done: %/eco.done flow/common/export.tcl
 	$(call run_layout,$(notdir $*),export,flow/common/export.tcl)
@@ -489,7 +519,7 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: lane-eco top-eco check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
+.PHONY: lane-eco top-eco eco-repair-demo check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
 include handoff.mk
