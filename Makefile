@@ -221,6 +221,29 @@ eco-repair-demo: private THREADS := $(ECO_THREADS)
 eco-repair-demo: $(LANE)/eco.done
 	@$(call eco_demo,$(ECO_DEMO)/lane,4)
 
+# A copy with nothing planted, and reports whose repair did nothing or left misses, must each
+# fail the demonstration.
+ECO_DEMO_SELFTEST := $(ECO_DEMO)/selftest
+eco-repair-demo-selftest: private THREADS := $(ECO_THREADS)
+eco-repair-demo-selftest: eco-repair-demo
+	@rm -rf $(ECO_DEMO_SELFTEST) && mkdir -p $(ECO_DEMO_SELFTEST)
+	@if ( $(call eco_demo,$(ECO_DEMO_SELFTEST)/unplanted,0) ) > $(ECO_DEMO_SELFTEST)/unplanted.log 2>&1; then \
+		echo "selftest: a copy with nothing planted was NOT caught"; exit 1; fi
+	@grep -q 'FAIL: the planted limit violations were not seen' $(ECO_DEMO_SELFTEST)/unplanted.log \
+		|| { echo "selftest: the unplanted copy failed, but not on the missing violations"; tail $(ECO_DEMO_SELFTEST)/unplanted.log; exit 1; }
+	@echo "selftest: unplanted copy caught: $$(grep -m1 FAIL $(ECO_DEMO_SELFTEST)/unplanted.log)"
+	@sed -E 's/^(eco cells:) [0-9]+ added, ([0-9]+) removed, [0-9]+ resized/\1 0 added, \2 removed, 0 resized/' \
+		$(ECO_DEMO)/lane/eco.rpt > $(ECO_DEMO_SELFTEST)/idle.rpt
+	@if python3 scripts/check_eco_demo.py --report $(ECO_DEMO_SELFTEST)/idle.rpt > $(ECO_DEMO_SELFTEST)/idle.log; then \
+		echo "selftest: a repair that changed no cell was NOT caught"; exit 1; fi
+	@echo "selftest: idle repair caught: $$(grep -m1 FAIL $(ECO_DEMO_SELFTEST)/idle.log)"
+	@sed -E 's/^(eco after .*) slew 0 /\1 slew 12 /; s/^(eco after misses: limits) 0,/\1 12,/' \
+		$(ECO_DEMO)/lane/eco.rpt > $(ECO_DEMO_SELFTEST)/left.rpt
+	@if python3 scripts/check_eco_demo.py --report $(ECO_DEMO_SELFTEST)/left.rpt > $(ECO_DEMO_SELFTEST)/left.log; then \
+		echo "selftest: misses left after the repair were NOT caught"; exit 1; fi
+	@echo "selftest: misses left caught: $$(grep -m1 FAIL $(ECO_DEMO_SELFTEST)/left.log)"
+	@echo "eco-repair-demo-selftest passed: every bad outcome failed"
+
 # hand-off netlists and parasitics
 %/export.done: %/eco.done flow/common/export.tcl
 	$(call run_layout,$(notdir $*),export,flow/common/export.tcl)
@@ -519,7 +542,7 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: lane-eco top-eco eco-repair-demo check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
+.PHONY: lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
 include handoff.mk
