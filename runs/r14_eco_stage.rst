@@ -223,6 +223,118 @@ report with a line of another form stopped it with an error.
 Neither demonstration's database is handed on: at the guard bands of the
 flow (6 ps in the lane, none at the top) the routed layouts need no repair.
 
+Electrical repair
+-----------------
+
+``make eco-repair-demo`` shows the ``repair_design`` branch acting. It copies
+``route.odb`` and ``route.def`` of the routed lane to ``build/eco_demo/lane``,
+plants weak drivers in the copy, and runs the unchanged ``flow/lane/eco.tcl``
+on it with that folder as its build folder. The plant takes the buffers
+that drive the longest signal nets, swaps each to BUFx2, the weakest buffer
+that the flow may use, in its own threshold voltage, and keeps a swap only
+where the driver's slew then passes 340 ps (the Liberty limit of 320 ps and
+a margin for rerouting) while its setup slack in func at SS stays over
+150 ps. It then routes the drivers' nets again, fills the rows and saves
+over the copy. The plant is a fair one, because the function, pins and
+place of every cell stay as they are, the loads and wires are those of the
+real lane, and the four drivers are slew buffers that the flow's own repair
+had inserted for these nets. The copy has no router marker, and the setup and
+hold branches have no work, so only ``repair_design`` can change a cell.
+
+.. list-table:: Planted drivers, func at SS (run at commit b2bced9)
+   :header-rows: 1
+
+   * - Net
+     - Wire (um)
+     - Driver before
+     - Slew (ps)
+     - Setup slack (ps)
+   * - ``net565``
+     - 154.4
+     - BUFx24 (RVT)
+     - 52 to 399
+     - 410 to 247
+   * - ``net567``
+     - 140.8
+     - BUFx24 (RVT)
+     - 53 to 384
+     - 428 to 270
+   * - ``net550``
+     - 128.3
+     - BUFx12f (RVT)
+     - 72 to 339
+     - 368 to 195
+   * - ``net552``
+     - 126.8
+     - BUFx10 (RVT)
+     - 88 to 351
+     - 375 to 216
+
+``make eco-repair-demo-selftest THREADS=4``, which runs the demonstration
+first, was run at commit b2bced9 (62 s in all). The plant took 5 s and the
+ECO stage 29 s, of which ``repair_design`` took 4.3 s and the detailed
+route of the touched nets 1.3 s:
+
+.. code-block:: text
+
+   eco before setup_SS_ps 40.3 setup_FF_ps 224.2 hold_SS_ps 31.5 hold_FF_ps 11.7 slew 165 capacitance 0 fanout 0 cells 41173 drc 0
+   eco before misses: limits 165, setup no under 0.0 ps, hold no under 6.0 ps
+   eco cells: 4 added, 0 removed, 2 resized, 0 moved
+   eco nets: 10 touched, 2 wires destroyed
+   eco after setup_SS_ps 40.3 setup_FF_ps 224.2 hold_SS_ps 31.5 hold_FF_ps 11.7 slew 0 capacitance 0 fanout 0 cells 41177 drc 0
+   eco after misses: limits 0, setup no under 0.0 ps, hold no under 6.0 ps
+   eco run time 29 s
+
+The stage counts every pin over its limit, so the four nets gave 165 slew
+violations (their drivers and loads), where the repair's own log counts
+four, one a net. The repair put a BUFx2 (RVT) on each planted net to take
+part of its loads, and swapped the drivers of ``net550`` and ``net552`` to
+LVT, which the stage counts as resized. The weak drivers stayed. No
+capacitance limit was broken by the plant. A second run gave a
+byte-identical ``eco.def`` (SHA-256 ``a4338b09...``).
+
+.. list-table:: Demonstration, lane with four weak drivers
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Slew, capacitance, fanout violations
+     - 165, 0, 0
+     - 0, 0, 0
+   * - Setup at SS, FF (ps)
+     - +40.3, +224.2
+     - +40.3, +224.2
+   * - Hold at SS, FF (ps)
+     - +31.5, +11.7
+     - +31.5, +11.7
+   * - Cells without fillers
+     - 41,173
+     - 41,177
+   * - Cells added, resized, moved
+     -
+     - 4, 2, 0
+   * - Router markers
+     - 0
+     - 0
+   * - Run time
+     - 5 s (plant)
+     - 29 s (ECO stage)
+
+The demonstration fails unless the stage sees limit violations and no setup
+or hold miss before the repair, adds or resizes a cell, and leaves no miss
+and no marker, and unless the real lane's ``route.odb``, ``route.def``,
+``eco.odb``, ``eco.def`` and ``eco.rpt`` keep their SHA-256. Its self-test
+ran the same steps on a copy with nothing planted, which failed with "the
+planted limit violations were not seen", and gave the check two edited
+copies of the demonstration's report: one whose repair changed no cell and
+one with 12 slew violations left, which failed as well.
+
+The ECO scripts did not change. Both ECO stages were run again at commit
+b2bced9 (``make build/lane/eco.done build/top/eco.done`` after removing the
+two ``eco.done`` files, 47 s), and gave the same ``eco.def`` as before
+(lane ``e0f0b179...``, top ``6883a799...``).
+
 Not checked
 -----------
 
@@ -238,5 +350,10 @@ Not checked
   A repair that resizes or adds clock buffers would shift that reference.
 - Neither Liberty nor the SDC sets a fanout limit, so the fanout count is
   0 by construction.
-- No layout with a slew or capacitance miss was at hand, so the
-  ``repair_design`` branch has not run.
+- The ``repair_design`` branch has run only on the planted lane, and only
+  on slew misses. A capacitance miss, a plant at the top and the sign-off
+  command on the repaired copy were not tried.
+- The stage stops on router markers only. Misses left after a repair are
+  reported but do not stop it, so the demonstration checks them itself.
+- Which of the eight scenes ``repair_design`` weighs when none is named was
+  not checked, only that no violation was left afterwards.
