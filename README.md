@@ -169,6 +169,7 @@ hand-off views.
 | `make lane top` | both levels through detailed placement, with the lane's abstract |
 | `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database and reroutes the touched nets |
+| `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`) |
 | `make check-floorplan`, `make final-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers and SLVT share of the placed or routed levels |
 | `make scan-shift LEVEL=lane` or `LEVEL=top` | shift simulation through every chain |
