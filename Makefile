@@ -191,6 +191,59 @@ lane-route: $(LANE)/route.done
 lane-eco: $(LANE)/eco.done
 lane-gds: $(LANE)/gds.done
 
+# Run the ECO stage on a copy of the routed lane with weak drivers planted, in a folder of its
+# own, so that its repair_design branch acts. The macro takes the folder and the number of drivers.
+ECO_DEMO := build/eco_demo
+ECO_DEMO_ENV = $(filter-out FLOW_BUILD=%,$(call LAYOUT_ENV,lane)) FLOW_BUILD=$(1)
+ECO_DEMO_REAL := $(LANE)/route.odb $(LANE)/route.def $(LANE)/eco.odb $(LANE)/eco.def $(LANE)/eco.rpt
+define eco_demo
+	rm -rf $(1) && mkdir -p $(1) && \
+	sha256sum $(ECO_DEMO_REAL) > $(1)/real_lane.sha256 && \
+	cp $(LANE)/route.odb $(LANE)/route.def $(1)/ && \
+	echo "== plant $(2) weak drivers in the copy ($(1)/plant.log)" && \
+	start=$$(date +%s) && \
+	{ env FLOW_PLANT_COUNT=$(2) $(call ECO_DEMO_ENV,$(1)) $(LAYOUT_RUN) flow/lane/eco_plant.tcl > $(1)/plant.log 2>&1 \
+		|| { tail -20 $(1)/plant.log; echo "eco demo: plant FAILED"; false; }; } && \
+	grep '^plant' $(1)/plant.log && \
+	echo "   plant done in $$(( $$(date +%s) - start )) s" && \
+	echo "== ECO stage on the planted copy ($(1)/eco.log)" && \
+	start=$$(date +%s) && \
+	{ env $(call ECO_DEMO_ENV,$(1)) $(LAYOUT_RUN) flow/lane/eco.tcl > $(1)/eco.log 2>&1 \
+		|| { tail -40 $(1)/eco.log; echo "eco demo: ECO stage FAILED"; false; }; } && \
+	echo "   ECO stage done in $$(( $$(date +%s) - start )) s" && \
+	grep -v ' setup_ps ' $(1)/eco.rpt && \
+	{ sha256sum --quiet -c $(1)/real_lane.sha256 || { echo "eco demo: FAIL: the real lane's files changed"; false; }; } && \
+	echo "eco demo: the real lane's routed and ECO files are unchanged" && \
+	python3 scripts/check_eco_demo.py --report $(1)/eco.rpt
+endef
+
+eco-repair-demo: private THREADS := $(ECO_THREADS)
+eco-repair-demo: $(LANE)/eco.done
+	@$(call eco_demo,$(ECO_DEMO)/lane,4)
+
+# A copy with nothing planted, and reports whose repair did nothing or left misses, must each
+# fail the demonstration.
+ECO_DEMO_SELFTEST := $(ECO_DEMO)/selftest
+eco-repair-demo-selftest: private THREADS := $(ECO_THREADS)
+eco-repair-demo-selftest: eco-repair-demo
+	@rm -rf $(ECO_DEMO_SELFTEST) && mkdir -p $(ECO_DEMO_SELFTEST)
+	@if ( $(call eco_demo,$(ECO_DEMO_SELFTEST)/unplanted,0) ) > $(ECO_DEMO_SELFTEST)/unplanted.log 2>&1; then \
+		echo "selftest: a copy with nothing planted was NOT caught"; exit 1; fi
+	@grep -q 'FAIL: the planted limit violations were not seen' $(ECO_DEMO_SELFTEST)/unplanted.log \
+		|| { echo "selftest: the unplanted copy failed, but not on the missing violations"; tail $(ECO_DEMO_SELFTEST)/unplanted.log; exit 1; }
+	@echo "selftest: unplanted copy caught: $$(grep -m1 FAIL $(ECO_DEMO_SELFTEST)/unplanted.log)"
+	@sed -E 's/^(eco cells:) [0-9]+ added, ([0-9]+) removed, [0-9]+ resized/\1 0 added, \2 removed, 0 resized/' \
+		$(ECO_DEMO)/lane/eco.rpt > $(ECO_DEMO_SELFTEST)/idle.rpt
+	@if python3 scripts/check_eco_demo.py --report $(ECO_DEMO_SELFTEST)/idle.rpt > $(ECO_DEMO_SELFTEST)/idle.log; then \
+		echo "selftest: a repair that changed no cell was NOT caught"; exit 1; fi
+	@echo "selftest: idle repair caught: $$(grep -m1 FAIL $(ECO_DEMO_SELFTEST)/idle.log)"
+	@sed -E 's/^(eco after .*) slew 0 /\1 slew 12 /; s/^(eco after misses: limits) 0,/\1 12,/' \
+		$(ECO_DEMO)/lane/eco.rpt > $(ECO_DEMO_SELFTEST)/left.rpt
+	@if python3 scripts/check_eco_demo.py --report $(ECO_DEMO_SELFTEST)/left.rpt > $(ECO_DEMO_SELFTEST)/left.log; then \
+		echo "selftest: misses left after the repair were NOT caught"; exit 1; fi
+	@echo "selftest: misses left caught: $$(grep -m1 FAIL $(ECO_DEMO_SELFTEST)/left.log)"
+	@echo "eco-repair-demo-selftest passed: every bad outcome failed"
+
 # hand-off netlists and parasitics
 %/export.done: %/eco.done flow/common/export.tcl
 	$(call run_layout,$(notdir $*),export,flow/common/export.tcl)
@@ -503,7 +556,7 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: lane-eco top-eco check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
+.PHONY: lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
 include handoff.mk
