@@ -149,7 +149,7 @@ endef
 # the verdict of the parts: $(1) folder, $(2) parts, $(3) hand-off file
 define chip_test_verdict
 	python3 scripts/chip_test.py --folder $(1) $(foreach part,$(2),--part $(part)) \
-		--design "$(CHIP_TEST_DESIGN)" --out $(3)
+		--design "$(CHIP_TEST_DESIGN)" $(if $(NETLIST),--netlist top=$(NETLIST) --netlist lane=$(LANE_NETLIST)) --out $(3)
 endef
 
 chip-test: $(CELL_MODELS)

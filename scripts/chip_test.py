@@ -2,6 +2,7 @@
 """Verdict and hand-off file of the whole-chip BIST and TAP test"""
 
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -64,6 +65,8 @@ def main():
     parser.add_argument("--folder", required=True, help="folder of the parts' status, results and logs")
     parser.add_argument("--part", required=True, action="append")
     parser.add_argument("--design", required=True, help="what was simulated, for the file's header")
+    parser.add_argument("--netlist", action="append", default=[], metavar="ROLE=FILE",
+                        help="a simulated netlist, named in the header by its sha256 (top=FILE, lane=FILE)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -72,6 +75,23 @@ def main():
     body = []
     problems = []
     total = 0
+
+    # name each simulated netlist by its content
+    roles = set()
+    for given in args.netlist:
+        role, _, name = given.partition("=")
+        path = Path(name)
+        if role not in ("top", "lane") or not name or role in roles:
+            problems.append(f"netlist argument {given!r} is not top=FILE or lane=FILE, once each")
+            continue
+        roles.add(role)
+        if not path.is_file():
+            problems.append(f"no {role} netlist {path}")
+            continue
+        digest = hashlib.sha256(path.read_bytes()).hexdigest()
+        header.append(f"# netlist {role} sha256 {digest} {path}")
+        print(f"chip test: {role} netlist sha256 {digest}")
+
     for part in args.part:
         print(f"chip test: judging the {part} part")
         lines, part_problems, seconds = judge_part(folder, part)
