@@ -465,13 +465,11 @@ final-floorplan: $(LANE)/eco.done $(TOP)/eco.done
 		--settings flow/common/settings.tcl --lef $(LANE)/abstract/eri_lane.lef \
 		--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lane-def $(LANE)/eco.def
 
-# scan shift and the X check on the final netlists, the chain definitions handed off
+# scan shift and the X check on the sign-off command's netlists
 scan-shift-lane:
 	$(MAKE) --no-print-directory scan-shift LEVEL=lane
-	@mkdir -p build/handoff && cp $(GATECHECK)/scan_lane/scan_chains.txt build/handoff/eri_lane_scan_chains.txt
 scan-shift-top:
 	$(MAKE) --no-print-directory scan-shift LEVEL=top
-	@mkdir -p build/handoff && cp $(GATECHECK)/scan_top/scan_chains.txt build/handoff/eri_top_scan_chains.txt
 x-check-final:
 	$(MAKE) --no-print-directory x-check NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST)
 

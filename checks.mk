@@ -126,7 +126,7 @@ x-check-selftest: $(CELL_MODELS)
 
 # whole-chip BIST and TAP test of the top, on the RTL or on NETLIST with LANE_NETLIST
 CHIP_TEST_DIR = $(GATECHECK)/chip_test_$(if $(NETLIST),netlist,rtl)
-CHIP_TEST_OUT = $(if $(NETLIST),build/handoff/chip_test.txt,$(CHIP_TEST_DIR)/chip_test.txt)
+CHIP_TEST_OUT = $(CHIP_TEST_DIR)/chip_test.txt
 CHIP_TEST_DESIGN = $(if $(NETLIST),$(NETLIST) with four instances of $(LANE_NETLIST),the RTL)
 CHIP_TEST_TIMEOUT ?= $(GATECHECK_TIMEOUT)
 

@@ -16,8 +16,9 @@ HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF) \
 	$(filter-out FLOW_EXTRA_LIBS=%,$(call LAYOUT_ENV,$(1))) \
 	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(HANDOFF)/eri_lane_SS.lib)"
 
-# files that other targets leave in the hand-off folder
+# test results, each naming the hand-off netlists that it ran on
 HANDOFF_TEST_FILES := $(HANDOFF)/eri_lane_scan_chains.txt $(HANDOFF)/eri_top_scan_chains.txt $(HANDOFF)/chip_test.txt
+HANDOFF_NETLISTS := --netlist top=$(HANDOFF)/eri_top.v --netlist lane=$(HANDOFF)/eri_lane.v
 
 # run one hand-off script with its log in the work folder; $(1) level, $(2) step, $(3) script, $(4) settings
 handoff_step = start=$$(date +%s); \
@@ -27,7 +28,7 @@ handoff_step = start=$$(date +%s); \
 		tail -30 $(HANDOFF_WORK)/$(1)_$(2).log; echo "   $(1) $(2) FAILED ($(HANDOFF_WORK)/$(1)_$(2).log)"; exit 1; \
 	fi
 
-.PHONY: handoff handoff-views handoff-readback handoff-manifest handoff-selftest
+.PHONY: handoff handoff-views handoff-readback handoff-tests handoff-manifest handoff-selftest
 
 # netlists, parasitics, abstract and one model a corner, the slow corner first
 $(HANDOFF_WORK)/lane_views.done: $(LANE)/$(HANDOFF_STAGE).done flow/common/handoff_views.tcl $(COMMON) constraints/eri_lane.sdc
@@ -76,10 +77,33 @@ $(HANDOFF_WORK)/readback.done: $(HANDOFF_VIEWS) scripts/handoff_readback.py scri
 	@touch $@
 handoff-readback: $(HANDOFF_WORK)/readback.done
 
-handoff-manifest:
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --stage $(HANDOFF_STAGE) --require $(HANDOFF_TEST_FILES)
+# Run the scan shift and the chip test again on the hand-off netlists, because these hold the fill and
+# tap cells and order their wires otherwise, so they are not the files that the sign-off command wrote.
+$(HANDOFF)/eri_%_scan_chains.txt: $(HANDOFF_WORK)/%_views.done build/%/scan_chains.txt $(LANE)/scan_chains.txt \
+		scripts/scan_shift.py $(CELL_MODELS)
+	@echo "== $* scan shift on the hand-off netlist ($(HANDOFF_WORK)/scan_$*.log)"
+	@start=$$(date +%s); \
+	if $(call scan_shift,$*,build/$*/scan_chains.txt,$(HANDOFF)/eri_$*.v $(if $(filter top,$*),$(HANDOFF)/eri_lane.v),$(HANDOFF_WORK)/scan_$*) \
+		> $(HANDOFF_WORK)/scan_$*.log 2>&1; then \
+		echo "   $* scan shift passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -30 $(HANDOFF_WORK)/scan_$*.log; echo "   $* scan shift FAILED ($(HANDOFF_WORK)/scan_$*.log)"; exit 1; \
+	fi
+	@cp $(HANDOFF_WORK)/scan_$*/scan_chains.txt $@
 
-handoff: $(HANDOFF_WORK)/readback.done
+# The result is copied only after a pass, so that a failed run leaves no result to hand off.
+$(HANDOFF)/chip_test.txt: $(HANDOFF_WORK)/top_views.done scripts/chip_test.py tb/chip_test_tb.sv $(CELL_MODELS)
+	@$(MAKE) --no-print-directory chip-test NETLIST=$(HANDOFF)/eri_top.v LANE_NETLIST=$(HANDOFF)/eri_lane.v \
+		CHIP_TEST_DIR=$(HANDOFF_WORK)/chip_test
+	@cp $(HANDOFF_WORK)/chip_test/chip_test.txt $@
+
+handoff-tests: $(HANDOFF_TEST_FILES)
+
+handoff-manifest:
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --stage $(HANDOFF_STAGE) --require $(HANDOFF_TEST_FILES) \
+		$(HANDOFF_NETLISTS)
+
+handoff: $(HANDOFF_WORK)/readback.done $(HANDOFF_TEST_FILES)
 	@$(MAKE) --no-print-directory handoff-manifest
 
 # An SDC that sources an installed file, a truncated abstract and a missing test result must each fail.
