@@ -28,7 +28,7 @@ handoff_step = start=$$(date +%s); \
 		tail -30 $(HANDOFF_WORK)/$(1)_$(2).log; echo "   $(1) $(2) FAILED ($(HANDOFF_WORK)/$(1)_$(2).log)"; exit 1; \
 	fi
 
-.PHONY: handoff handoff-views handoff-readback handoff-tests handoff-manifest handoff-selftest
+.PHONY: handoff handoff-views handoff-readback handoff-tests handoff-manifest handoff-selftest handoff-manifest-selftest
 
 # netlists, parasitics, abstract and one model a corner, the slow corner first
 $(HANDOFF_WORK)/lane_views.done: $(LANE)/$(HANDOFF_STAGE).done flow/common/handoff_views.tcl $(COMMON) constraints/eri_lane.sdc
@@ -138,3 +138,41 @@ handoff-selftest: $(HANDOFF_WORK)/readback.done
 		|| { echo "selftest: the manifest failed, but not on the missing result"; exit 1; }
 	@echo "selftest: missing chip test result caught: $$(grep -m1 '^FAIL' $(HANDOFF_SELFTEST)/untested.log)"
 	@echo "handoff-selftest passed: every bad input failed"
+	@$(MAKE) --no-print-directory handoff-manifest-selftest
+
+# A result from a lane netlist one line longer, a chip test result without its netlist lines, with a
+# cut hash or with a failed verdict, and a hand-off without its top netlist must each fail the manifest.
+HANDOFF_MANIFEST_CHECK = python3 scripts/handoff_manifest.py --stage $(HANDOFF_STAGE)
+handoff_manifest_case = \
+	if $(HANDOFF_MANIFEST_CHECK) --dir $(HANDOFF_SELFTEST)/$(1) --require $(foreach file,$(HANDOFF_TEST_FILES),$(HANDOFF_SELFTEST)/$(1)/$(notdir $(file))) \
+		--netlist top=$(HANDOFF_SELFTEST)/$(1)/eri_top.v --netlist lane=$(HANDOFF_SELFTEST)/$(1)/eri_lane.v \
+		> $(HANDOFF_SELFTEST)/$(1).log 2>&1; then \
+		echo "selftest: $(2) was NOT caught"; exit 1; fi; \
+	grep -q '$(3)' $(HANDOFF_SELFTEST)/$(1).log \
+		|| { echo "selftest: the manifest failed, but not on $(2)"; tail $(HANDOFF_SELFTEST)/$(1).log; exit 1; }; \
+	echo "selftest: $(2) caught: $$(grep -m1 '$(3)' $(HANDOFF_SELFTEST)/$(1).log | cut -c1-140)"
+handoff-manifest-selftest: $(HANDOFF_WORK)/readback.done $(HANDOFF_TEST_FILES)
+	@$(call handoff_copy,other)
+	@{ cat $(HANDOFF)/eri_lane.v; echo '// one line more'; } > $(HANDOFF_SELFTEST)/other_lane.v
+	@$(call scan_shift,lane,$(LANE)/scan_chains.txt,$(HANDOFF_SELFTEST)/other_lane.v,$(HANDOFF_SELFTEST)/other_scan) \
+		> $(HANDOFF_SELFTEST)/other_scan.log 2>&1 || { tail $(HANDOFF_SELFTEST)/other_scan.log; exit 1; }
+	@rm $(HANDOFF_SELFTEST)/other/eri_lane_scan_chains.txt
+	@cp $(HANDOFF_SELFTEST)/other_scan/scan_chains.txt $(HANDOFF_SELFTEST)/other/eri_lane_scan_chains.txt
+	@$(call handoff_manifest_case,other,a result from another lane netlist,^FAIL eri_lane_scan_chains.txt: ran on a lane netlist)
+	@$(call handoff_copy,unnamed)
+	@rm $(HANDOFF_SELFTEST)/unnamed/chip_test.txt
+	@grep -v '^# netlist' $(HANDOFF)/chip_test.txt > $(HANDOFF_SELFTEST)/unnamed/chip_test.txt
+	@$(call handoff_manifest_case,unnamed,a result without its netlist lines,^FAIL chip_test.txt: names no top netlist)
+	@$(call handoff_copy,cut)
+	@rm $(HANDOFF_SELFTEST)/cut/chip_test.txt
+	@sed -E 's/^(# netlist top sha256 [0-9a-f]{16})[0-9a-f]*/\1/' $(HANDOFF)/chip_test.txt > $(HANDOFF_SELFTEST)/cut/chip_test.txt
+	@$(call handoff_manifest_case,cut,a cut hash,^FAIL chip_test.txt: unparsed netlist line)
+	@$(call handoff_copy,failed)
+	@rm $(HANDOFF_SELFTEST)/failed/chip_test.txt
+	@sed '$$s/^chip test PASS: \([0-9]*\) checks in 2 parts, 0 failed/chip test FAIL: \1 checks in 2 parts, 1 failed/' \
+		$(HANDOFF)/chip_test.txt > $(HANDOFF_SELFTEST)/failed/chip_test.txt
+	@$(call handoff_manifest_case,failed,a failed chip test,^FAIL chip_test.txt: the last line is no chip test PASS)
+	@$(call handoff_copy,no_netlist)
+	@rm $(HANDOFF_SELFTEST)/no_netlist/eri_top.v
+	@$(call handoff_manifest_case,no_netlist,a missing hand-off netlist,^FAIL chip_test.txt: cannot compare)
+	@echo "handoff-manifest-selftest passed: every result that names other netlists failed"
