@@ -256,18 +256,36 @@ checkout and lists them in build/handoff/MANIFEST.txt.
      - One file per mode. Each stands alone and names no installed file, and each exception keeps its reason as a comment.
    * - Scan chains
      - ``eri_top_scan_chains.txt``, ``eri_lane_scan_chains.txt``
-     - Every chain flop by flop, with its lockup latches
+     - Every chain flop by flop, with its lockup latches, from a scan shift simulation of the hand-off netlists
    * - Test results
      - ``chip_test.txt``
-     - The BIST and TAP checks on the routed netlists of the whole block
+     - The BIST and TAP checks on the hand-off netlists of the whole block
    * - Read-back
      - ``READBACK.txt``
      - What the open tools read back and compared, and what they did not check
 
-``make handoff`` needs the scan chain files and the test results, which ``make
-signoff`` writes. The read-back reads each LEF and Liberty view into OpenROAD,
-each GDS into KLayout and each SDC with its netlist and parasitics into the
-open timer.
+The read-back reads each LEF and Liberty view into OpenROAD, each GDS into
+KLayout and each SDC with its netlist and parasitics into the open timer.
+
+The hand-off netlists are written from the routed database together with
+the parasitics and the models, and they keep the fill and tap cells. They
+are therefore not the same files as the netlists that ``make signoff``
+tests, which the sign-off command writes without those cells and with its
+wires in another order. ``make handoff`` runs the scan shift and the
+whole-chip test again on the hand-off netlists. Each of the three results
+names the netlists that it ran on in header lines of this form, with HASH
+the 64 hex digits of the file's sha256::
+
+   # netlist top sha256 HASH build/handoff/eri_top.v
+   # netlist lane sha256 HASH build/handoff/eri_lane.v
+
+The manifest step compares each hash with the hand-off's ``eri_top.v`` and
+``eri_lane.v`` and fails if a result names another file, names no netlist
+of a level it covers, holds a netlist line that it cannot read, or if a
+hand-off netlist is missing. It also fails a ``chip_test.txt`` whose last
+line is not a pass. ``make handoff-manifest-selftest`` shows each of these
+failing, with a scan shift result from a lane netlist one line longer as
+the first case.
 
 Estimates and open items
 ------------------------

@@ -120,7 +120,8 @@ chain check, the SLVT share and the IR-drop split pass, and each of these
 checks fails on a broken input (`make flat-timing-selftest`,
 `scan-shift-selftest`, `x-check-selftest`, `chip-test-selftest`,
 `bank-check-selftest`, `check-floorplan-selftest`, `ir-split-selftest`,
-`timing-figures-selftest`, `clock-figures-selftest`, `handoff-selftest`).
+`timing-figures-selftest`, `clock-figures-selftest`, `handoff-selftest`,
+`handoff-manifest-selftest`).
 `make handoff` writes every hand-off view and reads it back.
 
 Open:
@@ -157,19 +158,20 @@ self-test, and the bank checker with its self-test.
 `make signoff` rebuilds both levels from the RTL to GDS through the ECO
 stage, runs the sign-off command on the lane and then on the top, and then
 the project's own checks on the routed layouts: the floorplan check, the
-scan shift simulation (which writes the chain definitions to
-`build/handoff/`), the four-state power-up check, the whole-chip BIST and
-TAP test (which writes `build/handoff/chip_test.txt`), the bank checker,
-flat timing, the endpoint and clock tree figures and the IR-drop split. It
-took 99 minutes on 15 cores in run r18. `make handoff` then writes the
-hand-off views.
+scan shift simulation, the four-state power-up check, the whole-chip BIST
+and TAP test, the bank checker, flat timing, the endpoint and clock tree
+figures and the IR-drop split. It took 99 minutes on 15 cores in run r18.
+`make handoff` then writes the hand-off views and runs the scan shift and
+the whole-chip test again on the hand-off netlists, which are not the
+sign-off command's files. Each result names its netlists by sha256, and the
+hand-off fails if they are not the netlists handed off.
 
 | Command | Result |
 |---|---|
 | `make lane top` | both levels through detailed placement, with the lane's abstract |
 | `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database and reroutes the touched nets |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`) |
 | `make check-floorplan`, `make final-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers and SLVT share of the placed or routed levels |
 | `make scan-shift LEVEL=lane` or `LEVEL=top` | shift simulation through every chain |
 | `make x-check`, with `NETLIST=` for a netlist | four-state power-up check, BIST status words included |
