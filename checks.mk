@@ -126,7 +126,7 @@ x-check-selftest: $(CELL_MODELS)
 
 # whole-chip BIST and TAP test of the top, on the RTL or on NETLIST with LANE_NETLIST
 CHIP_TEST_DIR = $(GATECHECK)/chip_test_$(if $(NETLIST),netlist,rtl)
-CHIP_TEST_OUT = $(if $(NETLIST),build/handoff/chip_test.txt,$(CHIP_TEST_DIR)/chip_test.txt)
+CHIP_TEST_OUT = $(CHIP_TEST_DIR)/chip_test.txt
 CHIP_TEST_DESIGN = $(if $(NETLIST),$(NETLIST) with four instances of $(LANE_NETLIST),the RTL)
 CHIP_TEST_TIMEOUT ?= $(GATECHECK_TIMEOUT)
 
@@ -149,7 +149,7 @@ endef
 # the verdict of the parts: $(1) folder, $(2) parts, $(3) hand-off file
 define chip_test_verdict
 	python3 scripts/chip_test.py --folder $(1) $(foreach part,$(2),--part $(part)) \
-		--design "$(CHIP_TEST_DESIGN)" --out $(3)
+		--design "$(CHIP_TEST_DESIGN)" $(if $(NETLIST),--netlist top=$(NETLIST) --netlist lane=$(LANE_NETLIST)) --out $(3)
 endef
 
 chip-test: $(CELL_MODELS)
