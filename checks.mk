@@ -191,7 +191,7 @@ chip-test-selftest: $(CELL_MODELS)
 	@$(call chip_selftest_case,missed_fault,fault,'+fault=$(CHIP_TEST_FAULTS):$(CHIP_SELFTEST_EXTRA)' \
 		+expect_faults=$(CHIP_TEST_EXPECT),^FAIL fault fault_run.ahb.bist_fail_lo read 80000800 expected 800)
 	@$(call chip_selftest_case,time_out,clean,+limit_us=5,^# problem: clean: no closing line)
-	@if $(MAKE) --no-print-directory chip-test CHIP_TEST_TIMEOUT=1 CHIP_TEST_DIR=$(CHIP_SELFTEST)/wall_clock \
+	@if $(MAKE) --no-print-directory chip-test CHIP_TEST_TIMEOUT=0.001 CHIP_TEST_DIR=$(CHIP_SELFTEST)/wall_clock \
 		CHIP_TEST_OUT=$(CHIP_SELFTEST)/wall_clock/chip_test.txt > $(CHIP_SELFTEST)/wall_clock.log 2>&1; then \
 		echo "selftest: a run past the wall-clock limit was NOT caught"; exit 1; fi
 	@grep -q '^# problem: clean: time-out' $(CHIP_SELFTEST)/wall_clock/chip_test.txt \
