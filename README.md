@@ -156,8 +156,9 @@ Open:
   the bank wrapper's observe XOR and BIST chip enable, which only the bank
   checker catches because the sign-off command's bench refuses its bind, a
   tuple compare bit and an HRR operand-state condition that are equivalent
-  by reasoning, and the HRR in-flight check, not yet analysed
-  (`tb/README.rst`, section "Known misses")
+  by reasoning, and the HRR in-flight check, which can never act because
+  every reader issues at least 12 steps behind its producer (`tb/README.rst`,
+  section "Known misses")
 - the SRAM timing rests on typical-only models, so no SRAM path is signed
   off at SS or FF in earnest, and the SRAMs' GDS cells are empty
 
