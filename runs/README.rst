@@ -243,6 +243,16 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0 router markers; DRC and LVS passed
      - as r17
+   * - r20
+     - 89ebc7f
+     - both
+     - release 1.0.1 from a clean checkout: make signoff with the record written, make release-bars and make handoff; SIGNOFF PASS at both levels in both modes, every own check passes, READBACK PASS, the results name the hand-off netlists
+     - as r17
+     - 0
+     - as r17
+     - 0
+     - 0 router markers; DRC and LVS passed
+     - as r17
 
 Records:
 
@@ -260,6 +270,7 @@ Records:
 - ``r16_timing_figures.rst``: setup by endpoint kind, latch borrowing and clock trees, and flat timing that judges the ports from the top's own port registers.
 - ``r18_closure.rst``: the closure and release run from a clean checkout, its hand-off, and what changed since r12.
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
+- ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
 - Run r17 has no record of its own: ``make signoff`` in the working tree at commit d7228d9 gave the figures of r18 to the last digit.
 - Run r11 has no record of its own: ``make signoff`` rebuilt the layouts of r09 and r10 unchanged and gave the same figures (flat timing hold +12.8 ps at FF, IR split 1.974%); its make target misreported the lane because ``tee`` could not open the report copy in a folder that did not yet exist, which is fixed in the Makefile.
 - Run r12 has no record of its own either: ``make signoff`` from a clean checkout of commit 887d2fe, with the make target fixed, took 32 minutes on 15 cores, gave SIGNOFF PASS at both levels (28 and 30 checks passed) with the figures of r09 and r10 unchanged, and ended with "every level signed off and every own check passed".

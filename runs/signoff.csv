@@ -23,16 +23,16 @@ eri_top,bench_fma_utilization_pct,92.86
 eri_top,bench_streams_fma_utilization_pct,88.91
 eri_top,bench_streams_lane_idle_pct,2.5
 eri_top,bench_streams_max_record_wait,11
-eri_top,cell_area_um2,4056.75
+eri_top,cell_area_um2,4081.45
 eri_top,core_area_um2,98021.1
 eri_top,die_area_um2,99848.7
 eri_top,excepted_endpoints,406
 eri_top,exceptions,14
-eri_top,hold_slack_ns,0.012487
+eri_top,hold_slack_ns,0.013251
 eri_top,max_delays_ns,31.111
 eri_top,period_ns,1.111
-eri_top,power_mw,215.174
+eri_top,power_mw,214.978
 eri_top,setup_slack_ns,0
-eri_top,synth_cells,18136
+eri_top,synth_cells,18077
 eri_top,timed_endpoints,38210
-eri_top,wire_length_um,443056
+eri_top,wire_length_um,441290

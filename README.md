@@ -19,13 +19,16 @@ the chip team (`doc/integration.rst`).
 
 ## Status
 
-Both levels are signed off. `make signoff` from a clean checkout of commit
-bc63dd9 (run r18) rebuilt both levels from the RTL to GDS, gave SIGNOFF PASS
-for `eri_lane` (29 checks passed) and for `eri_top` (30 passed), and every
-own check passed: the floorplan check, scan shift through every chain, the
-four-state power-up check, the whole-chip BIST and TAP test, the bank
-checker, flat timing with the ports judged, the endpoint and clock tree
-figures and the IR-drop split.
+Both levels are signed off, and release 1.0.1 (commit 89ebc7f) passes the
+sign-off command's release bars. From one clean checkout of it (run r20),
+`make signoff` rebuilt both levels from the RTL to GDS, gave SIGNOFF PASS for
+`eri_lane` (28 checks passed, the record not applicable while it was being
+written) and for `eri_top` (29), and every own check passed: the floorplan
+check, scan shift through every chain, the four-state power-up check, the
+whole-chip BIST and TAP test, the bank checker, flat timing with the ports
+judged, the endpoint and clock tree figures and the IR-drop split. `make
+release-bars` then gave SIGNOFF PASS in the release mode at both levels (29
+and 30 checks passed), and `make handoff` wrote and read back every view.
 
 The RTL was frozen at commit 25a5517. One change followed: the BIST
 controller's status words now clear on a `clk` reset, so that no run reads
@@ -34,30 +37,59 @@ is held at the RTL-freeze figures, 698.976 x 142.85 um for `eri_top`
 (die_area_um2 99,849) and 135.22 x 122.85 um for `eri_lane` (16,611). The
 derivation is in the plan, section "Outline at RTL freeze".
 
-Since run r12 the lane's timing views carry the extracted wires (they had
-none, so their clock-to-output arcs read about 95 ps short at SS and the top
-was balanced to a lane latency 56 ps too low), the top was rebuilt against
-them, an ECO stage follows routing at both levels, the FIFO SRAM pair stands
-at its column's centre by rule, and the top's SRAM grid halo lets the core
-straps reach the rail over the FIFO pair, whose clock buffer had dropped
-2.08% on VSS in an intermediate build.
+## Release 1.0.1
+
+Release 1.0.1 is commit 89ebc7f. It keeps the layouts of release 1.0: the
+routed DEFs of both levels are byte for byte those of run r18, and every
+sign-off figure below is unchanged. From one clean checkout of it, with the
+locked limits beside it, run r20 ran these targets one after the other in
+69 minutes on 15 cores:
+
+| Step | Result |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_RECORD=1` | SIGNOFF PASS at both levels, every own check passed, figures recorded in `runs/signoff.csv` |
+| `make release-bars` | SIGNOFF PASS in the release mode: `eri_lane` 29 checks passed, `eri_top` 30, goals and record held, nothing open |
+| `make handoff THREADS=8` | 28 files, READBACK PASS with no fault, scan shift and the whole-chip test (209 checks) passed on the hand-off netlists, whose hashes the results name |
+
+The sign-off command refuses to record figures in its release mode, so the
+record was written by `make signoff` in the same checkout and the release
+bars compared both levels with it. The new record was committed after the
+run, with the run's documents. Run r19 had applied the release bars to the
+layouts of release 1.0 before any change, and they passed there too.
+
+Changed since release 1.0:
+
+- `make handoff` runs the scan shift and the whole-chip test on the
+  hand-off netlists, each result names its netlists by sha256, and the
+  hand-off fails when they are not the netlists handed off
+  (`make handoff-manifest-selftest` shows it failing on a result from
+  another netlist)
+- `make eco-repair-demo` shows the ECO stage's electrical repair acting on
+  a copy of the routed lane with planted weak drivers (165 slew violations
+  repaired to none)
+- the bench guide shows that the HRR in-flight check can never act, so its
+  surviving mutant is equivalent, and no survivor of the 1.0 draws or of
+  runs r19 and r20 lacks an analysis
+- `make release-bars`, and `SIGNOFF_RECORD=1` for `make signoff`
+- the chip test's self-test fails its wall-clock case again, which had
+  started to pass once the RTL run took under a second
+- the README names the counter of every cell count, and a comment of the
+  top's power grid gives the M9 straps as built
+
+Signed off: both levels at SS, TT and FF in every mode, and the release
+bars. Open, with the reasons given under "What is closed and what is
+open": the small VSS margin of the top's IR drop, the FIFO SRAMs' pin
+columns as the router's hardest spot, the lane's size against the estimate
+and FMA_PIPES = 2, the listed mutant survivors, the SRAM figures that rest
+on typical-only models, and the hand-off netlists, which are not proved
+equal to the sign-off command's netlists.
 
 ## Release 1.0
 
-Release 1.0 is commit bc63dd9. From one clean checkout of it, `make
-signoff` (run r18) gave SIGNOFF PASS for both levels with every own check
-passing, and `make handoff` then wrote every hand-off view and read it back
-(28 files listed in its manifest, READBACK PASS with no fault, 6 minutes). The closure run and the release run are this one run: a
-second full run from a clean checkout would not have finished in the time
-left, so none was made. The commits after bc63dd9 change documents only.
-The sign-off command's `--release` mode was not run.
-
-Signed off: both levels at SS, TT and FF in every mode, with the figures
-below. Open, with the reasons given under "What is closed and what is
-open": the small VSS margin of the top's IR drop, the FIFO SRAMs' pin
-columns as the router's hardest spot, the lane's size against the estimate
-and FMA_PIPES = 2, the listed mutant survivors, and the SRAM figures that
-rest on typical-only models.
+Release 1.0 is commit bc63dd9 (run r18: `make signoff` and `make handoff`
+from one clean checkout, SIGNOFF PASS at both levels, every own check
+passing, READBACK PASS). Its `--release` run was not made at the time; run
+r19 made it later on the same layouts, and it passed.
 
 ## Targets and results
 
@@ -69,28 +101,28 @@ SRAM path is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 92.86% (peak 4 FMAs per cycle, FMA_PIPES 1) | r18 bench, bc63dd9 |
-| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +49.3 ps at SS, hold +10.9 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +61.6 ps into flip-flops, hold +13.3 ps at FF | r18, bc63dd9 |
-| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r18, bc63dd9 |
-| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.1 ps at SS and +12.9 ps at FF inside, port setup +103.5 ps and port hold +7.6 ps at FF | r18, bc63dd9 |
-| Lane size | about 26,000 cells, ceiling 52,000 | 36,523 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (40% over the estimate) | r18, bc63dd9 |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells` | r18, bc63dd9 |
-| Starting utilization per partition | 52% | lane 53.4% placed, 54.0% routed; top 46.5% of its own regions routed | r03; r18, bc63dd9 |
-| Strip outline | 5:1, at most 99,850 um2 (lane 16,612) | 698.976 x 142.85 um (4.89:1, 99,849 um2); lane 135.22 x 122.85 um (16,611 um2) | r18, bc63dd9 |
-| Channels between partitions | at most 10 um | 9.9 um | r18, bc63dd9 |
-| SLVT share | at most 25% of cells | lane 3.7%, top 10.9%, chip 5.0% of 202,019 placed standard cells and taps (fill left out) | r18, bc63dd9 |
-| Scan chains | within 2%, at most 400 flops | lane 24 chains of 284 to 285; top 96 chains of 328 to 329 | r18, bc63dd9 |
-| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r18, bc63dd9 |
-| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r18, bc63dd9 |
-| Power at the (dd\|dd) workload | (for IR analysis) | lane 46.1 mW; top 215.0 mW with its four lanes (estimates: SRAM power from the plan's table) | r18, bc63dd9 |
-| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.45%; top 1.20% on VDD, 1.51% on VSS; sum 1.96% at the batch power (2.45% at 1.25 times) | r18, bc63dd9 |
-| Line and branch coverage | at least 90% | lane 99.12% and 99.05%; top 99.42% and 99.35% | r18, bc63dd9 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 18 of 20; top 29 of 30 (96.7%), 19 of 20 | r18, bc63dd9 |
-| DRC and LVS | no violation | lane 0 and pass; top 0 and pass | r18, bc63dd9 |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 92.86% (peak 4 FMAs per cycle, FMA_PIPES 1) | r18 bench, bc63dd9; r20, 89ebc7f |
+| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +49.3 ps at SS, hold +10.9 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +61.6 ps into flip-flops, hold +13.3 ps at FF | r18, bc63dd9; r20, 89ebc7f |
+| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r18, bc63dd9; r20, 89ebc7f |
+| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.1 ps at SS and +12.9 ps at FF inside, port setup +103.5 ps and port hold +7.6 ps at FF | r18, bc63dd9; r20, 89ebc7f |
+| Lane size | about 26,000 cells, ceiling 52,000 | 36,523 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (40% over the estimate) | r18, bc63dd9; r20, 89ebc7f |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells` | r18, bc63dd9; r20, 89ebc7f |
+| Starting utilization per partition | 52% | lane 53.4% placed, 54.0% routed; top 46.5% of its own regions routed | r03; r18, bc63dd9; r20, 89ebc7f |
+| Strip outline | 5:1, at most 99,850 um2 (lane 16,612) | 698.976 x 142.85 um (4.89:1, 99,849 um2); lane 135.22 x 122.85 um (16,611 um2) | r18, bc63dd9; r20, 89ebc7f |
+| Channels between partitions | at most 10 um | 9.9 um | r18, bc63dd9; r20, 89ebc7f |
+| SLVT share | at most 25% of cells | lane 3.7%, top 10.9%, chip 5.0% of 202,019 placed standard cells and taps (fill left out) | r18, bc63dd9; r20, 89ebc7f |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 284 to 285; top 96 chains of 328 to 329 | r18, bc63dd9; r20, 89ebc7f |
+| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r18, bc63dd9; r20, 89ebc7f |
+| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r18, bc63dd9; r20, 89ebc7f |
+| Power at the (dd\|dd) workload | (for IR analysis) | lane 46.1 mW; top 215.0 mW with its four lanes (estimates: SRAM power from the plan's table) | r18, bc63dd9; r20, 89ebc7f |
+| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.45%; top 1.20% on VDD, 1.51% on VSS; sum 1.96% at the batch power (2.45% at 1.25 times) | r18, bc63dd9; r20, 89ebc7f |
+| Line and branch coverage | at least 90% | lane 99.12% and 99.05%; top 99.42% and 99.35% | r18, bc63dd9; r20, 89ebc7f |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (18 of 20 in r18's draw); top 29 of 30 (96.7%), 19 of 20 | r18, bc63dd9; r20, 89ebc7f |
+| DRC and LVS | no violation | lane 0 and pass; top 0 and pass | r18, bc63dd9; r20, 89ebc7f |
 
 Cell counts come from four counters, which differ by what they include, so
 compare a figure only with one from the same counter. The figures below are
-from run r18 and agree with run r19.
+from run r18 and agree with runs r19 and r20.
 
 | Counter | What it counts | `eri_lane` | `eri_top` |
 |---|---|---|---|
@@ -136,7 +168,7 @@ checks fails on a broken input (`make flat-timing-selftest`,
 `scan-shift-selftest`, `x-check-selftest`, `chip-test-selftest`,
 `bank-check-selftest`, `check-floorplan-selftest`, `ir-split-selftest`,
 `timing-figures-selftest`, `clock-figures-selftest`, `handoff-selftest`,
-`handoff-manifest-selftest`).
+`handoff-manifest-selftest`, `eco-repair-demo-selftest`).
 `make handoff` writes every hand-off view and reads it back.
 
 Open:
@@ -188,6 +220,8 @@ hand-off fails if they are not the netlists handed off.
 | `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database and reroutes the touched nets |
 | `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test) |
+| `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels to GDS, the sign-off command on each and the own checks; with the option, the command's figures are written to `runs/signoff.csv` |
+| `make release-bars` | the sign-off command's release bars on both levels' layouts, in `build/release/` (nothing may be open) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`) |
 | `make check-floorplan`, `make final-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers and SLVT share of the placed or routed levels |
 | `make scan-shift LEVEL=lane` or `LEVEL=top` | shift simulation through every chain |
