@@ -28,7 +28,7 @@ handoff_step = start=$$(date +%s); \
 		tail -30 $(HANDOFF_WORK)/$(1)_$(2).log; echo "   $(1) $(2) FAILED ($(HANDOFF_WORK)/$(1)_$(2).log)"; exit 1; \
 	fi
 
-.PHONY: handoff handoff-views handoff-readback handoff-tests handoff-manifest handoff-selftest handoff-manifest-selftest
+.PHONY: handoff handoff-views handoff-readback handoff-tests handoff-manifest handoff-selftest handoff-manifest-selftest handoff-compare handoff-compare-selftest
 
 # netlists, parasitics, abstract and one model a corner, the slow corner first
 $(HANDOFF_WORK)/lane_views.done: $(LANE)/$(HANDOFF_STAGE).done flow/common/handoff_views.tcl $(COMMON) constraints/eri_lane.sdc
@@ -104,7 +104,34 @@ handoff-manifest:
 		$(HANDOFF_NETLISTS)
 
 handoff: $(HANDOFF_WORK)/readback.done $(HANDOFF_TEST_FILES)
+	@$(MAKE) --no-print-directory handoff-compare
 	@$(MAKE) --no-print-directory handoff-manifest
+
+# Compare the hand-off netlists cell by cell with the netlists that the sign-off command proved
+# equal to the RTL, so run make signoff first. Fill and tap cells appear in the hand-off only.
+handoff-compare: $(HANDOFF_WORK)/lane_views.done $(HANDOFF_WORK)/top_views.done
+	@for level in lane top; do \
+		echo "== eri_$$level hand-off netlist against the sign-off netlist"; \
+		python3 scripts/netlist_compare.py $(SIGNOFF_OUT)/eri_$$level/layout/final.v $(HANDOFF)/eri_$$level.v || exit 1; \
+	done
+
+# A moved pin, a missing cell and a cut file must each fail the comparison.
+handoff_compare_case = \
+	if python3 scripts/netlist_compare.py $(SIGNOFF_OUT)/eri_lane/layout/final.v $(HANDOFF_SELFTEST)/$(1).v \
+		> $(HANDOFF_SELFTEST)/$(1).log 2>&1; then echo "selftest: $(2) was NOT caught"; exit 1; fi; \
+	grep -q '$(3)' $(HANDOFF_SELFTEST)/$(1).log \
+		|| { echo "selftest: the comparison failed, but not on $(2)"; tail $(HANDOFF_SELFTEST)/$(1).log; exit 1; }; \
+	echo "selftest: $(2) caught: $$(grep -m1 '$(3)' $(HANDOFF_SELFTEST)/$(1).log | cut -c1-140)"
+handoff-compare-selftest: $(HANDOFF_WORK)/lane_views.done
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@awk '!done && /\.CLK\(/ { sub(/\.CLK\(/, ".CLK(moved_"); done = 1 } { print }' $(HANDOFF)/eri_lane.v > $(HANDOFF_SELFTEST)/moved_pin.v
+	@$(call handoff_compare_case,moved_pin,a moved pin,^FAIL .*: pin CLK on)
+	@awk '!done && /^ [A-Za-z0-9_]+ .*\(\./ && !/FILLER|TAPCELL|DECAP/ { skip = 1; done = 1 } skip { if (/;/) skip = 0; next } { print }' \
+		$(HANDOFF)/eri_lane.v > $(HANDOFF_SELFTEST)/missing_cell.v
+	@$(call handoff_compare_case,missing_cell,a missing cell,only in $(SIGNOFF_OUT))
+	@head -c 3000000 $(HANDOFF)/eri_lane.v > $(HANDOFF_SELFTEST)/cut_file.v
+	@$(call handoff_compare_case,cut_file,a cut file,^FAIL netlist compare:)
+	@echo "handoff-compare-selftest passed: every broken netlist failed"
 
 # An SDC that sources an installed file, a truncated abstract and a missing test result must each fail.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
@@ -139,6 +166,7 @@ handoff-selftest: $(HANDOFF_WORK)/readback.done
 	@echo "selftest: missing chip test result caught: $$(grep -m1 '^FAIL' $(HANDOFF_SELFTEST)/untested.log)"
 	@echo "handoff-selftest passed: every bad input failed"
 	@$(MAKE) --no-print-directory handoff-manifest-selftest
+	@$(MAKE) --no-print-directory handoff-compare-selftest
 
 # A result from a lane netlist one line longer, a chip test result without its netlist lines, with a
 # cut hash or with a failed verdict, and a hand-off without its top netlist must each fail the manifest.
