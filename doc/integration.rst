@@ -287,6 +287,15 @@ line is not a pass. ``make handoff-manifest-selftest`` shows each of these
 failing, with a scan shift result from a lane netlist one line longer as
 the first case.
 
+Before the manifest step, ``make handoff`` compares each hand-off netlist
+cell by cell with the sign-off command's netlist of the same level, which
+that command proves equal to the RTL. Every connected instance must have
+the same master and the same net on each pin, and the cells without pins
+(fill, decap and taps) are counted and set aside. Run ``make signoff``
+first, because the comparison fails when a sign-off netlist is missing.
+``make handoff-compare-selftest`` shows a moved pin, a missing cell and a
+cut file each failing.
+
 Estimates and open items
 ------------------------
 

@@ -253,6 +253,16 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0 router markers; DRC and LVS passed
      - as r17
+   * - r21
+     - r20's build, comparison of 7012f34
+     - both
+     - the hand-off netlists of r20 compared cell by cell with the sign-off command's: same master and connections on every connected instance (lane 38,216, top 30,527)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -271,6 +281,7 @@ Records:
 - ``r18_closure.rst``: the closure and release run from a clean checkout, its hand-off, and what changed since r12.
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
 - ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
+- Run r21 has no record of its own: ``make handoff`` with the netlist comparison, in the checkout of r20, redid only the comparison and the manifest (13 s); its figures are in r20's record.
 - Run r17 has no record of its own: ``make signoff`` in the working tree at commit d7228d9 gave the figures of r18 to the last digit.
 - Run r11 has no record of its own: ``make signoff`` rebuilt the layouts of r09 and r10 unchanged and gave the same figures (flat timing hold +12.8 ps at FF, IR split 1.974%); its make target misreported the lane because ``tee`` could not open the report copy in a folder that did not yet exist, which is fixed in the Makefile.
 - Run r12 has no record of its own either: ``make signoff`` from a clean checkout of commit 887d2fe, with the make target fixed, took 32 minutes on 15 cores, gave SIGNOFF PASS at both levels (28 and 30 checks passed) with the figures of r09 and r10 unchanged, and ended with "every level signed off and every own check passed".

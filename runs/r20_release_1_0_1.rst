@@ -131,9 +131,11 @@ What was not run or stays open
 
 - The design rule deck runs on a sample of windows at each level, as in
   every sign-off run.
-- The hand-off netlists are not proved equal to the sign-off command's
-  netlists, which its equivalence check proves against the RTL. They are
-  written from the same routed database, and the scan shift, the whole-chip
-  test and the read-back run on them.
+- The release's hand-off did not compare its netlists with the sign-off
+  command's netlists, which that command proves equal to the RTL. The
+  comparison was added to ``make handoff`` after the release and run on
+  this build (run r21): every connected instance has the same master and
+  connections (lane 38,216 instances, top 30,527), and only the hand-off
+  holds the cells without pins (lane 226,777, top 648,052).
 - The open items of release 1.0 stand, except the in-flight check and the
   ECO stage's electrical repair, which are now answered.

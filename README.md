@@ -81,8 +81,9 @@ bars. Open, with the reasons given under "What is closed and what is
 open": the small VSS margin of the top's IR drop, the FIFO SRAMs' pin
 columns as the router's hardest spot, the lane's size against the estimate
 and FMA_PIPES = 2, the listed mutant survivors, the SRAM figures that rest
-on typical-only models, and the hand-off netlists, which are not proved
-equal to the sign-off command's netlists.
+on typical-only models. After the release, `make handoff` gained a
+cell-by-cell comparison of the hand-off netlists with the sign-off
+command's netlists, which passed on the build of run r20 (run r21).
 
 ## Release 1.0
 
@@ -168,7 +169,8 @@ checks fails on a broken input (`make flat-timing-selftest`,
 `scan-shift-selftest`, `x-check-selftest`, `chip-test-selftest`,
 `bank-check-selftest`, `check-floorplan-selftest`, `ir-split-selftest`,
 `timing-figures-selftest`, `clock-figures-selftest`, `handoff-selftest`,
-`handoff-manifest-selftest`, `eco-repair-demo-selftest`).
+`handoff-manifest-selftest`, `handoff-compare-selftest`,
+`eco-repair-demo-selftest`).
 `make handoff` writes every hand-off view and reads it back.
 
 Open:
@@ -212,7 +214,9 @@ figures and the IR-drop split. It took 99 minutes on 15 cores in run r18.
 `make handoff` then writes the hand-off views and runs the scan shift and
 the whole-chip test again on the hand-off netlists, which are not the
 sign-off command's files. Each result names its netlists by sha256, and the
-hand-off fails if they are not the netlists handed off.
+hand-off fails if they are not the netlists handed off. It also compares the hand-off
+netlists cell by cell with the sign-off command's, which that command proves
+equal to the RTL.
 
 | Command | Result |
 |---|---|
@@ -222,7 +226,7 @@ hand-off fails if they are not the netlists handed off.
 | `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test) |
 | `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels to GDS, the sign-off command on each and the own checks; with the option, the command's figures are written to `runs/signoff.csv` |
 | `make release-bars` | the sign-off command's release bars on both levels' layouts, in `build/release/` (nothing may be open) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`) |
+| `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
 | `make check-floorplan`, `make final-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers and SLVT share of the placed or routed levels |
 | `make scan-shift LEVEL=lane` or `LEVEL=top` | shift simulation through every chain |
 | `make x-check`, with `NETLIST=` for a netlist | four-state power-up check, BIST status words included |
