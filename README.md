@@ -80,7 +80,7 @@ Signed off: both levels at SS, TT and FF in every mode, and the release
 bars. Open, with the reasons given under "What is closed and what is
 open": the small VSS margin of the top's IR drop, the FIFO SRAMs' pin
 columns as the router's hardest spot, the lane's size against the estimate
-and FMA_PIPES = 2, the listed mutant survivors, the SRAM figures that rest
+and FMA_PIPES = 2, the listed mutant survivors, and the SRAM figures that rest
 on typical-only models. After the release, `make handoff` gained a
 cell-by-cell comparison of the hand-off netlists with the sign-off
 command's netlists, which passed on the build of run r20 (run r21).
