@@ -722,6 +722,58 @@ output FIFO as a ``clk`` reset does.
 
 A BIST run and a TAP sequence must pass in simulation on the final netlist.
 
+Lane area in release 1.1
+------------------------
+
+Release 1.0.1 leaves the lane at 36,523 cells, against the estimate of
+26,000. The count by register and by cell kind (run r22) shows that the
+excess sits in the storage, not in the arithmetic. The lane has 6,833
+flip-flops, and 5,354 of them load under an enable. The kit's flip-flop with
+a scan twin has only a QN output, and synthesis keeps each register's stored
+polarity for the RTL comparison, so a register bit costs a flip-flop, usually
+an inverter behind QN, and for an enabled register a multiplexer (AO32x1) in
+front of D. Those three cell kinds make up more than half of the lane.
+
+Release 1.1 takes the area back in three steps, measured one at a time on
+the synthesized netlist. Function, the two latencies of the lane pipeline,
+FMA_PIPES = 1 and the locked testbench with its throughput figures and
+quartet bounds stay as they are.
+
+.. list-table:: Steps and expected savings (lane, sign-off cell count)
+   :header-rows: 1
+
+   * - Step
+     - Change
+     - Expected saving
+   * - 1. Clock gates
+     - Synthesis turns every register enable shared by 32 bits or more into an ``ICGx1`` clock gate, in place of one multiplexer per bit. The scan stage puts each inferred gate's test enable on ``scan_en``, so shift clocks every register, as the lane's root and pipe gates already do. The top keeps its synthesis as released.
+     - about 6,450 cells and 640 um2 (180 gates), measured on the 1.0.1 RTL
+   * - 2. HRR
+     - The in-flight check goes. It compares the ten operand addresses of a read request with the destinations of the five pipe stages, and it can never act: every reader issues at least 12 steps behind its producer in each of the 27 classes with HRR steps, and the check could act only at 9 steps or fewer (bench guide). Fields and registers that the HRR copies between its stages are trimmed where the classes up to (dd|dd) bound them.
+     - 900 to 1,500 cells
+   * - 3. Issue slots and sequencer
+     - Each slot holds only what its remaining terms need, fields are cut to the ranges that the classes up to (dd|dd) reach, and registers that only repeat another register a cycle later, or pipeline fields that no later stage reads, are removed.
+     - 1,000 to 2,000 cells
+   * - 4. Mapping for area
+     - Area-driven mapping off the critical paths, and downsizing where the slack allows in layout.
+     - measured, kept only if it gains
+
+Each step is kept only if it gains at synthesis and keeps the routed setup
+slack, hold, scan shift and the bench. Area-driven mapping was measured first
+on the gated 1.0.1 RTL and gained 52 cells (0.2%), so it is not used.
+
+The clock gates change the lane's clock tree. A trial layout of the gated
+1.0.1 RTL built the tree with 21 ps of skew at placement and routed with
++37.6 ps of setup slack at SS and +12.8 ps of hold at FF before the ECO stage,
+and the sign-off command's equiv, rtl, slack, electrical and crossings checks
+passed on it. Every inferred gate sits behind the root gate, so its registers
+still stop during a BIST run and in reset exactly as before.
+
+If the lane stays above 26,000 cells after these steps, the release gives the
+best figure and what holds the rest. The die outlines are derived again from
+the new counts at 52% starting utilization, as in the section Strip size:
+the lane, and the top as a 5:1 strip around four of the smaller lanes.
+
 Floorplan
 ---------
 
