@@ -254,4 +254,49 @@ bank-check-selftest: $(CELL_MODELS)
 
 .PHONY: bank-check bank-check-selftest
 
+# area by unit and by register array, from the synthesized netlists
+AREA := build/area
+AREA_LANE ?= $(LANE)
+AREA_TOP ?= $(TOP)
+AREA_LANE_CELLS ?= 36523
+AREA_TOP_CELLS ?= 18077
+AREA_LANE_LEFS = $(CELL_LEFS) $(PLATFORM)/lef/fakeram7_256x32.lef
+AREA_TOP_LEFS = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+	$(AREA_LANE)/abstract/eri_lane.lef
+area_lane = python3 scripts/register_area.py --netlist $(1) --lef $(AREA_LANE_LEFS) --rtl rtl \
+	--units $(AREA_LANE)/synth/units.txt --def $(AREA_LANE)/eco.def --expect-cells $(AREA_LANE_CELLS) --out $(2)
+
+.PHONY: register-area register-area-selftest
+
+register-area:
+	@mkdir -p $(AREA)
+	@echo "== lane ($(AREA_LANE))"
+	@$(call area_lane,$(AREA_LANE)/synth/synth.v,$(AREA)/lane.rst)
+	@echo "== top ($(AREA_TOP))"
+	@python3 scripts/register_area.py --netlist $(AREA_TOP)/synth/synth.v --lef $(AREA_TOP_LEFS) --rtl rtl \
+		--units $(AREA_TOP)/synth/units.txt --def $(AREA_TOP)/eco.def --expect-cells $(AREA_TOP_CELLS) --out $(AREA)/top.rst
+
+# A cut netlist, an instance without pins and a missing cell must each fail.
+AREA_SELFTEST := $(AREA)/selftest
+register-area-selftest:
+	@rm -rf $(AREA_SELFTEST) && mkdir -p $(AREA_SELFTEST)
+	@$(call area_lane,$(AREA_LANE)/synth/synth.v,$(AREA_SELFTEST)/good.rst) > $(AREA_SELFTEST)/good.log \
+		|| { echo "selftest: the lane's own netlist failed"; cat $(AREA_SELFTEST)/good.log; exit 1; }
+	@echo "selftest: the lane's own netlist passes"
+	@head -c 3000000 $(AREA_LANE)/synth/synth.v > $(AREA_SELFTEST)/cut.v
+	@if $(call area_lane,$(AREA_SELFTEST)/cut.v,$(AREA_SELFTEST)/cut.rst) > $(AREA_SELFTEST)/cut.log; then \
+		echo "selftest: a cut netlist was NOT caught"; exit 1; fi
+	@echo "selftest: cut netlist caught: $$(grep -m1 FAIL $(AREA_SELFTEST)/cut.log)"
+	@sed '/ \\bist_address\[0\]\$$_DFF_P_  ($$/,/^  );/{/^    \./d}' $(AREA_LANE)/synth/synth.v > $(AREA_SELFTEST)/no_pins.v
+	@if $(call area_lane,$(AREA_SELFTEST)/no_pins.v,$(AREA_SELFTEST)/no_pins.rst) > $(AREA_SELFTEST)/no_pins.log; then \
+		echo "selftest: an instance without pins was NOT caught"; exit 1; fi
+	@grep -q 'FAIL.*has no pins' $(AREA_SELFTEST)/no_pins.log \
+		|| { echo "selftest: the run failed, but not on the instance without pins"; cat $(AREA_SELFTEST)/no_pins.log; exit 1; }
+	@echo "selftest: instance without pins caught: $$(grep -m1 FAIL $(AREA_SELFTEST)/no_pins.log)"
+	@sed '/ \\bist_address\[0\]\$$_DFF_P_  ($$/,/^  );/d' $(AREA_LANE)/synth/synth.v > $(AREA_SELFTEST)/missing.v
+	@if $(call area_lane,$(AREA_SELFTEST)/missing.v,$(AREA_SELFTEST)/missing.rst) > $(AREA_SELFTEST)/missing.log; then \
+		echo "selftest: a missing cell was NOT caught"; exit 1; fi
+	@echo "selftest: missing cell caught: $$(grep -m1 FAIL $(AREA_SELFTEST)/missing.log)"
+	@echo "register-area-selftest passed: every broken netlist failed"
+
 .DEFAULT_GOAL := $(GATECHECK_DEFAULT_GOAL)

@@ -263,6 +263,16 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 
      - 
      - 
+   * - r22
+     - r20's build (89ebc7f)
+     - both
+     - synthesized netlists counted by unit and by register array: flops, AO32x1 enable multiplexers and QN-only INVx1 are 11,942 of the lane's 36,523 cells (49.4% of its cell area)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 5,037.4 um2 of standard cells (30.3% of the die), top 2,648.2 um2 (2.7%)
 
 Records:
 
@@ -281,6 +291,7 @@ Records:
 - ``r18_closure.rst``: the closure and release run from a clean checkout, its hand-off, and what changed since r12.
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
 - ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
+- ``r22_area_by_unit.rst``: where the standard cell area of release 1.0.1 sits, by unit and by register array, and how much of it is flops, their enable multiplexers and their QN inverters.
 - Run r21 has no record of its own: ``make handoff`` with the netlist comparison, in the checkout of r20, redid only the comparison and the manifest (13 s); its figures are in r20's record.
 - Run r17 has no record of its own: ``make signoff`` in the working tree at commit d7228d9 gave the figures of r18 to the last digit.
 - Run r11 has no record of its own: ``make signoff`` rebuilt the layouts of r09 and r10 unchanged and gave the same figures (flat timing hold +12.8 ps at FF, IR split 1.974%); its make target misreported the lane because ``tee`` could not open the report copy in a folder that did not yet exist, which is fixed in the Makefile.
