@@ -42,6 +42,11 @@ foreach master {AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R} {
     }
 }
 
+# turn wide register enables into clock gates where the level asks for it
+if {[info exists ::env(SYNTH_CLOCK_GATE_BITS)] && $::env(SYNTH_CLOCK_GATE_BITS) ne ""} {
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
+}
+
 synthesize -effort medium -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
