@@ -36,6 +36,10 @@ LANE_MACRO_LIBS := $(NLDM)/fakeram7_256x32.lib
 TOP_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DLL* DHL* ICGx*DC*
 
+# lane register enables of 32 bits or more become clock gates
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+LANE_CLOCK_GATE_BITS := 32
+
 # the ECO and hand-off scripts are no input of the layout stages before them
 COMMON := $(filter-out flow/common/eco.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
 MODES := func shift capture bist
@@ -66,12 +70,13 @@ all: lane top
 
 # ---------------------------------------------------------------- synthesis
 $(LANE)/synth.hash: FORCE
-	@scripts/stage_hash.sh $@ "$(SOURCE) $(VTS) $(SYNTH_DONT_USE)" $(LANE_RTL) constraints/eri_lane.sdc $(SYNTH_SCRIPT) tools/synth_summary.py
+	@scripts/stage_hash.sh $@ "$(SOURCE) $(VTS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(LANE_CLOCK_GATE_BITS)" $(LANE_RTL) constraints/eri_lane.sdc $(SYNTH_SCRIPT) tools/synth_summary.py
 
 $(LANE)/synth.done: $(LANE)/synth.hash
 	@echo "== lane synthesis"
 	@rm -rf $(LANE)/synth && mkdir -p $(LANE)/synth
 	@SYNTH_TOP=eri_lane SYNTH_OUT=$(LANE)/synth THREADS=$(THREADS) \
+		SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS=$(LANE_CLOCK_GATE_BITS) \
 		SYNTH_LIBS="$(call KIT_LIBS,SS) $(LANE_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 		SYNTH_BLACKBOX="" SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/eri_lane.sdc \
 		$(SYNTH_RUN) > $(LANE)/synth/synth.log 2>&1 || { tail -30 $(LANE)/synth/synth.log; exit 1; }

@@ -64,6 +64,47 @@ proc swap_scan_flops {scan_en_port} {
     return $swapped
 }
 
+# Put the test enable of every clock gate that synthesis inferred on scan_en, so that shift
+# clocks every register behind it. Synthesis ties those pins low.
+proc connect_gate_test_enables {scan_en_port} {
+    set scan_en [port_net $scan_en_port]
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm SE]
+        set net [$iterm getNet]
+        if {$net eq $scan_en} continue
+        if {$net eq "NULL" || ![tied_low $net]} {
+            error "scan: [$inst getName] has its test enable on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+        }
+        $iterm disconnect
+        $iterm connect $scan_en
+        incr moved
+        drop_idle_tie $net
+    }
+    return $moved
+}
+
+proc tied_low {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Remove a tie cell whose net has no load left
+proc drop_idle_tie {net} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0 && $driver ne ""} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+
 proc scan_flops {} {
     set flops {}
     foreach inst [[block] getInsts] {

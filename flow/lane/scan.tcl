@@ -17,4 +17,14 @@ if {[llength $left] > 0} {
     error "scan: the lane has [llength $left] flops without a scan twin"
 }
 
+# put the inferred clock gates' test enables on scan_en
+set gates [connect_gate_test_enables scan_en]
+puts "scan: $gates clock gates moved to scan_en"
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    set enable [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == SE"]]
+    if {[get_full_name $enable] ne "scan_en"} {
+        error "scan: [get_full_name $gate] is not enabled by scan_en in shift"
+    }
+}
+
 save_stage scan
