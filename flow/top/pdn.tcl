@@ -21,28 +21,33 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.4
 
 # M9 bands on the bump pitch, M8 straps of both nets across them
-# Bumps land on M9 bands centred on the bump columns at multiples of 50 um from the core's corner,
-# VDD on even ones. Each band is 48 um wide and holds 2 um straps, the widest that M8 and M9
-# allow. The loop below offers one every 3 um, but the grid as built keeps every second one, so
-# a band's straps stand at a 6 um pitch, 4 um apart, eight to a band and fewer at the die's ends.
-# M8 straps of VDD and VSS alternate every 3 um, so that no cell or SRAM is more than 3 um of M7
-# from either net. With M8 in bands on the bump rows as well, the FIFO SRAMs lay up to 25 um of
-# M7 from one net and dropped 2.6% against the top's share of 1.6%.
+# Bumps land on M9 bands on the bump columns at multiples of 50 um from the core's corner, VDD on
+# even ones. Each band is 48 um wide and holds 2 um straps, the widest that M8 and M9 allow, at a
+# 6 um pitch, eight to a band and fewer at the die's ends. M8 straps of VDD and VSS alternate
+# every 3 um, so that no cell or SRAM is more than 3 um of M7 from either net. With M8 in bands on
+# the bump rows as well, the FIFO SRAMs lay up to 25 um of M7 from one net and dropped 2.6%
+# against the top's share of 1.6%.
 set strap_width 2.0
 set strap_step 3.0
 set band_half 24.0
 set edge_clearance 2.5
 set core [[ord::get_db_block] getCoreArea]
 
-# Straps keep clear of the core's edges, where the pins of the north and south edges turn.
+# Ask for each band's straps in one command. pdngen silently drops a strap of a later command
+# that stands within twice the M9 wide-metal spacing (2 um) of a strap already on the layer, so
+# straps offered one by one every 3 um came out every 6 um.
+# An offset is a strap's centre, and a band takes the centres from 24 um west to 22 um east of
+# its column. Straps keep clear of the core's edges, where the pins of the north and south edges
+# turn.
 set last [expr {[ord::dbu_to_microns [$core dx]] - $edge_clearance - $strap_width}]
-for {set offset $edge_clearance} {$offset <= $last} {set offset [expr {$offset + $strap_step}]} {
-    set centre [expr {round(($offset + $strap_width / 2.0) / $bump_pitch)}]
-    if {abs($offset + $strap_width / 2.0 - $centre * $bump_pitch) > $band_half - $strap_width / 2.0} {
-        continue
-    }
-    set net [expr {$centre % 2 ? "VSS" : "VDD"}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch [expr {2 * $last}] -offset $offset
+for {set column 0} {$column * $bump_pitch - $band_half <= $last} {incr column} {
+    set west [expr {max($column * $bump_pitch - $band_half, $edge_clearance)}]
+    set east [expr {min($column * $bump_pitch + $band_half - $strap_width, $last)}]
+    set first [expr {$edge_clearance + $strap_step * ceil(($west - $edge_clearance) / $strap_step)}]
+    set count [expr {int(($east - $first) / (2 * $strap_step)) + 1}]
+    set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch [expr {2 * $strap_step}] \
+        -offset $first -number_of_straps $count
 }
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
     -pitch [expr {2 * $strap_step}] -offset $edge_clearance
