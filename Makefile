@@ -543,6 +543,41 @@ x-check-final:
 ir-split:
 	python3 scripts/ir_split.py --lane $(SIGNOFF_OUT)/eri_lane/report.json --top $(SIGNOFF_OUT)/eri_top/report.json
 
+# The top's IR feed points at the chip's bumps, written from the floorplan and the power grid so
+# that they follow the outline. Run it after any change of either and commit the result.
+BUMP_ROWS := 2
+BUMP_LANDING := 25.0
+BUMP_SOURCES = python3 scripts/bump_sources.py --floorplan $(TOP)/floorplan.txt --def $(TOP)/pdn.def \
+	--settings flow/common/settings.tcl --rows $(BUMP_ROWS) --landing $(BUMP_LANDING)
+BUMP_FILE ?= signoff/eri_top.bumps.toml
+BUMP_CHECK := build/bump_sources
+bump-sources: $(TOP)/pdn.done
+	$(BUMP_SOURCES) --out signoff/eri_top.bumps.toml
+
+# the committed feed points must be those of the current floorplan and grid
+bump-sources-check: $(TOP)/pdn.done
+	@mkdir -p $(BUMP_CHECK)
+	@$(BUMP_SOURCES) --out $(BUMP_CHECK)/eri_top.bumps.toml > $(BUMP_CHECK)/check.log || { cat $(BUMP_CHECK)/check.log; exit 1; }
+	@tail -1 $(BUMP_CHECK)/check.log
+	@cmp -s $(BUMP_CHECK)/eri_top.bumps.toml $(BUMP_FILE) \
+		|| { echo "bump sources: FAIL: $(BUMP_FILE) is not that of the current floorplan and grid (make bump-sources)"; exit 1; }
+	@echo "bump sources: $(BUMP_FILE) matches the current floorplan and grid"
+
+# A landing that reaches the other net's band, a missing floorplan and a stale file must each fail.
+bump-sources-selftest: $(TOP)/pdn.done
+	@mkdir -p $(BUMP_CHECK)/selftest
+	@if $(subst --landing $(BUMP_LANDING),--landing 60,$(BUMP_SOURCES)) --out $(BUMP_CHECK)/selftest/wide.toml \
+		> $(BUMP_CHECK)/selftest/wide.log; then echo "selftest: a 60 um landing was NOT caught"; exit 1; fi
+	@echo "selftest: wide landing caught: $$(grep -m1 FAIL $(BUMP_CHECK)/selftest/wide.log)"
+	@if $(subst $(TOP)/floorplan.txt,$(BUMP_CHECK)/selftest/none.txt,$(BUMP_SOURCES)) --out $(BUMP_CHECK)/selftest/none.toml \
+		> $(BUMP_CHECK)/selftest/none.log; then echo "selftest: a missing floorplan was NOT caught"; exit 1; fi
+	@echo "selftest: missing floorplan caught: $$(grep -m1 FAIL $(BUMP_CHECK)/selftest/none.log)"
+	@sed '0,/"M9", /s/"M9", \([0-9.]*\), /"M9", \1, 1/' signoff/eri_top.bumps.toml > $(BUMP_CHECK)/selftest/stale.toml
+	@if $(MAKE) --no-print-directory bump-sources-check BUMP_FILE=$(BUMP_CHECK)/selftest/stale.toml \
+		> $(BUMP_CHECK)/selftest/stale.log 2>&1; then echo "selftest: a stale file was NOT caught"; exit 1; fi
+	@echo "selftest: stale file caught: $$(grep -m1 FAIL $(BUMP_CHECK)/selftest/stale.log)"
+	@echo "bump-sources-selftest passed: every bad input failed"
+
 # A missing report and a lane over its share must each fail.
 ir-split-selftest:
 	@mkdir -p build/ir_selftest
@@ -554,7 +589,7 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
+.PHONY: bump-sources bump-sources-check bump-sources-selftest lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
 include handoff.mk

@@ -63,13 +63,28 @@ in 15 vertical bands, one on each column of the 50 um bump grid (columns 0 to
 carry VDD and bands on odd columns VSS. Each band is a set of 2 um straps
 about 48 um wide, and the LEF gives its straps as the block's power pins. Put
 the chip's bumps on the bands at the 50 um pitch, two rows over the block's
-height. The block's IR analysis fed each rail over every one of its M9 pin
-shapes.
+height. The two rows stand 50 um apart and are centred on the core's height
+(y = 46.425 um and 96.425 um from the die's south-west corner), so that the
+block carries 16 VDD and 14 VSS bumps. The bump of column 14 lies 2.1 um
+beyond the east edge and lands on the band's last strap alone.
+
+Each bump lands on a 25 um square centred on its column and row. That is half
+the bump pitch, which leaves 25 um between neighbouring landings and keeps each
+landing inside its own 48 um band, clear of the other net's straps. The
+block's IR analysis feeds each rail at its bumps: every via from M8 to M9 of
+the bump's net under a landing is a feed point. ``make bump-sources`` writes
+these points from the top's floorplan and power grid into the sign-off
+configuration, and must be run again whenever the outline or the grid
+changes.
 
 The static IR-drop limit is 3% per rail at 1.25 times the power of a (dd|dd)
 batch with all four lanes busy. At the batch power that is 2.4%, shared as
 1.6% in the top's grid and 0.8% in each lane's. The chip's package and bump
 network are not part of that budget and must be added by the chip team.
+With its rails fed at the bumps, the top's grid on the release 1.0.1 layout
+drops 0.95% on VDD and 1.53% on VSS at the batch power (the sign-off
+command's ir check). Fed over every M9 strap, the same check reads 0.61% and
+1.17%.
 
 Clocks
 ------

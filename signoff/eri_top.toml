@@ -1,6 +1,6 @@
 # Sungazer-ERI top level: implementation
 
-include = "signoff/eri_top.limits.toml"
+include = ["signoff/eri_top.limits.toml", "signoff/eri_top.bumps.toml"]
 design = "designs/eri_top.json"
 
 [files]

@@ -175,9 +175,10 @@ checks fails on a broken input (`make flat-timing-selftest`,
 
 Open:
 
-- the top's IR drop on VSS is 1.51% against its share of 1.6%, a small
-  margin; the IR analysis feeds each rail over all of its M9 straps, so the
-  chip's bump network comes on top (see the integration notes)
+- the top's IR drop on VSS is 1.53% against its share of 1.6%, a small
+  margin, now that the IR analysis feeds each rail at the chip's bumps
+  (VDD 0.95%, sign-off ir check on the release 1.0.1 layout); the chip's
+  package and bump network come on top (see the integration notes)
 - the FIFO SRAMs' pin columns are the router's hardest spot at every
   position tried; the router clears them, but no placement or pin access
   setting keeps it from trying vias on pins that only M4 can reach (run r13)
@@ -235,6 +236,7 @@ equal to the RTL.
 | `make flat-timing` | the top and its lanes in one timing run, every mode and corner, ports judged (reads the sign-off's netlists and parasitics) |
 | `make timing-figures`, `make clock-figures` | setup by endpoint kind with latch borrowing, and clock tree insertion and skew (`build/figures/`) |
 | `make ir-split` | the lane's and the top's drops against the shared limit |
+| `make bump-sources` | the top's IR feed points at the bumps, written into `signoff/eri_top.bumps.toml` from the floorplan and power grid (`bump-sources-check` compares the committed file, `bump-sources-selftest` for its self-test) |
 | `make picture` | the layout picture above, from the merged GDS |
 | `python3 model/gen_cases.py --check`, `python3 model/quartet_cycles.py --check` | the committed vectors and quartet cycle bounds equal the model's |
 | `python3 model/check_double.py` | the model against double precision |
