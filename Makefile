@@ -192,7 +192,9 @@ lane-eco: $(LANE)/eco.done
 lane-gds: $(LANE)/gds.done
 
 # Run the ECO stage on a copy of the routed lane with weak drivers planted, in a folder of its
-# own, so that its repair_design branch acts. The macro takes the folder and the number of drivers.
+# own, so that its repair_design branch acts. The macro takes the folder, the number of drivers
+# and any setting of the plant (FLOW_PLANT_LOCKED=N marks the first N drivers and their nets
+# do-not-touch).
 ECO_DEMO := build/eco_demo
 ECO_DEMO_ENV = $(filter-out FLOW_BUILD=%,$(call LAYOUT_ENV,lane)) FLOW_BUILD=$(1)
 ECO_DEMO_REAL := $(LANE)/route.odb $(LANE)/route.def $(LANE)/eco.odb $(LANE)/eco.def $(LANE)/eco.rpt
@@ -202,7 +204,7 @@ define eco_demo
 	cp $(LANE)/route.odb $(LANE)/route.def $(1)/ && \
 	echo "== plant $(2) weak drivers in the copy ($(1)/plant.log)" && \
 	start=$$(date +%s) && \
-	{ env FLOW_PLANT_COUNT=$(2) $(call ECO_DEMO_ENV,$(1)) $(LAYOUT_RUN) flow/lane/eco_plant.tcl > $(1)/plant.log 2>&1 \
+	{ env FLOW_PLANT_COUNT=$(2) $(3) $(call ECO_DEMO_ENV,$(1)) $(LAYOUT_RUN) flow/lane/eco_plant.tcl > $(1)/plant.log 2>&1 \
 		|| { tail -20 $(1)/plant.log; echo "eco demo: plant FAILED"; false; }; } && \
 	grep '^plant' $(1)/plant.log && \
 	echo "   plant done in $$(( $$(date +%s) - start )) s" && \
@@ -222,7 +224,9 @@ eco-repair-demo: $(LANE)/eco.done
 	@$(call eco_demo,$(ECO_DEMO)/lane,4)
 
 # A copy with nothing planted, and reports whose repair did nothing or left misses, must each
-# fail the demonstration.
+# fail the demonstration. Drivers planted do-not-touch, which repair cannot clear, must stop the
+# ECO stage itself: all four, where the repair changes nothing, and two, where it repairs the
+# others and reroutes.
 ECO_DEMO_SELFTEST := $(ECO_DEMO)/selftest
 eco-repair-demo-selftest: private THREADS := $(ECO_THREADS)
 eco-repair-demo-selftest: eco-repair-demo
@@ -242,6 +246,17 @@ eco-repair-demo-selftest: eco-repair-demo
 	@if python3 scripts/check_eco_demo.py --report $(ECO_DEMO_SELFTEST)/left.rpt > $(ECO_DEMO_SELFTEST)/left.log; then \
 		echo "selftest: misses left after the repair were NOT caught"; exit 1; fi
 	@echo "selftest: misses left caught: $$(grep -m1 FAIL $(ECO_DEMO_SELFTEST)/left.log)"
+	@for locked in 4 2; do \
+		if ( $(call eco_demo,$(ECO_DEMO_SELFTEST)/locked$$locked,4,FLOW_PLANT_LOCKED=$$locked) ) \
+			> $(ECO_DEMO_SELFTEST)/locked$$locked.log 2>&1; then \
+			echo "selftest: $$locked drivers that repair cannot clear did NOT stop the ECO stage"; exit 1; fi; \
+		grep -q 'eco demo: ECO stage FAILED' $(ECO_DEMO_SELFTEST)/locked$$locked.log \
+			&& grep -q '^eco misses left after the repair: ' $(ECO_DEMO_SELFTEST)/locked$$locked/eco.rpt \
+			|| { echo "selftest: $$locked locked drivers failed, but not in the ECO stage on misses left"; \
+				tail $(ECO_DEMO_SELFTEST)/locked$$locked.log; exit 1; }; \
+		echo "selftest: $$locked locked drivers stopped the ECO stage: $$(grep -m1 '^eco cells' $(ECO_DEMO_SELFTEST)/locked$$locked/eco.rpt);" \
+			"$$(grep -m1 '^eco misses left' $(ECO_DEMO_SELFTEST)/locked$$locked/eco.rpt)"; \
+	done
 	@echo "eco-repair-demo-selftest passed: every bad outcome failed"
 
 # hand-off netlists and parasitics

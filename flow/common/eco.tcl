@@ -101,6 +101,16 @@ proc eco_figures {tag drc_count} {
     return $figures
 }
 
+# Name the session's scenes and the scene of commands. The repair commands take no scene, and
+# repair_design cleared slew misses seen at SS alone with FF as the scene of commands.
+proc eco_scenes {} {
+    set scenes {}
+    foreach scene [get_scenes] {
+        lappend scenes "[get_name $scene] ([sta::scene_mode_name $scene])"
+    }
+    eco_say "eco repair scenes: [join $scenes {, }]; scene of commands [get_name [sta::cmd_scene]]"
+}
+
 # limit violations, and whether setup or hold falls under its guard band
 proc eco_misses {tag figures} {
     global eco_setup_guard eco_hold_guard
@@ -110,6 +120,24 @@ proc eco_misses {tag figures} {
     eco_say [format "eco %s misses: limits %d, setup %s under %.1f ps, hold %s under %.1f ps" $tag $limits \
                  [expr {$setup ? "yes" : "no"}] $eco_setup_guard [expr {$hold ? "yes" : "no"}] $eco_hold_guard]
     dict create limits $limits setup $setup hold $hold
+}
+
+# misses of the kinds that the stage repairs, one phrase each
+proc eco_left {figures misses} {
+    global eco_setup_guard eco_hold_guard
+    set left {}
+    foreach kind {slew capacitance fanout} {
+        if {[dict get $figures $kind] > 0} {
+            lappend left "[dict get $figures $kind] $kind violations"
+        }
+    }
+    if {[dict get $misses setup]} {
+        lappend left [format "setup under %.1f ps" $eco_setup_guard]
+    }
+    if {[dict get $misses hold]} {
+        lappend left [format "hold under %.1f ps" $eco_hold_guard]
+    }
+    return $left
 }
 
 # Count the router's markers in its report. A line of another form stops the stage, so that a

@@ -21,6 +21,7 @@ set_global_routing_layer_adjustment $lane_routing_layers $routing_adjustment
 eco_define_scenes
 eco_extract before
 eco_read_modes
+eco_scenes
 detailed_route -check_only -output_drc $build/eco/before_drc.rpt
 set before [eco_figures before [eco_markers $build/eco/before_drc.rpt]]
 set misses [eco_misses before $before]
@@ -48,7 +49,13 @@ eco_say [format "eco cells: %d added, %d removed, %d resized, %d moved" \
              [llength [dict get $changes resized]] [llength [dict get $changes moved]]]
 
 if {[dict size [dict filter $changes script {kind names} {expr {[llength $names] > 0}}]] == 0} {
-    # Nothing changed: hand on the routed files as they are.
+    # Nothing changed: stop if the routed files miss, else hand them on as they are.
+    set left [eco_left $before $misses]
+    if {[llength $left]} {
+        eco_say "eco misses left after the repair: [join $left {, }]"
+        close $eco_report_file
+        error "eco: the repair changed no cell and left [join $left {, }] ($build/eco.rpt)"
+    }
     file copy -force $build/route.odb $build/eco.odb
     file copy -force $build/route.def $build/eco.def
     eco_say "eco: no cell changed, eco.odb and eco.def are copies of the routed database"
@@ -73,11 +80,18 @@ save_stage eco
 # time the result as before
 eco_extract after
 set after [eco_figures after [eco_markers $build/eco/after_drc.rpt]]
-eco_misses after $after
+set left [eco_left $after [eco_misses after $after]]
+if {[llength $left]} {
+    eco_say "eco misses left after the repair: [join $left {, }]"
+}
 eco_say [format "eco run time %d s" [expr {[clock seconds] - $start}]]
 close $eco_report_file
 
-# Stop on router markers, so that no consumer reads a layout with shorts or spacing faults.
+# Stop on misses and router markers, so that no consumer reads a layout that the repair did not
+# clear.
+if {[llength $left]} {
+    error "eco: misses left after the repair: [join $left {, }] ($build/eco.rpt)"
+}
 if {[dict get $after drc] > 0} {
     error "eco: [dict get $after drc] router markers left ($build/eco/after_drc.rpt)"
 }

@@ -6,6 +6,7 @@ set ::env(FLOW_CORNERS) SS
 source [file join [file dirname [info script]] .. common setup.tcl]
 
 set plant_count [expr {[info exists ::env(FLOW_PLANT_COUNT)] ? $::env(FLOW_PLANT_COUNT) : 4}]
+set plant_locked [expr {[info exists ::env(FLOW_PLANT_LOCKED)] ? $::env(FLOW_PLANT_LOCKED) : 0}]
 
 load_stage route
 set_wire_values
@@ -85,6 +86,15 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $build/plant_congestion.rpt
 detailed_route -output_drc $build/plant_drc.rpt -verbose 1
+
+# Mark the first planted drivers and their nets do-not-touch on request, so that repair cannot
+# clear their violations and the ECO stage must stop on them.
+foreach entry [lrange $planted 0 [expr {$plant_locked - 1}]] {
+    set inst [lindex $entry 1]
+    $inst setDoNotTouch true
+    [[$inst findITerm Y] getNet] setDoNotTouch true
+    puts "plant: [$inst getName] and its net marked do-not-touch"
+}
 
 # fill the rows where the smaller cells left room, and save over the copy
 filler_placement $filler_masters

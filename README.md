@@ -223,8 +223,8 @@ equal to the RTL.
 |---|---|
 | `make lane top` | both levels through detailed placement, with the lane's abstract |
 | `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
-| `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database and reroutes the touched nets |
-| `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test) |
+| `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database, reroutes the touched nets, and fails if a slew, capacitance, fanout, setup or hold miss is left; `eco.rpt` names the timing scenes that the repair works on |
+| `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test, which also plants drivers that repair cannot clear and sees the stage fail) |
 | `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels to GDS, the sign-off command on each and the own checks; with the option, the command's figures are written to `runs/signoff.csv` |
 | `make release-bars` | the sign-off command's release bars on both levels' layouts, in `build/release/` (nothing may be open) |
 | `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
