@@ -197,7 +197,9 @@ lane-eco: $(LANE)/eco.done
 lane-gds: $(LANE)/gds.done
 
 # Run the ECO stage on a copy of the routed lane with weak drivers planted, in a folder of its
-# own, so that its repair_design branch acts. The macro takes the folder and the number of drivers.
+# own, so that its repair_design branch acts. The macro takes the folder, the number of drivers
+# and any setting of the plant (FLOW_PLANT_LOCKED=N marks the first N drivers and their nets
+# do-not-touch).
 ECO_DEMO := build/eco_demo
 ECO_DEMO_ENV = $(filter-out FLOW_BUILD=%,$(call LAYOUT_ENV,lane)) FLOW_BUILD=$(1)
 ECO_DEMO_REAL := $(LANE)/route.odb $(LANE)/route.def $(LANE)/eco.odb $(LANE)/eco.def $(LANE)/eco.rpt
@@ -207,7 +209,7 @@ define eco_demo
 	cp $(LANE)/route.odb $(LANE)/route.def $(1)/ && \
 	echo "== plant $(2) weak drivers in the copy ($(1)/plant.log)" && \
 	start=$$(date +%s) && \
-	{ env FLOW_PLANT_COUNT=$(2) $(call ECO_DEMO_ENV,$(1)) $(LAYOUT_RUN) flow/lane/eco_plant.tcl > $(1)/plant.log 2>&1 \
+	{ env FLOW_PLANT_COUNT=$(2) $(3) $(call ECO_DEMO_ENV,$(1)) $(LAYOUT_RUN) flow/lane/eco_plant.tcl > $(1)/plant.log 2>&1 \
 		|| { tail -20 $(1)/plant.log; echo "eco demo: plant FAILED"; false; }; } && \
 	grep '^plant' $(1)/plant.log && \
 	echo "   plant done in $$(( $$(date +%s) - start )) s" && \
@@ -227,7 +229,9 @@ eco-repair-demo: $(LANE)/eco.done
 	@$(call eco_demo,$(ECO_DEMO)/lane,4)
 
 # A copy with nothing planted, and reports whose repair did nothing or left misses, must each
-# fail the demonstration.
+# fail the demonstration. Drivers planted do-not-touch, which repair cannot clear, must stop the
+# ECO stage itself: all four, where the repair changes nothing, and two, where it repairs the
+# others and reroutes.
 ECO_DEMO_SELFTEST := $(ECO_DEMO)/selftest
 eco-repair-demo-selftest: private THREADS := $(ECO_THREADS)
 eco-repair-demo-selftest: eco-repair-demo
@@ -247,6 +251,17 @@ eco-repair-demo-selftest: eco-repair-demo
 	@if python3 scripts/check_eco_demo.py --report $(ECO_DEMO_SELFTEST)/left.rpt > $(ECO_DEMO_SELFTEST)/left.log; then \
 		echo "selftest: misses left after the repair were NOT caught"; exit 1; fi
 	@echo "selftest: misses left caught: $$(grep -m1 FAIL $(ECO_DEMO_SELFTEST)/left.log)"
+	@for locked in 4 2; do \
+		if ( $(call eco_demo,$(ECO_DEMO_SELFTEST)/locked$$locked,4,FLOW_PLANT_LOCKED=$$locked) ) \
+			> $(ECO_DEMO_SELFTEST)/locked$$locked.log 2>&1; then \
+			echo "selftest: $$locked drivers that repair cannot clear did NOT stop the ECO stage"; exit 1; fi; \
+		grep -q 'eco demo: ECO stage FAILED' $(ECO_DEMO_SELFTEST)/locked$$locked.log \
+			&& grep -q '^eco misses left after the repair: ' $(ECO_DEMO_SELFTEST)/locked$$locked/eco.rpt \
+			|| { echo "selftest: $$locked locked drivers failed, but not in the ECO stage on misses left"; \
+				tail $(ECO_DEMO_SELFTEST)/locked$$locked.log; exit 1; }; \
+		echo "selftest: $$locked locked drivers stopped the ECO stage: $$(grep -m1 '^eco cells' $(ECO_DEMO_SELFTEST)/locked$$locked/eco.rpt);" \
+			"$$(grep -m1 '^eco misses left' $(ECO_DEMO_SELFTEST)/locked$$locked/eco.rpt)"; \
+	done
 	@echo "eco-repair-demo-selftest passed: every bad outcome failed"
 
 # hand-off netlists and parasitics
@@ -548,6 +563,41 @@ x-check-final:
 ir-split:
 	python3 scripts/ir_split.py --lane $(SIGNOFF_OUT)/eri_lane/report.json --top $(SIGNOFF_OUT)/eri_top/report.json
 
+# The top's IR feed points at the chip's bumps, written from the floorplan and the power grid so
+# that they follow the outline. Run it after any change of either and commit the result.
+BUMP_ROWS := 2
+BUMP_LANDING := 25.0
+BUMP_SOURCES = python3 scripts/bump_sources.py --floorplan $(TOP)/floorplan.txt --def $(TOP)/pdn.def \
+	--settings flow/common/settings.tcl --rows $(BUMP_ROWS) --landing $(BUMP_LANDING)
+BUMP_FILE ?= signoff/eri_top.bumps.toml
+BUMP_CHECK := build/bump_sources
+bump-sources: $(TOP)/pdn.done
+	$(BUMP_SOURCES) --out signoff/eri_top.bumps.toml
+
+# the committed feed points must be those of the current floorplan and grid
+bump-sources-check: $(TOP)/pdn.done
+	@mkdir -p $(BUMP_CHECK)
+	@$(BUMP_SOURCES) --out $(BUMP_CHECK)/eri_top.bumps.toml > $(BUMP_CHECK)/check.log || { cat $(BUMP_CHECK)/check.log; exit 1; }
+	@tail -1 $(BUMP_CHECK)/check.log
+	@cmp -s $(BUMP_CHECK)/eri_top.bumps.toml $(BUMP_FILE) \
+		|| { echo "bump sources: FAIL: $(BUMP_FILE) is not that of the current floorplan and grid (make bump-sources)"; exit 1; }
+	@echo "bump sources: $(BUMP_FILE) matches the current floorplan and grid"
+
+# A landing that reaches the other net's band, a missing floorplan and a stale file must each fail.
+bump-sources-selftest: $(TOP)/pdn.done
+	@mkdir -p $(BUMP_CHECK)/selftest
+	@if $(subst --landing $(BUMP_LANDING),--landing 60,$(BUMP_SOURCES)) --out $(BUMP_CHECK)/selftest/wide.toml \
+		> $(BUMP_CHECK)/selftest/wide.log; then echo "selftest: a 60 um landing was NOT caught"; exit 1; fi
+	@echo "selftest: wide landing caught: $$(grep -m1 FAIL $(BUMP_CHECK)/selftest/wide.log)"
+	@if $(subst $(TOP)/floorplan.txt,$(BUMP_CHECK)/selftest/none.txt,$(BUMP_SOURCES)) --out $(BUMP_CHECK)/selftest/none.toml \
+		> $(BUMP_CHECK)/selftest/none.log; then echo "selftest: a missing floorplan was NOT caught"; exit 1; fi
+	@echo "selftest: missing floorplan caught: $$(grep -m1 FAIL $(BUMP_CHECK)/selftest/none.log)"
+	@sed '0,/"M9", /s/"M9", \([0-9.]*\), /"M9", \1, 1/' signoff/eri_top.bumps.toml > $(BUMP_CHECK)/selftest/stale.toml
+	@if $(MAKE) --no-print-directory bump-sources-check BUMP_FILE=$(BUMP_CHECK)/selftest/stale.toml \
+		> $(BUMP_CHECK)/selftest/stale.log 2>&1; then echo "selftest: a stale file was NOT caught"; exit 1; fi
+	@echo "selftest: stale file caught: $$(grep -m1 FAIL $(BUMP_CHECK)/selftest/stale.log)"
+	@echo "bump-sources-selftest passed: every bad input failed"
+
 # A missing report and a lane over its share must each fail.
 ir-split-selftest:
 	@mkdir -p build/ir_selftest
@@ -559,7 +609,7 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
+.PHONY: bump-sources bump-sources-check bump-sources-selftest lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
 include handoff.mk

@@ -175,9 +175,10 @@ checks fails on a broken input (`make flat-timing-selftest`,
 
 Open:
 
-- the top's IR drop on VSS is 1.51% against its share of 1.6%, a small
-  margin; the IR analysis feeds each rail over all of its M9 straps, so the
-  chip's bump network comes on top (see the integration notes)
+- the top's IR drop on VSS is 1.53% against its share of 1.6%, a small
+  margin, now that the IR analysis feeds each rail at the chip's bumps
+  (VDD 0.95%, sign-off ir check on the release 1.0.1 layout); the chip's
+  package and bump network come on top (see the integration notes)
 - the FIFO SRAMs' pin columns are the router's hardest spot at every
   position tried; the router clears them, but no placement or pin access
   setting keeps it from trying vias on pins that only M4 can reach (run r13)
@@ -222,8 +223,8 @@ equal to the RTL.
 |---|---|
 | `make lane top` | both levels through detailed placement, with the lane's abstract |
 | `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
-| `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database and reroutes the touched nets |
-| `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test) |
+| `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database, reroutes the touched nets, and fails if a slew, capacitance, fanout, setup or hold miss is left; `eco.rpt` names the timing scenes that the repair works on |
+| `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test, which also plants drivers that repair cannot clear and sees the stage fail) |
 | `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels to GDS, the sign-off command on each and the own checks; with the option, the command's figures are written to `runs/signoff.csv` |
 | `make release-bars` | the sign-off command's release bars on both levels' layouts, in `build/release/` (nothing may be open) |
 | `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
@@ -236,6 +237,7 @@ equal to the RTL.
 | `make timing-figures`, `make clock-figures` | setup by endpoint kind with latch borrowing, and clock tree insertion and skew (`build/figures/`) |
 | `make ir-split` | the lane's and the top's drops against the shared limit |
 | `make register-area` | cells, flops and area by unit and by register array from the synthesized netlists, with the enable multiplexers and QN inverters of each array, in `build/area/` (`register-area-selftest` for its self-test) |
+| `make bump-sources` | the top's IR feed points at the bumps, written into `signoff/eri_top.bumps.toml` from the floorplan and power grid (`bump-sources-check` compares the committed file, `bump-sources-selftest` for its self-test) |
 | `make picture` | the layout picture above, from the merged GDS |
 | `python3 model/gen_cases.py --check`, `python3 model/quartet_cycles.py --check` | the committed vectors and quartet cycle bounds equal the model's |
 | `python3 model/check_double.py` | the model against double precision |
