@@ -62,7 +62,7 @@ define run_layout
 	fi
 endef
 
-.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan lane-pdn lane-gpl lane-dpl lane-abstract \
+.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-abstract \
 	lane-timing lane-equiv top top-synth top-floorplan top-scan top-pdn top-gpl top-dpl top-timing \
 	top-ci lane-ci-selftest check check-floorplan early images picture status clean-lane clean-top ci ci-bench
 
@@ -112,6 +112,27 @@ $(LANE)/scan.hash: FORCE $(LANE)/floorplan.done
 $(LANE)/scan.done: $(LANE)/scan.hash
 	$(call run_layout,lane,scan,flow/lane/scan.tcl)
 	@touch $@
+
+# A clock gate whose test enable sits on a working net must stop the lane's scan stage, because
+# equivalence is proved with scan_en low and cannot see it. The gate is planted in a copy.
+SCAN_GATE_SELFTEST := build/scan_gate_selftest
+SCAN_GATE_SOURCE ?= $(LANE)/floorplan.odb
+scan-gate-selftest:
+	@[ -f $(SCAN_GATE_SOURCE) ] || { echo "scan-gate-selftest: no floorplan $(SCAN_GATE_SOURCE)"; exit 1; }
+	@rm -rf $(SCAN_GATE_SELFTEST) && mkdir -p $(SCAN_GATE_SELFTEST)
+	@echo "== plant a clock gate with its test enable on its own enable net"
+	@env $(call LAYOUT_ENV,lane) FLOW_BUILD=$(SCAN_GATE_SELFTEST) SCAN_GATE_SOURCE=$(SCAN_GATE_SOURCE) \
+		$(LAYOUT_RUN) scripts/scan_gate_plant.tcl > $(SCAN_GATE_SELFTEST)/plant.log 2>&1 \
+		|| { tail -20 $(SCAN_GATE_SELFTEST)/plant.log; echo "scan-gate-selftest: planting FAILED"; exit 1; }
+	@grep '^plant:' $(SCAN_GATE_SELFTEST)/plant.log
+	@echo "== lane scan stage on the planted copy"
+	@if env $(call LAYOUT_ENV,lane) FLOW_BUILD=$(SCAN_GATE_SELFTEST) $(LAYOUT_RUN) flow/lane/scan.tcl \
+		> $(SCAN_GATE_SELFTEST)/scan.log 2>&1; then \
+		echo "selftest: the planted gate was NOT caught"; exit 1; fi
+	@grep -q 'has its test enable on' $(SCAN_GATE_SELFTEST)/scan.log \
+		|| { tail -20 $(SCAN_GATE_SELFTEST)/scan.log; echo "selftest: the scan stage failed, but not on the planted gate"; exit 1; }
+	@echo "selftest: planted gate caught: $$(grep -m1 'has its test enable on' $(SCAN_GATE_SELFTEST)/scan.log)"
+	@echo "scan-gate-selftest passed"
 
 $(LANE)/pdn.hash: FORCE $(LANE)/scan.done
 	@scripts/stage_hash.sh $@ "" $(LANE)/scan.odb flow/lane/pdn.tcl $(COMMON)

@@ -170,7 +170,7 @@ checks fails on a broken input (`make flat-timing-selftest`,
 `bank-check-selftest`, `check-floorplan-selftest`, `ir-split-selftest`,
 `timing-figures-selftest`, `clock-figures-selftest`, `handoff-selftest`,
 `handoff-manifest-selftest`, `handoff-compare-selftest`,
-`eco-repair-demo-selftest`).
+`eco-repair-demo-selftest`, `scan-gate-selftest`).
 `make handoff` writes every hand-off view and reads it back.
 
 Open:
@@ -235,6 +235,7 @@ equal to the RTL.
 | `make flat-timing` | the top and its lanes in one timing run, every mode and corner, ports judged (reads the sign-off's netlists and parasitics) |
 | `make timing-figures`, `make clock-figures` | setup by endpoint kind with latch borrowing, and clock tree insertion and skew (`build/figures/`) |
 | `make ir-split` | the lane's and the top's drops against the shared limit |
+| `make scan-gate-selftest` | the lane's scan stage on a copy of its floorplan with one clock gate's test enable moved to a working net, which must stop the stage (`SCAN_GATE_SOURCE=` for another floorplan) |
 | `make register-area` | cells, flops and area by unit and by register array from the synthesized netlists, with the enable multiplexers and QN inverters of each array, in `build/area/` (`register-area-selftest` for its self-test) |
 | `make picture` | the layout picture above, from the merged GDS |
 | `python3 model/gen_cases.py --check`, `python3 model/quartet_cycles.py --check` | the committed vectors and quartet cycle bounds equal the model's |
