@@ -173,3 +173,63 @@ receiving team would.
      - ``bist_powerup`` (random start state, status read over AHB and the TAP before any START), the four-state power-up check of the status words on the RTL and the routed netlists
      - fixed; passes on RTL and on the routed netlists (runs r15 and r17)
 
+
+Findings of the release 1.1 area plan
+-------------------------------------
+
+These cases were found by working the section Lane area in release 1.1 of
+the plan through the RTL, the flow and the trial layout of the gated 1.0.1
+RTL (commit 2177096). The plan section now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L2
+     - The plan kept step 1 because every inferred gate sits behind the root gate, which would stop its registers in reset and during BIST. The root gate's enable is tied high, so it stops nothing. A BIST start reaches the lane as a one-cycle pulse and clears it through ``run_n`` in that single cycle, so a register with a clear behind a gate whose enable is low in that cycle keeps its value after the run. In the trial netlist none of the 572 flops with a clear is gated (the 5,080 gated flops have none), but steps 2 and 3 regroup registers and could change that.
+     - low
+     - The plan states how a reset and a BIST start reach gated registers and names the checks that prove it on each step's netlist: the sign-off command's rtl check (each register's reset against the RTL) and the bench on the netlists.
+     - sign-off ``rtl`` and ``gatesim`` (``reset_clk``, ``bist_ahb``, ``bist_tap`` on the synthesized and final netlists), ``make chip-test-final``
+     - passes on the trial layout: rtl 6,830 of 6,830 register resets proved, gatesim 24 of 24; chip test 209 checks with the release 1.0.1 top netlist around the gated lane
+   * - L3
+     - The plan quoted +37.6 ps setup and +12.8 ps hold for the trial layout without a run, and listed only the sign-off command's own checks. The lane's scan shift simulation of that trial could not run (no netlist at its default path), and no result of the power-up X check or the chip test with the gated lane was recorded. A check that cannot run counts as failed, so step 1 had not shown that it keeps scan shift.
+     - medium
+     - The plan now gives the trial's sign-off figures (+46.3 ps setup at SS, +11.8 ps hold at FF, gating checks +128.6 ps) and the own checks. Step 1 lands with a run record of its layout and these checks.
+     - ``make scan-shift-lane``, ``make x-check-final``, ``make chip-test-final`` on the gated lane's final netlist
+     - run on the trial's netlist: scan shift 24 of 24 chains, X CHECK PASS, chip test PASS; no run record yet
+   * - L4
+     - The plan said the top stays as released and judged each step at the lane alone. The top's chains are composed from the lane's, which are stitched in placement order. With the gated lane, lane chain 0 leaves on ``scan_out[7]`` instead of ``scan_out[12]``, and the released top chain definitions fail 92 of the 96 chains in the scan shift simulation. The top also reads the lane's new Liberty and LEF views, so its hold, flat timing and IR split change.
+     - medium
+     - A step is kept only after the top is laid out again on the new lane and the top's own checks pass: scan shift, power-up X check, chip test, flat timing and IR split. The hand-off chain definitions come from that layout.
+     - ``make signoff`` with its own checks on the release 1.1 build
+     - open
+   * - L5
+     - Equivalence is proved with ``scan_en`` low, so a gate whose test enable is tied low or sits on a working net passes every proof, and its registers do not shift. The scan stage's new check of the test enables had never been seen to fail.
+     - low
+     - ``make scan-gate-selftest`` plants a gate with its test enable on its own enable net in a copy of the lane floorplan and requires the scan stage to stop on it.
+     - ``make scan-gate-selftest``, scan shift simulation of every chain
+     - self-test fails the planted copy (``scan: clockgate$_1 has its test enable on _05853_``) on the trial floorplan, where the scan stage moves all 180 gates
+   * - L6
+     - Removing the HRR in-flight check rests on a reader at d steps entering the five-step queue no sooner than d - 4 cycles after its producer issued, with the write at the end of stage 6 and one issue a cycle. The plan did not state these conditions. With a queue of 8 steps, or of 7 together with the write-back register that the plan allows, a (dd|dd) reader at d = 12 can be chosen 4 or 5 cycles after its producer issued and read the old word.
+     - low
+     - The plan states the condition d_min >= HQ + 5 + w (now 12 >= 10) and that it holds for every class, any K and FMA_PIPES = 2. The lane's read-before-write-back assertion stays. The bench guide's known-miss entry for this mutant goes with the check.
+     - the lane's assertion in the twelve runs, ``classes`` (least d per class)
+     - scratch copy with the check removed and FMA_PIPES = 2: workload (62.54%), classes, backpressure, reset_clk, boys_edge and streams pass with no assertion
+   * - L7
+     - Step 3 cut fields to the ranges that classes up to (dd|dd) reach. The chain number ``seq`` wraps, and at most 32 chains are in flight, so a range count gives 5 bits. The window test compares a 6-bit difference against 32, and with 5 bits it never closes, so a (dd|dd) block can be reused while a chain more than 32 behind still reads it.
+     - low
+     - Ranges come from the schedule generator's report over all 36 classes, and wrapping numbers keep twice the reuse window.
+     - ``workload`` and ``classes`` with the lane's assertion
+     - fixed in the plan
+   * - L8
+     - The plan named three steps but listed four, kept step 4 only if it gained and then dropped it with a gain of 52 cells, and took the savings of steps 2 and 3 from the ungated netlist. After step 1 only 902 of the 3,756 enable multiplexers are left, so a removed register bit saves about one cell. Even the top of both ranges leaves 26,574 cells, above 26,000.
+     - low
+     - Three steps in order, the mapping trial recorded as not taken, and the savings of steps 2 and 3 derived on the gated netlist. The release states its measured figure against the estimate.
+     - the synthesized cell count of each step (sign-off ``size``)
+     - fixed in the plan

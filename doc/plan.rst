@@ -735,9 +735,9 @@ an inverter behind QN, and for an enabled register a multiplexer (AO32x1) in
 front of D. Those three cell kinds make up more than half of the lane.
 
 Release 1.1 takes the area back in three steps, measured one at a time on
-the synthesized netlist. Function, the two latencies of the lane pipeline,
-FMA_PIPES = 1 and the locked testbench with its throughput figures and
-quartet bounds stay as they are.
+the synthesized netlist in the order given. Function, the two latencies of
+the lane pipeline, FMA_PIPES = 1 and the locked testbench with its throughput
+figures and quartet bounds stay as they are.
 
 .. list-table:: Steps and expected savings (lane, sign-off cell count)
    :header-rows: 1
@@ -746,28 +746,93 @@ quartet bounds stay as they are.
      - Change
      - Expected saving
    * - 1. Clock gates
-     - Synthesis turns every register enable shared by 32 bits or more into an ``ICGx1`` clock gate, in place of one multiplexer per bit. The scan stage puts each inferred gate's test enable on ``scan_en``, so shift clocks every register, as the lane's root and pipe gates already do. The top keeps its synthesis as released.
-     - about 6,450 cells and 640 um2 (180 gates), measured on the 1.0.1 RTL
+     - Synthesis turns register enables shared by 32 bits or more into kit clock gates, in place of one multiplexer per bit. The scan stage puts each inferred gate's test enable on ``scan_en``, so shift clocks every register, as the lane's root and pipe gates already do, and it stops on a gate whose test enable is anywhere else. The top's RTL and synthesis stay as released.
+     - 6,449 cells and 642 um2 (180 gates), measured on the 1.0.1 RTL
    * - 2. HRR
-     - The in-flight check goes. It compares the ten operand addresses of a read request with the destinations of the five pipe stages, and it can never act: every reader issues at least 12 steps behind its producer in each of the 27 classes with HRR steps, and the check could act only at 9 steps or fewer (bench guide). Fields and registers that the HRR copies between its stages are trimmed where the classes up to (dd|dd) bound them.
-     - 900 to 1,500 cells
+     - The in-flight check goes. It compares the ten operand addresses of a read request with the destinations of the five pipe stages, and it can never act under the conditions below. Fields and registers that the HRR copies between its stages are trimmed where the classes bound them.
+     - to be derived on the gated netlist
    * - 3. Issue slots and sequencer
-     - Each slot holds only what its remaining terms need, fields are cut to the ranges that the classes up to (dd|dd) reach, and registers that only repeat another register a cycle later, or pipeline fields that no later stage reads, are removed.
-     - 1,000 to 2,000 cells
-   * - 4. Mapping for area
-     - Area-driven mapping off the critical paths, and downsizing where the slack allows in layout.
-     - measured, kept only if it gains
+     - Each slot holds only what its remaining terms need, fields are cut to the ranges that the classes reach, and registers that only repeat another register a cycle later, or pipeline fields that no later stage reads, are removed.
+     - to be derived on the gated netlist
 
-Each step is kept only if it gains at synthesis and keeps the routed setup
-slack, hold, scan shift and the bench. Area-driven mapping was measured first
-on the gated 1.0.1 RTL and gained 52 cells (0.2%), so it is not used.
+The savings of steps 2 and 3 are derived on the netlist of step 1 and not on
+that of release 1.0.1. After step 1 most lane registers sit behind a clock
+gate (in the trial layout below, 768 of the HRR's 855 flops, and 902 enable
+multiplexers are left of 3,756), so a register bit that goes saves about one cell, the flip-flop, and
+not the flip-flop, multiplexer and inverter that it cost before. From 30,074
+cells the lane cannot reach 26,000 with the ranges first written for these
+steps (at best 26,574), so the release gives the measured figure and what
+holds the rest.
 
-The clock gates change the lane's clock tree. A trial layout of the gated
-1.0.1 RTL built the tree with 21 ps of skew at placement and routed with
-+37.6 ps of setup slack at SS and +12.8 ps of hold at FF before the ECO stage,
-and the sign-off command's equiv, rtl, slack, electrical and crossings checks
-passed on it. Every inferred gate sits behind the root gate, so its registers
-still stop during a BIST run and in reset exactly as before.
+Each step is kept only if it gains at synthesis and keeps the lane's routed
+setup slack and hold in every mode and corner, the lane's scan shift and the
+bench. Because the top reads the lane's views and scan chains, the top is
+then laid out again on the new lane, and the top's scan shift, the power-up
+X check and the chip test on the final netlists, flat timing and the IR split
+must pass as well. Area-driven mapping off the critical paths was measured
+on the gated 1.0.1 RTL, gained 52 cells (0.2%) and is not taken up.
+
+Clock gates
+~~~~~~~~~~~
+
+The lane's root gate has its enable tied high, so it stops no clock. A
+``clk`` reset and a BIST start clear the lane through the synchronous clear
+``run_n`` (``rst_n`` low, or the registered BIST start, which is high for
+exactly one cycle). A register with a clear behind an inferred gate would
+keep its value if the gate's enable were low in that cycle. In the trial
+layout below none of the 572 flops with a clear sits behind an inferred gate,
+and the 5,080 gated flops have no clear. Each step's netlist must show the
+same, because steps 2 and 3 regroup registers. The sign-off command's rtl
+check proves every register's reset against the RTL, and the bench runs on
+the netlists (``reset_clk``, ``bist_ahb``, ``bist_tap``) show the clear in
+operation.
+Equivalence is proved with ``scan_en`` low, so it cannot see a test enable
+left off ``scan_en``. The scan stage's own check covers that, and
+``make scan-gate-selftest`` shows it failing on a planted gate.
+
+The trial layout of the gated 1.0.1 RTL (commit 2177096) built the tree with
+21 ps of skew at placement. The sign-off command's size, structure, equiv,
+rtl, crossings, electrical, slack, clocks and gatesim checks passed on it,
+with +46.3 ps of setup slack at SS and +11.8 ps of hold at FF (the flow's own
+extraction gave +37.6 ps and +12.8 ps, and the ECO stage changed no cell).
+The worst clock gating check is +128.6 ps, and ``res_ready``, which now
+drives the gate of the output register, has +526.7 ps. The lane's scan shift
+passed on all 24 chains. The power-up X check and the chip test passed with
+the release 1.0.1 top netlist around the gated lane. The top's scan chains
+must be stitched again, because the lane's chains now leave on other
+``scan_out`` pins, and with the released top chains 92 of the 96 chains fail
+the scan shift.
+
+HRR in-flight check
+~~~~~~~~~~~~~~~~~~~
+
+A step enters the five-step queue in program order and issues on pipe 0 at
+most once a cycle. A reader that is d steps behind its producer is therefore
+in the queue no sooner than d - 4 cycles after the producer issued. Its word
+is written at the end of pipe stage 6, so a read chosen 6 or more cycles
+after the producer issued is safe. The check can act only for d of 9 or
+less, and the least d over the 27 classes with an HRR is 12 (bench guide).
+This holds for every contraction depth, since the HRR starts after the last
+sums are written, and for FMA_PIPES = 2, since the HRR then still runs on
+pipe 0 alone. In general the check is redundant while::
+
+   d_min >= HQ + 5 + w
+
+with HQ the queue depth and w = 1 if a write-back register after the
+crossbar delays the bank write (see Lane pipeline), else 0. With d_min = 12,
+HQ = 5 and w = 0 there are two steps in hand. A change to the queue depth,
+the issue rate or the write stage must check this again. The lane's
+assertion that no read of a word falls in the six cycles before its
+write-back stays, and it is the check of this condition in every bench run.
+
+Issue slots and sequencer fields
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Field ranges are taken from the schedule generator's report over all 36
+classes, not from (dd|dd) alone. A field that wraps keeps its width. The
+chain number ``seq`` and the ``retired`` vector cover twice the reuse window
+of 32 chains, because the window test compares a 6-bit difference against 32,
+and a 5-bit number would never close the window.
 
 If the lane stays above 26,000 cells after these steps, the release gives the
 best figure and what holds the rest. The die outlines are derived again from
