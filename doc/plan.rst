@@ -277,26 +277,30 @@ register must then forward its word to the operand select, so that a dependent
 step that starts in cycle 6 takes the word from the register. The limit of 7
 then holds only through that forwarding.
 
-The chain bypass gives the next FMA of a chain its addend four cycles after the
-previous one started, so each pipe needs at least four chains in flight. A
+The chain bypass gives the next FMA of a chain its addend four cycles after
+the previous one started, so each pipe needs at least four chains in flight. A
 pipe has five chain slots with ``FMA_PIPES`` = 1 and four with 2. The walker
-decodes each element over two registered stages into a chain queue of one
-entry per pipe, and the queue loads one chain into each pipe in a cycle.
+decodes each element over two registered stages, and the second stage loads
+its chain straight into a free slot, on the lowest pipe that has one. One
+chain is loaded in a cycle.
 
-In cycle -2 a pipe picks the step of a slot whose previous step was picked four
-or more cycles before, whose source bank is not written in cycle -1 and which
-is not blocked. Steps that have waited seven cycles go first. Each slot keeps
-the source of its next step in a register and a blocked flag, which is set
-while any chain in the slots, in an issue register or in stages 1 to 4 writes
-that source. The flag is one cycle old when it is used, and it counts every
-producer not written by the end of that cycle, so it is exact at the limit of
-7. With two pipes, pipe 1 gives way when both picks read one bank or both last
-steps write one. The picked step goes to the issue register, which drives the
-bank address, the write reservation and the retire window in cycle -1, so no
-comparison lies between a slot and a bank port. The accumulator sees the issued
-reads from that register and takes the banks that are left. The reservation
-table keeps reads, write-backs and the accumulator's accesses from meeting on a
-bank in one cycle.
+In cycle -2 a pipe picks the step of a slot whose previous step was picked
+four or more cycles before, whose source bank is not written in cycle -1 and
+which is not blocked. Steps that have waited seven cycles go first. Each slot
+keeps the source of its next step in a register and a blocked flag, which is
+set while any chain in the slots, in an issue register or in stages 1 to 3
+writes that source. The flag is one cycle old when it is used, and it counts
+every producer not written by the end of that cycle, so it is exact at the
+limit of 7. A producer in stage 4 is not compared, because it writes in the
+cycle that a step picked with the flag would read, and the check of the banks
+written in cycle -1 already holds that step back. With two pipes, pipe 1 gives
+way when both picks read one bank or both last steps write one. The picked
+step goes to the issue register, which drives the bank address, the write
+reservation and the retire window in cycle -1, so no comparison lies between a
+slot and a bank port. The accumulator sees the issued reads from that register
+and takes the banks that are left. The reservation table keeps reads,
+write-backs and the accumulator's accesses from meeting on a bank in one
+cycle.
 
 At most 32 chains are in flight between the oldest chain not yet retired and
 the newest one loaded, and the scratch map frees a block only 32 chains after
@@ -314,15 +318,18 @@ registered address stages (tuples and component indices, rows, then words as
 base plus row times width) into a queue of five steps. At the top level of a
 step, the walk visits only the intermediates that the next level reads, so no
 cycle is spent on a skipped one. Both operands of every queued step are read
-ahead into hold registers, over two read channels. In cycle -2 the first
-channel takes the oldest operand whose producer has been written and whose bank
-no write-back takes in cycle -1, and the second channel the oldest such operand
-on another bank. A register drives each channel to its bank, and each channel
-returns its word on a bus of its own, so a hold register selects one of two
-words. The oldest step issues on pipe 0 when both its operands are held or on
-the return buses. With two pipes the HRR still runs on pipe 0 alone. The final
-steps stay in order and stream to ``res_*`` behind a header beat, so no drain
-phase holds the banks.
+ahead over two read channels into hold registers, which stay in a fixed place
+while the step moves up the queue. In cycle -2 the first channel takes the
+oldest operand whose bank no write-back takes in cycle -1, and the second
+channel the oldest such operand on another bank. No read looks for its
+producer in the queue or in the pipe, because every class puts at least 12
+steps between a producer and its first reader (see HRR in-flight check). A
+register drives each channel to its bank, and each channel returns its word on
+a bus of its own, so a hold register selects one of two words. The oldest step
+issues on pipe 0 when both its operands are held or on the return buses. With
+two pipes the HRR still runs on pipe 0 alone. The final steps stay in order
+and stream to ``res_*`` behind a header beat, so no drain phase holds the
+banks.
 
 The lane carries two assertions on the bank traffic. No write-back reaches a
 word that a pipe or the accumulator read in the six cycles before it, which
@@ -809,12 +816,14 @@ HRR in-flight check
 A step enters the five-step queue in program order and issues on pipe 0 at
 most once a cycle. A reader that is d steps behind its producer is therefore
 in the queue no sooner than d - 4 cycles after the producer issued. Its word
-is written at the end of pipe stage 6, so a read chosen 6 or more cycles
-after the producer issued is safe. The check can act only for d of 9 or
-less, and the least d over the 27 classes with an HRR is 12 (bench guide).
-This holds for every contraction depth, since the HRR starts after the last
-sums are written, and for FMA_PIPES = 2, since the HRR then still runs on
-pipe 0 alone. In general the check is redundant while::
+is written at the end of pipe stage 6, so a read chosen 6 or more cycles after
+the producer issued is safe. The check can act only for d of 9 or less, and
+the least d over the 27 classes with an HRR is 12 (bench guide). This holds
+for every contraction depth, since the HRR starts after the last sums are
+written, and for FMA_PIPES = 2, since the HRR then still runs on pipe 0 alone.
+The queue's compare of each operand with the destinations of older queued
+steps is removed for the same reason, because a producer and its reader share
+the queue only for d of 4 or less. In general the check is redundant while::
 
    d_min >= HQ + 5 + w
 
