@@ -313,23 +313,23 @@ last reader has been issued. A target chain issues its last step only while
 the accumulator's queue of eight has room for every target in flight.
 
 The HRR starts only after the last primitive's sums are written. Its walker
-produces one step a cycle in program order. The walk position passes three
-registered address stages (tuples and component indices, rows, then words as
-base plus row times width) into a queue of five steps. At the top level of a
-step, the walk visits only the intermediates that the next level reads, so no
-cycle is spent on a skipped one. Both operands of every queued step are read
-ahead over two read channels into hold registers, which stay in a fixed place
-while the step moves up the queue. In cycle -2 the first channel takes the
-oldest operand whose bank no write-back takes in cycle -1, and the second
-channel the oldest such operand on another bank. No read looks for its
-producer in the queue or in the pipe, because every class puts at least 12
-steps between a producer and its first reader (see HRR in-flight check). A
-register drives each channel to its bank, and each channel returns its word on
-a bus of its own, so a hold register selects one of two words. The oldest step
-issues on pipe 0 when both its operands are held or on the return buses. With
-two pipes the HRR still runs on pipe 0 alone. The final steps stay in order
-and stream to ``res_*`` behind a header beat, so no drain phase holds the
-banks.
+produces one step a cycle in program order. The walk position passes two
+registered address stages (tuples and component indices, then rows), and the
+words (base plus row times width) are formed as the step enters a queue of
+five steps. At the top level of a step, the walk visits only the intermediates
+that the next level reads, so no cycle is spent on a skipped one. Both
+operands of every queued step are read ahead over two read channels into hold
+registers, which stay in a fixed place while the step moves up the queue. In
+cycle -2 the first channel takes the oldest operand whose bank no write-back
+takes in cycle -1, and the second channel the oldest such operand on another
+bank. No read looks for its producer in the queue or in the pipe, because
+every class puts at least 12 steps between a producer and its first reader
+(see HRR in-flight check). A register drives each channel to its bank, and
+each channel returns its word on a bus of its own, so a hold register selects
+one of two words. The oldest step issues on pipe 0 when both its operands are
+held or on the return buses. With two pipes the HRR still runs on pipe 0
+alone. The final steps stay in order and stream to ``res_*`` behind a header
+beat, so no drain phase holds the banks.
 
 The lane carries two assertions on the bank traffic. No write-back reaches a
 word that a pipe or the accumulator read in the six cycles before it, which
