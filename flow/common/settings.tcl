@@ -31,7 +31,7 @@ set top_west_units {u_ahb u_tap u_bist u_reset_sync}
 set top_boys_units {u_boys u_grid_bist}
 set top_dispatch_units {u_dispatch u_outfifo u_fifo_bist}
 set bump_pitch 50.0
-set top_die_width 698.976
+set top_die_width 659.016
 
 # scan
 set chain_balance 0.02
