@@ -56,7 +56,9 @@ its estimate, with the Boys unit at 8,537 cells. Neither level was padded or
 cut to meet a figure. Later RTL changes for throughput brought the lane to
 51,955 cells (run r02), at its ceiling of 52,000, and a rework of the lane's
 issue logic and HRR addressing for area and timing brought it to 36,523
-(run r03), still 40% over the estimate, with the top at 17,995.
+(run r03), still 40% over the estimate, with the top at 17,995. Release 1.1
+took the lane to 26,423 cells, 1.6% over the estimate, without a change of
+function (section Lane area in release 1.1).
 
 The top reads the routed lane through its views: an abstract LEF with its
 occupied layers blocked, and a Liberty timing view for each of the SS, TT and
@@ -757,10 +759,10 @@ figures and quartet bounds stay as they are.
      - 6,449 cells and 642 um2 (180 gates), measured on the 1.0.1 RTL
    * - 2. HRR
      - The in-flight check goes. It compares the ten operand addresses of a read request with the destinations of the five pipe stages, and it can never act under the conditions below. Fields and registers that the HRR copies between its stages are trimmed where the classes bound them.
-     - to be derived on the gated netlist
+     - 1,753 cells on the gated netlist (30,082 to 28,329), of which the in-flight check 908 and the queue's producer check 566
    * - 3. Issue slots and sequencer
      - Each slot holds only what its remaining terms need, fields are cut to the ranges that the classes reach, and registers that only repeat another register a cycle later, or pipeline fields that no later stage reads, are removed.
-     - to be derived on the gated netlist
+     - 2,348 cells on the gated netlist (30,074 to 27,726)
 
 The savings of steps 2 and 3 are derived on the netlist of step 1 and not on
 that of release 1.0.1. After step 1 most lane registers sit behind a clock
@@ -839,14 +841,69 @@ Issue slots and sequencer fields
 
 Field ranges are taken from the schedule generator's report over all 36
 classes, not from (dd|dd) alone. A field that wraps keeps its width. The
-chain number ``seq`` and the ``retired`` vector cover twice the reuse window
-of 32 chains, because the window test compares a 6-bit difference against 32,
-and a 5-bit number would never close the window.
+chain number ``seq`` keeps 6 bits, twice the reuse window of 32 chains,
+because the window test compares a 6-bit difference against 32 and a 5-bit
+number would never close the window. The ``retired`` marks are indexed by
+``seq`` modulo 32, since a chain loads only within the window of the retire
+pointer and the pointer never passes a chain that has not retired. Two lane
+assertions check both in every bench run.
 
-If the lane stays above 26,000 cells after these steps, the release gives the
-best figure and what holds the rest. The die outlines are derived again from
-the new counts at 52% starting utilization, as in the section Strip size:
-the lane, and the top as a 5:1 strip around four of the smaller lanes.
+Measured result
+~~~~~~~~~~~~~~~
+
+.. list-table:: Lane at synthesis with the release 1.1 settings (synthesis summary)
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Flip-flops
+     - Cell area (um2, before scan)
+   * - release 1.0.1, no clock gates
+     - 36,523
+     - 6,833
+     - 5,037.4
+   * - release 1.0.1 with step 1
+     - 30,074
+     - 6,833
+     - 4,395.5
+   * - steps 1 and 2
+     - 28,321
+     - 6,774
+     - 4,238.0
+   * - steps 1 to 3
+     - 26,658
+     - 6,299
+     - 3,980.5
+   * - third round of steps 2 and 3, RTL freeze (7b5a5c9)
+     - 26,423
+     - 6,244
+     - 3,958.0
+
+The third round took the stream count from the integral count and formed the
+HRR's words on the way into its queue, which removed the word-stage register.
+The lane ends 423 cells, or 1.6%, above the estimate of 26,000, after three
+attempts of different kinds (clock gates in synthesis, the HRR, the issue and
+sequencer storage), each measured. What holds the rest:
+
+- Storage that the function needs. Of the 6,244 flip-flops, the staging slot
+  holds 701, so that a primitive never waits for its feed, and the
+  coefficient set, the Boys values and the quartet geometry hold 1,408. Behind
+  their clock gates they still cost a flip-flop and mostly an inverter each.
+- The arithmetic: the FMA pipe's 4,086 cells and the accumulator's adder with
+  1,143, whose results must stay those of the model bit for bit.
+- Test logic: the eight bank wrappers' capture logic (1,232 cells) and the
+  BIST engine (791).
+- Smaller structures that were measured and dropped because they broke
+  locked bounds: four issue slots in place of five (586 cells) and an HRR
+  queue of four (751 cells) take (dd|dd) quartets over their cycle bounds.
+- Narrower gate groups (8 to 24 bits, 263 to 692 gates) and area-driven
+  mapping gave 26,750 to 27,529 cells on the same RTL, no better than 32-bit
+  groups. Synthesis itself moves untouched units by 100 to 170 cells from one
+  build to the next.
+
+The die outlines were derived again from these counts at 52% starting
+utilization, as in the section Strip size, and are given in the section
+Outline at RTL freeze.
 
 Floorplan
 ---------
@@ -937,20 +994,30 @@ AHB or the TAP could show done with random fail bits for a run that never
 took place, and a tester that polls done before its first START would log a
 false memory failure. They now clear on a ``clk`` reset (design review,
 finding L1). The change is in the top only; the lane's RTL and layout are
-unchanged, and the top's outline stays as given below.
+unchanged, and the top's outline stayed as given below for release 1.0.1.
+
+Release 1.1 froze the RTL again at commit 7b5a5c9, after the area steps of
+the section Lane area in release 1.1. The lane's 26,423 cells with scan and
+its eight banks give a core of 122.90 x 113.13 um at 52% and a die of
+125.06 x 115.29 um. The strip plan then asks for a 674.95 um strip at 5:1.
+The top's own regions, each sized at 52% from its placed cells, need only
+659.02 um, and widening the west end to 675 um would leave the top's own
+logic at 39%, below the floorplan check's 40%. The top's outline is therefore
+the width that its regions need, 659.02 x 135.29 um (aspect 4.87, own logic at
+45.7%), with 10 um channels as before.
 
 .. list-table:: Die outline
    :header-rows: 1
 
    * - Level
-     - Width x height
-     - die_area_um2
+     - Release 1.0.1
+     - Release 1.1
    * - ``eri_lane``
-     - 135.22 x 122.85 um
-     - 16,611
+     - 135.22 x 122.85 um, 16,611 um2
+     - 125.06 x 115.29 um, 14,419 um2
    * - ``eri_top``
-     - 698.98 x 142.85 um
-     - 99,849
+     - 698.98 x 142.85 um, 99,849 um2
+     - 659.02 x 135.29 um, 89,158 um2
 
 Hub columns
 ~~~~~~~~~~~
