@@ -604,7 +604,7 @@ bump-sources-check: $(TOP)/pdn.done
 		|| { echo "bump sources: FAIL: $(BUMP_FILE) is not that of the current floorplan and grid (make bump-sources)"; exit 1; }
 	@echo "bump sources: $(BUMP_FILE) matches the current floorplan and grid"
 
-# A landing that reaches the other net's band, a missing floorplan and a stale file must each fail.
+# A landing wider than half the bump pitch, a missing floorplan and a stale file must each fail.
 bump-sources-selftest: $(TOP)/pdn.done
 	@mkdir -p $(BUMP_CHECK)/selftest
 	@if $(subst --landing $(BUMP_LANDING),--landing 60,$(BUMP_SOURCES)) --out $(BUMP_CHECK)/selftest/wide.toml \

@@ -58,19 +58,19 @@ Power
 -----
 
 The block has one supply, VDD at 0.7 V nominal, and VSS. Its grid ends on M9
-in 15 vertical bands, one on each column of the 50 um bump grid (columns 0 to
-14, counted from the core's west edge at x = 1.08 um). Bands on even columns
-carry VDD and bands on odd columns VSS. Each band is a set of 2 um straps
-about 48 um wide, and the LEF gives its straps as the block's power pins. Put
-the chip's bumps on the bands at the 50 um pitch, two rows over the block's
-height. The two rows stand 50 um apart and are centred on the core's height
-(y = 46.425 um and 96.425 um from the die's south-west corner), so that the
-block carries 16 VDD and 14 VSS bumps. The bump of column 14 lies 2.1 um
-beyond the east edge and lands on the band's last strap alone.
+in vertical straps of both nets, 2 um wide, VDD and VSS alternating every
+3 um over the whole core, and the LEF gives these straps as the block's power
+pins. Put the chip's bumps at the 50 um pitch in two rows over the block's
+height, on columns 0 to 13 counted from the core's west edge at x = 1.08 um.
+The two rows stand 50 um apart and are centred on the core's height
+(y = 42.645 um and 92.645 um from the die's south-west corner for the
+release 1.1 outline). VDD and VSS alternate along each row and each column:
+the bump of column c in row r carries VDD where c + r is even, and VSS where
+it is odd. Every column thus has one bump of each net, and each net's bumps
+stand 50 um apart along the strip.
 
-Each bump lands on a 25 um square centred on its column and row. That is half
-the bump pitch, which leaves 25 um between neighbouring landings and keeps each
-landing inside its own 48 um band, clear of the other net's straps. The
+Each bump lands on a 25 um square centred on its column and row, half the
+bump pitch, and joins the M9 straps of its own net under that square. The
 block's IR analysis feeds each rail at its bumps: every via from M8 to M9 of
 the bump's net under a landing is a feed point. ``make bump-sources`` writes
 these points from the top's floorplan and power grid into the sign-off
@@ -81,10 +81,12 @@ The static IR-drop limit is 3% per rail at 1.25 times the power of a (dd|dd)
 batch with all four lanes busy. At the batch power that is 2.4%, shared as
 1.6% in the top's grid and 0.8% in each lane's. The chip's package and bump
 network are not part of that budget and must be added by the chip team.
-With its rails fed at the bumps, the top's grid on the release 1.0.1 layout
-drops 0.95% on VDD and 1.53% on VSS at the batch power (the sign-off
-command's ir check). Fed over every M9 strap, the same check reads 0.61% and
-1.17%.
+With its rails fed at the bumps, the release 1.1 top drops 1.20% on VDD and
+0.81% on VSS at the batch power (the sign-off command's ir check, run r23),
+both at the FIFO SRAMs. The release 1.0.1 grid, with one net to each 50 um
+band and each net's bumps 100 um apart, dropped 2.05% on VDD at a lane
+centred on a VSS band when the outline of release 1.1 moved the lanes against
+the bump columns.
 
 Clocks
 ------

@@ -91,6 +91,9 @@ def main():
 
     # place the bumps on the columns and rows of the bump plan
     half = args.landing / 2
+    if args.landing > pitch / 2:
+        fail(f"a {args.landing:g} um landing reaches past half the {pitch:g} um bump pitch, "
+             f"into its neighbours' clearance")
     columns = 0
     while core_x1 + columns * pitch - half < core_x2:
         columns += 1
@@ -102,15 +105,11 @@ def main():
     lines = []
     for column in range(columns):
         x = core_x1 + column * pitch
-        net = "VDD" if column % 2 == 0 else "VSS"
         under = [(name, box) for name, layer, box in straps
                  if layer == "M9" and box[2] > x - half and box[0] < x + half]
-        m9 = [box for name, box in under if name == net]
-        for name, box in under:
-            if name != net and any(box[3] > y - half and box[1] < y + half for y in rows):
-                fail(f"the {net} bump at column {column}, x {x:.3f} um would land on a {name} strap "
-                     f"at x {(box[0] + box[2]) / 2:.3f} um")
-        for y in rows:
+        for row, y in enumerate(rows):
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            m9 = [box for name, box in under if name == net]
             points = []
             for box in m9:
                 strap_x = (box[0] + box[2]) / 2

@@ -20,37 +20,22 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # strap may be wider than 0.544 um, so the straps stand close.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.4
 
-# M9 bands on the bump pitch, M8 straps of both nets across them
-# Bumps land on M9 bands on the bump columns at multiples of 50 um from the core's corner, VDD on
-# even ones. Each band is 48 um wide and holds 2 um straps, the widest that M8 and M9 allow, at a
-# 6 um pitch, eight to a band and fewer at the die's ends. M8 straps of VDD and VSS alternate
-# every 3 um, so that no cell or SRAM is more than 3 um of M7 from either net. With M8 in bands on
-# the bump rows as well, the FIFO SRAMs lay up to 25 um of M7 from one net and dropped 2.6%
-# against the top's share of 1.6%.
+# M9 and M8 straps of both nets across the core
+# The chip's bumps alternate VDD and VSS along each column and each row, so every 50 um column
+# carries a bump of each net. M9 straps of both nets alternate every 3 um, 2 um wide, the widest
+# that M8 and M9 allow, and each bump joins the straps of its own net under its landing. With one
+# net to a band, each net's bumps stood 100 um apart, and a lane centred on a band of the other
+# net dropped 2.05% against the top's share of 1.6%, since its current crossed up to 50 um of M8.
+# M8 straps of VDD and VSS alternate every 3 um in the same way, so that no cell or SRAM is more
+# than 3 um of M7 from either net. With M8 in bands on the bump rows as well, the FIFO SRAMs lay
+# up to 25 um of M7 from one net and dropped 2.6%.
 set strap_width 2.0
 set strap_step 3.0
-set band_half 24.0
 set edge_clearance 2.5
-set core [[ord::get_db_block] getCoreArea]
-
-# Ask for each band's straps in one command. pdngen silently drops a strap of a later command
-# that stands within twice the M9 wide-metal spacing (2 um) of a strap already on the layer, so
-# straps offered one by one every 3 um came out every 6 um.
-# An offset is a strap's centre, and a band takes the centres from 24 um west to 22 um east of
-# its column. Straps keep clear of the core's edges, where the pins of the north and south edges
-# turn.
-set last [expr {[ord::dbu_to_microns [$core dx]] - $edge_clearance - $strap_width}]
-for {set column 0} {$column * $bump_pitch - $band_half <= $last} {incr column} {
-    set west [expr {max($column * $bump_pitch - $band_half, $edge_clearance)}]
-    set east [expr {min($column * $bump_pitch + $band_half - $strap_width, $last)}]
-    set first [expr {$edge_clearance + $strap_step * ceil(($west - $edge_clearance) / $strap_step)}]
-    set count [expr {int(($east - $first) / (2 * $strap_step)) + 1}]
-    set net [expr {$column % 2 ? "VSS" : "VDD"}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch [expr {2 * $strap_step}] \
-        -offset $first -number_of_straps $count
+foreach layer {M9 M8} {
+    add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
+        -pitch [expr {2 * $strap_step}] -offset $edge_clearance
 }
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
-    -pitch [expr {2 * $strap_step}] -offset $edge_clearance
 
 # vias; pdngen's default arrays break the cut spacing above M6
 add_pdn_connect -grid core -layers {M1 M2}
