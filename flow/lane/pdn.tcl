@@ -23,7 +23,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # banks: their M4 supply bars meet the M5 straps
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $lane_bank_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid banks -layers {M4 M5}
+# Use one cut per bank via, which keeps its M4 pad 46 nm long instead of 104 nm. The banks have no
+# layout in the GDS, so a two-cut pad on a strap at the pin edge stood alone 36 nm from the end of
+# a pin wire, under the 40 nm that M4.S.2 asks for.
+add_pdn_connect -grid banks -layers {M4 M5} -max_columns 1
 
 pdngen
 
