@@ -156,6 +156,16 @@ handoff-selftest: $(HANDOFF_WORK)/readback.done
 	@grep -q '^FAIL openroad read the abstracts' $(HANDOFF_SELFTEST)/truncated.txt \
 		|| { echo "selftest: the truncated abstract failed the read-back, but not on reading"; exit 1; }
 	@echo "selftest: truncated abstract caught: $$(grep -m1 '^FAIL' $(HANDOFF_SELFTEST)/truncated.txt | cut -c1-140)"
+	@$(call handoff_copy,unfed)
+	@rm $(HANDOFF_SELFTEST)/unfed/eri_top.lef
+	@awk '/^  PIN /{pin=$$2} pin=="VSS" && /RECT/ && ($$2+$$4)/2 > 138 && ($$2+$$4)/2 < 164 {next} {print}' \
+		$(HANDOFF)/eri_top.lef > $(HANDOFF_SELFTEST)/unfed/eri_top.lef
+	@if $(HANDOFF_READBACK) --dir $(HANDOFF_SELFTEST)/unfed --work $(HANDOFF_SELFTEST)/unfed_work --only lef \
+		--report $(HANDOFF_SELFTEST)/unfed.txt > $(HANDOFF_SELFTEST)/unfed.log 2>&1; then \
+		echo "selftest: a bump column without VSS straps was NOT caught"; exit 1; fi
+	@grep -q '^FAIL eri_top.lef: M9 supply straps miss' $(HANDOFF_SELFTEST)/unfed.txt \
+		|| { echo "selftest: the abstract failed the read-back, but not on the bump column"; exit 1; }
+	@echo "selftest: bump column without VSS straps caught: $$(grep -m1 '^FAIL' $(HANDOFF_SELFTEST)/unfed.txt | cut -c1-140)"
 	@$(call handoff_copy,untested)
 	@rm -f $(HANDOFF_SELFTEST)/untested/chip_test.txt
 	@if python3 scripts/handoff_manifest.py --dir $(HANDOFF_SELFTEST)/untested --stage $(HANDOFF_STAGE) \

@@ -327,39 +327,27 @@ if not failures and "lef" in parts:
             fail(f"{name}.lef: pin layers {unblocked} have no obstruction over the outline")
         note(f"{name}.lef: obstructions over the whole outline on {blocked}")
 
-        # the top's M9 bands on the bump pitch, VDD on even bump columns
+        # the top's M9 straps of both nets under every bump column's landing
         if level == "top":
             pitch = settings_value(args.settings, "bump_pitch")
             origin = layout["core_x"]
-            bands = []
-            for net in ("VDD", "VSS"):
-                centres = sorted((shape[1] + shape[3]) / 2 for shape in supply.get(net, {}).get("shapes", [])
-                                 if shape[0] == "M9")
-                for centre in centres:
-                    if bands and bands[-1][0] == net and centre - bands[-1][2] < pitch / 2:
-                        bands[-1][2] = centre
-                    else:
-                        bands.append([net, centre, centre])
+            half = pitch / 4
+            centres = {net: sorted((shape[1] + shape[3]) / 2 for shape in supply.get(net, {}).get("shapes", [])
+                                   if shape[0] == "M9") for net in ("VDD", "VSS")}
+            columns = [column for column in range(int((width - origin) // pitch) + 1)
+                       if origin + column * pitch <= width - origin]
             faults = []
-            columns = []
-            for net, first, last in sorted(bands, key=lambda band: band[1]):
-                column = round(((first + last) / 2 - origin) / pitch)
-                centre = origin + column * pitch
-                if first < centre - pitch / 2 or last > centre + pitch / 2:
-                    faults.append(f"{net} band {first:.2f} to {last:.2f} um leaves bump column {column}")
-                if (net == "VDD") != (column % 2 == 0):
-                    faults.append(f"{net} band on bump column {column}")
-                columns.append(column)
-            inner = [column for column in range(1, int((width - origin) // pitch) + 1)
-                     if origin + column * pitch + pitch / 2 <= width]
-            absent = [column for column in inner if column not in columns]
-            if absent:
-                faults.append(f"bump columns {absent} have no M9 band")
-            if faults or len(set(columns)) != len(columns):
-                fail(f"{name}.lef: M9 supply bands off the {pitch:g} um bump pitch: " + "; ".join(faults[:4]))
+            for column in columns:
+                x = origin + column * pitch
+                for net in ("VDD", "VSS"):
+                    if not any(abs(centre - x) <= half for centre in centres[net]):
+                        faults.append(f"no {net} strap under the landing of bump column {column} (x {x:.2f} um)")
+            if faults:
+                fail(f"{name}.lef: M9 supply straps miss the {pitch:g} um bump plan: " + "; ".join(faults[:4]))
             else:
-                note(f"{name}.lef: {len(bands)} M9 supply bands, one on each bump column {min(columns)} to "
-                     f"{max(columns)} at {pitch:g} um from the core's edge at x = {origin} um, VDD on even columns")
+                note(f"{name}.lef: {len(centres['VDD'])} VDD and {len(centres['VSS'])} VSS M9 straps, both nets "
+                     f"under every bump column's landing, columns 0 to {max(columns)} at {pitch:g} um from the "
+                     f"core's edge at x = {origin} um")
 
     # lane abstract against the one that the top was laid out with
     used = Path(args.build) / "lane" / "abstract" / "eri_lane.lef"
