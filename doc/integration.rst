@@ -81,12 +81,12 @@ The static IR-drop limit is 3% per rail at 1.25 times the power of a (dd|dd)
 batch with all four lanes busy. At the batch power that is 2.4%, shared as
 1.6% in the top's grid and 0.8% in each lane's. The chip's package and bump
 network are not part of that budget and must be added by the chip team.
-With its rails fed at the bumps, the release 1.1 top drops 1.20% on VDD and
-0.81% on VSS at the batch power (the sign-off command's ir check, run r23),
-both at the FIFO SRAMs. The release 1.0.1 grid, with one net to each 50 um
-band and each net's bumps 100 um apart, dropped 2.05% on VDD at a lane
-centred on a VSS band when the outline of release 1.1 moved the lanes against
-the bump columns.
+With its rails fed at the bumps, the release 1.1 top drops 1.38% on VDD and
+1.53% on VSS at the batch power, both at lane 0 (the sign-off command's ir
+check, run r24). The release 1.0.1 grid, with one net to each 50 um band and
+each net's bumps 100 um apart, dropped 2.05% on VDD at a lane centred on a
+VSS band when the outline of release 1.1 moved the lanes against the bump
+columns.
 
 Clocks
 ------

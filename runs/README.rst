@@ -283,6 +283,16 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - top M4.S.2 4 (inside lanes), fixed in 9505d75
      - lane 26,423 cells, 125.06 x 115.29 um; top 659.02 x 135.29 um; top IR 2.05% before the grid change
+   * - r24
+     - 06f390f
+     - lane, top
+     - release checkout: make signoff, release-bars, handoff
+     - lane +40.9, top 0.0 at latches, +33.0 into flip-flops
+     - 0
+     - lane +6.4, top +12.5, flat +12.1
+     - 0
+     - 0
+     - lane 26,423 cells, 14,419 um2 die; top 89,158 um2; SIGNOFF OPEN at both levels (lane mutants)
 
 Records:
 
@@ -301,6 +311,7 @@ Records:
 - ``r18_closure.rst``: the closure and release run from a clean checkout, its hand-off, and what changed since r12.
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
 - ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
+- ``r24_release_1_1.rst``: release 1.1 from a clean checkout: SIGNOFF OPEN at both levels on the lane's mutant item, the release bars, the hand-off and its corrected read-back.
 - ``r23_release_1_1_area.rst``: the lane area steps of release 1.1, the first sign-off of the smaller lane and the re-derived top, the two-net M9 grid for the bump feed, the bank vias that broke M4 spacing, and the lane's mutant survivors.
 - ``r22_area_by_unit.rst``: where the standard cell area of release 1.0.1 sits, by unit and by register array, and how much of it is flops, their enable multiplexers and their QN inverters.
 - Run r21 has no record of its own: ``make handoff`` with the netlist comparison, in the checkout of r20, redid only the comparison and the manifest (13 s); its figures are in r20's record.

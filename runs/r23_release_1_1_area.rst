@@ -86,17 +86,20 @@ against the bump columns: lane 2's centre came within 1 um of a VSS column,
 50 um from both VDD columns, and dropped 2.05% on VDD. The grid now runs M9
 straps of both nets every 3 um over the whole core, and the bump map
 alternates VDD and VSS along each row and column, so every column feeds both
-nets (integration notes, section Power). On the same outline the ir check
-then read 1.20% on VDD and 0.81% on VSS, both at the FIFO SRAMs.
+nets (integration notes, section Power). The ir check run alone on the same
+outline read 1.20% on VDD and 0.81% on VSS. In the whole run r24, which
+feeds the check the workload's power from its power check, the top dropped
+1.38% on VDD and 1.53% on VSS, both at lane 0, within the share of 1.6%.
 
 DRC. The deck samples windows, and at the top it drew two that lie inside
-lanes 1 and 3. Run over the whole lane GDS, the deck found ten M4.S.2 markers,
+lanes 1 and 3. Run over the lane GDS in six tiles, the deck found ten M4.S.2 markers,
 all at bank 3's pin edge (rd_out[0], rd_out[16], wd_in[0], wd_in[16] and
 addr_in[0]). The grid's two-cut vias from the banks' M4 supply bars to M5 had
 a 104 nm M4 pad that ended 36 nm from the end of a pin wire, under the rule's
 40 nm. The bank has no layout of its own in the GDS, so the pad stood alone.
 The bank vias now have one cut, whose pad is 46 nm long and 65 nm clear of the
-pins, and the whole lane GDS has no M4.S.2 marker. The lane's timing and the
+pins, and the five tiles whose runs finished have no M4.S.2 marker (the
+sixth holds no bank, and its run was stopped). The lane's timing and the
 grid's connectivity are unchanged.
 
 Mutants. The bench is locked for this release, so no run can be added for a

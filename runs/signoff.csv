@@ -23,16 +23,16 @@ eri_top,bench_fma_utilization_pct,93.16
 eri_top,bench_streams_fma_utilization_pct,89.21
 eri_top,bench_streams_lane_idle_pct,2.49
 eri_top,bench_streams_max_record_wait,11
-eri_top,cell_area_um2,4041.18
+eri_top,cell_area_um2,4139.83
 eri_top,core_area_um2,87434.1
 eri_top,die_area_um2,89158.3
 eri_top,excepted_endpoints,406
 eri_top,exceptions,14
-eri_top,hold_slack_ns,0.011807
+eri_top,hold_slack_ns,0.012509
 eri_top,max_delays_ns,31.111
 eri_top,period_ns,1.111
-eri_top,power_mw,190.52
+eri_top,power_mw,190.563
 eri_top,setup_slack_ns,0
 eri_top,synth_cells,18077
 eri_top,timed_endpoints,38210
-eri_top,wire_length_um,425405
+eri_top,wire_length_um,423564

@@ -10,7 +10,7 @@ the top (`eri_top`) holds the dispatcher, the Boys unit, the output FIFO, an
 AHB-Lite slave, the memory BIST controller and an IEEE 1149.1 TAP. The design
 has full scan and March C- BIST over all 36 SRAM macros.
 
-![Routed eri_top with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 power bands hatched; run r18, commit bc63dd9](runs/top_routed.png)
+![Routed eri_top of release 1.1 with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 grid of both nets hatched over the whole core; run r24, commit 06f390f](runs/top_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review (`doc/design_review.rst`),
@@ -19,23 +19,82 @@ the chip team (`doc/integration.rst`).
 
 ## Status
 
-Both levels are signed off, and release 1.0.1 (commit 89ebc7f) passes the
-sign-off command's release bars. From one clean checkout of it (run r20),
-`make signoff` rebuilt both levels from the RTL to GDS, gave SIGNOFF PASS for
-`eri_lane` (28 checks passed, the record not applicable while it was being
-written) and for `eri_top` (29), and every own check passed: the floorplan
-check, scan shift through every chain, the four-state power-up check, the
-whole-chip BIST and TAP test, the bank checker, flat timing with the ports
-judged, the endpoint and clock tree figures and the IR-drop split. `make
-release-bars` then gave SIGNOFF PASS in the release mode at both levels (29
-and 30 checks passed), and `make handoff` wrote and read back every view.
+Release 1.1 (commit 06f390f) takes the lane from 36,523 to 26,423 standard
+cells without a change of function, and both levels were laid out again
+around the smaller lane. It is not signed off: from one clean checkout of it
+(run r24), `make signoff` gave SIGNOFF OPEN for `eri_lane`, with 27 checks
+passed and one open item, the mutant check over all modules (25 of 30 caught,
+83.3%, against 85%), and SIGNOFF OPEN for `eri_top`
+(28 checks passed, levels open because the lane is open). The bench is locked for this release, so no run can be added
+for a surviving mutant; the item stands in `tb/pending` with its figure and
+cause. Every own check passed: the floorplan check, scan shift through all 24 and 96 chains, the four-state power-up check, the whole-chip BIST and TAP test (209 checks), the bank checker, flat timing with the ports judged (8 of 8), the endpoint and clock tree figures and the IR-drop split (2.26% of 2.4%). `make release-bars` failed in the release mode, since nothing may be open there (lane: 28 passed, mutants failed; top: 29 passed, levels failed), and
+`make handoff` stopped at its read-back on one fault of its own script, which still expected the release 1.0.1 grid's one-net M9 bands; with the script corrected after the release commit, it wrote 28 files, READBACK PASS, and scan shift and the chip test passed on the hand-off netlists.
 
-The RTL was frozen at commit 25a5517. One change followed: the BIST
-controller's status words now clear on a `clk` reset, so that no run reads
-as done before the first start (design review, finding L1). The die outline
-is held at the RTL-freeze figures, 698.976 x 142.85 um for `eri_top`
-(die_area_um2 99,849) and 135.22 x 122.85 um for `eri_lane` (16,611). The
+Release 1.0.1 (commit 89ebc7f) stays signed off and passes the release bars
+(run r20); its commit is unchanged, and it was not rebuilt alongside release 1.1.
+
+The release 1.1 RTL was frozen at commit 7b5a5c9. The die outlines were
+derived again from its counts: 659.016 x 135.29 um for `eri_top`
+(die_area_um2 89,158) and 125.064 x 115.29 um for `eri_lane` (14,419). The
 derivation is in the plan, section "Outline at RTL freeze".
+
+## Release 1.1
+
+Release 1.1 is commit 06f390f. From one clean checkout of it, with the locked
+limits beside it, run r24 ran these targets one after the other on 15 cores:
+
+| Step | Result |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_RECORD=1` | `eri_lane` SIGNOFF OPEN (27 passed, mutants open), `eri_top` SIGNOFF OPEN (28 checks passed, levels open because the lane is open); every own check passed |
+| `make release-bars` | SIGNOFF FAIL in the release mode: `eri_lane` 28 passed, mutants failed; `eri_top` 29 passed, levels failed (the lane) |
+| `make handoff THREADS=8` | READBACK FAIL on the release commit: its read-back still expected one-net M9 bands. With the read-back corrected (commit after the release), 28 files, READBACK PASS, scan shift and the whole-chip test (209 checks) passed on the hand-off netlists |
+
+The lane before and after, from the sign-off command's figures:
+
+| Figure | Release 1.0.1 (r20) | Release 1.1 (r24) |
+|---|---|---|
+| Standard cells (`synth_cells`) | 36,523 | 26,423 (1.6% over the estimate of 26,000) |
+| Flip-flops | 6,833 | 6,244 |
+| Cell area, routed (`cell_area_um2`) | 5,770.2 um2 | 4,769.2 um2 |
+| Die (`die_area_um2`) | 135.22 x 122.85 um, 16,611 um2 | 125.06 x 115.29 um, 14,419 um2 |
+| Power at the (dd\|dd) batch (`power_mw`, estimate) | 46.1 mW | 40.1 mW |
+| Top die | 698.98 x 142.85 um, 99,849 um2 | 659.02 x 135.29 um, 89,158 um2 |
+
+Changed since release 1.0.1:
+
+- synthesis turns lane register enables of 32 bits or more into clock gates
+  (167 of them), and the scan stage puts each gate's test enable on
+  `scan_en` (`make scan-gate-selftest` shows its check failing): 36,523 to
+  30,074 cells on the 1.0.1 RTL
+- the HRR's in-flight check and its queue's producer check are gone, since
+  every reader issues at least 12 steps behind its producer in every class
+  (bench guide, plan section "HRR in-flight check"); its operand words stay in
+  fixed slots, and the word-stage register is gone
+- the issue slots, pipe stages, retire marks, accumulator queue and results
+  unit carry only what later stages read; the chain queue is gone
+- both outlines were derived again; the top is the width that its own regions
+  need at 52%, 4.87:1
+- the top's IR analysis feeds each rail at the chip's bumps
+  (`make bump-sources`), and the top's grid runs M9 straps of both nets over
+  the whole core with bumps alternating VDD and VSS, so every bump column
+  feeds both nets (integration notes, section Power)
+- the top's power grid script asks for each M9 strap that it builds; the grid
+  builder had dropped straps offered within 2 um of an earlier command's
+- the ECO stage fails when a slew, capacitance, fanout, setup or hold miss is
+  left after its repair, and names the timing scenes that it repairs
+- the lane's bank vias from M4 to M5 have one cut, which cleared an M4
+  spacing fault at bank 3's pins that the routed database did not show
+- `make register-area` counts cells and area by unit and register array (run
+  r22)
+
+The area work is described in the plan, section "Lane area in release 1.1",
+and reviewed in the design review, findings L2 to L8. The lane stays 423 cells
+over the estimate after three measured attempts of different kinds; what
+holds the rest is listed in the plan.
+
+Signed off in release 1.1: nothing in full. Open: the lane's mutant item,
+and at the top the levels check that follows it. The other open items are under "What is
+closed and what is open".
 
 ## Release 1.0.1
 
@@ -102,100 +161,112 @@ SRAM path is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 92.86% (peak 4 FMAs per cycle, FMA_PIPES 1) | r18 bench, bc63dd9; r20, 89ebc7f |
-| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +49.3 ps at SS, hold +10.9 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +61.6 ps into flip-flops, hold +13.3 ps at FF | r18, bc63dd9; r20, 89ebc7f |
-| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r18, bc63dd9; r20, 89ebc7f |
-| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.1 ps at SS and +12.9 ps at FF inside, port setup +103.5 ps and port hold +7.6 ps at FF | r18, bc63dd9; r20, 89ebc7f |
-| Lane size | about 26,000 cells, ceiling 52,000 | 36,523 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (40% over the estimate) | r18, bc63dd9; r20, 89ebc7f |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells` | r18, bc63dd9; r20, 89ebc7f |
-| Starting utilization per partition | 52% | lane 53.4% placed, 54.0% routed; top 46.5% of its own regions routed | r03; r18, bc63dd9; r20, 89ebc7f |
-| Strip outline | 5:1, at most 99,850 um2 (lane 16,612) | 698.976 x 142.85 um (4.89:1, 99,849 um2); lane 135.22 x 122.85 um (16,611 um2) | r18, bc63dd9; r20, 89ebc7f |
-| Channels between partitions | at most 10 um | 9.9 um | r18, bc63dd9; r20, 89ebc7f |
-| SLVT share | at most 25% of cells | lane 3.7%, top 10.9%, chip 5.0% of 202,019 placed standard cells and taps (fill left out) | r18, bc63dd9; r20, 89ebc7f |
-| Scan chains | within 2%, at most 400 flops | lane 24 chains of 284 to 285; top 96 chains of 328 to 329 | r18, bc63dd9; r20, 89ebc7f |
-| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r18, bc63dd9; r20, 89ebc7f |
-| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r18, bc63dd9; r20, 89ebc7f |
-| Power at the (dd\|dd) workload | (for IR analysis) | lane 46.1 mW; top 215.0 mW with its four lanes (estimates: SRAM power from the plan's table) | r18, bc63dd9; r20, 89ebc7f |
-| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.45%; top 1.20% on VDD, 1.51% on VSS; sum 1.96% at the batch power (2.45% at 1.25 times) | r18, bc63dd9; r20, 89ebc7f |
-| Line and branch coverage | at least 90% | lane 99.12% and 99.05%; top 99.42% and 99.35% | r18, bc63dd9; r20, 89ebc7f |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (18 of 20 in r18's draw); top 29 of 30 (96.7%), 19 of 20 | r18, bc63dd9; r20, 89ebc7f |
-| DRC and LVS | no violation | lane 0 and pass; top 0 and pass | r18, bc63dd9; r20, 89ebc7f |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r24, 06f390f |
+| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +40.9 ps at SS, hold +6.4 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +33.0 ps into flip-flops, hold +12.5 ps at FF | r24, 06f390f |
+| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r24, 06f390f |
+| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.4 ps at SS and +12.1 ps at FF inside, port setup +72.2 ps and port hold +15.8 ps at FF | r24, 06f390f |
+| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1) | r24, 06f390f |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells` | r24, 06f390f |
+| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.1% routed; top 48.8% of its own regions routed | r24, 06f390f |
+| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2) | r24, 06f390f |
+| Channels between partitions | at most 10 um | 9.7 um | r24, 06f390f |
+| SLVT share | at most 25% of cells | lane 3.8%, top 11.5%, chip 5.5% of 167,180 placed standard cells and taps (fill left out) | r24, 06f390f |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 303 to 304 | r24, 06f390f |
+| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r24, 06f390f |
+| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r24, 06f390f |
+| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.1 mW; top 190.6 mW with its four lanes (estimates: SRAM power from the plan's table) | r24, 06f390f |
+| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.73%; top 1.38% on VDD, 1.53% on VSS, fed at the chip's bumps; sum 2.26% at the batch power (2.83% at 1.25 times) | r24, 06f390f |
+| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.46% | r24, 06f390f |
+| Mutants | 85% of 30, 70% of 20 in control | lane 25 of 30 (83.3%, open), 18 of 20; top 29 of 30 (96.7%), 18 of 20 | r24, 06f390f |
+| DRC and LVS | no violation | lane 0 and pass; top 0 and pass (the deck on sampled windows) | r24, 06f390f |
 
 Cell counts come from four counters, which differ by what they include, so
 compare a figure only with one from the same counter. The figures below are
-from run r18 and agree with runs r19 and r20.
+from run r24.
 
 | Counter | What it counts | `eri_lane` | `eri_top` |
 |---|---|---|---|
-| Sign-off command, `synth_cells` | standard cells in the synthesized netlist | 36,523 | 18,077 |
-| Synthesis log, `cells` | every instance of the synthesized netlist, SRAMs and lanes included | 36,531 | 18,085 |
-| Synthesis step, summary line | standard cells of each module counted once, however often it is placed | 36,523 | 18,019 |
-| Routed database (ECO stage) | placed standard cells with clock tree and repair buffers; taps; SRAMs and lanes; fill and decap cells | 38,208; 2,957; 8; 223,820 | 30,519; 6,840; 8; 641,212 |
+| Sign-off command, `synth_cells` | standard cells in the synthesized netlist | 26,423 | 18,077 |
+| Synthesis log, `cells` | every instance of the synthesized netlist, SRAMs and lanes included | 26,431 | 18,085 |
+| Synthesis step, summary line | standard cells of each module counted once, however often it is placed | 26,423 | 18,019 |
+| Routed database (ECO stage) | placed standard cells with clock tree and repair buffers; taps; SRAMs and lanes; fill and decap cells | 29,831; 2,682; 8; 186,440 | 30,675; 6,453; 8; 587,531 |
 
-The ECO stage's report gives the first three kinds together (lane 41,173),
+The ECO stage's report gives the first three kinds together (lane 32,521),
 and the chip's SLVT share counts standard cells and taps of the top and of
-four lanes (202,019).
+four lanes (167,180).
 
-Worst setup slack at SS by endpoint kind, in ps (`make timing-figures`;
-func, capture and bist read alike; shift runs at 10 ns):
+Worst setup slack at SS by endpoint kind, in ps (`make timing-figures`, run
+r24; func, capture and bist read alike; shift runs at 10 ns):
 
-| Level | Flip-flops | Latches | SRAM pins (estimate) | Lane pins | Output ports |
-|---|---|---|---|---|---|
-| `eri_lane`, func | +49.3 | none | +133.7 | | +250.6 |
-| `eri_lane`, shift | +8,671.6 | none | +8,756.0 | | +8,873.0 |
-| `eri_top`, func | +61.6 | 0.0, 37 of 192 `clk` latches borrowing up to 191.0 ps of 536.1 ps | +160.8 | +188.4 | +215.0 |
-| `eri_top`, shift | +3,926.1 | 0.0, one `tck` latch borrowing 394.1 ps of 4,975.7 ps | +8,783.2 | +4,372.1 | +514.0 |
+| Level | Flip-flops | Latches | SRAM pins (estimate) | Lane pins | Clock gate enables | Output ports |
+|---|---|---|---|---|---|---|
+| `eri_lane`, func | +40.9 | none | +124.9 | | +170.2 | +274.6 |
+| `eri_lane`, shift | +8,663.3 | none | +8,747.2 | | +8,792.5 | +8,897.0 |
+| `eri_top`, func | +33.0 | 0.0, 27 of 192 `clk` latches borrowing up to 96.5 ps of 536.7 ps | +115.0 | +181.7 | +234.8 | +204.0 |
+| `eri_top`, shift | +3,911.1 | 0.0, one `tck` latch borrowing 424.6 ps of 4,967.2 ps | +8,737.3 | +4,364.1 | +8,857.1 | +504.3 |
 
 Clock trees in the functional mode, insertion delay from the clock pin and
-skew in ps (`make clock-figures`):
+skew in ps (`make clock-figures`, run r24):
 
 | Sinks | SS min to max | SS skew | FF min to max | FF skew |
 |---|---|---|---|---|
-| `eri_lane` alone, `clk` | 186.9 to 196.2 | 9.3 | 112.3 to 122.4 | 10.0 |
-| `eri_top`, `clk` at its own registers | 332.8 to 376.8 | 44.1 | 195.2 to 237.3 | 42.1 |
-| `eri_top`, `clk` at the four lane pins | 162.5 to 178.3 | 15.7 | 96.9 to 118.1 | 21.2 |
-| `eri_top`, `tck` | 75.9 to 79.7 | 3.8 | 42.9 to 45.0 | 2.1 |
-| flat, every register of the top and its lanes | 332.8 to 376.8 | 44.1 | 195.2 to 237.9 | 42.7 |
+| `eri_lane` alone, `clk` | 192.6 to 207.7 | 15.1 | 116.5 to 127.4 | 10.9 |
+| `eri_top`, `clk` at its own registers | 376.1 to 436.2 | 60.0 | 231.1 to 270.7 | 39.6 |
+| `eri_top`, `clk` at the four lane pins | 199.0 to 213.6 | 14.7 | 121.6 to 135.2 | 13.6 |
+| `eri_top`, `tck` | 80.0 to 82.1 | 2.1 | 44.5 to 47.7 | 3.3 |
+| flat, every register of the top and its lanes | 376.1 to 436.2 | 60.0 | 231.1 to 270.7 | 39.6 |
 
 ## What is closed and what is open
 
-Closed: both levels are routed with no router marker, pass the ECO stage
-unchanged and are streamed to GDS; both pass every sign-off check. Flat
-timing across the top and its lanes with the ports judged, scan shift
-through every chain, the four-state power-up check and the whole-chip BIST
-and TAP test on the routed netlists, the bank checker, the floorplan and
-chain check, the SLVT share and the IR-drop split pass, and each of these
-checks fails on a broken input (`make flat-timing-selftest`,
-`scan-shift-selftest`, `x-check-selftest`, `chip-test-selftest`,
-`bank-check-selftest`, `check-floorplan-selftest`, `ir-split-selftest`,
-`timing-figures-selftest`, `clock-figures-selftest`, `handoff-selftest`,
-`handoff-manifest-selftest`, `handoff-compare-selftest`,
-`eco-repair-demo-selftest`, `scan-gate-selftest`).
-`make handoff` writes every hand-off view and reads it back.
+Closed in release 1.1 (run r24): both levels are routed with no router
+marker, pass the ECO stage unchanged and are streamed to GDS. The lane passes
+every sign-off check but the mutant check over all modules, and the top every
+check but levels, which stays open while the lane is open. Flat timing across
+the top and its lanes with the ports judged, scan shift through every chain,
+the four-state power-up check and the whole-chip BIST and TAP test on the
+routed netlists, the bank checker, the floorplan and chain check, the SLVT
+share and the IR-drop split pass, and each of these checks fails on a broken
+input (`make flat-timing-selftest`, `scan-shift-selftest`,
+`x-check-selftest`, `chip-test-selftest`, `bank-check-selftest`,
+`check-floorplan-selftest`, `ir-split-selftest`, `timing-figures-selftest`,
+`clock-figures-selftest`, `handoff-selftest`, `handoff-manifest-selftest`,
+`handoff-compare-selftest`, `eco-repair-demo-selftest`,
+`scan-gate-selftest`, `bump-sources-selftest`, `register-area-selftest`).
 
 Open:
 
-- the top's IR drop on VSS is 1.53% against its share of 1.6%, a small
-  margin, now that the IR analysis feeds each rail at the chip's bumps
-  (VDD 0.95%, sign-off ir check on the release 1.0.1 layout); the chip's
-  package and bump network come on top (see the integration notes)
+- the lane's mutant check over all modules: the locked bench catches 25 of
+  30 (83.3%, bar 85%); the survivors are the bank wrapper's observe XOR and
+  BIST chip enable, which only the bank checker catches because the sign-off
+  command's bench refuses its bind, a tuple compare bit that is equivalent by
+  reasoning, the accumulator's empty test with its count term forced true,
+  which ends a quartet's drain 6 to 7 cycles early and which no locked run
+  reaches, and a stale slot taken as valid in the hazard compare, which can
+  only hold a step back; in the control draw, the retire pointer's top bit
+  and an HRR operand-state condition cost no cycle (`tb/README.rst`, section
+  "Known misses"; `tb/pending`)
+- at the top, the HRR read-channel net (costs no cycle), a ket base bit
+  (equivalent) and the block walker's pending-base condition survive, within
+  the bar
+- the top's IR drop on VSS is 1.53% against its share of 1.6%, fed at the
+  chip's bumps; the chip's package and bump network come on top (see the
+  integration notes)
+- the lane is 26,423 standard cells, 1.6% over the plan's estimate of 26,000;
+  the plan's section "Lane area in release 1.1" lists what holds the rest
 - the FIFO SRAMs' pin columns are the router's hardest spot at every
-  position tried; the router clears them, but no placement or pin access
-  setting keeps it from trying vias on pins that only M4 can reach (run r13)
-- the lane is 36,523 standard cells synthesized, 40% over the plan's estimate of 26,000 and
-  under the ceiling of 52,000; its control logic holds the excess
+  position tried (run r13)
 - with FMA_PIPES of 2, the lane reaches only 62.5% of its doubled peak, and
   the bench's quartet cycle bounds hold for FMA_PIPES of 1 only
-- surviving mutants: at the top, an HRR read-channel net that costs no
-  cycle in any quartet and a ket base bit that is equivalent; at the lane,
-  the bank wrapper's observe XOR and BIST chip enable, which only the bank
-  checker catches because the sign-off command's bench refuses its bind, a
-  tuple compare bit and an HRR operand-state condition that are equivalent
-  by reasoning, and the HRR in-flight check, which can never act because
-  every reader issues at least 12 steps behind its producer (`tb/README.rst`,
-  section "Known misses")
+- the HRR has no read-after-write guard of its own: it rests on every reader
+  issuing at least 12 steps behind its producer, which the plan's condition
+  d_min >= HQ + 5 + w states and the lane's assertion checks in every run
 - the SRAM timing rests on typical-only models, so no SRAM path is signed
   off at SS or FF in earnest, and the SRAMs' GDS cells are empty
+- the design rule deck runs on a sample of windows (lane 36 of 156, top 185
+  of 924 in run r24); the M4 fault fixed in this release was found by a
+  sampled window of the top, and the lane GDS was then checked for that rule
+  alone in six tiles, of which five finished with no marker (the sixth holds
+  no bank, and its run was stopped)
 
 ## Running it
 
@@ -211,7 +282,7 @@ stage, runs the sign-off command on the lane and then on the top, and then
 the project's own checks on the routed layouts: the floorplan check, the
 scan shift simulation, the four-state power-up check, the whole-chip BIST
 and TAP test, the bank checker, flat timing, the endpoint and clock tree
-figures and the IR-drop split. It took 99 minutes on 15 cores in run r18.
+figures and the IR-drop split. It took 41 minutes on 15 cores in run r24.
 `make handoff` then writes the hand-off views and runs the scan shift and
 the whole-chip test again on the hand-off netlists, which are not the
 sign-off command's files. Each result names its netlists by sha256, and the
