@@ -219,8 +219,15 @@ def fma_edge(rng):
     return in_order(quartets)
 
 
+def acc_drain(rng):
+    # A lane keeps its ring and chain counters from one quartet to the next. This mix of primitive
+    # counts, sent to lane 0 one quartet at a time, brings the sixth quartet's last walk to a schedule
+    # in which the lane must wait for the accumulator's last add before it streams.
+    return in_order([contracted(rng, (1, 0, 2, 0), k) for k in (1, 2, 3, 4, 1, 2, 3, 4)])
+
+
 SCENARIOS = {"workload": workload, "classes": classes, "inorder": inorder, "boys_edge": boys_edge,
-             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge}
+             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge, "acc_drain": acc_drain}
 
 
 # Files
