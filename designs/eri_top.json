@@ -88,9 +88,9 @@
       "tests/cases/fma_edge.rec",
       "tests/cases/fma_edge.exp",
       "tests/cases/fma_edge.txt",
-    "tests/cases/acc_drain.rec",
-    "tests/cases/acc_drain.exp",
-    "tests/cases/acc_drain.txt",
+      "tests/cases/acc_drain.rec",
+      "tests/cases/acc_drain.exp",
+      "tests/cases/acc_drain.txt",
       "tests/cases/quartet_cycles.txt"
     ],
     "seconds": 40,
@@ -106,9 +106,8 @@
       "+test=bist_ahb +fault=u_boys.g_grid[1].u_sram.u_macro,255,127 +fault_macros=33",
       "+test=bist_tap +fault=u_lane2.g_bank[5].u_bank.u_macro,60,7:u_boys.g_grid[0].u_sram.u_macro,3,40 +fault_macros=21:32",
       "+test=bist_powerup +verilator+rand+reset+2",
-      "+test=streams",
-      "+test=capture",
-    "+test=acc_drain"
+      "+test=streams +then=acc_drain",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",
