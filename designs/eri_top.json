@@ -88,7 +88,11 @@
       "tests/cases/fma_edge.rec",
       "tests/cases/fma_edge.exp",
       "tests/cases/fma_edge.txt",
-      "tests/cases/quartet_cycles.txt"
+      "tests/cases/quartet_cycles.txt",
+      "tests/cases/lane_cycles.rec",
+      "tests/cases/lane_cycles.exp",
+      "tests/cases/lane_cycles.txt",
+      "tests/cases/lane_cycles_counts.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -104,7 +108,8 @@
       "+test=bist_tap +fault=u_lane2.g_bank[5].u_bank.u_macro,60,7:u_boys.g_grid[0].u_sram.u_macro,3,40 +fault_macros=21:32",
       "+test=bist_powerup +verilator+rand+reset+2",
       "+test=streams",
-      "+test=capture"
+      "+test=capture",
+      "+test=lane_cycles"
     ]
   },
   "spec": "doc/interface.rst",

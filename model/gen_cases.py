@@ -219,8 +219,14 @@ def fma_edge(rng):
     return in_order(quartets)
 
 
+def lane_cycles(rng):
+    # Quartets that the testbench sends one at a time to lane 0 and holds to their measured cycles
+    plan = [((2, 1, 1, 1), 1), ((2, 2, 1, 1), 1)]
+    return in_order([contracted(rng, cls, k) for cls, k in plan])
+
+
 SCENARIOS = {"workload": workload, "classes": classes, "inorder": inorder, "boys_edge": boys_edge,
-             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge}
+             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge, "lane_cycles": lane_cycles}
 
 
 # Files
