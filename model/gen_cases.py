@@ -221,7 +221,7 @@ def fma_edge(rng):
 
 def lane_cycles(rng):
     # Quartets that the testbench sends one at a time to lane 0 and holds to their measured cycles
-    plan = [((2, 1, 1, 1), 1), ((2, 2, 1, 1), 1)]
+    plan = [((2, 1, 1, 1), 1), ((2, 2, 1, 1), 1), ((1, 1, 2, 1), 1)]
     return in_order([contracted(rng, cls, k) for cls, k in plan])
 
 

@@ -12,6 +12,7 @@ import eri_model
 MEASURED = [
     ("(dp|pp)", 1, 1430),
     ("(dd|pp)", 1, 2985),
+    ("(pp|dp)", 1, 1785),
 ]
 
 FILE_NAME = "lane_cycles_counts.txt"
