@@ -96,8 +96,7 @@
       "+test=bist_tap +fault=u_lane2.g_bank[5].u_bank.u_macro,60,7:u_boys.g_grid[0].u_sram.u_macro,3,40 +fault_macros=21:32",
       "+test=bist_powerup +verilator+rand+reset+2",
       "+test=streams",
-      "+test=capture",
-      "+test=lane_cycles"
+      "+test=capture"
     ],
     "instance": "dut.u_lane0"
   },

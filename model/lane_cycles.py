@@ -8,11 +8,12 @@ import sys
 import eri_model
 
 # Cycles of each quartet of the lane_cycles scenario sent alone to lane 0 with the other lanes idle,
-# from the testbench's lane_cycles run with +quartet_log (class, primitives, cycles)
+# from the end of the testbench's boys_edge run with +quartet_log (class, primitives, cycles). The
+# quartets that run before them move these figures by a few cycles.
 MEASURED = [
-    ("(dp|pp)", 1, 1430),
-    ("(dd|pp)", 1, 2985),
-    ("(pp|dp)", 1, 1785),
+    ("(dp|pp)", 1, 1425),
+    ("(dd|pp)", 1, 2977),
+    ("(pp|dp)", 1, 1781),
 ]
 
 FILE_NAME = "lane_cycles_counts.txt"
