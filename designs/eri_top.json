@@ -91,6 +91,10 @@
       "tests/cases/acc_drain.rec",
       "tests/cases/acc_drain.exp",
       "tests/cases/acc_drain.txt",
+      "tests/cases/lane_cycles.rec",
+      "tests/cases/lane_cycles.exp",
+      "tests/cases/lane_cycles.txt",
+      "tests/cases/lane_cycles_counts.txt",
       "tests/cases/quartet_cycles.txt"
     ],
     "seconds": 40,

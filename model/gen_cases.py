@@ -226,8 +226,15 @@ def acc_drain(rng):
     return in_order([contracted(rng, (1, 0, 2, 0), k) for k in (1, 2, 3, 4, 1, 2, 3, 4)])
 
 
+def lane_cycles(rng):
+    # Quartets that the testbench sends one at a time to lane 0 and holds to their measured cycles
+    plan = [((2, 1, 1, 1), 1), ((2, 2, 1, 1), 1), ((1, 1, 2, 1), 1)]
+    return in_order([contracted(rng, cls, k) for cls, k in plan])
+
+
 SCENARIOS = {"workload": workload, "classes": classes, "inorder": inorder, "boys_edge": boys_edge,
-             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge, "acc_drain": acc_drain}
+             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge, "acc_drain": acc_drain,
+             "lane_cycles": lane_cycles}
 
 
 # Files
