@@ -219,8 +219,17 @@ def fma_edge(rng):
     return in_order(quartets)
 
 
+def capture_drain(rng):
+    # Seed a generator of its own, so that the vectors do not depend on the scenario's place in the list.
+    # An (ss|ss) quartet parks in the output FIFO, then a (ds|ds) quartet streams all of its 36 integrals
+    # from the lane's sum words, which fill five bank addresses.
+    own = random.Random(7301)
+    return in_order([contracted(own, (0, 0, 0, 0), 1), contracted(own, (2, 0, 2, 0), 1)])
+
+
 SCENARIOS = {"workload": workload, "classes": classes, "inorder": inorder, "boys_edge": boys_edge,
-             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge}
+             "small": small, "streams": streams, "fill": fill, "fma_edge": fma_edge,
+             "capture_drain": capture_drain}
 
 
 # Files
