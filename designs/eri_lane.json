@@ -76,6 +76,9 @@
       "tests/cases/fma_edge.rec",
       "tests/cases/fma_edge.exp",
       "tests/cases/fma_edge.txt",
+      "tests/cases/capture_drain.rec",
+      "tests/cases/capture_drain.exp",
+      "tests/cases/capture_drain.txt",
       "tests/cases/quartet_cycles.txt"
     ],
     "seconds": 40,
