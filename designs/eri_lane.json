@@ -83,6 +83,9 @@
       "tests/cases/lane_cycles.exp",
       "tests/cases/lane_cycles.txt",
       "tests/cases/lane_cycles_counts.txt",
+      "tests/cases/capture_drain.rec",
+      "tests/cases/capture_drain.exp",
+      "tests/cases/capture_drain.txt",
       "tests/cases/quartet_cycles.txt"
     ],
     "seconds": 40,
@@ -94,12 +97,12 @@
       "+test=reset_clk +seed=5",
       "+test=reset_jtag",
       "+test=ahb +seed=7",
-      "+test=boys_edge",
+      "+test=boys_edge +then=lane_cycles",
       "+test=bist_ahb +fault=u_boys.g_grid[1].u_sram.u_macro,255,127 +fault_macros=33",
       "+test=bist_tap +fault=u_lane2.g_bank[5].u_bank.u_macro,60,7:u_boys.g_grid[0].u_sram.u_macro,3,40 +fault_macros=21:32",
       "+test=bist_powerup +verilator+rand+reset+2",
       "+test=streams +then=acc_drain",
-      "+test=capture"
+      "+test=capture +then=capture_drain"
     ],
     "instance": "dut.u_lane0"
   },

@@ -8,12 +8,12 @@ import sys
 import eri_model
 
 # Cycles of each quartet of the lane_cycles scenario sent alone to lane 0 with the other lanes idle,
-# from the end of the testbench's boys_edge run with +quartet_log (class, primitives, cycles). The
-# quartets that run before them move these figures by a few cycles.
+# measured in the testbench's lane_cycles phase, which starts from a reset (class, primitives, cycles).
+# A lane keeps counters from one quartet to the next, so these hold for this order only.
 MEASURED = [
-    ("(dp|pp)", 1, 1425),
-    ("(dd|pp)", 1, 2977),
-    ("(pp|dp)", 1, 1781),
+    ("(dp|pp)", 1, 1430),
+    ("(dd|pp)", 1, 2985),
+    ("(pp|dp)", 1, 1785),
 ]
 
 FILE_NAME = "lane_cycles_counts.txt"
