@@ -64,7 +64,7 @@ endef
 
 .PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-abstract \
 	lane-timing lane-equiv top top-synth top-floorplan top-scan top-pdn top-gpl top-dpl top-timing \
-	top-ci lane-ci-selftest check check-floorplan early images picture status clean-lane clean-top ci ci-bench
+	top-ci lane-ci-selftest check check-floorplan early images picture status clean-lane clean-top ci ci-bench vectors-check
 
 all: lane top
 
@@ -463,7 +463,13 @@ ci-bench:
 	signoff run signoff/eri_lane.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI)/lane_bench
 	signoff run signoff/eri_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_bench
 
-ci: ci-bench
+# the committed vectors, cycle bounds and measured counts against their generators
+vectors-check:
+	python3 model/gen_cases.py --check
+	python3 model/quartet_cycles.py --check
+	python3 model/lane_cycles.py --check
+
+ci: vectors-check ci-bench
 	$(MAKE) lane-ci lane-ci-selftest
 	$(MAKE) lane-equiv
 	$(MAKE) check-floorplan check-floorplan-selftest early
