@@ -83,7 +83,16 @@ batch with all four lanes busy. At the batch power that is 2.4%, shared as
 network are not part of that budget and must be added by the chip team.
 With its rails fed at the bumps, the release 1.1 top drops 1.38% on VDD and
 1.53% on VSS at the batch power, both at lane 0 (the sign-off command's ir
-check, run r24). The release 1.0.1 grid, with one net to each 50 um band and
+check, run r24). That check takes its power from the power check of the same
+run: the top's own cells and SRAMs from the (dd|dd) workload on the routed
+netlist, about 30 mW, and each lane instance at the power of the lane's own
+sign-off run (40.1 mW), 190.6 mW in all. It is an estimate, because the SRAMs'
+power comes from typical-only models. VDD is fed at 260 points and VSS at 232,
+the vias under the bumps' landings. Note that the ir check run alone
+(``--only ir``) with no lane run in the build folder gives each lane instance
+0 W, so it feeds the top's own 30.2 mW only, at the same points, and reads
+1.20% on VDD and 0.81% on VSS. Those figures leave out the lanes' current and
+must not be compared with the limit. The release 1.0.1 grid, with one net to each 50 um band and
 each net's bumps 100 um apart, dropped 2.05% on VDD at a lane centred on a
 VSS band when the outline of release 1.1 moved the lanes against the bump
 columns.

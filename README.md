@@ -31,7 +31,10 @@ cause. Every own check passed: the floorplan check, scan shift through all 24 an
 `make handoff` stopped at its read-back on one fault of its own script, which still expected the release 1.0.1 grid's one-net M9 bands; with the script corrected after the release commit, it wrote 28 files, READBACK PASS, and scan shift and the chip test passed on the hand-off netlists.
 
 Release 1.0.1 (commit 89ebc7f) stays signed off and passes the release bars
-(run r20); its commit is unchanged, and it was not rebuilt alongside release 1.1.
+(run r20) against the limits of its time, whose die area goals were at most
+16,612 um2 for `eri_lane` and 99,850 um2 for `eri_top`. Its outlines (16,611
+and 99,849 um2) exceed today's goals, which follow the release 1.1 outlines,
+so it would not pass them. Its commit is unchanged.
 
 The release 1.1 RTL was frozen at commit 7b5a5c9. The die outlines were
 derived again from its counts: 659.016 x 135.29 um for `eri_top`
@@ -270,8 +273,8 @@ Open:
 
 ## Running it
 
-The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
-command's lock, design, bench and coverage checks at both levels with the
+The test command is `make ci` (what `.ci/run` calls). It compares the
+committed vectors with their generators and runs the sign-off command's lock, design, bench and coverage checks at both levels with the
 top's mutants, the lane's flow through global placement with its checks and
 their self-test, the equivalence proof of the placed lane netlist, the
 sign-off command's early checks at both levels, the floorplan check with its
@@ -311,7 +314,7 @@ equal to the RTL.
 | `make register-area` | cells, flops and area by unit and by register array from the synthesized netlists, with the enable multiplexers and QN inverters of each array, in `build/area/` (`register-area-selftest` for its self-test) |
 | `make bump-sources` | the top's IR feed points at the bumps, written into `signoff/eri_top.bumps.toml` from the floorplan and power grid (`bump-sources-check` compares the committed file, `bump-sources-selftest` for its self-test) |
 | `make picture` | the layout picture above, from the merged GDS |
-| `python3 model/gen_cases.py --check`, `python3 model/quartet_cycles.py --check` | the committed vectors and quartet cycle bounds equal the model's |
+| `make vectors-check` | the committed vectors, quartet cycle bounds and measured `lane_cycles` counts equal what their generators write (`model/gen_cases.py`, `model/quartet_cycles.py`, `model/lane_cycles.py`, each with `--check`) |
 | `python3 model/check_double.py` | the model against double precision |
 | `bash tests/unit/run_fp.sh` and the scripts in `tests/unit/*/` | unit benches of the FP units, lane, hub and control logic |
 
