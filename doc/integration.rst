@@ -83,7 +83,7 @@ batch with all four lanes busy. At the batch power that is 2.4%, shared as
 network are not part of that budget and must be added by the chip team.
 With its rails fed at the bumps, the release 1.1 top drops 1.38% on VDD and
 1.53% on VSS at the batch power, both at lane 0 (the sign-off command's ir
-check, run r24). That check takes its power from the power check of the same
+check, runs r24 and r25 on the same layout). That check takes its power from the power check of the same
 run: the top's own cells and SRAMs from the (dd|dd) workload on the routed
 netlist, about 30 mW, and each lane instance at the power of the lane's own
 sign-off run (40.1 mW), 190.6 mW in all. It is an estimate, because the SRAMs'

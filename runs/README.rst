@@ -293,6 +293,16 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0
      - lane 26,423 cells, 14,419 um2 die; top 89,158 um2; SIGNOFF OPEN at both levels (lane mutants)
+   * - r25
+     - 6a7acb1
+     - lane, top
+     - release checkout: make signoff, release-bars, handoff
+     - lane +40.9, top 0.0 at latches, +33.0 into flip-flops
+     - 0
+     - lane +6.4, top +12.5, flat +12.1
+     - 0
+     - 0
+     - layouts of r24; SIGNOFF PASS at both levels, lane mutants 27 of 30
 
 Records:
 
@@ -311,6 +321,7 @@ Records:
 - ``r18_closure.rst``: the closure and release run from a clean checkout, its hand-off, and what changed since r12.
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
 - ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
+- ``r25_release_1_1_1.rst``: release 1.1.1 from a clean checkout: SIGNOFF PASS at both levels with the new bench phases, the release bars, the hand-off, the layouts checked against release 1.1, and the top's IR figure explained.
 - ``r24_release_1_1.rst``: release 1.1 from a clean checkout: SIGNOFF OPEN at both levels on the lane's mutant item, the release bars, the hand-off and its corrected read-back.
 - ``r23_release_1_1_area.rst``: the lane area steps of release 1.1, the first sign-off of the smaller lane and the re-derived top, the two-net M9 grid for the bump feed, the bank vias that broke M4 spacing, and the lane's mutant survivors.
 - ``r22_area_by_unit.rst``: where the standard cell area of release 1.0.1 sits, by unit and by register array, and how much of it is flops, their enable multiplexers and their QN inverters.

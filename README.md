@@ -10,7 +10,7 @@ the top (`eri_top`) holds the dispatcher, the Boys unit, the output FIFO, an
 AHB-Lite slave, the memory BIST controller and an IEEE 1149.1 TAP. The design
 has full scan and March C- BIST over all 36 SRAM macros.
 
-![Routed eri_top of release 1.1 with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 grid of both nets hatched over the whole core; run r24, commit 06f390f](runs/top_routed.png)
+![Routed eri_top of release 1.1 with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 grid of both nets hatched over the whole core; release 1.1.1, run r25, commit 6a7acb1](runs/top_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review (`doc/design_review.rst`),
@@ -19,31 +19,112 @@ the chip team (`doc/integration.rst`).
 
 ## Status
 
-Release 1.1 (commit 06f390f) takes the lane from 36,523 to 26,423 standard
-cells without a change of function, and both levels were laid out again
-around the smaller lane. It is not signed off: from one clean checkout of it
-(run r24), `make signoff` gave SIGNOFF OPEN for `eri_lane`, with 27 checks
-passed and one open item, the mutant check over all modules (25 of 30 caught,
-83.3%, against 85%), and SIGNOFF OPEN for `eri_top`
-(28 checks passed, levels open because the lane is open). The bench is locked for this release, so no run can be added
-for a surviving mutant; the item stands in `tb/pending` with its figure and
-cause. Every own check passed: the floorplan check, scan shift through all 24 and 96 chains, the four-state power-up check, the whole-chip BIST and TAP test (209 checks), the bank checker, flat timing with the ports judged (8 of 8), the endpoint and clock tree figures and the IR-drop split (2.26% of 2.4%). `make release-bars` failed in the release mode, since nothing may be open there (lane: 28 passed, mutants failed; top: 29 passed, levels failed), and
-`make handoff` stopped at its read-back on one fault of its own script, which still expected the release 1.0.1 grid's one-net M9 bands; with the script corrected after the release commit, it wrote 28 files, READBACK PASS, and scan shift and the chip test passed on the hand-off netlists.
+Release 1.1.1 (commit 6a7acb1) is signed off. From one clean checkout of it
+(run r25), `make signoff` gave SIGNOFF PASS for `eri_lane` (28 checks passed)
+and for `eri_top` (29 checks passed), and every own check passed: the
+floorplan check, scan shift through all 24 and 96 chains, the four-state
+power-up check, the whole-chip BIST and TAP test (209 checks), the bank
+checker, flat timing with the ports judged (8 of 8), the endpoint and clock
+tree figures and the IR-drop split (2.26% of 2.4%). `make release-bars` gave
+SIGNOFF PASS in the release mode, with nothing open (`eri_lane` 29 checks
+passed, `eri_top` 30), and `make handoff` wrote 28 files, READBACK PASS, with
+scan shift and the whole-chip test passing on the hand-off netlists and those
+netlists equal cell by cell to the sign-off command's.
+
+Release 1.1.1 keeps the RTL, flow and layouts of release 1.1. It adds bench
+scenarios for the lane's surviving mutants, and the lane's mutant check over
+all modules now catches 27 of 30 (90%, bar 85%), against 25 of 30 in
+release 1.1. The routed DEFs of both levels are byte for byte those of a
+rebuild of the release 1.1 commit, and every figure of run r24's record
+equals run r25's (see Release 1.1.1).
+
+Release 1.1 (commit 06f390f, run r24) is not signed off: its lane missed the
+mutant bar, and its `make handoff` stopped at a fault of its own read-back
+script, which release 1.1.1 carries fixed.
 
 Release 1.0.1 (commit 89ebc7f) stays signed off and passes the release bars
 (run r20) against the limits of its time, whose die area goals were at most
 16,612 um2 for `eri_lane` and 99,850 um2 for `eri_top`. Its outlines (16,611
 and 99,849 um2) exceed today's goals, which follow the release 1.1 outlines,
-so it would not pass them. Its commit is unchanged.
+so it would not pass them. Its commit is unchanged, and both levels were
+built again from it to GDS in this release's work (`make lane-gds top-gds`).
 
 The release 1.1 RTL was frozen at commit 7b5a5c9. The die outlines were
 derived again from its counts: 659.016 x 135.29 um for `eri_top`
 (die_area_um2 89,158) and 125.064 x 115.29 um for `eri_lane` (14,419). The
 derivation is in the plan, section "Outline at RTL freeze".
 
+## Release 1.1.1
+
+Release 1.1.1 is commit 6a7acb1. From one clean checkout of it, with the
+locked limits beside it, run r25 ran these targets one after the other on 15
+cores, which other simulations shared during the first step:
+
+| Step | Result |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_RECORD=1` (72 minutes) | SIGNOFF PASS: `eri_lane` 28 checks passed, `eri_top` 29; every own check passed; the record in `runs/signoff.csv` written again and unchanged |
+| `make release-bars` (56 minutes) | SIGNOFF PASS in the release mode: `eri_lane` 29 checks passed, `eri_top` 30, goals and record held, nothing open |
+| `make handoff THREADS=8` (6 minutes) | 28 files, READBACK PASS with no fault; scan shift (24 and 96 chains) and the whole-chip test (209 checks) passed on the hand-off netlists, which equal the sign-off command's cell by cell |
+
+Changed since release 1.1:
+
+- the bench runs further scenarios as phases of its runs (`+then=NAME`),
+  each from a reset, because the sign-off command takes at most twelve runs:
+  `lane_cycles` after `boys_edge` holds three quartets alone on lane 0 to
+  their measured cycles, `acc_drain` after `streams` sends (ps|ds) quartets
+  whose drain ends while the accumulator's last add is in flight, and
+  `capture_drain` after `capture` checks the words that lane 0's banks
+  capture in test mode at the integral port (bench guide, sections Runs and
+  Known misses)
+- `make vectors-check`, the first step of `make ci`, compares the vectors,
+  the cycle bounds and the measured counts with their generators
+- `tb/tuple_check.sv` shows the tuple compare survivor equivalent for every
+  input the lane can give
+- `tb/pending` is gone: nothing is open
+- the integration notes say what power and feed points the top's IR figure
+  rests on
+- the hand-off read-back checks both nets' M9 straps under every bump
+  column's landing (already after release 1.1, commit 33d6c92)
+
+No RTL, constraint or layout script changed. The lane's and the top's routed
+DEFs (`build/lane/eco.def`, `build/top/eco.def`, sha256 eee10f8a638d74f6 and
+37bc8fb3a810f8d6) are byte for byte those of the release 1.1 commit built
+again with the same thread count. Run r24's own DEFs were not kept, so they
+were not compared byte for byte; every figure of its record (18 of the lane,
+19 of the top, cell and die area, wire length, power, IR drop, slack among
+them) equals run r25's.
+
+Mutants, before and after (the sign-off command's draws, the same in both
+releases because the RTL is the same):
+
+| Level, draw | Release 1.1 (r24) | Release 1.1.1 (r25) | Bar |
+|---|---|---|---|
+| Lane, all modules | 25 of 30, 83.3% | 27 of 30, 90% | 85% |
+| Lane, control | 18 of 20, 90% | 19 of 20, 95% | 70% |
+| Top, all modules | 29 of 30, 96.7% | 29 of 30, 96.7% | 85% |
+| Top, control | 18 of 20, 90% | 18 of 20, 90% | 70% |
+
+The new phases catch the bank wrapper's observe XOR and the accumulator's
+empty test (all modules) and the HRR operand-state condition (control). The
+lane's survivors are the BIST chip enable (changes only idle reads at
+address 0), a tuple compare bit (equivalent for every reachable input), a
+stale slot in the hazard compare and the retire pointer's top bit (both
+performance-only, and no quartet at the ports loses a cycle to them). The
+top's are an HRR read channel (performance-only) and two equivalent changes.
+Each is analysed in the bench guide, section Known misses. The twelve runs
+took 33.9 s of simulation at the lane and 35.0 s at the top in run r25,
+under the 40 s that the sign-off command asks for; the machine was shared, as
+above.
+
+Signed off in release 1.1.1: both levels at SS, TT and FF in every mode,
+with every own check, the release bars and the hand-off. Open, with the reasons under "What is
+closed and what is open": the top's VSS IR margin, the lane's size against
+its estimate, the FIFO SRAM pins, FMA_PIPES = 2, the HRR's read-after-write
+margin and the typical-only SRAM models.
+
 ## Release 1.1
 
-Release 1.1 is commit 06f390f. From one clean checkout of it, with the locked
+Release 1.1 is commit 06f390f. It is not signed off. From one clean checkout of it, with the locked
 limits beside it, run r24 ran these targets one after the other on 15 cores:
 
 | Step | Result |
@@ -157,35 +238,36 @@ r19 made it later on the same layouts, and it passed.
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit whose files it
-read. Timing, power and IR figures come from the sign-off command on the
+read. Run r25 read the same RTL and built the same layouts as run r24, and
+every figure below equals r24's. Timing, power and IR figures come from the sign-off command on the
 routed layouts with extracted parasitics. The SRAMs have the kit's fakeram
 models, which carry typical timing only, so every figure that involves an
 SRAM path is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r24, 06f390f |
-| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +40.9 ps at SS, hold +6.4 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +33.0 ps into flip-flops, hold +12.5 ps at FF | r24, 06f390f |
-| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r24, 06f390f |
-| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.4 ps at SS and +12.1 ps at FF inside, port setup +72.2 ps and port hold +15.8 ps at FF | r24, 06f390f |
-| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1) | r24, 06f390f |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells` | r24, 06f390f |
-| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.1% routed; top 48.8% of its own regions routed | r24, 06f390f |
-| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2) | r24, 06f390f |
-| Channels between partitions | at most 10 um | 9.7 um | r24, 06f390f |
-| SLVT share | at most 25% of cells | lane 3.8%, top 11.5%, chip 5.5% of 167,180 placed standard cells and taps (fill left out) | r24, 06f390f |
-| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 303 to 304 | r24, 06f390f |
-| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r24, 06f390f |
-| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r24, 06f390f |
-| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.1 mW; top 190.6 mW with its four lanes (estimates: SRAM power from the plan's table) | r24, 06f390f |
-| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.73%; top 1.38% on VDD, 1.53% on VSS, fed at the chip's bumps; sum 2.26% at the batch power (2.83% at 1.25 times) | r24, 06f390f |
-| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.46% | r24, 06f390f |
-| Mutants | 85% of 30, 70% of 20 in control | lane 25 of 30 (83.3%, open), 18 of 20; top 29 of 30 (96.7%), 18 of 20 | r24, 06f390f |
-| DRC and LVS | no violation | lane 0 and pass; top 0 and pass (the deck on sampled windows) | r24, 06f390f |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r25, 6a7acb1 |
+| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +40.9 ps at SS, hold +6.4 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +33.0 ps into flip-flops, hold +12.5 ps at FF | r25, 6a7acb1 |
+| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r25, 6a7acb1 |
+| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.4 ps at SS and +12.1 ps at FF inside, port setup +72.2 ps and port hold +15.8 ps at FF | r25, 6a7acb1 |
+| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1) | r25, 6a7acb1 |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells` | r25, 6a7acb1 |
+| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.1% routed; top 48.8% of its own regions routed | r25, 6a7acb1 |
+| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2) | r25, 6a7acb1 |
+| Channels between partitions | at most 10 um | 9.7 um | r25, 6a7acb1 |
+| SLVT share | at most 25% of cells | lane 3.8%, top 11.5%, chip 5.5% of 167,180 placed standard cells and taps (fill left out) | r25, 6a7acb1 |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 303 to 304 | r25, 6a7acb1 |
+| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r25, 6a7acb1 |
+| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r25, 6a7acb1 |
+| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.1 mW; top 190.6 mW with its four lanes (estimates: SRAM power from the plan's table) | r25, 6a7acb1 |
+| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.73%; top 1.38% on VDD, 1.53% on VSS, fed at the chip's bumps; sum 2.26% at the batch power (2.83% at 1.25 times) | r25, 6a7acb1 |
+| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.46% | r25, 6a7acb1 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 29 of 30 (96.7%), 18 of 20 (90%); release 1.1 had lane 25 of 30 (83.3%) and 18 of 20 | r25, 6a7acb1 |
+| DRC and LVS | no violation | lane 0 and pass; top 0 and pass (the deck on sampled windows) | r25, 6a7acb1 |
 
 Cell counts come from four counters, which differ by what they include, so
 compare a figure only with one from the same counter. The figures below are
-from run r24.
+from run r25 (equal to run r24's).
 
 | Counter | What it counts | `eri_lane` | `eri_top` |
 |---|---|---|---|
@@ -199,7 +281,7 @@ and the chip's SLVT share counts standard cells and taps of the top and of
 four lanes (167,180).
 
 Worst setup slack at SS by endpoint kind, in ps (`make timing-figures`, run
-r24; func, capture and bist read alike; shift runs at 10 ns):
+r25; func, capture and bist read alike; shift runs at 10 ns):
 
 | Level | Flip-flops | Latches | SRAM pins (estimate) | Lane pins | Clock gate enables | Output ports |
 |---|---|---|---|---|---|---|
@@ -209,7 +291,7 @@ r24; func, capture and bist read alike; shift runs at 10 ns):
 | `eri_top`, shift | +3,911.1 | 0.0, one `tck` latch borrowing 424.6 ps of 4,967.2 ps | +8,737.3 | +4,364.1 | +8,857.1 | +504.3 |
 
 Clock trees in the functional mode, insertion delay from the clock pin and
-skew in ps (`make clock-figures`, run r24):
+skew in ps (`make clock-figures`, run r25):
 
 | Sinks | SS min to max | SS skew | FF min to max | FF skew |
 |---|---|---|---|---|
@@ -219,12 +301,18 @@ skew in ps (`make clock-figures`, run r24):
 | `eri_top`, `tck` | 80.0 to 82.1 | 2.1 | 44.5 to 47.7 | 3.3 |
 | flat, every register of the top and its lanes | 376.1 to 436.2 | 60.0 | 231.1 to 270.7 | 39.6 |
 
+The routed layouts of release 1.1.1, drawn from each level's ECO-stage DEF
+(`make images`):
+
+![Routed eri_lane of release 1.1.1: the eight scratch-bank SRAMs along the north edge and the logic below them; run r25, commit 6a7acb1](runs/lane_placed.png)
+
+![Routed eri_top of release 1.1.1 with the four lanes as their abstracts, the two grid SRAMs and the output FIFO pair in the middle; run r25, commit 6a7acb1](runs/top_placed.png)
+
 ## What is closed and what is open
 
-Closed in release 1.1 (run r24): both levels are routed with no router
-marker, pass the ECO stage unchanged and are streamed to GDS. The lane passes
-every sign-off check but the mutant check over all modules, and the top every
-check but levels, which stays open while the lane is open. Flat timing across
+Closed in release 1.1.1 (run r25): both levels are routed with no router
+marker, pass the ECO stage unchanged, are streamed to GDS and pass every
+sign-off check and the release bars. Flat timing across
 the top and its lanes with the ports judged, scan shift through every chain,
 the four-state power-up check and the whole-chip BIST and TAP test on the
 routed netlists, the bank checker, the floorplan and chain check, the SLVT
@@ -238,19 +326,14 @@ input (`make flat-timing-selftest`, `scan-shift-selftest`,
 
 Open:
 
-- the lane's mutant check over all modules: the locked bench catches 25 of
-  30 (83.3%, bar 85%); the survivors are the bank wrapper's observe XOR and
-  BIST chip enable, which only the bank checker catches because the sign-off
-  command's bench refuses its bind, a tuple compare bit that is equivalent by
-  reasoning, the accumulator's empty test with its count term forced true,
-  which ends a quartet's drain 6 to 7 cycles early and which no locked run
-  reaches, and a stale slot taken as valid in the hazard compare, which can
-  only hold a step back; in the control draw, the retire pointer's top bit
-  and an HRR operand-state condition cost no cycle (`tb/README.rst`, section
-  "Known misses"; `tb/pending`)
-- at the top, the HRR read-channel net (costs no cycle), a ket base bit
-  (equivalent) and the block walker's pending-base condition survive, within
-  the bar
+- mutant survivors within the bars, each analysed in the bench guide
+  (section Known misses): at the lane the BIST chip enable, which changes
+  only idle reads at address 0 and which the bank checker catches outside the
+  sign-off bench, a tuple compare bit that is equivalent for every reachable
+  input, and a stale slot in the hazard compare and the retire pointer's top
+  bit, which are performance-only with no quartet at the ports losing a
+  cycle; at the top an HRR read channel (performance-only) and two changes
+  that are equivalent by reasoning
 - the top's IR drop on VSS is 1.53% against its share of 1.6%, fed at the
   chip's bumps; the chip's package and bump network come on top (see the
   integration notes)
@@ -266,7 +349,7 @@ Open:
 - the SRAM timing rests on typical-only models, so no SRAM path is signed
   off at SS or FF in earnest, and the SRAMs' GDS cells are empty
 - the design rule deck runs on a sample of windows (lane 36 of 156, top 185
-  of 924 in run r24); the M4 fault fixed in this release was found by a
+  of 924 in runs r24 and r25); the M4 fault fixed in release 1.1 was found by a
   sampled window of the top, and the lane GDS was then checked for that rule
   alone in six tiles, of which five finished with no marker (the sixth holds
   no bank, and its run was stopped)
@@ -285,7 +368,7 @@ stage, runs the sign-off command on the lane and then on the top, and then
 the project's own checks on the routed layouts: the floorplan check, the
 scan shift simulation, the four-state power-up check, the whole-chip BIST
 and TAP test, the bank checker, flat timing, the endpoint and clock tree
-figures and the IR-drop split. It took 41 minutes on 15 cores in run r24.
+figures and the IR-drop split. It took 41 minutes on 15 cores in run r24, and 72 minutes in run r25 with other simulations sharing the machine.
 `make handoff` then writes the hand-off views and runs the scan shift and
 the whole-chip test again on the hand-off netlists, which are not the
 sign-off command's files. Each result names its netlists by sha256, and the
@@ -314,6 +397,7 @@ equal to the RTL.
 | `make register-area` | cells, flops and area by unit and by register array from the synthesized netlists, with the enable multiplexers and QN inverters of each array, in `build/area/` (`register-area-selftest` for its self-test) |
 | `make bump-sources` | the top's IR feed points at the bumps, written into `signoff/eri_top.bumps.toml` from the floorplan and power grid (`bump-sources-check` compares the committed file, `bump-sources-selftest` for its self-test) |
 | `make picture` | the layout picture above, from the merged GDS |
+| `make images` | pictures of each level's routed ECO-stage DEF, in `runs/lane_placed.png` and `runs/top_placed.png` |
 | `make vectors-check` | the committed vectors, quartet cycle bounds and measured `lane_cycles` counts equal what their generators write (`model/gen_cases.py`, `model/quartet_cycles.py`, `model/lane_cycles.py`, each with `--check`) |
 | `python3 model/check_double.py` | the model against double precision |
 | `bash tests/unit/run_fp.sh` and the scripts in `tests/unit/*/` | unit benches of the FP units, lane, hub and control logic |
