@@ -40,8 +40,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DLL* DHL* ICGx
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 LANE_CLOCK_GATE_BITS := 32
 
-# the ECO and hand-off scripts are no input of the layout stages before them
-COMMON := $(filter-out flow/common/eco.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
+# the spare, ECO and hand-off scripts are no input of the layout stages before them
+COMMON := $(filter-out flow/common/eco.tcl flow/common/spare.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
 MODES := func shift capture bist
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
 	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
@@ -146,8 +146,16 @@ $(LANE)/gpl.done: $(LANE)/gpl.hash
 	$(call run_layout,lane,gpl,flow/lane/gpl.tcl)
 	@touch $@
 
-$(LANE)/dpl.hash: FORCE $(LANE)/gpl.done
-	@scripts/stage_hash.sh $@ "" $(LANE)/gpl.odb flow/lane/dpl.tcl $(COMMON) constraints/eri_lane.sdc
+# spare cell clusters among the placed logic
+$(LANE)/spare.hash: FORCE $(LANE)/gpl.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/gpl.odb flow/common/spare.tcl $(COMMON) constraints/eri_lane.sdc
+$(LANE)/spare.done: $(LANE)/spare.hash
+	$(call run_layout,lane,spare,flow/common/spare.tcl)
+	@grep '^spare:' $(LANE)/spare.log
+	@touch $@
+
+$(LANE)/dpl.hash: FORCE $(LANE)/spare.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/spare.odb flow/lane/dpl.tcl $(COMMON) constraints/eri_lane.sdc
 $(LANE)/dpl.done: $(LANE)/dpl.hash
 	$(call run_layout,lane,dpl,flow/lane/dpl.tcl)
 	@touch $@
@@ -294,6 +302,7 @@ lane-floorplan: $(LANE)/floorplan.done
 lane-scan: $(LANE)/scan.done
 lane-pdn: $(LANE)/pdn.done
 lane-gpl: $(LANE)/gpl.done
+lane-spare: $(LANE)/spare.done
 lane-dpl: $(LANE)/dpl.done
 lane-abstract: $(LANE)/abstract.done
 lane-timing: $(LANE)/timing.done
@@ -326,8 +335,15 @@ $(TOP)/gpl.done: $(TOP)/gpl.hash
 	$(call run_layout,top,gpl,flow/top/gpl.tcl)
 	@touch $@
 
-$(TOP)/dpl.hash: FORCE $(TOP)/gpl.done
-	@scripts/stage_hash.sh $@ "" $(TOP)/gpl.odb flow/top/dpl.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/spare.hash: FORCE $(TOP)/gpl.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/gpl.odb flow/common/spare.tcl $(COMMON) constraints/eri_top.sdc
+$(TOP)/spare.done: $(TOP)/spare.hash
+	$(call run_layout,top,spare,flow/common/spare.tcl)
+	@grep '^spare:' $(TOP)/spare.log
+	@touch $@
+
+$(TOP)/dpl.hash: FORCE $(TOP)/spare.done
+	@scripts/stage_hash.sh $@ "" $(TOP)/spare.odb flow/top/dpl.tcl $(COMMON) constraints/eri_top.sdc
 $(TOP)/dpl.done: $(TOP)/dpl.hash
 	$(call run_layout,top,dpl,flow/top/dpl.tcl)
 	@touch $@
@@ -382,6 +398,7 @@ top-floorplan: $(TOP)/floorplan.done
 top-scan: $(TOP)/scan.done
 top-pdn: $(TOP)/pdn.done
 top-gpl: $(TOP)/gpl.done
+top-spare: $(TOP)/spare.done
 top-dpl: $(TOP)/dpl.done
 top-timing: $(TOP)/timing.done
 top: top-dpl top-timing
@@ -447,6 +464,19 @@ check-floorplan-selftest: $(LANE)/dpl.done
 	@grep -q '^FAIL longest chain 420' $(FLOORPLAN_SELFTEST)/long_chain.log \
 		|| { echo "selftest: the long chain failed the check, but not on its length"; exit 1; }
 	@echo "selftest: long chain caught: $$(grep -m1 '^FAIL chains' $(FLOORPLAN_SELFTEST)/long_chain.log)"
+	@spare=$$(awk '$$3 ~ /^DFFHQN/ && $$2 ~ /^spare_/ { print $$2; exit }' $(LANE)/dpl.def); \
+		[ -n "$$spare" ] || { echo "selftest: no spare flop in $(LANE)/dpl.def"; exit 1; }; \
+		awk -v spare="$$spare" '{ print } $$1 == "chain" && $$2 == "0" { print "  " spare }' $(LANE)/scan_chains.txt \
+			> $(FLOORPLAN_SELFTEST)/spare_chain.txt
+	@if $(LANE_FLOORPLAN_CHECK) --def $(LANE)/dpl.def --chains $(FLOORPLAN_SELFTEST)/spare_chain.txt \
+		> $(FLOORPLAN_SELFTEST)/spare_chain.log; then echo "selftest: a spare flop in a chain was NOT caught"; exit 1; fi
+	@grep -q '^FAIL no spare cell in a chain' $(FLOORPLAN_SELFTEST)/spare_chain.log \
+		|| { echo "selftest: the chain with a spare failed the check, but not on the spare"; exit 1; }
+	@echo "selftest: spare flop in a chain caught: $$(grep -m1 '^FAIL no spare' $(FLOORPLAN_SELFTEST)/spare_chain.log)"
+	@awk '!(/^  / && !dropped) { print } /^  / && !dropped { dropped = 1 }' $(LANE)/scan_chains.txt > $(FLOORPLAN_SELFTEST)/short_chain.txt
+	@if $(LANE_FLOORPLAN_CHECK) --def $(LANE)/dpl.def --chains $(FLOORPLAN_SELFTEST)/short_chain.txt \
+		> $(FLOORPLAN_SELFTEST)/short_chain.log; then echo "selftest: a scan flop left out of every chain was NOT caught"; exit 1; fi
+	@echo "selftest: scan flop outside the chains caught: $$(grep -m1 '^FAIL each of the' $(FLOORPLAN_SELFTEST)/short_chain.log)"
 	@sed -E '0,/fakeram7_256x32 \+ (FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) [A-Z]+/s//fakeram7_256x32 + \1 ( \2 \3 ) E/' \
 		$(LANE)/dpl.def > $(FLOORPLAN_SELFTEST)/turned.def
 	@if $(LANE_FLOORPLAN_CHECK) --def $(FLOORPLAN_SELFTEST)/turned.def --chains $(LANE)/scan_chains.txt \
@@ -542,10 +572,11 @@ include checks.mk
 # checks on the final layouts. Every step runs, so that one report shows all that fails.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final chip-test-final bank-check flat-timing timing-figures clock-figures ir-split
+SIGNOFF_LEVELS := eri_lane eri_top
 signoff:
 	$(MAKE) lane-gds top-gds $(LANE)/export.done $(TOP)/export.done
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
-	@for level in eri_lane eri_top; do \
+	@for level in $(SIGNOFF_LEVELS); do \
 		echo "== sign-off of $$level ($(SIGNOFF_OUT)/$$level)"; \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/$$level \
 			| tee $(SIGNOFF_OUT)/$$level.txt || echo "sign-off of $$level" >> $(SIGNOFF_OUT)/failed; \
@@ -563,14 +594,14 @@ signoff:
 RELEASE_OUT := build/release
 release-bars:
 	@mkdir -p $(RELEASE_OUT) && rm -f $(RELEASE_OUT)/failed
-	@for level in eri_lane eri_top; do \
+	@for level in $(SIGNOFF_LEVELS); do \
 		echo "== release bars of $$level ($(RELEASE_OUT)/$$level)"; \
 		signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$$level \
 			| tee $(RELEASE_OUT)/$$level.txt || echo "release bars of $$level" >> $(RELEASE_OUT)/failed; \
 		grep -q '^SIGNOFF PASS' $(RELEASE_OUT)/$$level.txt || echo "release bars of $$level not PASS" >> $(RELEASE_OUT)/failed; \
 	done
 	@if [ -s $(RELEASE_OUT)/failed ]; then echo "make release-bars: open:"; sed 's/^/  /' $(RELEASE_OUT)/failed; exit 1; fi
-	@echo "make release-bars: both levels pass the release bars"
+	@echo "make release-bars: every level passes the release bars"
 
 final-floorplan: $(LANE)/eco.done $(TOP)/eco.done
 	python3 scripts/check_floorplan.py --level lane --def $(LANE)/eco.def --chains $(LANE)/scan_chains.txt \

@@ -81,6 +81,14 @@ def read_chains(path):
     return chains
 
 
+def read_chain_members(path):
+    members = []
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("  "):
+            members.append(line.split()[0].replace("\\", ""))
+    return members
+
+
 def layer_number(name):
     match = re.match(r"M(\d+)$", name or "")
     return int(match.group(1)) if match else 0
@@ -175,9 +183,14 @@ def main():
                       f"SLVT cells {100 * chip_share:.1f}% of the chip's {len(cells) + lane_count * len(lane_cells)} "
                       f"cells, {lane_count} lanes counted (at most {100 * settings['slvt_share_max']:.0f}%)")
 
-    # utilization of the level's own cells and macros
+    # spare cells: placed by the flow among the logic, outside every chain
     def area(items):
         return sum(sizes[i["master"]][0] * sizes[i["master"]][1] for i in items if i["master"] in sizes)
+
+    spares = [c for c in cells if c["name"].startswith("spare_")]
+    spare_flops = [c for c in spares if c["master"].startswith("DFF")]
+    print(f"spare cells: {len(spares)} of the level's {len(cells)} placed cells, taps included ({100 * len(spares) / max(1, len(cells)):.2f}%), "
+          f"{area(spares):.2f} um2, {len(spare_flops)} flops")
 
     # The hub's macro columns set the top's own width, so its figure may sit further below
     low = settings["util_target"] - settings["util_tolerance" if args.level == "lane" else "util_tolerance_top"]
@@ -192,9 +205,11 @@ def main():
         own = [i for i in components if i["master"] != "eri_lane" and any(a <= i["x"] < b for a, b in spans)]
         region = sum(b - a for a, b in spans) * (core[3] - core[1])
         utilization = area(own) / region
+    own_spares = spares if args.level == "lane" else [i for i in spares if any(a <= i["x"] < b for a, b in spans)]
     checker.check(low <= utilization <= high,
                   f"utilization {100 * utilization:.1f}% within {100 * low:.0f}% to {100 * high:.0f}% "
-                  f"(target {100 * settings['util_target']:.0f}%, taps and repair buffers included)")
+                  f"(target {100 * settings['util_target']:.0f}%, taps, repair buffers and spares included; "
+                  f"{100 * (utilization - area(own_spares) / region):.1f}% without the spares)")
 
     # pins by interface edge, and layers
     signal_pins = [p for p in pins if p["use"] not in ("POWER", "GROUND") and p["x"] is not None]
@@ -279,6 +294,21 @@ def main():
             lanes = 4 if args.level == "top" else 1
             print(f"note: {sum(lengths)} flops need {needed} chains at this level, "
                   f"LANE_CHAINS {-(-needed // lanes)} or more")
+
+    # Every scan flop is in exactly one chain, and no spare is.
+    members = read_chain_members(args.chains)
+    flop_names = {c["name"] for c in cells if c["master"].startswith("SDF")}
+    listed = [m for m in members if not (args.level == "top" and m.startswith("u_lane"))]
+    missing = sorted(flop_names - set(listed))
+    unknown_members = sorted(set(listed) - flop_names)
+    twice = len(listed) - len(set(listed))
+    checker.check(not missing and not unknown_members and twice == 0,
+                  f"each of the {len(flop_names)} scan flops in exactly one chain ({len(missing)} missing, "
+                  f"{len(unknown_members)} listed but no scan flop, {twice} listed twice)")
+    spare_names = {c["name"] for c in spares}
+    in_chains = sorted(spare_names & set(members))
+    checker.check(not in_chains, f"no spare cell in a chain ({len(spare_flops)} spare flops stay out; "
+                                 f"{' '.join(in_chains[:3])})")
 
     print(f"{args.level}: {checker.failures} failed")
     sys.exit(1 if checker.failures else 0)

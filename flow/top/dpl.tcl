@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-load_stage gpl
+load_stage spare
 read_mode flow
 set_wire_values
 set_dont_use $dont_use_cells
