@@ -75,7 +75,9 @@ scan-shift-selftest: $(CELL_MODELS)
 	@echo "scan-shift-selftest passed: every broken input failed"
 
 # power-up X check of the top, on the RTL or on NETLIST with LANE_NETLIST
-XCHECK_RTL = $(shell python3 scripts/design_files.py designs/eri_top.json)
+XCHECK_DESIGN ?= designs/eri_top.json
+XCHECK_RTL = $(shell python3 scripts/design_files.py $(XCHECK_DESIGN))
+BENCH_TB ?= tb
 XCHECK_DIR = $(GATECHECK)/xcheck_$(if $(NETLIST),netlist,rtl)
 XCHECK_FILES = $(if $(NETLIST),$(NETLIST) $(LANE_NETLIST),$(XCHECK_RTL)) $(MACRO_MODELS) $(CELL_MODELS)
 XCHECK_SIM = $(if $(NETLIST),$(SIM_GATE_RUN),$(SIM_RUN))
@@ -83,7 +85,7 @@ XCHECK_SIM = $(if $(NETLIST),$(SIM_GATE_RUN),$(SIM_RUN))
 # $(1) simulator command, $(2) files, $(3) folder
 define x_check
 	( mkdir -p $(3) && \
-	timeout $(GATECHECK_TIMEOUT) $(1) --top x_check_tb tb/x_check_tb.sv $(2) > $(3)/sim.log 2>&1; status=$$?; \
+	timeout $(GATECHECK_TIMEOUT) $(1) --top x_check_tb $(BENCH_TB)/x_check_tb.sv $(2) > $(3)/sim.log 2>&1; status=$$?; \
 	grep -E '^(x check|X CHECK|ERROR)' $(3)/sim.log; \
 	[ $$status -eq 0 ] && grep -q '^X CHECK PASS' $(3)/sim.log )
 endef
@@ -140,7 +142,7 @@ define chip_test_part
 	( mkdir -p $(1) && rm -f $(1)/$(2).status $(1)/$(2).txt && \
 	echo "== chip test, $(2) part, on $(CHIP_TEST_DESIGN) ($(1)/$(2).log)" && \
 	start=$$(date +%s); \
-	timeout $(CHIP_TEST_TIMEOUT) $(XCHECK_SIM) --top chip_test_tb tb/chip_test_tb.sv $(XCHECK_FILES) \
+	timeout $(CHIP_TEST_TIMEOUT) $(XCHECK_SIM) --top chip_test_tb $(BENCH_TB)/chip_test_tb.sv $(XCHECK_FILES) \
 		+part=$(2) +results=$(1)/$(2).txt $(3) > $(1)/$(2).log 2>&1; \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(1)/$(2).status; \
 	echo "   $(2) part: exit $$(cut -d' ' -f1 $(1)/$(2).status) in $$(cut -d' ' -f2 $(1)/$(2).status) s" )

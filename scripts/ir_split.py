@@ -12,13 +12,13 @@ TOTAL_PCT = 3.0 / 1.25
 SHARES = {"eri_lane": 0.8, "eri_top": 1.6}
 
 
-def level_drop(report_path, level):
+def level_drop(report_path, level, name=None):
     path = Path(report_path)
     if not path.is_file():
         raise SystemExit(f"ir split: FAIL: no sign-off report {path}")
     report = json.loads(path.read_text())
-    if report.get("name") != level:
-        raise SystemExit(f"ir split: FAIL: {path} is the report of {report.get('name')}, not {level}")
+    if report.get("name") != (name or level):
+        raise SystemExit(f"ir split: FAIL: {path} is the report of {report.get('name')}, not {name or level}")
     ir = report.get("checks", {}).get("ir")
     if not ir or ir.get("status") not in ("pass", "fail"):
         raise SystemExit(f"ir split: FAIL: {path} has no finished ir check")
@@ -34,10 +34,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", required=True, help="sign-off report.json of eri_lane")
     parser.add_argument("--top", required=True, help="sign-off report.json of eri_top")
+    parser.add_argument("--top-name", default="eri_top", help="the top's configuration, eri_top_rev2 for revision 2")
     args = parser.parse_args()
 
     lane = level_drop(args.lane, "eri_lane")
-    top = level_drop(args.top, "eri_top")
+    top = level_drop(args.top, "eri_top", args.top_name)
     total = lane + top
     failures = []
     for level, drop in (("eri_lane", lane), ("eri_top", top)):
