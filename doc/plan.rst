@@ -1130,6 +1130,118 @@ Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. SLVT cells are at most 25% of the cells of each level, so the block as a
 whole stays within the chip's leakage budget. RVT and LVT are free.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found after tape-out can be
+mended in the metal masks alone. A spare sits among the logic with its inputs
+on a tie cell and its output open, and a metal revision rewires it into the
+logic it mends.
+
+Mix
+~~~
+
+A logic fix mostly gates, inverts or selects a signal, or ORs a term into a
+register's input. Each cluster holds the cells for one or two such fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``INVx2``
+     - 2
+     - a term's other polarity, a select's complement
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repeater that carries a distant net into reach
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating in either polarity (De Morgan forms of AND2 and OR2)
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - clearing or setting one register input
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - a two-term condition in one stage
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer with an inverter on the select, since the kit has no MUX2 cell
+   * - ``XOR2x1``
+     - 1
+     - a polarity or parity change
+   * - ``DFFHQNx1``
+     - 2
+     - a missing pipeline stage or state bit
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster low
+
+The combinational spares are LVT, as fast as the logic they join, and carry
+``dont_touch``, so that no repair or resizing removes them. The flip-flops are
+left free, because a ``dont_touch`` flop stops the tree builder. Their clock
+pins are on ``clk`` from the start, so the tree builder balances them with the
+other registers and a fix needs only D and QN rewired. D is tied low. They are
+plain flops, kept out of every scan chain: the chains hold exactly the scan
+flops that the flow swapped in, and the floorplan check fails a chain that
+lists a spare. A spare flop that a fix uses is therefore not scanned. The
+cluster's 19 cells take 2.1 um2.
+
+Reach and spacing
+~~~~~~~~~~~~~~~~~
+
+A fix moves a signal from its place to the nearest cluster and back, so the
+spacing follows from the detour that a path can absorb. At SS a ``NAND2x1``
+drives about 5.1 ps per fF and a ``BUFx2`` about 2.5 ps per fF, and the
+platform's signal wire has 0.173 fF and 32 ohm per um. A detour of d um adds
+about 30 ps for the spare itself, 0.88 d ps for the spare driving its d um,
+0.44 d ps for the upstream driver driving its extra d um, and 0.0028 d² ps
+for the wire's own delay. Taking 100 ps at SS, 9% of the 1.111 ns period, as
+the most that a control path may give up, d is about 50 um. This reach holds
+between a spare and the pins that it drives, and between a spare and the
+nearest pin of each net that it takes. A net farther away is brought into
+reach through a buffer spare.
+
+The count then sets the spacing. Clusters stand on a regular grid of 20 um in
+the lane and 30 um at the top, on the free sites among the logic. A grid point
+on a macro or its halo moves off it by up to a quarter of the pitch, or is
+dropped. A cluster is then added at the free point farthest from all others
+until every free point lies within the reach. The lane needs no such cluster,
+and at the top eleven fill the north and south channels, which the grid misses.
+The stage reports the largest distance that remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare cells
+     - Area
+     - Share of the routed level's cells
+     - Farthest free point
+   * - ``eri_lane``
+     - 20 um
+     - 22
+     - 396
+     - 46.8 um2
+     - 1.20% of 33,077
+     - 41.1 um
+   * - ``eri_top``
+     - 30 um
+     - 33 (22 on the grid, 11 in channels)
+     - 594
+     - 70.3 um2
+     - 1.60% of 37,163
+     - 47.1 um
+
+The shares count every placed cell of the routed level, taps included and fill
+and decap left out. The chip's four lanes carry 1,584 spare cells. The
+floorplan check's utilization includes the spares and also gives the level
+without them. The starting utilization stays measured at the floorplan on the
+synthesized netlist, before any spare exists.
+
 Sizes and margins
 -----------------
 
