@@ -670,5 +670,5 @@ ir-split-selftest:
 .PHONY: bump-sources bump-sources-check bump-sources-selftest lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
-include handoff.mk
 include rev2.mk
+include handoff.mk

@@ -6,6 +6,12 @@ HANDOFF_WORK := build/handoff_work
 # The database that the views are written from; the GDS comes from the levels' GDS merge.
 HANDOFF_STAGE ?= eco
 
+# The chip takes revision 2 of the top on the base lanes; HANDOFF_REVISION=1 gives the base's top.
+HANDOFF_REVISION ?= 2
+HANDOFF_TOP_BUILD = $(if $(filter 2,$(HANDOFF_REVISION)),$(REV2),$(TOP))
+HANDOFF_TOP_CONFIG = $(if $(filter 2,$(HANDOFF_REVISION)),eri_top_rev2,eri_top)
+HANDOFF_BENCH_VARS = $(if $(filter 2,$(HANDOFF_REVISION)),BENCH_TB=$(REV2_SRC)/tb XCHECK_DESIGN=$(REV2_DESIGN))
+
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS := lane top
 HANDOFF_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -14,7 +20,8 @@ HANDOFF_SS_LIBS = $(call KIT_LIBS,SS,$(LAYOUT_VTS))
 # The top's views read the lane's hand-off models, which carry the lane's extracted wires.
 HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF) \
 	$(filter-out FLOW_EXTRA_LIBS=%,$(call LAYOUT_ENV,$(1))) \
-	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(HANDOFF)/eri_lane_SS.lib)"
+	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(HANDOFF)/eri_lane_SS.lib)" \
+	$(if $(filter top,$(1)),FLOW_BUILD=$(HANDOFF_TOP_BUILD))
 
 # test results, each naming the hand-off netlists that it ran on
 HANDOFF_TEST_FILES := $(HANDOFF)/eri_lane_scan_chains.txt $(HANDOFF)/eri_top_scan_chains.txt $(HANDOFF)/chip_test.txt
@@ -39,7 +46,7 @@ $(HANDOFF_WORK)/lane_views.done: $(LANE)/$(HANDOFF_STAGE).done flow/common/hando
 	done
 	@touch $@
 
-$(HANDOFF_WORK)/top_views.done: $(TOP)/$(HANDOFF_STAGE).done $(HANDOFF_WORK)/lane_views.done flow/common/handoff_views.tcl \
+$(HANDOFF_WORK)/top_views.done: $(HANDOFF_TOP_BUILD)/$(HANDOFF_STAGE).done $(HANDOFF_WORK)/lane_views.done flow/common/handoff_views.tcl \
 		$(COMMON) constraints/eri_top.sdc
 	@echo "== top hand-off views"
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -57,9 +64,12 @@ $(HANDOFF_WORK)/%_sdc.done: $(HANDOFF_WORK)/%_views.done flow/common/handoff_sdc
 	@touch $@
 
 # layouts
-$(HANDOFF)/eri_%.gds: build/%/gds.done
+$(HANDOFF)/eri_lane.gds: $(LANE)/gds.done
 	@mkdir -p $(HANDOFF)
-	cp build/$*/final.gds $@
+	cp $(LANE)/final.gds $@
+$(HANDOFF)/eri_top.gds: $(HANDOFF_TOP_BUILD)/gds.done
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_TOP_BUILD)/final.gds $@
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)_views.done $(HANDOFF_WORK)/$(level)_sdc.done \
 	$(HANDOFF)/eri_$(level).gds)
@@ -73,7 +83,8 @@ HANDOFF_READBACK = python3 scripts/handoff_readback.py --stage $(HANDOFF_STAGE) 
 $(HANDOFF_WORK)/readback.done: $(HANDOFF_VIEWS) scripts/handoff_readback.py scripts/handoff_read_views.tcl \
 		scripts/handoff_read_sdc.tcl scripts/handoff_read_netlist.tcl scripts/handoff_gds.py
 	@echo "== hand-off read-back"
-	@$(HANDOFF_READBACK) --dir $(HANDOFF) --work $(HANDOFF_WORK)/readback --report $(HANDOFF)/READBACK.txt
+	@$(HANDOFF_READBACK) --dir $(HANDOFF) --work $(HANDOFF_WORK)/readback --report $(HANDOFF)/READBACK.txt \
+		--top-build $(HANDOFF_TOP_BUILD)
 	@touch $@
 handoff-readback: $(HANDOFF_WORK)/readback.done
 
@@ -94,13 +105,14 @@ $(HANDOFF)/eri_%_scan_chains.txt: $(HANDOFF_WORK)/%_views.done build/%/scan_chai
 # The result is copied only after a pass, so that a failed run leaves no result to hand off.
 $(HANDOFF)/chip_test.txt: $(HANDOFF_WORK)/top_views.done scripts/chip_test.py tb/chip_test_tb.sv $(CELL_MODELS)
 	@$(MAKE) --no-print-directory chip-test NETLIST=$(HANDOFF)/eri_top.v LANE_NETLIST=$(HANDOFF)/eri_lane.v \
-		CHIP_TEST_DIR=$(HANDOFF_WORK)/chip_test
+		CHIP_TEST_DIR=$(HANDOFF_WORK)/chip_test $(HANDOFF_BENCH_VARS)
 	@cp $(HANDOFF_WORK)/chip_test/chip_test.txt $@
 
 handoff-tests: $(HANDOFF_TEST_FILES)
 
 handoff-manifest:
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --stage $(HANDOFF_STAGE) --require $(HANDOFF_TEST_FILES) \
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --stage $(HANDOFF_STAGE) --revision $(HANDOFF_REVISION) \
+		--require $(HANDOFF_TEST_FILES) \
 		$(HANDOFF_NETLISTS)
 
 handoff: $(HANDOFF_WORK)/readback.done $(HANDOFF_TEST_FILES)
@@ -110,10 +122,10 @@ handoff: $(HANDOFF_WORK)/readback.done $(HANDOFF_TEST_FILES)
 # Compare the hand-off netlists cell by cell with the netlists that the sign-off command proved
 # equal to the RTL, so run make signoff first. Fill and tap cells appear in the hand-off only.
 handoff-compare: $(HANDOFF_WORK)/lane_views.done $(HANDOFF_WORK)/top_views.done
-	@for level in lane top; do \
-		echo "== eri_$$level hand-off netlist against the sign-off netlist"; \
-		python3 scripts/netlist_compare.py $(SIGNOFF_OUT)/eri_$$level/layout/final.v $(HANDOFF)/eri_$$level.v || exit 1; \
-	done
+	@echo "== eri_lane hand-off netlist against the sign-off netlist"
+	@python3 scripts/netlist_compare.py $(SIGNOFF_OUT)/eri_lane/layout/final.v $(HANDOFF)/eri_lane.v
+	@echo "== eri_top hand-off netlist (revision $(HANDOFF_REVISION)) against the sign-off netlist of $(HANDOFF_TOP_CONFIG)"
+	@python3 scripts/netlist_compare.py $(SIGNOFF_OUT)/$(HANDOFF_TOP_CONFIG)/layout/final.v $(HANDOFF)/eri_top.v
 
 # A moved pin, a missing cell and a cut file must each fail the comparison.
 handoff_compare_case = \

@@ -29,6 +29,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="hand-off folder")
 parser.add_argument("--work", required=True, help="folder for the read-back's logs")
 parser.add_argument("--build", default="build", help="folder of the routed levels")
+parser.add_argument("--top-build", help="folder of the top's routed level, build/top by default")
 parser.add_argument("--stage", required=True, help="database stage that the views were written from")
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--libs", nargs="+", required=True, help="slow-corner libraries of the kit's cells")
@@ -43,6 +44,13 @@ parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS, help=
 parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES, help="modes whose constraints are timed")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
+
+
+def level_folder(level):
+    if level == "top" and args.top_build:
+        return Path(args.top_build)
+    return Path(args.build) / level
+
 
 views = Path(args.dir)
 work = Path(args.work)
@@ -225,7 +233,7 @@ for level in LEVELS:
     if failures:
         break
     try:
-        layouts[level] = def_layout(Path(args.build) / level / f"{args.stage}.def")
+        layouts[level] = def_layout(level_folder(level) / f"{args.stage}.def")
     except (OSError, ValueError, StopIteration) as error:
         fail(f"routed layout of eri_{level} does not read: {error}")
 
@@ -376,7 +384,7 @@ if not failures and "lef" in parts:
             if summary["clock_tree"] is None or summary["clock_to_output"] is None:
                 fail(f"{library}.lib has no clock tree path or no clock-to-output arc")
                 continue
-            model_constraints = Path(args.build) / level / f"handoff_model_{corner}.sdc"
+            model_constraints = level_folder(level) / f"handoff_model_{corner}.sdc"
             if not model_constraints.is_file() or "set_driving_cell" in model_constraints.read_text():
                 fail(f"{library}.lib: {model_constraints} is missing or sets an input driver")
             arcs = ", ".join(f"{count} {kind}" for kind, count in sorted(summary["arcs"].items()))
