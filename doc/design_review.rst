@@ -233,3 +233,53 @@ RTL (commit 2177096). The plan section now carries each fix.
      - Three steps in order, the mapping trial recorded as not taken, and the savings of steps 2 and 3 derived on the gated netlist. The release states its measured figure against the estimate.
      - the synthesized cell count of each step (sign-off ``size``)
      - fixed in the plan
+
+Findings of the revision 2 review
+---------------------------------
+
+Before revision 2 was patched, the top's own units (AHB slave and register
+file, TAP, BIST control and status, dispatcher, output FIFO) were read side by
+side with the interface document and the bench guide, and a fault was counted
+only where a short testbench drove the RTL at its ports and failed. Three were
+shown. The AHB timing and map, both resets, every TAP instruction, BIST with
+stuck-at faults in four macros and random record traffic on five seeds showed
+no difference. The spare cells near each fault decide what revision 2 carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - START written over AHB, then BIST_STATUS read in the next address phase, with a quartet parked on ``out_*`` (``out_ready`` low). In the cycle in which busy has risen (``u_bist.busy_q``) and the read returns busy, ``out_valid`` is still 1, and so are ``rec_ready`` and ``rec_space`` (1111), although the interface document's BIST section has them low while a run is in progress. The dispatcher and output FIFO take busy only as a registered clear.
+     - medium
+     - Revision 2 drops ``out_valid`` with busy at the port (one spare AND2 in the hub, 19.7 um from the port's buffer, setup +15.6 ps through it). The record side would need four more gates at the hub's north edge on a busy net that comes no nearer than 72 um: with a buffer spare as repeater and NOR2 spares the paths to ``rec_ready`` and ``rec_space`` missed setup at SS by up to 68 ps against the 0.44 ns port budget, so it waits for the next all-layer revision, where the clear can act a cycle earlier (on the START commit). The interface document says so.
+     - ``bist_edge`` phase after ``reset_jtag`` in the revision 2 bench (``out_valid`` judged, the record port noted)
+     - out_valid fixed in revision 2; record port open
+   * - M2
+     - START written, then a grid read in the next address phase: the read gets OKAY (it returned the checkerboard the previous run left) in the same slot in which a BIST_STATUS read returns busy through the slave's write overlay. The slave's legal check (``eri_ahb.sv``) uses busy, which is still 0 in the commit cycle.
+     - low
+     - None in revision 2. No net of the routed top carries the grid-and-busy term, and the term sits inside the slave's transfer decode, which feeds the error, read and write decisions of several registers. The fix (the overlay's start condition in the legal check) waits for the next all-layer revision. The interface document tells software to leave that cycle idle.
+     - the review's case only; no bench run
+     - open
+   * - M3
+     - A run with a fault in a lane bank: BIST_FAIL_LO and the fail bit of BIST_STATUS read nonzero over AHB while done is still 0, although the interface document has them read zero until the first run ends. The controller loads the fail bits and hub addresses when the engines finish and raises done after it has collected the lanes' addresses. The TAP shows the words only with done, the AHB slave unqualified.
+     - low
+     - None in revision 2. Qualifying the words by done needs a gate on each of the 32 read-data bits (or on the 36 fail and 288 address bits), and the four clusters at the west end, where the slave sits, hold four AND2, eight NAND2 and eight NOR2 spares. It waits for the next all-layer revision. The interface document tells software to read the words once done is set.
+     - the review's case only; no bench run
+     - open
+
+The review read ``eri_ahb.sv``, ``eri_tap.sv``, ``eri_bist_ctrl.sv``,
+``eri_dispatch.sv``, ``eri_outfifo.sv``, ``eri_top.sv`` and ``eri_pkg.sv`` in
+full, with the BIST engine, synchronizers, clock gate and memory wrappers, and
+the grid path of the Boys unit in part. It noted, without a failing case, that
+SELECT resets only through the ``tck`` synchronizer, that lane busy ignores an
+HRR still issuing, that ``out_valid`` may drop between the beats of one
+quartet, and that ``error_second`` in the AHB slave takes no reset, which holds
+``ahb_hreadyout`` at X in a four-state simulation that drives transfers from
+time 0.

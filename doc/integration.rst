@@ -215,8 +215,9 @@ chain definitions of both levels, flop by flop.
 BIST and TAP
 ------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and the IDCODE
-0x15E2_1001.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IDCODE is
+0x25E2_1001 in revision 2, which the hand-off carries, and 0x15E2_1001 in the
+base layout (revision 1).
 
 .. list-table::
    :header-rows: 1
@@ -250,11 +251,46 @@ and read BIST_FAIL_LO/HI and BIST_ADDR n. Macro n is lane n/8 bank n mod 8 for
 n below 32, the two grid SRAMs are 32 and 33 and the two output FIFO SRAMs are
 34 and 35.
 
+Revision 2
+----------
+
+The chip takes revision 2 of the top, a metal-only revision of the base
+layout, with the base's four lanes. Its cells, their places, the fill, the
+clock tree, the outline, the pins and the M8 and M9 grid are the base's; the
+sign-off command's frozen check holds them. Eight spare cells near the changed
+logic carry the patch over 21 rerouted nets.
+
+.. list-table:: What revision 2 changes
+   :header-rows: 1
+
+   * - Item
+     - Base (revision 1)
+     - Revision 2
+   * - ID register (0x000)
+     - 0x5E21_0001
+     - 0x5E21_0002
+   * - TAP IDCODE
+     - 0x15E2_1001
+     - 0x25E2_1001
+   * - ``out_valid`` in the first cycle of a BIST run
+     - may be high
+     - low
+   * - Ports, pins, timing budgets, power
+     - as listed above
+     - unchanged
+
+Software tells the revisions apart by the ID register, the tester by the
+IDCODE's version field. The interface document, section Identification, lists
+both by revision, and its BIST section what both revisions still show in a
+run's first cycle.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views below into build/handoff/ from a clean
-checkout and lists them in build/handoff/MANIFEST.txt.
+checkout and lists them in build/handoff/MANIFEST.txt. The top's views are
+those of revision 2, and the manifest's first line names the revision.
+``make handoff HANDOFF_REVISION=1`` builds the base's top instead.
 
 .. list-table::
    :header-rows: 1

@@ -314,7 +314,7 @@ and ``ahb_hresp`` high, then both high), and a write then changes nothing.
    * - 0x000
      - ID
      - RO
-     - 0x5E21_0001.
+     - The revision's ID (see Identification).
    * - 0x004
      - CONFIG
      - RO
@@ -425,7 +425,7 @@ The TAP follows IEEE 1149.1. The instruction register is 4 bits and captures
      - Data register
    * - 0001
      - IDCODE
-     - 32 bits, 0x15E2_1001. Selected in Test-Logic-Reset.
+     - 32 bits, the revision's IDCODE (see Identification). Selected in Test-Logic-Reset.
    * - 1000
      - BIST_CTRL
      - 8 bits. Bit 0 START, bits 6:1 SELECT (a macro number), bit 7 zero. Capture loads SELECT and bit 0 = BIST busy. Update-DR stores SELECT and, if START is 1, requests a run.
@@ -435,6 +435,32 @@ The TAP follows IEEE 1149.1. The instruction register is 4 bits and captures
    * - 1111
      - BYPASS
      - 1 bit, captures 0.
+
+Identification
+--------------
+
+Each metal revision of the top reads its own ID register and IDCODE, so that
+software and the tester can tell them apart. The IDCODE's version field (bits
+31 to 28) counts the revision. The lanes are the same in every revision.
+
+.. list-table:: Identification by revision
+   :header-rows: 1
+
+   * - Revision
+     - Masks
+     - ID (0x000)
+     - IDCODE
+     - Differs from the one before
+   * - 1
+     - all layers
+     - 0x5E21_0001
+     - 0x15E2_1001
+     -
+   * - 2
+     - metal only
+     - 0x5E21_0002
+     - 0x25E2_1001
+     - ID and IDCODE; ``out_valid`` is low in the first cycle of a BIST run too
 
 BIST
 ----
@@ -467,6 +493,16 @@ A run overwrites every macro. It clears the lanes, dispatcher and output FIFO
 as a ``clk`` reset does, so open quartets are lost. While it runs,
 ``rec_ready``, ``rec_space`` and ``out_valid`` are low and AHB accesses to the
 grid get the ERROR response. Reload the grid after every run.
+
+In revisions 1 and 2, the run's first cycle falls short of this. It is the cycle
+after an AHB START write commits, in which a BIST_STATUS read already returns
+busy. In that cycle ``rec_ready`` and ``rec_space`` still show the values of
+the cycle before, and a grid access whose data phase starts there gets OKAY.
+In revision 1, ``out_valid`` also stays high in that cycle. Issue no record beat
+and no grid access in the cycle after writing START. BIST_STATUS bit 2,
+BIST_FAIL_LO/HI and BIST_ADDR n can also show a run's results over AHB shortly
+before done rises, in the first run too. Read them once done is set. The TAP's
+BIST_STATUS shows them only with done.
 
 After a ``clk`` reset, the ``clk`` side of the handshake first waits until its
 synchronizer holds samples taken after the reset. If the TAP's request is

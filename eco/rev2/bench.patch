@@ -1,44 +1,3 @@
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -135,6 +135,10 @@
-      - ``capture``
-      - capture_drain
-      - The (ss|ss) quartet runs on lane 0 with ``out_ready`` low and parks in the output FIFO. ``test_mode`` then rises without a reset, the (ds|ds) quartet runs on lane 0, and ``test_mode`` falls once the FMA counters reach the scenario's count and stand still for 200 cycles. ``out_ready`` then rises and both quartets must come out of lane 0: the first with the model's integrals, the second with the captured words of its sum words (see Known misses, release 1.1.1).
-+   * - ``bist_edge``
-+     - ``reset_jtag``
-+     - small
-+     - The (ss|ss) quartet of one primitive runs on lane 0 with ``out_ready`` low and parks on ``out_*``, with the record port idle. START is then written to BIST_CTRL and BIST_STATUS is read in the very next address phase. The write commits in the read's first data-phase cycle, in which ``rec_ready``, ``rec_space`` and ``out_valid`` must still be high. The run starts in the read's second data-phase cycle, where the read returns busy, and ``out_valid`` must be low there. The record port's handshakes in that cycle are noted, not judged (Known misses, revision 2). The phase ends with the run still going.
- 
- The run list in the design descriptions gives ``bist_powerup`` Verilator's own
- plusarg ``+verilator+rand+reset+2``, so that every register, memory and bench
-@@ -785,13 +789,13 @@
-      - Power-up
-      - The registered outputs are unknown before the first ``clk`` edge.
-        IDCODE is selected in Test-Logic-Reset, and the AHB ID register
--       reads 0x5E21_0001. BIST_STATUS, BIST_FAIL_LO/HI,
-+       reads 0x5E21_0002. BIST_STATUS, BIST_FAIL_LO/HI,
-        all 36 BIST_ADDR words and the TAP's BIST_STATUS read zero.
-    * - ``clean``
-      - TAP sequence
-      - ``trst_n`` in Shift-DR drops ``tdo_en`` at once and selects IDCODE.
-        Five TMS high reach Test-Logic-Reset and select IDCODE. IDCODE reads
--       0x15E2_1001. BYPASS delays a 17-bit pattern by one bit and captures 0.
-+       0x25E2_1001. BYPASS delays a 17-bit pattern by one bit and captures 0.
-        BIST_CTRL captures 0 after the reset, then the SELECT it was given,
-        and starts no run without START. BIST_STATUS reads zero. Every IR
-        scan captures 0001, and ``tdo_en`` is high in the shift states only.
-@@ -857,9 +861,9 @@
-    * - ``+expect_faults=MACRO,ADDRESS,BIT[,VALUE][:...]``
-      - The faults that the run must report. VALUE is 1 if left out.
-    * - ``+idcode=HEX``
--     - The expected IDCODE, 15E21001 by default.
-+     - The expected IDCODE, 25E21001 by default.
-    * - ``+id=HEX``
--     - The expected AHB ID register, 5E210001 by default.
-+     - The expected AHB ID register, 5E210002 by default.
-    * - ``+limit_us=N``
-      - Simulated time after which the run fails, 200 us by default.
- 
 --- a/tb/chip_test_tb.sv
 +++ b/tb/chip_test_tb.sv
 @@ -325,8 +325,8 @@
