@@ -126,3 +126,12 @@ flat-timing-rev2:
 		FLAT_TOP_SPEF=$(REV2_SIGNOFF)/parasitics/CORNER.spef FLAT_TOP_SIGNOFF=$(REV2_SIGNOFF)
 ir-split-rev2:
 	python3 scripts/ir_split.py --lane $(SIGNOFF_OUT)/eri_lane/report.json --top $(REV2_SIGNOFF)/report.json --top-name eri_top_rev2
+
+# pictures of the spare clusters of both levels, and of revision 2's patch wiring
+MARK_LEFS = $(foreach lef,$(CELL_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(LANE)/abstract/eri_lane.lef,--lef $(lef))
+spare-pictures: $(LANE)/eco.done $(TOP)/eco.done $(REV2)/eco.done
+	python3 scripts/layout_marks.py --def $(LANE)/eco.def $(MARK_LEFS) --width 700 --out runs/lane_spares.png
+	python3 scripts/layout_marks.py --def $(TOP)/eco.def $(MARK_LEFS) --width 1400 --out runs/top_spares.png
+	python3 scripts/layout_marks.py --def $(REV2)/eco.def $(MARK_LEFS) --width 1400 --nets 'eco_rev2_.*' \
+		$$(grep -o 'on spare_[a-z0-9_]*' $(REV2)/eco.rpt | awk '{ print "--used " $$2 }') --out runs/rev2_patch.png
