@@ -1180,13 +1180,16 @@ register's input. Each cluster holds the cells for one or two such fixes:
 
 The combinational spares are LVT, as fast as the logic they join, and carry
 ``dont_touch``, so that no repair or resizing removes them. The flip-flops are
-left free, because a ``dont_touch`` flop stops the tree builder. Their clock
-pins are on ``clk`` from the start, so the tree builder balances them with the
-other registers and a fix needs only D and QN rewired. D is tied low. They are
-plain flops, kept out of every scan chain: the chains hold exactly the scan
-flops that the flow swapped in, and the floorplan check fails a chain that
-lists a spare. A spare flop that a fix uses is therefore not scanned. The
-cluster's 19 cells take 2.1 um2.
+left free, because a ``dont_touch`` flop stops the tree builder once a fix
+puts its clock on the tree. Their D and clock pins are tied low like every
+other spare input, so they draw no clock power, and a fix that uses a flop
+joins its clock pin to the nearest leaf net of the tree. A first layout had
+their clocks on ``clk``: the lane's tree then took the 44 spare flops as sinks besides its 6,252 registers and read
+233.8 ps of insertion delay at SS, against 217.2 ps with the clocks tied, and
+the lane drew 0.08 mW more. They are plain flops, kept out of every scan chain: the chains
+hold exactly the scan flops that the flow swapped in, and the floorplan check
+fails a chain that lists a spare. A spare flop that a fix uses is therefore not
+scanned. The cluster's 19 cells take 2.1 um2.
 
 Reach and spacing
 ~~~~~~~~~~~~~~~~~

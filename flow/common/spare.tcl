@@ -8,11 +8,12 @@ set_wire_values
 
 # A cluster holds what a small logic fix needs. ASAP7 has no MUX2 cell: AO22 with a cluster
 # inverter on the select serves as one. Combinational spares are LVT, as fast as the logic
-# they join, and the flops stay free so that the tree builder can clock them.
+# they join. Every input is tied low, the flops' clocks too, so that they load no clock tree;
+# a fix that uses a flop joins its clock to the nearest leaf of the tree. The flops stay free of
+# dont_touch, which would stop the tree builder then.
 set spare_cluster {INVx2 2 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 AO22x1 1 XOR2x1 1 DFFHQNx1 2}
 set spare_vt L
 set spare_tie_master TIELOx1_ASAP7_75t_L
-set spare_clock_port clk
 set spare_pitch_lane 20.0
 set spare_pitch_top 30.0
 set spare_reach 50.0
@@ -155,9 +156,7 @@ proc row_at {y} {
     return ""
 }
 
-# the clock and the cluster's cells
-set clock_net [[$block findBTerm $spare_clock_port] getNet]
-if {$clock_net eq "NULL"} { error "spare: port $spare_clock_port has no net" }
+# the cluster's cells
 set counts {}
 set area 0.0
 set cluster_index 0
@@ -183,11 +182,7 @@ foreach centre $centres {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} { continue }
                 if {[$mterm getIoType] ne "INPUT"} { continue }
-                if {[$mterm getName] eq "CLK"} {
-                    $iterm connect $clock_net
-                } else {
-                    $iterm connect $tie_net
-                }
+                $iterm connect $tie_net
             }
             lappend members $inst
             dict incr counts [$master getName]
