@@ -66,7 +66,7 @@ $(REV2)/eco.done: $(REV2)/eco.hash
 	echo "   revision 2 ECO done in $$(( $$(date +%s) - start )) s"
 	@grep -v ' setup_ps ' $(REV2)/eco.rpt
 	@$(ECO_LOGIC) compare --netlist $(REV2)/eco.v --reference $(REV2)/synth/synth.v --patch $(REV2_LOGIC) --liberty $(ECO_LIBS) \
-		--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*'
+		--hold scan_en=0 --inserted 'scan_out*'
 	@touch $@
 
 $(REV2)/gds.hash: FORCE $(REV2)/eco.done $(LANE)/gds.done
@@ -97,6 +97,17 @@ rev2-eco-selftest: $(REV2)/plan.done
 		|| { tail -5 $(REV2_SELFTEST)/outside.log; echo "selftest: the ECO failed, but not on the planted cell"; exit 1; }
 	@echo "selftest: cell outside the spares caught: $$(grep -m1 'eco: FAIL cells outside' $(REV2_SELFTEST)/outside.log)"
 	@echo "rev2-eco-selftest passed"
+
+# The base's own netlist against the copy's must fail on exactly the patched registers and output.
+rev2-compare-selftest: $(REV2)/plan.done $(REV2)/synth.done
+	@mkdir -p $(REV2_SELFTEST)
+	@if $(ECO_LOGIC) compare --netlist $(REV2)/base.v --reference $(REV2)/synth/synth.v --patch $(REV2_LOGIC) \
+		--liberty $(ECO_LIBS) --hold scan_en=0 --inserted 'scan_out*' > $(REV2_SELFTEST)/compare.log; then \
+		echo "selftest: the unpatched base was NOT caught"; exit 1; fi
+	@grep 'FAIL' $(REV2_SELFTEST)/compare.log
+	@[ $$(grep -c '^eco_logic: FAIL' $(REV2_SELFTEST)/compare.log) -eq $$(grep -c '^[^#]' $(REV2_LOGIC)) ] \
+		|| { echo "selftest: the base failed, but not on each patched register and output"; exit 1; }
+	@echo "rev2-compare-selftest passed: the base fails on each of the $$(grep -c '^[^#]' $(REV2_LOGIC)) changes"
 
 rev2-src: $(REV2)/src.done
 rev2-synth: $(REV2)/synth.done

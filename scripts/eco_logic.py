@@ -122,13 +122,20 @@ class Netlist:
         for name, direction in self.ports.items():
             if direction == "input":
                 values[name] = variables.get(("port", name), 0)
+        # A macro pin is an output where no cell and no input port drives its net.
+        driven = set(values)
+        for inst in self.instances:
+            cell = self.cells.get(inst["master"])
+            if cell is not None:
+                driven |= {net for pin, net in inst["pins"].items() if pin in cell["outputs"]}
+        driven |= {left for left, right in self.assigns}
         for inst in self.instances:
             cell = self.cells.get(inst["master"])
             if cell is None or cell["sequential"]:
                 register = register_name(inst["name"])
                 for pin, net in inst["pins"].items():
                     if cell is None:
-                        if pin not in ("VDD", "VSS"):
+                        if pin not in ("VDD", "VSS") and net not in driven:
                             values.setdefault(net, variables.get(("macro", inst["name"], pin), 0))
                     elif pin in cell["outputs"]:
                         state = variables.get(("register", register), 0)
