@@ -258,7 +258,8 @@ The chip takes revision 2 of the top, a metal-only revision of the base
 layout, with the base's four lanes. Its cells, their places, the fill, the
 clock tree, the outline, the pins and the M8 and M9 grid are the base's; the
 sign-off command's frozen check holds them. Eight spare cells near the changed
-logic carry the patch over 21 rerouted nets.
+logic carry the patch; the ECO touched 21 nets, and the frozen check counts 22 as
+rerouted (run r27).
 
 .. list-table:: What revision 2 changes
    :header-rows: 1

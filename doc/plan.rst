@@ -1229,14 +1229,14 @@ The stage reports the largest distance that remains.
      - 22
      - 396
      - 46.8 um2
-     - 1.20% of 33,077
+     - 1.20% of 33,126
      - 41.1 um
    * - ``eri_top``
      - 30 um
      - 33 (22 on the grid, 11 in channels)
      - 594
      - 70.3 um2
-     - 1.60% of 37,163
+     - 1.60% of 37,092
      - 47.1 um
 
 The shares count every placed cell of the routed level, taps included and fill

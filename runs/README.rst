@@ -303,6 +303,26 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0
      - layouts of r24; SIGNOFF PASS at both levels, lane mutants 27 of 30
+   * - r26
+     - 68bb695
+     - lane, top, revision 2 trial
+     - working tree: spare stage, make signoff; revision 2 frozen and equiv alone
+     - lane +46.1, top 0.0 at latches
+     - 0
+     - lane +6.6, top +12.2
+     - 0
+     - 0
+     - spare flops clocked; SIGNOFF PASS at both levels; lane power 40.34 mW
+   * - r27
+     - 186fcae
+     - lane, top, revision 2
+     - release checkout: make signoff, release-bars, handoff
+     - lane +48.4, top 0.0 at latches, +58.1 into flip-flops
+     - 0
+     - lane +11.6, top +13.4, flat +12.8
+     - 0
+     - 0
+     - release 1.2; SIGNOFF PASS at three levels; revision 2 frozen, 0 cells changed, 22 nets rerouted
 
 Records:
 
@@ -321,6 +341,8 @@ Records:
 - ``r18_closure.rst``: the closure and release run from a clean checkout, its hand-off, and what changed since r12.
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
 - ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
+- ``r27_release_1_2.rst``: release 1.2 from a clean checkout: spare cells in both levels, revision 2 of the top as a metal-only ECO, SIGNOFF PASS at three levels, the release bars, the hand-off of revision 2, and the figures against r25.
+- ``r26_spare_cells.rst``: the first layout with spare cells, with their flip-flops clocked, the trial with the clocks tied, and the revision 2 trials, among them the record port's fix that missed setup.
 - ``r25_release_1_1_1.rst``: release 1.1.1 from a clean checkout: SIGNOFF PASS at both levels with the new bench phases, the release bars, the hand-off, the layouts checked against release 1.1, and the top's IR figure explained.
 - ``r24_release_1_1.rst``: release 1.1 from a clean checkout: SIGNOFF OPEN at both levels on the lane's mutant item, the release bars, the hand-off and its corrected read-back.
 - ``r23_release_1_1_area.rst``: the lane area steps of release 1.1, the first sign-off of the smaller lane and the re-derived top, the two-net M9 grid for the bump feed, the bank vias that broke M4 spacing, and the lane's mutant survivors.
