@@ -465,6 +465,7 @@ def session_facts(label, code, output):
     if code != 0:
         facts["errors"].append(f"exit {code}: {output.strip().splitlines()[-1] if output.strip() else ''}")
     inside = None
+    section = None
     for line in output.splitlines():
         if line.startswith("constraints begin"):
             inside = "constraints"
@@ -485,10 +486,18 @@ def session_facts(label, code, output):
             facts["unannotated"] = int(line.split()[1])
         elif inside == "constraints" and re.search(r"Warning|Error", line):
             facts["errors"].append(line.strip())
+        elif inside == "check" and line.startswith("  ") and section == "unclocked":
+            # Spare flops have their clocks tied low until a fix joins them to the tree.
+            if not re.fullmatch(r"spare_\S+/CLK", line.strip()):
+                facts["errors"].append(f"check_setup: unclocked {line.strip()}")
         elif inside == "check" and line.startswith("  "):
             facts["unconstrained"].append(line.strip())
+        elif inside == "check" and re.match(r"Warning: There (is|are) \d+ unclocked register/latch pins", line):
+            section = "unclocked"
         elif inside == "check" and line.strip() and not re.match(r"Warning: There (is|are) \d+ unconstrained", line):
             facts["errors"].append(f"check_setup: {line.strip()}")
+        if inside == "check" and line.startswith("Warning") and "unclocked" not in line:
+            section = None
     if "setup" not in facts:
         facts["errors"].append("no slack result")
     facts["unconstrained"] = [pin for pin in facts["unconstrained"] if pin not in facts["detached"]]
