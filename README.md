@@ -19,24 +19,28 @@ the chip team (`doc/integration.rst`).
 
 ## Status
 
-Release 1.1.1 (commit 6a7acb1) is signed off. From one clean checkout of it
-(run r25), `make signoff` gave SIGNOFF PASS for `eri_lane` (28 checks passed)
-and for `eri_top` (29 checks passed), and every own check passed: the
-floorplan check, scan shift through all 24 and 96 chains, the four-state
-power-up check, the whole-chip BIST and TAP test (209 checks), the bank
-checker, flat timing with the ports judged (8 of 8), the endpoint and clock
-tree figures and the IR-drop split (2.26% of 2.4%). `make release-bars` gave
-SIGNOFF PASS in the release mode, with nothing open (`eri_lane` 29 checks
-passed, `eri_top` 30), and `make handoff` wrote 28 files, READBACK PASS, with
-scan shift and the whole-chip test passing on the hand-off netlists and those
-netlists equal cell by cell to the sign-off command's.
+Release 1.2 (commit 186fcae, run r27) is signed off at three levels: the
+lane, the base top and revision 2 of the top. Both levels now carry spare
+cells, and revision 2 is the top's first metal-only revision, made on the
+spare cells of the base's routed database. From one clean checkout of it,
+`make signoff` gave SIGNOFF PASS for `eri_lane` (28 checks passed), `eri_top`
+(29) and `eri_top_rev2` (30, the frozen check among them), and every own
+check passed at the base and at revision 2: the floorplan and chain check,
+scan shift through all 24 and 96 chains, the four-state power-up check, the
+whole-chip BIST and TAP test (211 checks, with each revision's ID and
+IDCODE), the bank checker, flat timing with the ports judged (8 of 8), the
+endpoint and clock tree figures and the IR-drop split (2.26% of 2.4%).
+`make release-bars` gave SIGNOFF PASS in the release mode at all three,
+with nothing open (`eri_lane` 29 checks passed, `eri_top` 30,
+`eri_top_rev2` 31). `make handoff` delivered revision 2's top on the base
+lanes, 28 files with READBACK PASS, scan shift and the whole-chip test passing
+on the hand-off netlists, and those netlists equal cell by cell to the sign-off
+command's. Some figures are slightly worse than release 1.1.1's (power, the
+top's VSS drop, the SLVT share); the section Release 1.2 gives them with their
+cause.
 
-Release 1.1.1 keeps the RTL, flow and layouts of release 1.1. It adds bench
-scenarios for the lane's surviving mutants, and the lane's mutant check over
-all modules now catches 27 of 30 (90%, bar 85%), against 25 of 30 in
-release 1.1. The routed DEFs of both levels are byte for byte those of a
-rebuild of the release 1.1 commit, and every figure of run r24's record
-equals run r25's (see Release 1.1.1).
+Release 1.1.1 (commit 6a7acb1, run r25) stays signed off, with its release
+bars and hand-off; it has no spare cells.
 
 Release 1.1 (commit 06f390f, run r24) is not signed off: its lane missed the
 mutant bar, and its `make handoff` stopped at a fault of its own read-back
@@ -53,6 +57,119 @@ The release 1.1 RTL was frozen at commit 7b5a5c9. The die outlines were
 derived again from its counts: 659.016 x 135.29 um for `eri_top`
 (die_area_um2 89,158) and 125.064 x 115.29 um for `eri_lane` (14,419). The
 derivation is in the plan, section "Outline at RTL freeze".
+
+## Release 1.2
+
+Release 1.2 adds spare cells to both levels and the top's first metal-only
+revision. Its base is commit d443903 (spare cells in both levels, the spare
+flip-flops' clocks tied low), whose routed databases are revision 2's frozen
+start. Revision 2 is the patch in `eco/rev2` (commits 3f2a5fb and 186fcae),
+made on that base. Release 1.2 is commit 186fcae. From one clean checkout of
+it, with the locked limits beside it, run r27 ran these targets on 15 cores
+(the CI run shared them for the first half hour):
+
+| Step | Result |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_RECORD=1` (107 minutes) | SIGNOFF PASS: `eri_lane` 28 checks passed, `eri_top` 29, `eri_top_rev2` 30; every own check passed at the base and at revision 2; the record in `runs/signoff.csv` written again |
+| `make release-bars` (97 minutes, beside the own checks and the hand-off) | SIGNOFF PASS in the release mode: `eri_lane` 29 checks passed, `eri_top` 30, `eri_top_rev2` 31, goals and record held, nothing open |
+| `make handoff THREADS=8` | revision 2's top on the base lanes: 28 files, the manifest naming metal revision 2, READBACK PASS with no fault; scan shift and the whole-chip test (211 checks) passed on the hand-off netlists, which equal the sign-off command's cell by cell |
+
+The first `make handoff` stopped in its read-back: the hand-off constraints
+left the 44 and 66 spare flops' clock pins unclocked, which the read-back
+counted as a fault. The read-back now allows unclocked pins on spare flops
+alone (commit ba12f30, after the release commit), and `make handoff` passed
+in the same checkout at that commit.
+
+Run r26 laid out the first version with the spare flip-flops' clocks on
+`clk` and tried revision 2 on it; its record gives why the clocks are tied
+and why the record port's part of the review's fault M1 is not in revision 2.
+
+### Spare cells
+
+Each cluster holds two INVx2, a BUFx2 and a BUFx4, two NAND2x1, two NOR2x1,
+an AND2x2, an OR2x2, an AOI21x1, an OAI21x1, an AOI22x1, an AO22x1 (the kit
+has no MUX2 cell), an XOR2x1, two DFFHQNx1 and a TIELOx1 that ties every
+input low, the flip-flops' clocks included. The plan (section Spare cells)
+derives the mix and the 50 um reach, within which a spare can make a fix and
+leave a control path its period at SS. Figures of run r27:
+
+| Level | Clusters | Spare cells | Spare area | Share of placed cells | Farthest free point | Utilization with spares | without |
+|---|---|---|---|---|---|---|---|
+| `eri_lane` | 22 on a 20 um grid | 396 (44 flops) | 46.8 um2 | 1.20% of 33,126 | 41.1 um | 55.5% | 55.2% |
+| `eri_top` | 33: 22 on a 30 um grid, 11 in channels | 594 (66 flops) | 70.3 um2 | 1.60% of 37,092 | 47.1 um | 48.4% of its own regions | 48.2% |
+
+The starting utilization stays that of the floorplan on the synthesized
+netlist (lane 51.9%), before any spare exists. The spares count in the SLVT
+share as the LVT cells they are, and stay out of every chain: the lane's 24
+chains hold 260 to 261 flops and the top's 96 chains 303 to 304, as in r25.
+
+### Before and after
+
+Run r25 is release 1.1.1 without spares, run r27 this release; both read the
+same RTL.
+
+| Figure | r25 (6a7acb1) | r27 (186fcae) |
+|---|---|---|
+| Lane setup at SS, hold at FF | +40.9 ps, +6.4 ps | +48.4 ps, +11.6 ps |
+| Top setup into flip-flops at SS, hold at FF | +33.0 ps, +12.5 ps | +58.1 ps, +13.4 ps |
+| Flat timing, 8 mode and corner pairs | pass; hold +34.4 ps SS, +12.1 ps FF; ports setup +72.2 ps, hold +15.8 ps | pass; hold +35.6 ps SS, +12.8 ps FF; ports setup +91.3 ps, hold +16.1 ps |
+| IR drop, lane (share 0.8%) | 0.727% | 0.718% |
+| IR drop, top on VDD and VSS (share 1.6%) | 1.383%, 1.533% | 1.390%, 1.541% |
+| Power at the workload, lane; top with its lanes (estimates) | 40.08 mW; 190.56 mW | 40.27 mW; 191.36 mW |
+| Lane clock tree at SS | 320 buffers, 200.4 ps insertion | 337 buffers, 217.2 ps insertion |
+| Utilization routed, lane; top's own regions | 55.1%; 48.8% | 55.5%; 48.4% |
+| SLVT share, lane; top; chip | 3.8%; 11.5%; 5.5% | 3.9%; 11.9%; 5.7% |
+| Wire length, lane; top | 194,898 um; 423,564 um | 194,066 um; 426,879 um |
+| DRC and LVS, both levels | 0 markers on the sampled windows, pass | 0 markers, pass |
+
+Timing improved at every level. The lane's power rose by 0.19 mW (0.5%),
+and the top's by 0.80 mW, four lanes included; the top's VSS drop followed,
+by 0.008 points, at the same point inside `u_lane0`. The cause is the lane's
+clock tree: for the same 6,252 registers the tree builder made 337 buffers
+instead of 320 after the legalizer had moved cells around the spares, and the
+lane's clock power is 2.18 mW against 1.98. With the spare flops' clocks on
+`clk` (run r26) it was 2.20 mW, so the spares themselves draw almost none of
+it. This rise was not brought back; it is listed under what is open.
+
+### Revision 2
+
+Before the patch, the top's own units were read side by side with the
+interface document and the bench guide, and a fault counted only with a
+failing testbench. Three were shown (design review, section Findings of the
+revision 2 review):
+
+- M1: in the first cycle of a BIST run, `out_valid`, `rec_ready` and
+  `rec_space` are still high, although BIST_STATUS already reads busy
+- M2: a grid access right behind an AHB START gets OKAY in that cycle
+- M3: the BIST fail words read nonzero over AHB shortly before done rises
+
+Revision 2 carries the identification (ID 0x5E21_0002, IDCODE 0x25E2_1001)
+and the `out_valid` part of M1, which spare cells near each change make. The
+record side of M1 missed setup at SS by up to 68 ps with the spares in reach
+(run r26), M2 has no net to extend inside the slave's decode, and M3 needs a
+gate on each of 32 read-data bits where the west end holds four AND2 spares.
+All three wait for the next all-layer revision, and the interface document
+tells software how to avoid them. The bench phase `bist_edge` fails on the
+base and passes on revision 2.
+
+| Revision 2, run r27 | Figure |
+|---|---|
+| Frozen check (ports, placement, base layers with fill, clock tree, pins, pin order, outline, M8, V8, M9) | pass, nothing changed |
+| `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` | 0, 0, 0, 0 (goals: each at most 0) |
+| `nets_rerouted` (sign-off command) | 22 |
+| Spares used | 8: OR2, AND2, NOR2 and OR2 at the west end for the ID, AND2, INV and OR2 for the IDCODE, AND2 in the hub for `out_valid` |
+| Nets touched by the ECO, wire added | 21, 189.3 um |
+| Slack through the used spares at SS | setup +29.5 ps (`out_valid`) to +9,018.6 ps, hold at least +58.4 ps |
+| Flat timing | 8 of 8 pass; ports setup +32.8 ps at SS on `out_valid`, which the base reads at +91.3 ps, hold +16.1 ps |
+| Equivalence with the patched copy's synthesis | pass (sign-off command's equiv), and the ECO's own compare over every register input and output |
+| Whole-chip test | 211 checks pass, IDCODE 0x25E2_1001 and ID 0x5E21_0002 |
+| Mutants at the top | 29 of 30, 18 of 20, as the base |
+
+![Spare cells of eri_lane (blue) among its logic (grey) and the eight scratch-bank SRAMs (dark); run r27, commit 186fcae](runs/lane_spares.png)
+
+![Spare cells of eri_top (blue), with the four lanes and the hub's SRAMs dark; run r27, commit 186fcae](runs/top_spares.png)
+
+![Revision 2 of eri_top: the eight spare cells that the patch uses (red), at the west end for the ID and IDCODE and in the hub for out_valid, with the patch's new nets; run r27, commit 186fcae](runs/rev2_patch.png)
 
 ## Release 1.1.1
 
@@ -238,68 +355,69 @@ r19 made it later on the same layouts, and it passed.
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit whose files it
-read. Run r25 read the same RTL and built the same layouts as run r24, and
-every figure below equals r24's. Timing, power and IR figures come from the sign-off command on the
+read. Run r27 is release 1.2: the base layouts with spare cells, and revision
+2 of the top where a row says so. Timing, power and IR figures come from the sign-off command on the
 routed layouts with extracted parasitics. The SRAMs have the kit's fakeram
 models, which carry typical timing only, so every figure that involves an
 SRAM path is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r25, 6a7acb1 |
-| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +40.9 ps at SS, hold +6.4 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +33.0 ps into flip-flops, hold +12.5 ps at FF | r25, 6a7acb1 |
-| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r25, 6a7acb1 |
-| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +34.4 ps at SS and +12.1 ps at FF inside, port setup +72.2 ps and port hold +15.8 ps at FF | r25, 6a7acb1 |
-| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1) | r25, 6a7acb1 |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells` | r25, 6a7acb1 |
-| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.1% routed; top 48.8% of its own regions routed | r25, 6a7acb1 |
-| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2) | r25, 6a7acb1 |
-| Channels between partitions | at most 10 um | 9.7 um | r25, 6a7acb1 |
-| SLVT share | at most 25% of cells | lane 3.8%, top 11.5%, chip 5.5% of 167,180 placed standard cells and taps (fill left out) | r25, 6a7acb1 |
-| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 303 to 304 | r25, 6a7acb1 |
-| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r25, 6a7acb1 |
-| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 209 of 209 checks: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE, BYPASS and both private instructions | r25, 6a7acb1 |
-| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.1 mW; top 190.6 mW with its four lanes (estimates: SRAM power from the plan's table) | r25, 6a7acb1 |
-| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.73%; top 1.38% on VDD, 1.53% on VSS, fed at the chip's bumps; sum 2.26% at the batch power (2.83% at 1.25 times) | r25, 6a7acb1 |
-| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.46% | r25, 6a7acb1 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 29 of 30 (96.7%), 18 of 20 (90%); release 1.1 had lane 25 of 30 (83.3%) and 18 of 20 | r25, 6a7acb1 |
-| DRC and LVS | no violation | lane 0 and pass; top 0 and pass (the deck on sampled windows) | r25, 6a7acb1 |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r27, 186fcae |
+| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +48.4 ps at SS, hold +11.6 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +58.1 ps into flip-flops, hold +13.4 ps at FF; revision 2 the same | r27, 186fcae |
+| Every mode at SS and FF | slack not negative | lane, top and revision 2 pass in func, shift, capture and bist at SS, TT and FF | r27, 186fcae |
+| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +35.6 ps at SS and +12.8 ps at FF inside, port setup +91.3 ps and port hold +16.1 ps; revision 2 8 of 8, port setup +32.8 ps at SS on `out_valid` | r27, 186fcae |
+| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1), and 396 spare cells placed by the layout | r27, 186fcae |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells`, and 594 spare cells placed by the layout; revision 2's patched copy synthesizes to 18,108 | r27, 186fcae |
+| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.5% routed (55.2% without spares); top 48.4% of its own regions routed (48.2%) | r27, 186fcae |
+| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2), unchanged | r27, 186fcae |
+| Channels between partitions | at most 10 um | 9.7 um | r27, 186fcae |
+| SLVT share | at most 25% of cells | lane 3.9%, top 11.9%, chip 5.7% of 169,596 placed standard cells and taps, spares included (fill left out) | r27, 186fcae |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 303 to 304; no spare flop in a chain | r27, 186fcae |
+| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists, revision 2 96 of 96 | r27, 186fcae |
+| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 211 of 211 checks at the base and at revision 2: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE and the AHB ID of each revision, BYPASS and both private instructions | r27, 186fcae |
+| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.3 mW; top 191.4 mW with its four lanes (estimates: SRAM power from the plan's table) | r27, 186fcae |
+| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.72%; top 1.39% on VDD, 1.54% on VSS, fed at the chip's bumps; sum 2.26% at the batch power (2.82% at 1.25 times); revision 2 the same | r27, 186fcae |
+| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.46%; revision 2 the same | r27, 186fcae |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 29 of 30 (96.7%), 18 of 20 (90%); revision 2 the same | r27, 186fcae |
+| DRC and LVS | no violation | lane, top and revision 2: 0 and pass (the deck on sampled windows) | r27, 186fcae |
 
 Cell counts come from four counters, which differ by what they include, so
 compare a figure only with one from the same counter. The figures below are
-from run r25 (equal to run r24's).
+from run r27.
 
 | Counter | What it counts | `eri_lane` | `eri_top` |
 |---|---|---|---|
 | Sign-off command, `synth_cells` | standard cells in the synthesized netlist | 26,423 | 18,077 |
 | Synthesis log, `cells` | every instance of the synthesized netlist, SRAMs and lanes included | 26,431 | 18,085 |
 | Synthesis step, summary line | standard cells of each module counted once, however often it is placed | 26,423 | 18,019 |
-| Routed database (ECO stage) | placed standard cells with clock tree and repair buffers; taps; SRAMs and lanes; fill and decap cells | 29,831; 2,682; 8; 186,440 | 30,675; 6,453; 8; 587,531 |
+| Routed database (ECO stage) | placed standard cells with clock tree and repair buffers, spares included; taps; SRAMs and lanes | 30,444; 2,682; 8 | 30,639; 6,453; 8 |
+| Spare stage (`spare.txt`, floorplan check) | spare cells, tie cells included, of the routed level | 396 | 594 |
 
-The ECO stage's report gives the first three kinds together (lane 32,521),
+The ECO stage's report gives the first three kinds together (lane 33,134),
 and the chip's SLVT share counts standard cells and taps of the top and of
-four lanes (167,180).
+four lanes (169,596).
 
 Worst setup slack at SS by endpoint kind, in ps (`make timing-figures`, run
-r25; func, capture and bist read alike; shift runs at 10 ns):
+r27, base layouts; func, capture and bist read alike; shift runs at 10 ns):
 
 | Level | Flip-flops | Latches | SRAM pins (estimate) | Lane pins | Clock gate enables | Output ports |
 |---|---|---|---|---|---|---|
-| `eri_lane`, func | +40.9 | none | +124.9 | | +170.2 | +274.6 |
-| `eri_lane`, shift | +8,663.3 | none | +8,747.2 | | +8,792.5 | +8,897.0 |
-| `eri_top`, func | +33.0 | 0.0, 27 of 192 `clk` latches borrowing up to 96.5 ps of 536.7 ps | +115.0 | +181.7 | +234.8 | +204.0 |
-| `eri_top`, shift | +3,911.1 | 0.0, one `tck` latch borrowing 424.6 ps of 4,967.2 ps | +8,737.3 | +4,364.1 | +8,857.1 | +504.3 |
+| `eri_lane`, func | +48.4 | none | +213.2 | | +155.7 | +272.2 |
+| `eri_lane`, shift | +8,670.7 | none | +8,835.6 | | +8,778.1 | +8,894.5 |
+| `eri_top`, func | +58.1 | 0.0, 47 of 192 `clk` latches borrowing up to 200.1 ps of 531.7 ps | +153.1 | +157.2 | +241.4 | +191.7 |
+| `eri_top`, shift | +3,925.8 | 0.0, one `tck` latch borrowing 388.2 ps of 4,976.2 ps | +8,775.5 | +4,348.1 | +8,863.7 | +506.8 |
 
 Clock trees in the functional mode, insertion delay from the clock pin and
-skew in ps (`make clock-figures`, run r25):
+skew in ps (`make clock-figures`, run r27):
 
 | Sinks | SS min to max | SS skew | FF min to max | FF skew |
 |---|---|---|---|---|
-| `eri_lane` alone, `clk` | 192.6 to 207.7 | 15.1 | 116.5 to 127.4 | 10.9 |
-| `eri_top`, `clk` at its own registers | 376.1 to 436.2 | 60.0 | 231.1 to 270.7 | 39.6 |
-| `eri_top`, `clk` at the four lane pins | 199.0 to 213.6 | 14.7 | 121.6 to 135.2 | 13.6 |
-| `eri_top`, `tck` | 80.0 to 82.1 | 2.1 | 44.5 to 47.7 | 3.3 |
-| flat, every register of the top and its lanes | 376.1 to 436.2 | 60.0 | 231.1 to 270.7 | 39.6 |
+| `eri_lane` alone, `clk` | 207.7 to 226.8 | 19.1 | 126.4 to 136.2 | 9.9 |
+| `eri_top`, `clk` at its own registers | 386.0 to 446.0 | 60.0 | 232.4 to 271.3 | 38.9 |
+| `eri_top`, `clk` at the four lane pins | 187.0 to 201.5 | 14.4 | 116.1 to 126.8 | 10.7 |
+| `eri_top`, `tck` | 80.1 to 82.3 | 2.3 | 44.4 to 47.6 | 3.3 |
+| flat, every register of the top and its lanes | 386.0 to 446.0 | 60.0 | 232.4 to 271.3 | 38.9 |
 
 The routed layouts of release 1.1.1, drawn from each level's ECO-stage DEF
 (`make images`):
@@ -310,22 +428,38 @@ The routed layouts of release 1.1.1, drawn from each level's ECO-stage DEF
 
 ## What is closed and what is open
 
-Closed in release 1.1.1 (run r25): both levels are routed with no router
-marker, pass the ECO stage unchanged, are streamed to GDS and pass every
-sign-off check and the release bars. Flat timing across
-the top and its lanes with the ports judged, scan shift through every chain,
-the four-state power-up check and the whole-chip BIST and TAP test on the
-routed netlists, the bank checker, the floorplan and chain check, the SLVT
-share and the IR-drop split pass, and each of these checks fails on a broken
-input (`make flat-timing-selftest`, `scan-shift-selftest`,
-`x-check-selftest`, `chip-test-selftest`, `bank-check-selftest`,
-`check-floorplan-selftest`, `ir-split-selftest`, `timing-figures-selftest`,
-`clock-figures-selftest`, `handoff-selftest`, `handoff-manifest-selftest`,
-`handoff-compare-selftest`, `eco-repair-demo-selftest`,
-`scan-gate-selftest`, `bump-sources-selftest`, `register-area-selftest`).
+Closed in release 1.2 (run r27): both levels, with their spare cells, are
+routed with no router marker, pass the ECO stage unchanged, are streamed to
+GDS and pass every sign-off check; revision 2 of the top passes every check
+too, its frozen check included, with no cell added, removed, resized or
+moved. Flat timing across the top and its lanes with the ports judged, scan
+shift through every chain, the four-state power-up check and the whole-chip
+BIST and TAP test on the routed netlists of the base and of revision 2, the
+bank checker, the floorplan, chain and spare check, the SLVT share and the
+IR-drop split pass, and each of these checks fails on a broken input
+(`make flat-timing-selftest`, `scan-shift-selftest`, `x-check-selftest`,
+`chip-test-selftest`, `bank-check-selftest`, `check-floorplan-selftest`,
+`ir-split-selftest`, `timing-figures-selftest`, `clock-figures-selftest`,
+`handoff-selftest`, `handoff-manifest-selftest`, `handoff-compare-selftest`,
+`eco-repair-demo-selftest`, `scan-gate-selftest`, `bump-sources-selftest`,
+`register-area-selftest`, and for revision 2 `rev2-eco-selftest` and
+`rev2-compare-selftest`).
 
 Open:
 
+- faults of the top shown by the revision 2 review that revision 2 does not
+  fix, for the next all-layer revision (design review M1 to M3): the record
+  port's `rec_ready` and `rec_space` in a BIST run's first cycle (the fix
+  missed setup at SS by up to 68 ps in metal), a grid access in the slot
+  right behind an AHB START, and the BIST fail words over AHB before done;
+  no bench run judges them
+- the lane's clock tree grew from 320 to 337 buffers with the spares, for
+  the same registers, so the lane draws 0.19 mW more (0.5%) and the chip
+  0.80 mW; the top's VSS drop rose with it from 1.533% to 1.541% of its 1.6%
+  share, and the SLVT share from 5.5% to 5.7% of the chip's cells; neither
+  was brought back
+- revision 2's `out_valid` now passes through a spare gate: flat port setup
+  at SS reads +32.8 ps there, against +91.3 ps at the base
 - mutant survivors within the bars, each analysed in the bench guide
   (section Known misses): at the lane the BIST chip enable, which changes
   only idle reads at address 0 and which the bank checker catches outside the
@@ -334,7 +468,7 @@ Open:
   bit, which are performance-only with no quartet at the ports losing a
   cycle; at the top an HRR read channel (performance-only) and two changes
   that are equivalent by reasoning
-- the top's IR drop on VSS is 1.53% against its share of 1.6%, fed at the
+- the top's IR drop on VSS is 1.54% against its share of 1.6%, fed at the
   chip's bumps; the chip's package and bump network come on top (see the
   integration notes)
 - the lane is 26,423 standard cells, 1.6% over the plan's estimate of 26,000;
@@ -348,11 +482,15 @@ Open:
   d_min >= HQ + 5 + w states and the lane's assertion checks in every run
 - the SRAM timing rests on typical-only models, so no SRAM path is signed
   off at SS or FF in earnest, and the SRAMs' GDS cells are empty
-- the design rule deck runs on a sample of windows (lane 36 of 156, top 185
-  of 924 in runs r24 and r25); the M4 fault fixed in release 1.1 was found by a
-  sampled window of the top, and the lane GDS was then checked for that rule
-  alone in six tiles, of which five finished with no marker (the sixth holds
-  no bank, and its run was stopped)
+- the design rule deck runs on a sample of windows at every level; the M4
+  fault fixed in release 1.1 was found by a sampled window of the top, and
+  the lane GDS was then checked for that rule alone in six tiles, of which
+  five finished with no marker (the sixth holds no bank, and its run was
+  stopped)
+- the bench's twelve runs took 44.3 s of simulation at the lane and 45.2 s at
+  the top in run r27, with the CI run sharing the machine, and 31.0 s for
+  revision 2 after it ended; the sign-off command's bench check passed each
+  time
 
 ## Running it
 
@@ -364,11 +502,13 @@ sign-off command's early checks at both levels, the floorplan check with its
 self-test, and the bank checker with its self-test.
 
 `make signoff` rebuilds both levels from the RTL to GDS through the ECO
-stage, runs the sign-off command on the lane and then on the top, and then
-the project's own checks on the routed layouts: the floorplan check, the
+stage, makes revision 2 of the top on the routed base, runs the sign-off
+command on the lane, the top and revision 2, and then the project's own
+checks on the routed layouts, revision 2's included: the floorplan check, the
 scan shift simulation, the four-state power-up check, the whole-chip BIST
 and TAP test, the bank checker, flat timing, the endpoint and clock tree
-figures and the IR-drop split. It took 41 minutes on 15 cores in run r24, and 72 minutes in run r25 with other simulations sharing the machine.
+figures and the IR-drop split. It took 107 minutes on 15 cores in run r27,
+with the CI run sharing the machine for its first half hour.
 `make handoff` then writes the hand-off views and runs the scan shift and
 the whole-chip test again on the hand-off netlists, which are not the
 sign-off command's files. Each result names its netlists by sha256, and the
@@ -382,9 +522,12 @@ equal to the RTL.
 | `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database, reroutes the touched nets, and fails if a slew, capacitance, fanout, setup or hold miss is left; `eco.rpt` names the timing scenes that the repair works on |
 | `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test, which also plants drivers that repair cannot clear and sees the stage fail) |
-| `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels to GDS, the sign-off command on each and the own checks; with the option, the command's figures are written to `runs/signoff.csv` |
-| `make release-bars` | the sign-off command's release bars on both levels' layouts, in `build/release/` (nothing may be open) |
-| `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for both levels, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
+| `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels and revision 2 of the top to GDS, the sign-off command on `eri_lane`, `eri_top` and `eri_top_rev2`, and the own checks on the base and on revision 2; with the option, the command's figures are written to `runs/signoff.csv` |
+| `make release-bars` | the sign-off command's release bars on the three configurations, in `build/release/` (nothing may be open) |
+| `make lane-spare`, `make top-spare` | the spare stage after global placement, with the reach check; `build/LEVEL/spares.txt` lists the clusters |
+| `make rev2-eco`, `make rev2-gds` | revision 2: the patches of `eco/rev2` on a copy, its synthesis, the plan of spare gates, the metal-only ECO on the base's routed top and its compare, and the GDS (`rev2-eco-selftest`, `rev2-compare-selftest` for their self-tests; see `eco/README.rst`) |
+| `make spare-pictures` | the spare clusters of both levels and revision 2's patch, in `runs/` |
+| `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for the lane and revision 2 of the top (`HANDOFF_REVISION=1` for the base's top), with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
 | `make check-floorplan`, `make final-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers and SLVT share of the placed or routed levels |
 | `make scan-shift LEVEL=lane` or `LEVEL=top` | shift simulation through every chain |
 | `make x-check`, with `NETLIST=` for a netlist | four-state power-up check, BIST status words included |
