@@ -8,6 +8,14 @@ synth = "build/top/synth/synth.v"
 def = "build/top/eco.def"
 gds = "build/top/final.gds"
 
+# The chip's floorplan takes revision 3 in place of revision 2 unchanged: ports, pin shapes, their
+# order along each edge, die and core are release 1.2's. The start holds only those, extracted
+# from release 1.2's routed top by scripts/def_outline_pins.py.
+[frozen]
+start = "signoff/frozen/eri_top_release_1_2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "all-layer revision 3 of the top: the chip's floorplan and bumps take it in revision 2's place, so the ports, the pin shapes and layers, their order along each edge, and the die and core outline stay release 1.2's; cells, placement and wiring change"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eri_top.sdc"]
