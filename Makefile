@@ -572,9 +572,9 @@ include checks.mk
 # checks on the final layouts. Every step runs, so that one report shows all that fails.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final chip-test-final bank-check flat-timing timing-figures clock-figures ir-split
-SIGNOFF_LEVELS := eri_lane eri_top eri_top_rev2
+SIGNOFF_LEVELS := eri_lane eri_top
 signoff:
-	$(MAKE) lane-gds top-gds rev2-gds $(LANE)/export.done $(TOP)/export.done
+	$(MAKE) lane-gds top-gds $(LANE)/export.done $(TOP)/export.done
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
 	@for level in $(SIGNOFF_LEVELS); do \
 		echo "== sign-off of $$level ($(SIGNOFF_OUT)/$$level)"; \
@@ -582,12 +582,12 @@ signoff:
 			| tee $(SIGNOFF_OUT)/$$level.txt || echo "sign-off of $$level" >> $(SIGNOFF_OUT)/failed; \
 		grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.txt || echo "sign-off of $$level not PASS" >> $(SIGNOFF_OUT)/failed; \
 	done
-	@for check in $(OWN_CHECKS) $(REV2_CHECKS); do \
+	@for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_OUT)/failed; \
 	done
 	@if [ -s $(SIGNOFF_OUT)/failed ]; then echo "make signoff: open:"; sed 's/^/  /' $(SIGNOFF_OUT)/failed; exit 1; fi
-	@echo "make signoff: every level, revision 2 included, signed off and every own check passed"
+	@echo "make signoff: every level signed off and every own check passed"
 
 # The release bars on the layouts that make signoff built: nothing may be open. The command
 # refuses --record with --release, so record the figures in make signoff (SIGNOFF_RECORD=1).
@@ -601,7 +601,7 @@ release-bars:
 		grep -q '^SIGNOFF PASS' $(RELEASE_OUT)/$$level.txt || echo "release bars of $$level not PASS" >> $(RELEASE_OUT)/failed; \
 	done
 	@if [ -s $(RELEASE_OUT)/failed ]; then echo "make release-bars: open:"; sed 's/^/  /' $(RELEASE_OUT)/failed; exit 1; fi
-	@echo "make release-bars: every level, revision 2 included, passes the release bars"
+	@echo "make release-bars: every level passes the release bars"
 
 final-floorplan: $(LANE)/eco.done $(TOP)/eco.done
 	python3 scripts/check_floorplan.py --level lane --def $(LANE)/eco.def --chains $(LANE)/scan_chains.txt \
@@ -670,5 +670,5 @@ ir-split-selftest:
 .PHONY: bump-sources bump-sources-check bump-sources-selftest lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
-include rev2.mk
+include trial.mk
 include handoff.mk

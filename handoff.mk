@@ -6,11 +6,11 @@ HANDOFF_WORK := build/handoff_work
 # The database that the views are written from; the GDS comes from the levels' GDS merge.
 HANDOFF_STAGE ?= eco
 
-# The chip takes revision 2 of the top on the base lanes; HANDOFF_REVISION=1 gives the base's top.
-HANDOFF_REVISION ?= 2
-HANDOFF_TOP_BUILD = $(if $(filter 2,$(HANDOFF_REVISION)),$(REV2),$(TOP))
-HANDOFF_TOP_CONFIG = $(if $(filter 2,$(HANDOFF_REVISION)),eri_top_rev2,eri_top)
-HANDOFF_BENCH_VARS = $(if $(filter 2,$(HANDOFF_REVISION)),BENCH_TB=$(REV2_SRC)/tb XCHECK_DESIGN=$(REV2_DESIGN))
+# The chip takes revision 3 of the top, an all-layer revision, on release 1.2's lanes.
+HANDOFF_REVISION := 3
+HANDOFF_TOP_BUILD = $(TOP)
+HANDOFF_TOP_CONFIG = eri_top
+HANDOFF_BENCH_VARS =
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS := lane top

@@ -77,7 +77,8 @@ def check_netlists(path, handoff):
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True)
 parser.add_argument("--stage", required=True, help="database stage that the views were written from")
-parser.add_argument("--revision", default="1", help="metal revision of the top's views")
+parser.add_argument("--revision", default="3", help="revision of the top's views")
+parser.add_argument("--lanes", default="1.2", help="release whose lanes the views hold")
 parser.add_argument("--require", nargs="*", default=[], help="test results that must be in the folder")
 parser.add_argument("--netlist", action="append", default=[], metavar="ROLE=FILE",
                     help="a hand-off netlist that the test results must name (top=FILE, lane=FILE)")
@@ -140,8 +141,7 @@ listing = folder / "MANIFEST.txt"
 if listing.is_symlink():
     listing.unlink()
 with open(listing, "w") as manifest:
-    manifest.write(f"Top level: metal revision {args.revision}"
-                   f"{' (the base layout)' if args.revision == '1' else ', on the base lanes'}\n")
+    manifest.write(f"Top level: revision {args.revision}, on the lanes of release {args.lanes}\n")
     manifest.write(f"Sungazer-ERI hand-off, views written from the {args.stage} stage of commit {commit or 'unknown'}"
                    f"{' with local changes' if changed.strip() else ''}, listed "
                    f"{datetime.now(timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}\n\n")

@@ -34,7 +34,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", required=True, help="sign-off report.json of eri_lane")
     parser.add_argument("--top", required=True, help="sign-off report.json of eri_top")
-    parser.add_argument("--top-name", default="eri_top", help="the top's configuration, eri_top_rev2 for revision 2")
+    parser.add_argument("--top-name", default="eri_top", help="the top's configuration")
     args = parser.parse_args()
 
     lane = level_drop(args.lane, "eri_lane")

@@ -79,7 +79,7 @@ proc nearest_spare {function point} {
 # wired earlier in this patch count only on the nets that the patch made.
 proc net_distance {net point} {
     set best ""
-    set own [string match eco_rev2_* [$net getName]]
+    set own [string match eco_* [$net getName]]
     foreach iterm [$net getITerms] {
         if {!$own && [string match spare_* [[$iterm getInst] getName]]} continue
         set gap [distance [centre [$iterm getInst]] $point]
@@ -162,7 +162,7 @@ proc place_repeaters {nets name} {
         if {[llength $net] == 3 && [lindex $net 0] eq "repeat"} {
             lassign $net - source buffer
             lappend used $buffer
-            set copy [odb::dbNet_create $block eco_rev2_repeat[incr repeats]]
+            set copy [odb::dbNet_create $block eco_repeat[incr repeats]]
             wire_spare $buffer [list $source] $copy
             dict lappend copies [$source getName] $copy
             eco_say [format "eco repeater for gate %s: %s on %s at (%s, %s) um: %s -> %s" $name \
@@ -298,7 +298,7 @@ foreach gate $gates {
                     continue
                 }
                 lappend used $inverter
-                set net [odb::dbNet_create $block eco_rev2_${name}_inv]
+                set net [odb::dbNet_create $block eco_${name}_inv]
                 set misses [reach_misses $inverter [list [centre $spare]] [list $source]]
                 if {$misses ne ""} { fail "no spare in reach of gate ${name}_inv: [$inverter getName] lies $misses um away (reach $reach_um um)" }
                 wire_spare $inverter [list $source] $net
@@ -312,7 +312,7 @@ foreach gate $gates {
     }
     lappend used $spare
 
-    set new_net [odb::dbNet_create $block eco_rev2_$name]
+    set new_net [odb::dbNet_create $block eco_$name]
     wire_spare $spare $nets $new_net
     if {[string match pin:* $output]} {
         set target [target_iterm [string range $output 4 end]]
