@@ -439,9 +439,10 @@ The TAP follows IEEE 1149.1. The instruction register is 4 bits and captures
 Identification
 --------------
 
-Each metal revision of the top reads its own ID register and IDCODE, so that
+Each revision of the top reads its own ID register and IDCODE, so that
 software and the tester can tell them apart. The IDCODE's version field (bits
-31 to 28) counts the revision. The lanes are the same in every revision.
+31 to 28) counts the revision. The lanes are the same in every revision, and
+so are the pins and the outline.
 
 .. list-table:: Identification by revision
    :header-rows: 1
@@ -461,6 +462,11 @@ software and the tester can tell them apart. The IDCODE's version field (bits
      - 0x5E21_0002
      - 0x25E2_1001
      - ID and IDCODE; ``out_valid`` is low in the first cycle of a BIST run too
+   * - 3
+     - all layers
+     - 0x5E21_0003
+     - 0x35E2_1001
+     - ID and IDCODE; the first cycle of a BIST run behaves as every other cycle of the run, and the BIST result words read zero until done
 
 BIST
 ----
@@ -498,11 +504,13 @@ In revisions 1 and 2, the run's first cycle falls short of this. It is the cycle
 after an AHB START write commits, in which a BIST_STATUS read already returns
 busy. In that cycle ``rec_ready`` and ``rec_space`` still show the values of
 the cycle before, and a grid access whose data phase starts there gets OKAY.
-In revision 1, ``out_valid`` also stays high in that cycle. Issue no record beat
-and no grid access in the cycle after writing START. BIST_STATUS bit 2,
+In revision 1, ``out_valid`` also stays high in that cycle. On these revisions,
+issue no record beat and no grid access in the cycle after writing START. BIST_STATUS bit 2,
 BIST_FAIL_LO/HI and BIST_ADDR n can also show a run's results over AHB shortly
-before done rises, in the first run too. Read them once done is set. The TAP's
-BIST_STATUS shows them only with done.
+before done rises, in the first run too, so read them once done is set. The TAP's
+BIST_STATUS shows them only with done. Revision 3 needs neither workaround:
+the three ports are low and grid accesses get ERROR from the run's first cycle,
+and the result words read zero over AHB until done is set.
 
 After a ``clk`` reset, the ``clk`` side of the handshake first waits until its
 synchronizer holds samples taken after the reset. If the TAP's request is
