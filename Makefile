@@ -46,7 +46,7 @@ MODES := func shift capture bist
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
 	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
 	FLOW_LANE_SUMMARY=$(LANE)/synth/summary.tcl FLOW_TOP_SUMMARY=$(TOP)/synth/summary.tcl \
-	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt \
+	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt FLOW_TOP_PINS=$(TOP_PINS) \
 	FLOW_EXTRA_LEFS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane.lef)" \
 	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane_SS.lib)"
 
@@ -311,8 +311,11 @@ lane: lane-abstract lane-timing
 # ---------------------------------------------------------------- top layout
 TOP_LANE_VIEWS := $(LANE)/abstract/eri_lane.lef $(LANE)/abstract/eri_lane_SS.lib $(LANE)/scan_chains.txt
 
+# the chip's floorplan fixes the top's pins at release 1.2's
+TOP_PINS := signoff/frozen/eri_top_release_1_2.def
+
 $(TOP)/floorplan.hash: FORCE $(TOP)/synth.done $(LANE)/abstract.done
-	@scripts/stage_hash.sh $@ "" $(TOP)/synth/synth.v $(TOP_LANE_VIEWS) flow/top/floorplan.tcl $(COMMON) constraints/eri_top.sdc
+	@scripts/stage_hash.sh $@ "" $(TOP)/synth/synth.v $(TOP_LANE_VIEWS) $(TOP_PINS) flow/top/floorplan.tcl $(COMMON) constraints/eri_top.sdc
 $(TOP)/floorplan.done: $(TOP)/floorplan.hash
 	$(call run_layout,top,floorplan,flow/top/floorplan.tcl)
 	@touch $@

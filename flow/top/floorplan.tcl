@@ -240,16 +240,26 @@ cut_row_span [expr {round(($fifo_x - $fifo_keepout) * $dbu)}] [expr {round($fifo
 cut_row_span [expr {round($fifo_east * $dbu)}] [expr {round(($fifo_east + $fifo_keepout) * $dbu)}] $keepout_bottom $keepout_top
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
-# pins: records north and integrals south over the dispatcher column, clk north centre, the rest west
-# The 263 record pins need more than the column's width on one layer, so they use M5 and M7.
-set hub_span [format "%.3f-%.3f" $column_b_x [expr {$column_b_x + $column_b}]]
-set centre [expr {$width / 2.0}]
-set_io_pin_constraint -pin_names [get_full_name [get_ports clk]] -region [format "top:%.3f-%.3f" [expr {$centre - 2}] [expr {$centre + 2}]]
-set_io_pin_constraint -pin_names [lmap port [get_ports rec_*] {get_full_name $port}] -region top:$hub_span
-set_io_pin_constraint -pin_names [lmap port [get_ports out_*] {get_full_name $port}] -region bottom:$hub_span
-set west_ports [get_ports {rst_n ahb_* tck tms tdi tdo tdo_en trst_n test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names [lmap port $west_ports {get_full_name $port}] -region left:*
-place_pins -hor_layers $top_pin_layer_horizontal -ver_layers $top_pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+# Take every signal pin from release 1.2's routed top, so that the chip's floorplan and bumps take
+# this revision unchanged. The pins were placed there with the records north and the integrals
+# south over the dispatcher column, clk north centre and the rest west.
+set pin_file $::env(FLOW_TOP_PINS)
+set pin_text [read [set pin_channel [open $pin_file]]]
+close $pin_channel
+set pin_count 0
+foreach {match name layer xl yl xh yh x y} [regexp -all -inline -- \
+        {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pin_text] {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "top floorplan: $pin_file has a pin $name that the netlist lacks" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}]
+    $bpin setPlacementStatus PLACED
+    incr pin_count
+}
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_full_name $port}] {^(VDD|VSS)$}]]
+if {$pin_count != $signal_ports} { error "top floorplan: $pin_file places $pin_count pins of the netlist's $signal_ports" }
+puts "top floorplan: $pin_count pins placed from $pin_file"
 
 # report the plan
 set plan_file [open $build/floorplan.txt w]
