@@ -336,9 +336,9 @@ $(TOP)/gpl.done: $(TOP)/gpl.hash
 	@touch $@
 
 $(TOP)/spare.hash: FORCE $(TOP)/gpl.done
-	@scripts/stage_hash.sh $@ "" $(TOP)/gpl.odb flow/common/spare.tcl $(COMMON) constraints/eri_top.sdc
+	@scripts/stage_hash.sh $@ "" $(TOP)/gpl.odb flow/top/spare.tcl $(COMMON) constraints/eri_top.sdc
 $(TOP)/spare.done: $(TOP)/spare.hash
-	$(call run_layout,top,spare,flow/common/spare.tcl)
+	$(call run_layout,top,spare,flow/top/spare.tcl)
 	@grep '^spare:' $(TOP)/spare.log
 	@touch $@
 
