@@ -447,10 +447,37 @@ check-floorplan: $(LANE)/dpl.done
 	python3 scripts/check_floorplan.py --level lane --def $(LANE)/dpl.def --chains $(LANE)/scan_chains.txt \
 		--settings flow/common/settings.tcl --lef $(PLATFORM)/lef/fakeram7_256x32.lef
 	@if [ -f $(TOP)/dpl.done ]; then \
-		python3 scripts/check_floorplan.py --level top --def $(TOP)/dpl.def --chains $(TOP)/scan_chains.txt \
-			--settings flow/common/settings.tcl --lef $(LANE)/abstract/eri_lane.lef \
-			--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef; \
+		$(TOP_FLOORPLAN_CHECK) --def $(TOP)/dpl.def --chains $(TOP)/scan_chains.txt --lane-def $(LANE)/dpl.def; \
 	fi
+
+TOP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level top --settings flow/common/settings.tcl \
+	--spare-settings flow/top/spare.tcl --lef $(LANE)/abstract/eri_lane.lef \
+	--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+# The west end's gate spares turned into OR2 must fail the reach of a fix at the slave's
+# read-data register, and a spare flop in a top chain must fail as in the lane.
+TOP_FLOORPLAN_SELFTEST := $(TOP)/floorplan_selftest
+check-floorplan-top-selftest: $(TOP)/dpl.done
+	@rm -rf $(TOP_FLOORPLAN_SELFTEST) && mkdir -p $(TOP_FLOORPLAN_SELFTEST)
+	@echo "== top floorplan check on a copy without the west end's gate spares"
+	@sed -E 's/^( *- spare_w[0-9]+_(and2x2|nand2x1|nor2x1)_[0-9]+ )[A-Z0-9]+x[0-9]+_ASAP7_75t_L/\1OR2x2_ASAP7_75t_L/' \
+		$(TOP)/dpl.def > $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.def
+	@if $(TOP_FLOORPLAN_CHECK) --def $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.def --chains $(TOP)/scan_chains.txt \
+		> $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.log; then echo "selftest: a west end without gate spares was NOT caught"; exit 1; fi
+	@grep -q '^FAIL spares within .* of all 32 flops of u_ahb.read_data' $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.log \
+		|| { echo "selftest: the copy failed the check, but not on the reach of a fix"; exit 1; }
+	@echo "selftest: west end without gate spares caught: $$(grep -m1 '^FAIL spares within' $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.log)"
+	@echo "== top floorplan check with a spare flop in chain 0"
+	@spare=$$(awk '$$3 ~ /^DFFHQN/ && $$2 ~ /^spare_w/ { print $$2; exit }' $(TOP)/dpl.def); \
+		[ -n "$$spare" ] || { echo "selftest: no spare flop in $(TOP)/dpl.def"; exit 1; }; \
+		awk -v spare="$$spare" '{ print } $$1 == "chain" && $$2 == "0" { print "  " spare }' $(TOP)/scan_chains.txt \
+			> $(TOP_FLOORPLAN_SELFTEST)/spare_chain.txt
+	@if $(TOP_FLOORPLAN_CHECK) --def $(TOP)/dpl.def --chains $(TOP_FLOORPLAN_SELFTEST)/spare_chain.txt \
+		> $(TOP_FLOORPLAN_SELFTEST)/spare_chain.log; then echo "selftest: a spare flop in a top chain was NOT caught"; exit 1; fi
+	@grep -q '^FAIL no spare cell in a chain' $(TOP_FLOORPLAN_SELFTEST)/spare_chain.log \
+		|| { echo "selftest: the chain with a spare failed the check, but not on the spare"; exit 1; }
+	@echo "selftest: spare flop in a top chain caught: $$(grep -m1 '^FAIL no spare' $(TOP_FLOORPLAN_SELFTEST)/spare_chain.log)"
+	@echo "check-floorplan-top-selftest passed"
 
 # A chain over its length and out of balance, and a turned bank, must each fail the check.
 FLOORPLAN_SELFTEST := $(LANE)/floorplan_selftest
@@ -606,9 +633,7 @@ release-bars:
 final-floorplan: $(LANE)/eco.done $(TOP)/eco.done
 	python3 scripts/check_floorplan.py --level lane --def $(LANE)/eco.def --chains $(LANE)/scan_chains.txt \
 		--settings flow/common/settings.tcl --lef $(PLATFORM)/lef/fakeram7_256x32.lef
-	python3 scripts/check_floorplan.py --level top --def $(TOP)/eco.def --chains $(TOP)/scan_chains.txt \
-		--settings flow/common/settings.tcl --lef $(LANE)/abstract/eri_lane.lef \
-		--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --lane-def $(LANE)/eco.def
+	$(TOP_FLOORPLAN_CHECK) --def $(TOP)/eco.def --chains $(TOP)/scan_chains.txt --lane-def $(LANE)/eco.def
 
 # scan shift and the X check on the sign-off command's netlists
 scan-shift-lane:
@@ -667,7 +692,7 @@ ir-split-selftest:
 		echo "ir split selftest FAILED: a lane over its share passed"; exit 1; fi
 	@echo "ir split selftest: a lane over its share fails"
 
-.PHONY: bump-sources bump-sources-check bump-sources-selftest lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
+.PHONY: bump-sources bump-sources-check bump-sources-selftest lane-eco top-eco eco-repair-demo eco-repair-demo-selftest check-floorplan-selftest check-floorplan-top-selftest signoff release-bars final-floorplan scan-shift-lane scan-shift-top x-check-final ir-split ir-split-selftest
 
 include timing.mk
 include rev2.mk

@@ -114,6 +114,59 @@ def edge_of(pin, die):
     return min(distances, key=distances.get)
 
 
+def centre(component, sizes):
+    width, height = sizes.get(component["master"], (0, 0))
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+def report_spare_regions(spares, cells, macros, lane_def):
+    lanes = sorted((m for m in macros if m["master"] == "eri_lane"), key=lambda m: m["x"])
+    if len(lanes) != 4:
+        return
+    clusters = {"west": set(), "hub": set(), "channels": set()}
+    counts = {"west": 0, "hub": 0, "channels": 0}
+    for spare in spares:
+        if spare["x"] < lanes[0]["box"][0]:
+            region = "west"
+        elif lanes[1]["box"][2] < spare["x"] < lanes[2]["box"][0]:
+            region = "hub"
+        else:
+            region = "channels"
+        counts[region] += 1
+        clusters[region].add(spare["name"].split("_")[1])
+    for region, count in counts.items():
+        print(f"spare cells, {region}: {count} in {len(clusters[region])} clusters, "
+              f"{100 * count / max(1, len(cells)):.2f}% of the level's {len(cells)} placed cells")
+    if lane_def:
+        _die, lane_components, _pins = read_def(lane_def)
+        lane_spares = sum(1 for c in lane_components if c["name"].startswith("spare_"))
+        lane_cells = sum(1 for c in lane_components if not c["master"].startswith(("FILLER", "DECAP", "fakeram")))
+        print(f"spare cells, lanes' own: {len(lanes)} x {lane_spares}, {100 * lane_spares / max(1, lane_cells):.2f}% "
+              f"of each lane's {lane_cells} placed cells")
+
+
+# A fix of the revision 2 review's M3 size needs a gate on every bit of a register and one flop,
+# each spare within the reach of all the register's flops. NAND2 and NOR2 count as AND2.
+def check_fix_reach(checker, spares, cells, sizes, spare_settings):
+    register = spare_settings["fix_register"]
+    reach = spare_settings["spare_reach"]
+    pattern = re.compile(re.escape(register) + r"\[\d+\]")
+    targets = [centre(c, sizes) for c in cells if pattern.match(c["name"]) and "DF" in c["master"]]
+    gates = flops = 0
+    for spare in spares:
+        x, y = centre(spare, sizes)
+        if not targets or any(abs(x - tx) + abs(y - ty) > reach for tx, ty in targets):
+            continue
+        kind = spare["master"].split("_")[0]
+        gates += kind in spare_settings["gate_equivalents"].split()
+        flops += kind.startswith("DFF")
+    needed_gates = int(spare_settings["fix_gates"])
+    needed_flops = int(spare_settings["fix_flops"])
+    checker.check(targets and gates >= needed_gates and flops >= needed_flops,
+                  f"spares within {reach:.0f} um of all {len(targets)} flops of {register}: {gates} AND2-equivalent gates "
+                  f"and {flops} flops (a fix needs {needed_gates} and {needed_flops})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["lane", "top"], required=True)
@@ -122,6 +175,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--lane-def", help="the lane's DEF, to judge the SLVT share of the whole chip")
+    parser.add_argument("--spare-settings", help="the top's spare stage, for the reach of a fix at its register")
     args = parser.parse_args()
 
     platform = Path(__import__("os").environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
@@ -191,6 +245,10 @@ def main():
     spare_flops = [c for c in spares if c["master"].startswith("DFF")]
     print(f"spare cells: {len(spares)} of the level's {len(cells)} placed cells, taps included ({100 * len(spares) / max(1, len(cells)):.2f}%), "
           f"{area(spares):.2f} um2, {len(spare_flops)} flops")
+    if args.level == "top":
+        report_spare_regions(spares, cells, macros, args.lane_def)
+        if args.spare_settings:
+            check_fix_reach(checker, spares, cells, sizes, read_settings(args.spare_settings))
 
     # The hub's macro columns set the top's own width, so its figure may sit further below
     low = settings["util_target"] - settings["util_tolerance" if args.level == "lane" else "util_tolerance_top"]
