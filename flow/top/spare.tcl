@@ -16,11 +16,14 @@ set spare_reach 50.0
 set spare_sample 2.0
 set spare_cluster_margin 1.5
 
-# The spare flops hang on a clock gate of their own whose enables are tied low. The tree builder
-# then takes the gate as one sink, and a fix that uses a flop ties the gate's enable high in
-# metal (through a cluster inverter from the tie net) without touching the tree.
+# The spare flops of the west end and the hub hang on a clock gate of their own whose enables
+# are tied low. The tree builder takes the gate as a sink, and a fix that uses a flop ties the
+# gate's enable high in metal (through a cluster inverter from the tie net) without touching the
+# tree. Channel clusters keep their flops' clocks tied: gates there deepened the tree at the FIFO
+# SRAMs by about 60 ps, and hold repair on the out_ready port then took 95 ps of its setup slack.
 set spare_clock_gate_master ICGx1_ASAP7_75t_R
-set spare_clocked [expr {[info exists ::env(FLOW_SPARE_CLOCKED)] ? $::env(FLOW_SPARE_CLOCKED) : 1}]
+set spare_clocked_regions {west hub}
+if {[info exists ::env(FLOW_SPARE_CLOCKED)]} { set spare_clocked_regions $::env(FLOW_SPARE_CLOCKED) }
 
 # control logic that sets the density: one cluster for so many of its placed cells
 set control_units [concat $top_west_units $top_dispatch_units {u_boys}]
@@ -256,7 +259,7 @@ foreach centre $centres {
     set members [list $tie]
     dict incr counts $spare_tie_master
     set flop_clock $tie_net
-    if {$spare_clocked} {
+    if {$region in $spare_clocked_regions} {
         set gate [odb::dbInst_create $block [$db findMaster $spare_clock_gate_master] spare_${cluster}_icg]
         set flop_clock [odb::dbNet_create $block spare_${cluster}_gclk]
         [$gate findITerm CLK] connect $clock_net
