@@ -136,3 +136,15 @@ clock-figures-selftest:
 	@echo "clock figures selftest: flat figures without lane 2's flops fail: $$(grep -m1 FAIL $(CLOCK_SELFTEST)/cut.log)"
 
 .PHONY: flat-timing flat-timing-selftest timing-figures timing-figures-selftest clock-figures clock-figures-selftest
+
+# clock tree cost of a top after its tree: insertion delay at its own flops and the clock group's
+# power at SS; CLOCK_COST_BUILD names a copy laid out with other spare settings
+CLOCK_COST_BUILD ?= $(TOP)
+CLOCK_COST_STAGE ?= cts
+clock-cost:
+	@env $(filter-out FLOW_BUILD=%,$(call LAYOUT_ENV,top)) FLOW_BUILD=$(CLOCK_COST_BUILD) CLOCK_COST_STAGE=$(CLOCK_COST_STAGE) \
+		$(LAYOUT_RUN) scripts/clock_cost.tcl > $(CLOCK_COST_BUILD)/clock_cost_$(CLOCK_COST_STAGE).log 2>&1 \
+		|| { tail -20 $(CLOCK_COST_BUILD)/clock_cost_$(CLOCK_COST_STAGE).log; exit 1; }
+	@grep -E '^clock cost|^Clock|^Total' $(CLOCK_COST_BUILD)/clock_cost_$(CLOCK_COST_STAGE).log
+
+.PHONY: clock-cost

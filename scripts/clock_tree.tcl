@@ -81,6 +81,7 @@ proc edge_arrival {pin clock mark} {
 # Both clocks have the default waveform, so a falling edge comes half a period after the rising one.
 set latches [lmap pin [all_registers -clock_pins -level_sensitive] {get_full_name $pin}]
 set groups {}
+set stopped_spares 0
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
     set seen {}
@@ -102,6 +103,11 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
             set place [lindex [split $name /] 0]
             if {$view eq "flat" && $place in $lanes} {
                 set kind ${place}_$kind
+            }
+            # A spare flop behind a spare clock gate with its enable tied low gets no clock edge.
+            if {[string match spare_* $place] && [catch {edge_arrival $pin $clock $mark} arrival]} {
+                incr stopped_spares
+                continue
             }
             dict lappend groups [list $clock $kind] [expr {[edge_arrival $pin $clock $mark] - $offset}]
         }
@@ -145,6 +151,7 @@ foreach clock $clocks {
 }
 close $figures
 puts [read [open $out.clocks]]
+puts "clock tree $view $corner: $stopped_spares spare flops behind a tied spare clock gate, left out"
 
 # The lanes' views give their internal latency, so the top's own report can add it.
 if {$view eq "top"} {
