@@ -1189,7 +1189,9 @@ their clocks on ``clk``: the lane's tree then took the 44 spare flops as sinks b
 the lane drew 0.08 mW more. They are plain flops, kept out of every scan chain: the chains
 hold exactly the scan flops that the flow swapped in, and the floorplan check
 fails a chain that lists a spare. A spare flop that a fix uses is therefore not
-scanned. The cluster's 19 cells take 2.1 um2.
+scanned. The cluster's 19 cells take 2.1 um2. At the top, the flops of the
+west end and the hub are clocked through a spare clock gate instead (see
+Clocked spare flops at the top).
 
 Reach and spacing
 ~~~~~~~~~~~~~~~~~
@@ -1207,12 +1209,12 @@ nearest pin of each net that it takes. A net farther away is brought into
 reach through a buffer spare.
 
 The count then sets the spacing. Clusters stand on a regular grid of 20 um in
-the lane and 30 um at the top, on the free sites among the logic. A grid point
-on a macro or its halo moves off it by up to a quarter of the pitch, or is
-dropped. A cluster is then added at the free point farthest from all others
-until every free point lies within the reach. The lane needs no such cluster,
-and at the top eleven fill the north and south channels, which the grid misses.
-The stage reports the largest distance that remains.
+the lane, on the free sites among the logic. A grid point on a macro or its
+halo moves off it by up to a quarter of the pitch, or is dropped. A cluster is
+then added at the free point farthest from all others until every free point
+lies within the reach. The lane needs no such cluster. The stage reports the
+largest distance that remains. The top places its clusters by region instead
+(see The top's clusters).
 
 .. list-table::
    :header-rows: 1
@@ -1232,18 +1234,218 @@ The stage reports the largest distance that remains.
      - 1.20% of 33,126
      - 41.1 um
    * - ``eri_top``
-     - 30 um
-     - 33 (22 on the grid, 11 in channels)
-     - 594
-     - 70.3 um2
-     - 1.60% of 37,092
-     - 47.1 um
+     - by region
+     - 40 (6 west end, 17 hub, 17 channels)
+     - 767
+     - 93.3 um2
+     - 2.01% of 38,066
+     - 50.0 um
 
 The shares count every placed cell of the routed level, taps included and fill
 and decap left out. The chip's four lanes carry 1,584 spare cells. The
 floorplan check's utilization includes the spares and also gives the level
 without them. The starting utilization stays measured at the floorplan on the
 synthesized netlist, before any spare exists.
+
+The top's clusters
+~~~~~~~~~~~~~~~~~~
+
+Revision 2 showed where the top's fixes fall. Every fault of its review lay in
+control logic, two at the west end (the AHB slave and the BIST status) and one
+in the hub (``out_valid``). The largest, M3, needs a gate on each of the 32
+read-data bits of the slave. The 30 um grid of release 1.2 gave the west end
+four clusters with four AND2, eight NAND2 and eight NOR2, and only ten of these
+lie within reach of all 32 read-data flops, so M3 waits for an all-layer
+revision. The grid and its fill also put 19 of the 33 clusters into the
+channels between and around the lanes, where no top logic lies.
+
+The top's spare stage therefore sets the density from the control logic, as
+global placement has placed it. The core is divided into three regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Control logic
+     - Clusters
+   * - West end
+     - from the core edge to lane 0
+     - AHB slave and register file (``u_ahb``), TAP (``u_tap``), BIST control (``u_bist``)
+     - one for 500 placed control cells, with four more gates each
+   * - Hub
+     - between lanes 1 and 2
+     - dispatcher (``u_dispatch``), output FIFO (``u_outfifo``), Boys control (``u_boys`` without ``u_fma``, ``g_thread`` and ``g_grid``)
+     - one for 500 placed control cells
+   * - Channels
+     - north and south of the lanes, between them and at the east end
+     - none
+     - only what the reach needs
+
+The Boys unit's FMA, thread words and grid SRAM wrappers are datapath and do not
+count. The control cells of each region are split at the median of the longer
+side of their extent until each part holds its share, and a cluster is placed
+at the centroid of each part, moved off a macro halo where needed. Dense logic
+therefore gets clusters closer together. The lane's fill then adds a cluster at
+the free point farthest from all others until every free point lies within the
+reach, which places clusters only in the channels and in the corners of the
+hub that the control logic leaves empty. The channels still take 17 clusters,
+because their narrow strips along 500 um of lanes need that many for the reach
+alone. The stage reports the control cells,
+clusters and cells of each region, and the floorplan check gives the spares of
+each region, the lanes' own included, on the placed and routed level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Control cells
+     - Clusters
+     - Spare cells
+     - Share of the routed top's 38,066 cells
+   * - West end
+     - 2,994
+     - 6
+     - 138
+     - 0.36%
+   * - Hub
+     - 7,329
+     - 17 (2 from the fill)
+     - 323
+     - 0.85%
+   * - Channels
+     - none
+     - 17
+     - 306
+     - 0.80%
+   * - Lanes' own
+     -
+     - 4 x 22
+     - 4 x 396
+     - 1.20% of each lane's 33,126
+
+Reach of an M3-sized fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix the size of M3 takes a gate on the D input of each of the 32 flops of
+``u_ahb.read_data`` and one register. Each gate must lie within the 50 um reach
+of the flop that it drives. After global placement the 32 flops stand in a
+column about 3 um wide and 18 um tall (x 10 to 13 um, y 51 to 69 um), and the
+west end is 18 um wide. A west-end cluster therefore serves every bit only when
+its centre lies between about 22 and 98 um in y, two thirds of the region's
+height.
+
+A gate of the fix counts as an AND2 equivalent: an AND2, or a NAND2 or NOR2,
+which the ECO maps in their De Morgan forms. The base cluster holds five. The
+spare stage counts the AND2 equivalents and spare flops within reach of every
+flop of the register and fails below 32 gates and one flop, and the floorplan
+check repeats the count on the placed and routed DEFs. The layout of release
+1.2 fails that check with 10 gates and 4 flops.
+
+Two ways reach 32 gates. More base clusters raise the count of every kind of
+spare in the whole region, and more two-input gates per west-end cluster raise
+only what a wide fix needs. The spare stage, run on the same global placement
+with a clock gate in every cluster, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - West-end cluster
+     - One cluster for
+     - Clusters
+     - Top's spare cells
+     - AND2 equivalents in reach
+   * - base mix
+     - 400 control cells
+     - 44
+     - 836
+     - 30 (fails)
+   * - base mix
+     - 300 control cells
+     - 50
+     - 950
+     - 37
+   * - two AND2, a NAND2 and a NOR2 more
+     - 800 control cells
+     - 35
+     - 685
+     - 27 (fails)
+   * - two AND2, a NAND2 and a NOR2 more
+     - 500 control cells
+     - 40
+     - 784
+     - 40
+
+The richer mix reaches the count with 166 cells fewer, so the west-end
+clusters carry two ``AND2x2``, a ``NAND2x1`` and a ``NOR2x1`` more (23 cells).
+The routed top holds 44 AND2 equivalents and 10 flops within reach of all 32
+read-data flops, 12 gates above the need, which leaves room for the legalizer
+and for a second fix in the same region.
+
+Clocked spare flops at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop with its clock tied low needs a new clock connection when a fix
+uses it, and joining it to a leaf of the tree changes the tree's sinks and its
+timing. Each west-end and hub cluster therefore holds a spare clock gate,
+``ICGx1_ASAP7_75t_R`` (the lane's clock gate cell). Its clock pin is on
+``clk``, its enable and test enable are on the cluster's tie-low net, and its
+gated clock drives the clock pins of the cluster's two flops. The tree builder
+takes the gate as a sink, and the gate alone drives the gated branch
+(``spare_<cluster>_gclk``). The timer sees the enable held low, so the branch
+carries no clock and the flops draw no clock power. A fix that uses a spare
+flop drives the enable high in metal, through a cluster ``INVx2`` whose input
+is moved onto the tie-low net, and the test enable stays tied. The tree's
+cells, places and sinks do not change. Repair after the tree and the sign-off
+command's slack and electrical checks accept the gates.
+
+Channel clusters keep their flops' clocks tied, as the lane does. With a gate
+in every cluster, the branches into the channels made the tree about 60 ps
+deeper at the output FIFO's SRAMs. Hold repair on the ``out_ready`` port then
+added eight buffers in front of the SRAMs' ``ren_in`` and took 95 ps of its
+setup slack. The cost was measured after the tree and its repair, at SS in the
+functional mode with placement parasitics and the flow's default activities,
+each layout from the same global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare flops
+     - Clock gates
+     - Tree buffers
+     - Insertion delay at the top's flops
+     - Clock power
+     - Setup at the FIFO SRAMs' ``ren_in``
+   * - all clocks tied
+     - 0
+     - 291
+     - 392.0 to 409.1 ps
+     - 1.858 mW
+     - +132.7 ps
+   * - west end and hub clocked (the flow)
+     - 23
+     - 466
+     - 379.4 to 403.9 ps
+     - 2.133 mW
+     - +124.6 ps
+   * - every cluster clocked
+     - 40
+     - 432
+     - 435.1 to 462.7 ps
+     - 2.312 mW
+     - +38.0 ps
+
+The clock power is the timer's clock group, the tree's buffers and gates
+(``make clock-cost``). The 23 gates cost 0.28 mW of clock power (15% of the
+top's tree, 0.14% of the chip's 191 mW), and the insertion delay stays within
+the tree builder's spread between layouts, which also gives the buffer count
+(release 1.2 built 360 buffers for the same sinks).
+
+The routed top agrees. With the sign-off command's parasitics the tree reaches
+the top's registers in 349.9 to 413.1 ps at SS with 63.2 ps of skew, against
+386.0 to 446.0 ps and 60.0 ps in release 1.2, and 46 spare flops stand behind
+tied gates without a clock edge. With placement parasitics the clock group
+reads 2.10 mW against 1.86 mW for release 1.2's routed top.
 
 Sizes and margins
 -----------------
