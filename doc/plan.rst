@@ -1291,9 +1291,9 @@ the free point farthest from all others until every free point lies within the
 reach, which places clusters only in the channels and in the corners of the
 hub that the control logic leaves empty. The channels still take 17 clusters,
 because their narrow strips along 500 um of lanes need that many for the reach
-alone. The stage reports the control cells,
-clusters and cells of each region, and the floorplan check gives the spares of
-each region, the lanes' own included, on the placed and routed level:
+alone. The stage reports the control cells, clusters and cells of each region,
+and the floorplan check gives the spares of each region, the lanes' own
+included, on the placed and routed level:
 
 .. list-table::
    :header-rows: 1
@@ -1446,6 +1446,14 @@ the top's registers in 349.9 to 413.1 ps at SS with 63.2 ps of skew, against
 386.0 to 446.0 ps and 60.0 ps in release 1.2, and 46 spare flops stand behind
 tied gates without a clock edge. With placement parasitics the clock group
 reads 2.10 mW against 1.86 mW for release 1.2's routed top.
+
+The setup slack at the output FIFO's ``ren_in`` (an estimate, since the SRAMs'
+views are typical only) fell from +153.1 ps in release 1.2 to +94.6 ps at SS.
+The path starts at the ``out_ready`` port, whose budget counts from a register
+of the built tree. With placement parasitics, that register now sees its clock
+35 ps after the SRAMs' read clock instead of 62 ps, so hold repair put four
+buffers on the path instead of two, which cost 64 ps of data delay. Setup into
+the top's flip-flops rose from +58.1 ps to +67.8 ps.
 
 Sizes and margins
 -----------------
