@@ -1444,8 +1444,11 @@ the tree builder's spread between layouts, which also gives the buffer count
 The routed top agrees. With the sign-off command's parasitics the tree reaches
 the top's registers in 349.9 to 413.1 ps at SS with 63.2 ps of skew, against
 386.0 to 446.0 ps and 60.0 ps in release 1.2, and 46 spare flops stand behind
-tied gates without a clock edge. With placement parasitics the clock group
-reads 2.10 mW against 1.86 mW for release 1.2's routed top.
+tied gates without a clock edge. The sign-off command's power check on the
+workload gives 1.90 mW of clock power against 1.62 mW in release 1.2, and the
+top draws 191.61 mW with its four lanes against 191.36 mW. The lanes' 161.06 mW
+in that sum is release 1.2's, since the lane is unchanged and a power check
+run alone counts the lanes at their Liberty power only.
 
 The setup slack at the output FIFO's ``ren_in`` (an estimate, since the SRAMs'
 views are typical only) fell from +153.1 ps in release 1.2 to +94.6 ps at SS.
