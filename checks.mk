@@ -126,6 +126,19 @@ x-check-selftest: $(CELL_MODELS)
 	@echo "selftest: and over the TAP: $$(grep -m1 'FAIL TAP BIST_STATUS' $(XCHECK_SELFTEST)/bist_status/sim.log)"
 	@echo "x-check-selftest passed"
 
+# AHB transfers from time 0 with rst_n low, four-state, on the RTL; +id= in AHB_POWER_UP_ARGS for an
+# older revision
+AHB_POWER_UP_DIR := $(GATECHECK)/ahb_power_up
+AHB_POWER_UP_ARGS ?=
+.PHONY: ahb-power-up
+ahb-power-up: $(CELL_MODELS)
+	@mkdir -p $(AHB_POWER_UP_DIR)
+	@echo "== AHB from power-up on the RTL ($(AHB_POWER_UP_DIR)/sim.log)"
+	@timeout $(GATECHECK_TIMEOUT) $(SIM_RUN) --top ahb_power_up_tb $(BENCH_TB)/ahb_power_up_tb.sv $(XCHECK_RTL) \
+		$(MACRO_MODELS) $(CELL_MODELS) $(AHB_POWER_UP_ARGS) > $(AHB_POWER_UP_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E '^(ahb power-up|AHB POWER-UP|ERROR)' $(AHB_POWER_UP_DIR)/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^AHB POWER-UP PASS' $(AHB_POWER_UP_DIR)/sim.log
+
 # whole-chip BIST and TAP test of the top, on the RTL or on NETLIST with LANE_NETLIST
 CHIP_TEST_DIR = $(GATECHECK)/chip_test_$(if $(NETLIST),netlist,rtl)
 CHIP_TEST_OUT = $(CHIP_TEST_DIR)/chip_test.txt
