@@ -95,7 +95,7 @@
       "+test=classes +seed=2",
       "+test=backpressure +seed=4",
       "+test=reset_clk +seed=5",
-      "+test=reset_jtag",
+      "+test=reset_jtag +then=bist_edge",
       "+test=ahb +seed=7",
       "+test=boys_edge +then=lane_cycles",
       "+test=bist_ahb +fault=u_boys.g_grid[1].u_sram.u_macro,255,127 +fault_macros=33",
