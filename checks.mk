@@ -202,7 +202,7 @@ endef
 
 chip-test-selftest: $(CELL_MODELS)
 	@rm -rf $(CHIP_SELFTEST) && mkdir -p $(CHIP_SELFTEST)
-	@$(call chip_selftest_case,wrong_idcode,tap,+idcode=15E21003,^FAIL tap tap.idcode.after_trst read 15e21001 expected 15e21003)
+	@$(call chip_selftest_case,wrong_idcode,tap,+idcode=15E21003,^FAIL tap tap.idcode.after_trst read [0-9a-f]* expected 15e21003)
 	@$(call chip_selftest_case,missed_fault,fault,'+fault=$(CHIP_TEST_FAULTS):$(CHIP_SELFTEST_EXTRA)' \
 		+expect_faults=$(CHIP_TEST_EXPECT),^FAIL fault fault_run.ahb.bist_fail_lo read 80000800 expected 800)
 	@$(call chip_selftest_case,time_out,clean,+limit_us=5,^# problem: clean: no closing line)

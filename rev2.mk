@@ -18,12 +18,14 @@ REV2_PLANT := u_ahb.read_data[5]$$_DFFE_PP_
 
 .PHONY: rev2-src rev2-synth rev2-plan rev2-eco rev2-gds rev2-eco-selftest
 
-# patched copy of the RTL and the benches
+# patched copy of release 1.2's RTL and benches; the working tree has moved on to revision 3, whose
+# bench judges faults that revision 2 keeps
+REV2_RELEASE := 186fcae
 $(REV2)/src.hash: FORCE
-	@scripts/stage_hash.sh $@ "" $(REV2_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	@scripts/stage_hash.sh $@ "$(REV2_RELEASE)" $(REV2_PATCHES)
 $(REV2)/src.done: $(REV2)/src.hash
 	@echo "== revision 2 sources"
-	@rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC) && cp -r rtl tb $(REV2_SRC)/
+	@rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC) && git archive $(REV2_RELEASE) rtl tb | tar -x -C $(REV2_SRC)
 	@for patch in $(REV2_PATCHES); do \
 		patch -p1 -s --no-backup-if-mismatch -d $(REV2_SRC) < $$patch || { echo "revision 2: $$patch does not apply"; exit 1; }; \
 	done
