@@ -89,7 +89,7 @@ Records
    * - ``rec_space``
      - out
      - 4
-     - Bit s is high when a record of stream s (tag bits 1 to 0) whose first beat is offered now will be taken without waiting for any other stream.
+     - Bit s is high when a record of stream s (tag bits 1 to 0) whose first beat is offered now will be taken without waiting for any other stream. The bits can be low while such a record would still be taken (see Records).
 
 A record is 512 bits, two beats. Bits 63 to 0 are the record header, and bits
 64 + 32k + 31 to 64 + 32k hold payload word k (k = 0 to 13). Reserved bits are
@@ -140,7 +140,10 @@ primitive of a closed stream is dropped and sets ERROR bit 3.
 A new quartet is given to a lane that has no open quartet. Every later record
 of the quartet goes to the same lane. For a closed stream, ``rec_space`` is
 high only while such a lane is free and no other header waits for it. For an
-open stream, it is high while the stream's lane has room for one more record.
+open stream, it is high while the stream's lane has room for one more record
+and the Boys unit can take a primitive at once. The Boys unit serves the four
+lanes with three threads, so the bits of open streams can fall together while
+it is full, although a primitive offered then may still be taken.
 A source that starts a record only when its stream's bit is high is never
 held up by another stream. ``rec_ready`` stays the handshake, so a source that
 ignores ``rec_space`` is still served correctly, only more slowly. The bits are
@@ -186,7 +189,9 @@ Integrals
 While ``out_valid`` is low, ``out_first``, ``out_last`` and ``out_data`` have
 no meaning and can change in any cycle.
 
-Each quartet leaves as one unbroken sequence of beats: a header beat, then
+Each quartet leaves as one unbroken sequence of beats, with no beat of another
+quartet between them, although ``out_valid`` can fall between two of its beats
+while the lane computes. It holds a header beat, then
 the integrals four to a beat, word j in bits 32j + 31 to 32j. Unused words of
 the last beat are zero. The header beat carries the tag in bits 7 to 0, the
 class in bits 15 to 8 (as in the record header), the integral count in bits
@@ -326,7 +331,7 @@ and ``ahb_hresp`` high, then both high), and a write then changes nothing.
    * - 0x00C
      - STATUS
      - RO
-     - Bits 3:0 lane busy. Bit 4 output FIFO not empty. Bit 8 BIST busy. Bit 9 BIST done.
+     - Bits 3:0 lane busy: the lane holds an open quartet or a record waits for it. The bit falls once the quartet's last primitive is taken, while the lane still computes and sends its integrals. Bit 4 output FIFO not empty. Bit 8 BIST busy. Bit 9 BIST done.
    * - 0x010
      - ERROR
      - RW1C
@@ -500,17 +505,27 @@ as a ``clk`` reset does, so open quartets are lost. While it runs,
 ``rec_ready``, ``rec_space`` and ``out_valid`` are low and AHB accesses to the
 grid get the ERROR response. Reload the grid after every run.
 
-In revisions 1 and 2, the run's first cycle falls short of this. It is the cycle
-after an AHB START write commits, in which a BIST_STATUS read already returns
-busy. In that cycle ``rec_ready`` and ``rec_space`` still show the values of
-the cycle before, and a grid access whose data phase starts there gets OKAY.
-In revision 1, ``out_valid`` also stays high in that cycle. On these revisions,
-issue no record beat and no grid access in the cycle after writing START. BIST_STATUS bit 2,
-BIST_FAIL_LO/HI and BIST_ADDR n can also show a run's results over AHB shortly
-before done rises, in the first run too, so read them once done is set. The TAP's
-BIST_STATUS shows them only with done. Revision 3 needs neither workaround:
-the three ports are low and grid accesses get ERROR from the run's first cycle,
-and the result words read zero over AHB until done is set.
+A START write commits in the cycle after its data phase, and the run is busy
+from the next cycle on. In revision 3 the three ports are low from that first
+busy cycle, and an AHB access whose data phase starts in the commit cycle
+already sees the run: a grid access gets ERROR, and a BIST_STATUS read, which
+completes in the first busy cycle or later, returns busy. A record beat or an
+integral beat taken in the commit cycle belongs to the quartets that the run
+discards. A run started from the TAP commits when the ``clk`` side takes the
+request. It waits while an AHB read or a grid write is under way, and a grid
+access whose data phase starts in its commit cycle gets ERROR too.
+
+Revisions 1 and 2 fall short of this. In the first busy cycle ``rec_ready``
+and ``rec_space`` still show the values of the cycle before, and in revision 1
+``out_valid`` does too. A grid access whose data phase starts in the commit
+cycle gets OKAY, and a grid read across the commit of a TAP-started run can
+return a stale word with OKAY. On these revisions, issue no record beat and no
+grid access in the two cycles after writing START, and start no run from the
+TAP while software reads the grid. BIST_STATUS bit 2, BIST_FAIL_LO/HI and
+BIST_ADDR n can also show a run's results over AHB shortly before done rises,
+in the first run too, so read them once done is set. The TAP's BIST_STATUS
+shows them only with done. Revision 3 needs none of these workarounds, since
+its result words read zero over AHB until done is set.
 
 After a ``clk`` reset, the ``clk`` side of the handshake first waits until its
 synchronizer holds samples taken after the reset. If the TAP's request is
