@@ -19,8 +19,10 @@ set spare_cluster_margin 1.5
 # The spare flops of the west end and the hub hang on a clock gate of their own whose enables
 # are tied low. The tree builder takes the gate as a sink, and a fix that uses a flop ties the
 # gate's enable high in metal (through a cluster inverter from the tie net) without touching the
-# tree. Channel clusters keep their flops' clocks tied: gates there deepened the tree at the FIFO
+# tree. Gates in the channel clusters too deepened the tree at the FIFO
 # SRAMs by about 60 ps, and hold repair on the out_ready port then took 95 ps of its setup slack.
+# Channel clusters therefore carry no flops, since none could be used there without a new branch
+# of the tree; a fix that needs a state bit takes it from the west end or the hub.
 set spare_clock_gate_master ICGx1_ASAP7_75t_R
 set spare_clocked_regions {west hub}
 if {[info exists ::env(FLOW_SPARE_CLOCKED)]} { set spare_clocked_regions $::env(FLOW_SPARE_CLOCKED) }
@@ -270,6 +272,9 @@ foreach centre $centres {
         dict incr counts $spare_clock_gate_master
     }
     set mix $spare_cluster
+    if {$region ni $spare_clocked_regions} {
+        set mix [dict remove $mix DFFHQNx1]
+    }
     if {$region eq "west"} { set mix [concat $mix $spare_west_extra] }
     set copies {}
     foreach {type count} $mix {
