@@ -259,20 +259,20 @@ no difference. The spare cells near each fault decide what revision 2 carries.
      - START written over AHB, then BIST_STATUS read in the next address phase, with a quartet parked on ``out_*`` (``out_ready`` low). In the cycle in which busy has risen (``u_bist.busy_q``) and the read returns busy, ``out_valid`` is still 1, and so are ``rec_ready`` and ``rec_space`` (1111), although the interface document's BIST section has them low while a run is in progress. The dispatcher and output FIFO take busy only as a registered clear.
      - medium
      - Revision 2 drops ``out_valid`` with busy at the port (one spare AND2 in the hub, 19.7 um from the port's buffer, setup +15.6 ps through it). The record side would need four more gates at the hub's north edge on a busy net that comes no nearer than 72 um: with a buffer spare as repeater and NOR2 spares the paths to ``rec_ready`` and ``rec_space`` missed setup at SS by up to 68 ps against the 0.44 ns port budget, so it waits for the next all-layer revision, where the clear can act a cycle earlier (on the START commit). The interface document says so.
-     - ``bist_edge`` phase after ``reset_jtag`` in the revision 2 bench (``out_valid`` judged, the record port noted)
-     - out_valid fixed in revision 2; record port open
+     - ``bist_edge`` phase after ``reset_jtag``: the three ports must be low from the run's first busy cycle
+     - out_valid fixed in revision 2; all three fixed in revision 3, where the dispatcher and output FIFO clear on the START commit. The check fails on the base of release 1.2 and on revision 2 and passes on revision 3
    * - M2
      - START written, then a grid read in the next address phase: the read gets OKAY (it returned the checkerboard the previous run left) in the same slot in which a BIST_STATUS read returns busy through the slave's write overlay. The slave's legal check (``eri_ahb.sv``) uses busy, which is still 0 in the commit cycle.
      - low
      - None in revision 2. No net of the routed top carries the grid-and-busy term, and the term sits inside the slave's transfer decode, which feeds the error, read and write decisions of several registers. The fix (the overlay's start condition in the legal check) waits for the next all-layer revision. The interface document tells software to leave that cycle idle.
-     - the review's case only; no bench run
-     - open
+     - ``bist_edge`` phase after ``reset_jtag``: a grid read and a grid write right behind START must get ERROR
+     - fixed in revision 3, whose legal check takes the start of a run. The check fails on the base of release 1.2 and on revision 2 and passes on revision 3
    * - M3
      - A run with a fault in a lane bank: BIST_FAIL_LO and the fail bit of BIST_STATUS read nonzero over AHB while done is still 0, although the interface document has them read zero until the first run ends. The controller loads the fail bits and hub addresses when the engines finish and raises done after it has collected the lanes' addresses. The TAP shows the words only with done, the AHB slave unqualified.
      - low
      - None in revision 2. Qualifying the words by done needs a gate on each of the 32 read-data bits (or on the 36 fail and 288 address bits), and the four clusters at the west end, where the slave sits, hold four AND2, eight NAND2 and eight NOR2 spares. It waits for the next all-layer revision. The interface document tells software to read the words once done is set.
-     - the review's case only; no bench run
-     - open
+     - ``bist_tap``: the fail words and BIST_STATUS bit 2 polled over AHB during the TAP's run must read zero until done
+     - fixed in revision 3, which qualifies BIST_FAIL_LO/HI, BIST_ADDR n and the fail bit with done as the TAP does. The check fails on the base of release 1.2 and on revision 2 and passes on revision 3
 
 The review read ``eri_ahb.sv``, ``eri_tap.sv``, ``eri_bist_ctrl.sv``,
 ``eri_dispatch.sv``, ``eri_outfifo.sv``, ``eri_top.sv`` and ``eri_pkg.sv`` in
@@ -283,3 +283,65 @@ HRR still issuing, that ``out_valid`` may drop between the beats of one
 quartet, and that ``error_second`` in the AHB slave takes no reset, which holds
 ``ahb_hreadyout`` at X in a four-state simulation that drives transfers from
 time 0.
+
+Each of these four notes now has a short bench case (bench guide, section
+Runs). Three show no fault. After a short ``trst_n`` pulse SELECT keeps its
+value, and the interface document gives it no reset value and lists it among
+nothing that ``trst_n`` resets, while the status words stay as the BIST
+section requires (``tap_select``). Lane busy stays high while a quartet is
+open and falls once its last primitive is taken, while the lane still
+computes, which the document now states (``lane_busy``). ``out_valid`` falls
+between beats of one quartet, but no beat of another quartet comes between
+them, which is what the Integrals section asks (``out_gaps``). The fourth is
+a fault of four-state simulation only, listed as N5 below.
+
+Findings of the revision 3 review
+---------------------------------
+
+The revised top RTL was read against the interface document in the same way,
+by a reader who had not written it, and a fault was counted only where a
+short testbench driving the ports failed. Besides the fixes of M1 to M3, the
+reader drove the AHB map and wait states, both resets during AHB- and
+TAP-started runs, every TAP instruction, TAP requests around resets and with
+``tck`` stopped, and random traffic on the ports, with no difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - N1
+     - START written over AHB. In the commit cycle a grid access already gets ERROR and a BIST_STATUS read returns busy, while ``rec_ready``, ``rec_space`` and ``out_valid`` still show their old values. The interface document called the cycle after the commit the run's first without saying which cycle commits.
+     - low
+     - None in the RTL. The ports are registers and cannot fall before the edge that ends the commit cycle without a path from ``ahb_hwdata`` to every port register. The interface document now states the timing (BIST section): the write commits in the cycle after its data phase, the ports are low from the first busy cycle, an access whose data phase starts in the commit cycle sees the run, and a beat taken in the commit cycle belongs to the quartets the run discards.
+     - ``bist_edge`` (ports low from the first busy cycle, grid accesses in the commit cycle get ERROR)
+     - closed by the document
+   * - N2
+     - A grid write, then a read of the same word whose data phase coincides with the commit of a TAP-started run. The read waits behind the write, is issued in the first busy cycle when the SRAM already belongs to BIST, and ends with OKAY and the word it returned before.
+     - medium
+     - A TAP start waits while an AHB read or grid write is under way, and the slave's legal check takes the start of either kind of run.
+     - the review's case, which passes on the fixed RTL; no bench run
+     - fixed in revision 3
+   * - N3
+     - A run fails, the TAP sees done, then a new START or a ``clk`` reset clears the status words. For two ``tck`` periods the TAP's BIST_STATUS captures done 1, busy 0 and no fail bit, a passing run that never took place, because the TAP's done is synchronized and lags the words, which clear at once.
+     - low
+     - None in revision 3. A fix needs the ``clk`` side to hold the words until the TAP has seen done fall, which a stopped ``tck`` must not block. A tester that starts the next run or resets ``clk`` itself knows to wait two ``tck`` periods before it captures.
+     - the review's case only
+     - open
+   * - N4
+     - Three streams have primitives in flight, so the Boys unit's three threads are full. ``rec_space`` reads 0000, yet a primitive of stream 0 offered then is taken at once.
+     - low
+     - None in the RTL, which promises a place only while a thread is free, so that a source never offers a primitive that must wait. The interface document now says so (Records).
+     - ``streams``, ``workload`` (lanes idle 0.06% with this rule)
+     - closed by the document
+   * - N5
+     - A four-state simulation drives NONSEQ transfers from time 0 with ``rst_n`` low and ``ahb_hready`` taken from ``ahb_hreadyout``. The response flop ``error_second`` has no reset, its X reaches ``ahb_hreadyout``, comes back through ``ahb_hready`` and stays, after the release too.
+     - low
+     - None in revision 3. Transfers during reset get the two-cycle ERROR response, so the response state must run while ``rst_n`` is low, and no synchronous reset can clear it without breaking that response. In silicon the flop settles within a cycle. A system simulation keeps the bus idle for the first cycle of reset.
+     - ``make ahb-power-up`` (four-state), which fails on every revision
+     - open, a listed miss
