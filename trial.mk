@@ -56,7 +56,7 @@ $(TRIAL)/plan.done: $(TRIAL)/plan.hash
 # map the plan onto spares, reroute in metal, and compare every register input with the copy's netlist
 $(TRIAL)/eco.hash: FORCE $(TRIAL)/plan.done $(TRIAL)/synth.done
 	@scripts/stage_hash.sh $@ "$(ECO_THREADS)" $(TRIAL_BASE) $(TRIAL)/plan.txt $(TRIAL)/synth/synth.v flow/top/metal_eco.tcl \
-		flow/common/eco.tcl flow/common/spare.tcl $(COMMON) constraints/eri_top.sdc $(TOP_LANE_VIEWS)
+		flow/common/eco.tcl flow/top/spare.tcl $(COMMON) constraints/eri_top.sdc $(TOP_LANE_VIEWS)
 $(TRIAL)/eco.done: private THREADS := $(ECO_THREADS)
 $(TRIAL)/eco.done: $(TRIAL)/eco.hash
 	@echo "== trial ECO"
@@ -66,7 +66,7 @@ $(TRIAL)/eco.done: $(TRIAL)/eco.hash
 	echo "   trial ECO done in $$(( $$(date +%s) - start )) s"
 	@grep -v ' setup_ps ' $(TRIAL)/eco.rpt
 	@$(ECO_LOGIC) compare --netlist $(TRIAL)/eco.v --reference $(TRIAL)/synth/synth.v --patch $(TRIAL_LOGIC) --liberty $(ECO_LIBS) \
-		--hold scan_en=0 --inserted 'scan_out*'
+		--registers $(TRIAL)/eco_registers.txt --hold scan_en=0 --inserted 'scan_out*'
 	@touch $@
 
 $(TRIAL)/gds.hash: FORCE $(TRIAL)/eco.done $(LANE)/gds.done

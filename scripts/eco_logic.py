@@ -211,9 +211,9 @@ def term_value(literals, variables):
     return value
 
 
-def make_variables(netlists, terms, seed):
+def make_variables(netlists, terms, seed, added=()):
     rng = random.Random(seed)
-    keys = set()
+    keys = {("register", name) for name in added}
     for netlist in netlists:
         keys |= {("register", name) for name in netlist.registers}
         keys |= {("port", name) for name, direction in netlist.ports.items() if direction == "input"}
@@ -250,8 +250,8 @@ def read_patch(path):
         if not line:
             continue
         words = line.split(None, 2)
-        if len(words) != 3 or words[1] not in ("clear", "set"):
-            raise SystemExit(f"eco_logic: FAIL {path}:{number}: expected 'REGISTER|port:NAME clear|set TERM'")
+        if len(words) != 3 or words[1] not in ("clear", "set", "new"):
+            raise SystemExit(f"eco_logic: FAIL {path}:{number}: expected 'REGISTER|port:NAME clear|set|new TERM'")
         changes.append(dict(target=words[0], action=words[1], term=parse_term(words[2]), text=words[2]))
     return changes
 
@@ -297,7 +297,8 @@ def command_plan(args):
     cells = read_liberty(args.liberty)
     base = Netlist(args.netlist, cells)
     changes = read_patch(args.patch)
-    variables = make_variables([base], [c["term"] for c in changes], args.seed)
+    added = [c["target"] for c in changes if c["action"] == "new"]
+    variables = make_variables([base], [c["term"] for c in changes], args.seed, added)
     values = base.evaluate(variables)
     drivers = {}
     for inst in base.instances:
@@ -315,6 +316,15 @@ def command_plan(args):
         entry = terms[text]
         entry["anchors"].append(anchor)
         other = "complement" if polarity == "true" else "true"
+        # A spare flop has QN alone, so its output carries the complement of an added register.
+        if entry.get("flop"):
+            if polarity == "complement":
+                return "gate:" + entry["flop"]
+            if "gate_true" not in entry:
+                entry["gate_true"] = f"t{len(terms)}p"
+                gates.append(dict(name=entry["gate_true"], function="INV", inputs=["gate:" + entry["flop"]],
+                                  output="net", anchors=entry["anchors"]))
+            return "gate:" + entry["gate_true"]
         if entry[polarity] and entry[other]:
             # the mapper takes the nearest net of the polarity, or an inverter on the other's
             return "pick:" + ",".join(entry[polarity]) + "/" + ",".join(entry[other])
@@ -333,13 +343,60 @@ def command_plan(args):
             gates.append(dict(name=name, function=function, inputs=[f"net:{first}", f"net:{second}"], output="net",
                               anchors=entry["anchors"]))
         else:
-            other = "complement" if polarity == "true" else "true"
             gates.append(dict(name=name, function="INV", inputs=["any:" + ",".join(entry[other])], output="net",
                               anchors=entry["anchors"]))
         entry[key] = name
         return "gate:" + name
 
-    for change in changes:
+    def find_term(change, term):
+        """Nets of the base that carry a term of base registers, or two nets together."""
+        entry = dict(true=[], complement=[], pair=None, anchors=[])
+        for net, value in values.items():
+            if net in drivers and value == term:
+                entry["true"].append(net)
+            elif net in drivers and value == MASK ^ term:
+                entry["complement"].append(net)
+        if not entry["true"] and not entry["complement"]:
+            entry["pair"] = find_pair(values, drivers, term)
+            if not entry["pair"]:
+                print(f"eco_logic: FAIL no net of the routed netlist, nor two nets together, carry the term of "
+                      f"{change['target']}")
+                return None
+        found = entry["pair"] or [(n, "true") for n in entry["true"]] + [(n, "complement") for n in entry["complement"]]
+        print(f"eco_logic: term of {change['target']}: {'two nets together' if entry['pair'] else f'{len(found)} nets'}"
+              f" ({', '.join(f'{n} {p}' for n, p in list(found)[:4])})")
+        return entry
+
+    loads = []
+
+    # Added registers come first: each is a spare flop loaded with its term, and the changes that
+    # name it take its output. The flop lies near the pins that its output reaches.
+    for change in [c for c in changes if c["action"] == "new"]:
+        if change["target"] in base.registers:
+            print(f"eco_logic: FAIL {change['target']} is a register of {args.netlist} already")
+            failures += 1
+            continue
+        term = term_value(change["term"], variables)
+        if term == 0 or term == MASK:
+            print(f"eco_logic: FAIL the term of {change['target']} is constant over the vectors")
+            failures += 1
+            continue
+        if change["text"] not in terms:
+            entry = find_term(change, term)
+            if entry is None:
+                failures += 1
+                continue
+            terms[change["text"]] = entry
+        name = f"r{len(gates)}"
+        consumers = []
+        source = term_source(change["text"], term, "true", None)
+        terms[change["text"]]["anchors"].remove(None)
+        loads.append((terms[change["text"]]["anchors"], consumers))
+        gates.append(dict(name=name, function="DFFHQN", inputs=[source], output=f"register:{change['target']}",
+                          anchors=consumers, alternative="", consumers=consumers, source=change["text"]))
+        terms[change["target"]] = dict(true=[], complement=[], pair=None, anchors=consumers, flop=name)
+
+    for change in [c for c in changes if c["action"] != "new"]:
         target = target_pin(base, change["target"])
         if target is None:
             print(f"eco_logic: FAIL {change['target']} is no register or buffered output of {args.netlist}")
@@ -352,23 +409,15 @@ def command_plan(args):
             failures += 1
             continue
         if change["text"] not in terms:
-            entry = dict(true=[], complement=[], pair=None, anchors=[])
-            for net, value in values.items():
-                if net in drivers and value == term:
-                    entry["true"].append(net)
-                elif net in drivers and value == MASK ^ term:
-                    entry["complement"].append(net)
-            if not entry["true"] and not entry["complement"]:
-                entry["pair"] = find_pair(values, drivers, term)
-                if not entry["pair"]:
-                    print(f"eco_logic: FAIL no net of the routed netlist, nor two nets together, carry the term of "
-                          f"{change['target']}")
-                    failures += 1
-                    continue
+            if any(register in added for register, positive in change["term"]):
+                print(f"eco_logic: FAIL the term of {change['target']} must be an added register alone")
+                failures += 1
+                continue
+            entry = find_term(change, term)
+            if entry is None:
+                failures += 1
+                continue
             terms[change["text"]] = entry
-            found = entry["pair"] or [(n, "true") for n in entry["true"]] + [(n, "complement") for n in entry["complement"]]
-            print(f"eco_logic: term of {change['target']}: {'two nets together' if entry['pair'] else f'{len(found)} nets'}"
-                  f" ({', '.join(f'{n} {p}' for n, p in list(found)[:4])})")
         anchor = f"{instance}/{pin}"
         if change["action"] == "clear":
             source = term_source(change["text"], term, "complement", anchor)
@@ -389,6 +438,16 @@ def command_plan(args):
                                    f"any:{','.join(other)}")
         gates.append(gate)
 
+    # The source of an added register lies near the pins that the register reaches.
+    for anchors, consumers in loads:
+        anchors.extend(consumers)
+
+    # an added register that no change reads would float
+    for gate in gates:
+        if gate["function"] == "DFFHQN" and not gate["consumers"]:
+            print(f"eco_logic: FAIL no change reads the added register {gate['output'][len('register:'):]}")
+            failures += 1
+
     with open(args.out, "w") as out:
         out.write("# gate function inputs -> output ; anchors | alternative function and inputs "
                   "(generated by scripts/eco_logic.py plan)\n")
@@ -407,7 +466,14 @@ def command_compare(args):
     final = Netlist(args.netlist, cells)
     reference = Netlist(args.reference, cells)
     changes = read_patch(args.patch)
-    variables = make_variables([final, reference], [c["term"] for c in changes], args.seed)
+    if args.registers:
+        for line in Path(args.registers).read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[1] in final.registers:
+                final.registers[words[0]] = final.registers.pop(words[1])
+                final.registers[words[0]]["name"] = words[0]
+    added = [c["target"] for c in changes if c["action"] == "new"]
+    variables = make_variables([final, reference], [c["term"] for c in changes], args.seed, added)
     for hold in args.hold:
         name, value = hold.split("=")
         variables[("port", name)] = MASK if value == "1" else 0
@@ -425,7 +491,7 @@ def command_compare(args):
     print(f"eco_logic: {len(common)} registers and {len(outputs)} outputs compared over {WIDTH} vectors; "
           f"{len(differ)} registers and {len(port_differ)} outputs differ; "
           f"{len(only_reference)} registers only in the reference")
-    for name in differ[:10]:
+    for name in differ:
         print(f"eco_logic: FAIL {name} takes another input than in the reference")
     for name in port_differ[:10]:
         print(f"eco_logic: FAIL output {name} differs from the reference")
@@ -455,6 +521,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold", action="append", default=[], help="compare: PORT=0|1 held in functional mode")
     parser.add_argument("--inserted", action="append", default=[], help="compare: outputs added by layout, not compared")
+    parser.add_argument("--registers", help="compare: lines 'REGISTER SPARE' naming the spare flop that holds an added register")
     args = parser.parse_args()
     return command_plan(args) if args.command == "plan" else command_compare(args)
 

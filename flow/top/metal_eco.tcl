@@ -23,7 +23,7 @@ proc fail {message} {
 }
 
 # The spare stage placed a cluster within its reach of every free point; a patch must keep to it.
-set spare_file [file join [file dirname [info script]] .. common spare.tcl]
+set spare_file [file join [file dirname [info script]] spare.tcl]
 if {![regexp {set spare_reach ([0-9.]+)} [read [open $spare_file]] -> reach_um]} {
     error "eco: no spare_reach in $spare_file"
 }
@@ -190,6 +190,15 @@ proc reach_misses {spare points nets} {
     join $far {, }
 }
 
+# move one pin of a spare off its tie net
+proc retie {iterm net} {
+    set tie [$iterm getNet]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+    $iterm connect $net
+}
+
 # Take the spare's inputs off its tie cell, and wire it in.
 proc wire_spare {spare nets output} {
     $spare setDoNotTouch 0
@@ -201,6 +210,7 @@ proc wire_spare {spare nets output} {
         error "eco: [llength $nets] inputs for spare [$spare getName] of [llength $input_pins]"
     }
     foreach iterm $input_pins net $nets {
+        if {$net eq "-"} continue
         set tie [$iterm getNet]
         $tie setDoNotTouch 0
         $iterm disconnect
@@ -234,6 +244,7 @@ global_route -start_incremental
 # map each gate onto the nearest free spare of its function
 set outputs {}
 set targets {}
+set register_file [open $build/eco_registers.txt w]
 foreach gate $gates {
     dict with gate {}
     set points {}
@@ -241,11 +252,78 @@ foreach gate $gates {
     set anchor_point [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
                           [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
 
+    # An added register takes the nearest free spare flop behind a spare clock gate, within reach
+    # of its source and of every pin its output reaches. An inverter spare of the same cluster,
+    # its input left on the tie net, drives the gate's enable high, so the tree keeps its cells
+    # and sinks.
+    if {$function eq "DFFHQN"} {
+        set flop ""
+        foreach inst $spares {
+            if {$inst in $used || ![string match DFFHQNx* [[$inst getMaster] getName]]} continue
+            set clock [[$inst findITerm CLK] getNet]
+            if {$clock eq "NULL" || ![string match spare_*_gclk [$clock getName]]} continue
+            set gap [distance [centre $inst] $anchor_point]
+            if {$flop ne "" && $gap >= $flop_gap} continue
+            set resolved [resolve_inputs $inputs $inst]
+            if {$resolved eq "" || [reach_misses $inst $points $resolved] ne ""} continue
+            set flop $inst
+            set flop_gap $gap
+            set flop_nets $resolved
+        }
+        if {$flop eq ""} {
+            set nearest [nearest_spare DFFHQN $anchor_point]
+            fail "no spare in reach of gate $name: the nearest spare flop [expr {$nearest eq "" ? "" : [$nearest getName]}] lies [expr {$nearest eq "" ? "-" : [um [distance [centre $nearest] $anchor_point]]}] um from its pins' centre (reach $reach_um um)"
+            continue
+        }
+        set cluster [lindex [split [$flop getName] _] 1]
+        set clock_gate [$block findInst spare_${cluster}_icg]
+        set inverter ""
+        foreach inst $spares {
+            if {$inst ni $used && [string match spare_${cluster}_invx* [$inst getName]]} {
+                set inverter $inst
+                break
+            }
+        }
+        if {$clock_gate eq "NULL" || $inverter eq ""} {
+            fail "no clock gate or free inverter spare in cluster $cluster for gate $name"
+            continue
+        }
+        set nets [place_repeaters $flop_nets $name]
+        lappend used $flop $inverter
+
+        # tie the clock gate's enable high
+        set enable [odb::dbNet_create $block eco_${cluster}_enable]
+        $inverter setDoNotTouch 0
+        [$inverter findITerm Y] connect $enable
+        $inverter setDoNotTouch 1
+        retie [$clock_gate findITerm ENA] $enable
+        eco_say [format "eco clock gate %s enabled by INV on %s at (%s, %s) um: %s -> %s" [$clock_gate getName] \
+                     [$inverter getName] [um [lindex [centre $inverter] 0]] [um [lindex [centre $inverter] 1]] \
+                     [[[$inverter findITerm A] getNet] getName] [$enable getName]]
+
+        # load the flop
+        retie [$flop findITerm D] [lindex $nets 0]
+        set new_net [odb::dbNet_create $block eco_$name]
+        [$flop findITerm QN] connect $new_net
+        dict set outputs $name $new_net
+        set register [string range $output [string length register:] end]
+        puts $register_file "$register [$flop getName]"
+        eco_say [format "eco gate %s DFFHQN on %s at (%s, %s) um, %s um from its pins, clock %s: %s -> %s (%s, QN)" \
+                     $name [$flop getName] [um [lindex [centre $flop] 0]] [um [lindex [centre $flop] 1]] \
+                     [um [distance [centre $flop] $anchor_point]] [[[$flop findITerm CLK] getNet] getName] \
+                     [[lindex $nets 0] getName] [$new_net getName] $register]
+        continue
+    }
+
     # Try the gate's own function, then its De Morgan form on several masters, each on the nearest
     # free spare whose inputs lie within reach; an inverter spare on the other polarity comes last.
     set own_pins {}
     for {set index 0} {$index < [llength $inputs]} {incr index} { lappend own_pins $index }
     set forms [list [list $function $inputs $own_pins]]
+    if {$function eq "AND2"} {
+        # AO22 with its B pins left on the tie net is an AND2
+        lappend forms [list AO22 $inputs {0 1 - -}]
+    }
     if {$alternative ne ""} {
         set alt_inputs [lrange $alternative 1 end]
         set alt_function [lindex $alternative 0]
@@ -265,9 +343,32 @@ foreach gate $gates {
         if {$resolved eq "" || [reach_misses $candidate $points $resolved] ne ""} continue
         set spare $candidate
         set resolved [place_repeaters $resolved $name]
-        set nets [lmap index $form_pins {lindex $resolved $index}]
+        set nets [lmap index $form_pins {expr {$index eq "-" ? "-" : [lindex $resolved $index]}}]
         set function $form_function
         break
+    }
+
+    # A NAND2 spare and an inverter spare behind it stand in for an AND2, where no one-cell form
+    # is left in reach.
+    if {$spare eq "" && $function eq "AND2"} {
+        set nand [nearest_spare NAND2 $anchor_point]
+        set resolved [expr {$nand eq "" ? "" : [resolve_inputs $inputs $nand]}]
+        if {$resolved ne "" && [reach_misses $nand $points $resolved] eq ""} {
+            set inverter [nearest_spare INV [centre $nand]]
+            if {$inverter ne "" && [distance [centre $inverter] [centre $nand]] <= $reach
+                && [reach_misses $inverter $points {}] eq ""} {
+                lappend used $nand
+                set between [odb::dbNet_create $block eco_${name}_nand]
+                wire_spare $nand [place_repeaters $resolved $name] $between
+                eco_say [format "eco gate %s_nand NAND2 on %s at (%s, %s) um: %s -> %s" $name [$nand getName] \
+                             [um [lindex [centre $nand] 0]] [um [lindex [centre $nand] 1]] \
+                             [join [lmap iterm [$nand getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getNet] getName] : [continue]}}] " "] \
+                             [$between getName]]
+                set spare $inverter
+                set nets [list $between]
+                set function NAND2+INV
+            }
+        }
     }
     if {$spare eq ""} {
         # the gate's own function with an inverter spare where a polarity lies out of reach
@@ -318,24 +419,94 @@ foreach gate $gates {
         set target [target_iterm [string range $output 4 end]]
         $target disconnect
         $target connect $new_net
-        lappend targets "[[$target getInst] getName]"
+        lappend targets "[[$target getInst] getName]/[[$target getMTerm] getName]"
     }
     dict set outputs $name $new_net
     eco_say [format "eco gate %s %s on %s at (%s, %s) um, %s um from its pins: %s -> %s" $name $function \
                  [$spare getName] [um [lindex [centre $spare] 0]] [um [lindex [centre $spare] 1]] \
                  [um [distance [centre $spare] $anchor_point]] \
-                 [join [lmap net $nets {$net getName}] " "] [expr {[string match pin:* $output] ? [string range $output 4 end] : [$new_net getName]}]]
+                 [join [lmap net $nets {expr {$net eq "-" ? [continue] : [$net getName]}}] " "] [expr {[string match pin:* $output] ? [string range $output 4 end] : [$new_net getName]}]]
 }
+
+# Give each other cluster's loads of an added register a buffer spare of their own cluster, because
+# one spare flop cannot drive 32 gates across the west end within the slew limit.
+foreach gate $gates {
+    if {[dict get $gate function] ne "DFFHQN" || ![dict exists $outputs [dict get $gate name]]} continue
+    set net [dict get $outputs [dict get $gate name]]
+    set flop [driver_of $net]
+    set home [lindex [split [$flop getName] _] 1]
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set cluster [lindex [split [[$iterm getInst] getName] _] 1]
+        if {$cluster ne $home} { dict lappend groups $cluster $iterm }
+    }
+    dict for {cluster iterms} $groups {
+        set buffer ""
+        foreach type {bufx4 bufx2} {
+            foreach inst $spares {
+                if {$buffer eq "" && $inst ni $used && [string match spare_${cluster}_${type}_* [$inst getName]]} {
+                    set buffer $inst
+                }
+            }
+        }
+        if {$buffer eq ""} {
+            eco_say "eco: no free buffer spare in cluster $cluster, so [llength $iterms] loads stay on [$net getName]"
+            continue
+        }
+        lappend used $buffer
+        set copy [odb::dbNet_create $block [$net getName]_$cluster]
+        wire_spare $buffer [list $net] $copy
+        foreach iterm $iterms {
+            set load [$iterm getInst]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $copy
+            $load setDoNotTouch 1
+        }
+        eco_say [format "eco buffer for gate %s: %s on %s at (%s, %s) um, %s um from the flop: %s -> %s (%d loads)" \
+                     [dict get $gate name] [[$buffer getMaster] getName] [$buffer getName] [um [lindex [centre $buffer] 0]] \
+                     [um [lindex [centre $buffer] 1]] [um [distance [centre $buffer] [centre $flop]]] [$net getName] \
+                     [$copy getName] [llength $iterms]]
+    }
+
+    # The flop itself drives one buffer of its own cluster, which takes all its other loads.
+    set buffer ""
+    foreach inst $spares {
+        if {$buffer eq "" && $inst ni $used && [string match spare_${home}_bufx4_* [$inst getName]]} { set buffer $inst }
+    }
+    if {$buffer eq ""} continue
+    lappend used $buffer
+    set iterms [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set copy [odb::dbNet_create $block [$net getName]_$home]
+    foreach iterm $iterms {
+        set load [$iterm getInst]
+        set keep [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $copy
+        $load setDoNotTouch $keep
+    }
+    wire_spare $buffer [list $net] $copy
+    eco_say [format "eco buffer for gate %s: %s on %s at (%s, %s) um, %s um from the flop: %s -> %s (%d loads)" \
+                 [dict get $gate name] [[$buffer getMaster] getName] [$buffer getName] [um [lindex [centre $buffer] 0]] \
+                 [um [lindex [centre $buffer] 1]] [um [distance [centre $buffer] [centre $flop]]] [$net getName] \
+                 [$copy getName] [llength $iterms]]
+}
+
+close $register_file
 if {$failures} {
     close $eco_report_file
     error "eco: $failures gates could not be mapped ($build/eco.rpt)"
 }
 
-# A self-test plants a change on a cell outside the spares, which the check below must catch.
+# A self-test plants a change on a cell outside the spares, or on a pin of a target cell other
+# than its target pin, which the check below must catch.
 if {[info exists ::env(FLOW_ECO_PLANT_OUTSIDE)]} {
     set planted [$block findInst $::env(FLOW_ECO_PLANT_OUTSIDE)]
     if {$planted eq "NULL"} { error "eco: no instance $::env(FLOW_ECO_PLANT_OUTSIDE) to plant" }
     foreach iterm [$planted getITerms] {
+        if {"[$planted getName]/[[$iterm getMTerm] getName]" in $targets} continue
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             $iterm disconnect
             $iterm connect [dict get $outputs [lindex [dict keys $outputs] 0]]
@@ -363,12 +534,15 @@ foreach net [$block getNets] {
     if {$now eq $was} continue
     lappend touched $net
     foreach pin [concat $now $was] {
-        if {($pin in $now) != ($pin in $was)} { dict set rewired [lindex [split $pin /] 0] 1 }
+        if {($pin in $now) != ($pin in $was)} { dict set rewired $pin 1 }
     }
 }
+
+# A target cell may change its target pin alone.
 set outside {}
-foreach inst [dict keys $rewired] {
-    if {![string match spare_* $inst] && $inst ni $targets} { lappend outside $inst }
+foreach pin [dict keys $rewired] {
+    set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {![string match spare_* $inst] && $pin ni $targets} { lappend outside $pin }
 }
 if {[llength $outside]} { fail "cells outside the spares changed their pins: [lrange $outside 0 4]" }
 eco_say [format "eco cells: %d spares used, %d target pins moved to new nets, %d added, %d removed, %d resized, %d moved" \
@@ -405,13 +579,19 @@ eco_read_modes
 eco_scenes
 set after [eco_figures after [eco_markers $build/eco/after_drc.rpt]]
 foreach spare $used {
-    set pin [get_pins [$spare getName]/Y]
-    set setup [get_property [lindex [find_timing_paths -through $pin -path_delay max] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -through $pin -path_delay min] 0] slack]
+    set pin [get_pins [$spare getName]/[expr {[string match DFF* [[$spare getMaster] getName]] ? "QN" : "Y"}]]
+    # The inverter on a clock gate's enable drives a constant, and no path runs through it.
+    set setup ""
+    set hold ""
+    set path [lindex [find_timing_paths -through $pin -path_delay max] 0]
+    if {$path ne ""} { set setup [get_property $path slack] }
+    set path [lindex [find_timing_paths -through $pin -path_delay min] 0]
+    if {$path ne ""} { set hold [get_property $path slack] }
     eco_say [format "eco path through %s: setup %s ps, hold %s ps" [$spare getName] \
                  [expr {$setup eq "" ? "none" : [format %.1f [expr {$setup * 1.0}]]}] \
                  [expr {$hold eq "" ? "none" : [format %.1f [expr {$hold * 1.0}]]}]]
 }
+if {[dict get $after slew] > 0} { report_check_types -max_slew -violators }
 set left [eco_left $after [eco_misses after $after]]
 if {[llength $left]} { eco_say "eco misses left: [join $left {, }]" }
 eco_say [format "eco run time %d s" [expr {[clock seconds] - $start}]]
