@@ -1,52 +1,151 @@
-Metal revisions
-===============
+Metal-only trial
+================
 
 A metal revision of the top changes the metal masks alone. It starts from the
 routed database of its base and rewires spare cells that the base placed
 among the logic (see the plan, section Spare cells). The lanes stay the base's.
+The trial here runs that machinery on revision 3's routed top with a fix of the
+size that M3 of the revision 2 review called for (see the design review,
+section Findings of the revision 2 review): one new register and a gate on each
+of the 32 read-data bits. It is no part of the release's views.
 
-Each revision has a folder here:
+The trial's function
+--------------------
+
+The slave's ``read_data`` register has no reset, so after a reset
+``ahb_hrdata`` shows whatever the last read left. The trial adds the register
+``read_blank``, loaded with ``in_reset`` every cycle, and clears all 32 bits of
+``read_data`` in the cycle after an address phase sampled in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state
+   * - ``u_ahb.read_blank`` (new)
+     - ``u_ahb.in_reset``
+   * - ``u_ahb.read_data[31:0]``
+     - zero while ``read_blank`` is set, otherwise as in revision 3
+
+The folder holds the change twice:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``rtl.patch``
-     - The revision's RTL change, against ``rtl/`` of the base. The RTL itself
-       stays locked.
-   * - ``bench.patch``
-     - The testbench and whole-chip test changes: the revision's ID and
-       IDCODE, and a bench phase that fails on the base and passes on the
-       revision.
-   * - ``logic.txt``
-     - The change in register terms: each changed register input (or
-       buffered output) is cleared or set by a conjunction of register values.
+   * - ``trial/rtl.patch``
+     - The change of ``eri_ahb.sv``, against ``rtl/`` of revision 3. The RTL
+       itself stays locked.
+   * - ``trial/logic.txt``
+     - The change in register terms: each changed register input is cleared
+       or set by a conjunction of register values, and a ``new`` line adds a
+       register loaded with such a term.
 
-Make applies the patches to a copy under build/rev2/src and synthesizes the
-copy; that netlist is what the sign-off command's equivalence check compares
-the layout with. ``scripts/eco_logic.py plan`` then simulates the base's
-routed netlist to find nets that carry each term, in either polarity or as two
-nets together, and writes the gates of the patch. ``flow/top/metal_eco.tcl``
-maps each gate onto the nearest free spare of its function, or of its
-De Morgan form, within the spare reach, carries a distant net into reach
-through a buffer spare, rewires in metal, and routes the touched nets again.
-It stops if a spare is out of reach or a cell outside the spares changed its
-pins (``make rev2-eco-selftest`` plants both). ``eco_logic.py compare`` then
-simulates every register input and output of the result against the copy's
-netlist.
+How the trial runs
+------------------
+
+Make applies the patch to a copy under build/trial/src and synthesizes the
+copy. That netlist is what both comparisons below use as the reference.
+``scripts/eco_logic.py plan`` simulates revision 3's routed netlist to find
+nets that carry each term, in either polarity or as two nets together, and
+writes the gates of the patch. An added register becomes a spare flop whose
+QN output feeds the gates that name it.
+
+``flow/top/metal_eco.tcl`` then maps the plan onto spares within the spare
+reach of 50 um and rewires them in metal:
+
+- The added register takes the nearest free spare flop behind a spare clock
+  gate that lies within reach of its source net and of all its loads. A free
+  inverter spare of the same cluster, whose input stays on the cluster's
+  tie-low net, drives the clock gate's ``ENA`` high. The flop already hangs on
+  the gate's ``GCLK``, so the clock tree keeps its cells, places and sinks.
+- The flop drives one buffer spare of its own cluster, and the loads in every
+  other cluster take its output through a buffer spare of their own cluster,
+  because a single spare flop cannot drive 32 gates within the slew limit.
+- Each clearing gate takes the nearest free spare of its function. An AND2
+  falls back to an AO22 with its B inputs left tied low, and then to a NAND2
+  spare followed by an inverter spare.
+
+It stops if a spare is out of reach, or if a cell outside the spares changes
+any pin other than the target pin of a changed register. The touched nets are
+then routed again, and every mode and corner is timed. ``eco_logic.py
+compare`` finally simulates every register input and output of the result
+against the copy's netlist, with the spare flop named after the register it
+holds (build/trial/eco_registers.txt).
 
 .. list-table::
    :header-rows: 1
 
    * - Command
      - Result
-   * - ``make rev2-eco``
-     - build/rev2/eco.odb, eco.def and eco.rpt (spares used, nets touched, wire
-       added, slack through each used spare)
-   * - ``make rev2-gds``
-     - build/rev2/final.gds, with the base lanes
-   * - ``signoff run signoff/eri_top_rev2.toml``
-     - the revision's sign-off, with ``[frozen]`` against the base's routed top
+   * - ``make trial-eco``
+     - build/trial/eco.odb, eco.def and eco.rpt (spares used, nets touched,
+       wire added, slack through each used spare), and the comparison
+   * - ``make trial-gds``
+     - build/trial/final.gds, with the base lanes
+   * - ``make trial-signoff``
+     - the sign-off command's frozen, equivalence and goal checks on
+       signoff/eri_top_trial.toml, in build/signoff/eri_top_trial
+   * - ``make trial-eco-selftest``
+     - the ECO run with a 2 um reach, and with a planted pin change on
+       ``u_ahb.read_data[5]``, must each fail on its own check
+   * - ``make trial-compare-selftest``
+     - the comparison of revision 3's own netlist must fail on each of the
+       33 changes
+   * - ``make spare-pictures``
+     - runs/trial_patch.png with the used spares and the patch's wiring, and
+       the spare pictures of both levels
 
-``make signoff`` runs the base levels and then revision 2.
+Checks of the trial
+-------------------
+
+The configuration eri_top_trial takes revision 3's routed top as the start of
+``[frozen]``. Ports, placement, the base layers, the clock tree, pins, pin order
+and outline must be unchanged, and so must M8, V8 and M9, which carry the power
+grid alone. The goals allow no cell to be added, removed or moved.
+
+Result
+------
+
+The trial was run on revision 3's layout with the top spare stage's 38
+clusters. The stage counted 45 AND2, NAND2 and NOR2 spares and 10 flops within
+reach of all 32 ``read_data`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares used
+     - Count
+     - Distance from their pins
+   * - ``DFFHQNx1`` (``read_blank``, cluster w01)
+     - 1
+     - 5.2 um
+   * - ``INVx2`` on the clock gate's enable
+     - 1
+     - in the flop's cluster
+   * - ``BUFx4`` fanout buffers (w00 to w05)
+     - 6
+     - 2.6 to 47.3 um from the flop
+   * - ``AND2x2``
+     - 17
+     - 3.7 to 49.3 um
+   * - ``AO22x1`` as AND2
+     - 6
+     - 9.6 to 49.2 um
+   * - ``NAND2x1`` with ``INVx2``
+     - 9 pairs
+     - 9.8 to 36.4 um (inverter)
+
+Every spare is in the six west-end clusters. The ECO touched 88 nets and added
+1607.4 um of wire, with no router marker left. No cell was added, removed,
+resized or moved. Setup and hold slack at SS and FF in all four modes are those
+of revision 3 (worst hold 13.8 ps at FF), with no slew, capacitance or fanout
+miss. The worst setup slack through a used spare is 57.6 ps (a NAND2 and
+inverter pair), and the worst hold slack 51.3 ps. The comparison passed on 4,217
+registers and 172 outputs over 16,384 vectors, and both self-tests failed as
+they should.
+
+Note that the NAND2 and inverter pairs are taken greedily, bit by bit, so late
+bits find their inverter in a farther cluster (up to 48 um from its NAND2).
+Note also that the spare flop is not scanned, as no spare flop is.
