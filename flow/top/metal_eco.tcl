@@ -247,6 +247,13 @@ set targets {}
 set register_file [open $build/eco_registers.txt w]
 foreach gate $gates {
     dict with gate {}
+    set missing [lmap input [concat $inputs [lrange $alternative 1 end]] {
+        expr {[string match gate:* $input] && ![dict exists $outputs [string range $input 5 end]] ? $input : [continue]}
+    }]
+    if {[llength $missing]} {
+        fail "gate $name takes [join $missing {, }], which found no spare"
+        continue
+    }
     set points {}
     foreach anchor $anchors { lappend points [centre [[target_iterm $anchor] getInst]] }
     set anchor_point [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
