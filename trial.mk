@@ -16,7 +16,7 @@ ECO_LIBS = $(call KIT_LIBS,SS,$(LAYOUT_VTS))
 ECO_LOGIC = python3 scripts/eco_logic.py
 TRIAL_PLANT := u_ahb.read_data[5]$$_DFFE_PP_
 
-.PHONY: trial-src trial-synth trial-plan trial-eco trial-gds trial-signoff trial-eco-selftest
+.PHONY: trial-src trial-synth trial-plan trial-eco trial-gds trial-signoff trial-timing trial-eco-selftest trial-compare-selftest
 
 # patched copy of the RTL
 $(TRIAL)/src.hash: FORCE
@@ -79,8 +79,9 @@ $(TRIAL)/gds.done: $(TRIAL)/gds.hash
 		|| { tail -20 $(TRIAL)/gds.log; exit 1; }
 	@touch $@
 
-# A reach shorter than any spare's distance, and a cell outside the spares rewired, must each stop
-# the ECO before it routes.
+# A reach shorter than any spare's distance, and a rewired pin outside the spares, must each stop
+# the ECO before it routes. Every read-data flop is a target, so the planted pin is one of its
+# pins other than D.
 TRIAL_SELFTEST := build/trial_selftest
 trial-eco-selftest: private THREADS := $(ECO_THREADS)
 trial-eco-selftest: $(TRIAL)/plan.done
@@ -120,6 +121,10 @@ trial-gds: $(TRIAL)/gds.done
 TRIAL_CHECKS ?= frozen,equiv,goals
 trial-signoff: $(TRIAL)/gds.done
 	signoff run signoff/eri_top_trial.toml --only $(TRIAL_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eri_top_trial
+
+# the trial's slack and electrical checks, in an output of their own
+trial-timing: $(TRIAL)/gds.done
+	signoff run signoff/eri_top_trial.toml --only slack,electrical -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eri_top_trial_timing
 
 # pictures of the spare clusters of both levels, and of the trial's patch wiring
 MARK_LEFS = $(foreach lef,$(CELL_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
