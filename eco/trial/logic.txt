@@ -5,8 +5,9 @@
 # the term every cycle. A term is a conjunction of register values, and a term that names an added
 # register holds that register alone.
 
-# read_blank follows in_reset a cycle later
-u_ahb.read_blank new u_ahb.in_reset
+# read_blank is set from the second cycle of a reset on; the slave's rst_n is the hub's reset
+# register
+u_ahb.read_blank new u_ahb.in_reset & !hub_rst_n
 
 # every read-data bit loads zero while read_blank is set
 u_ahb.read_data[0] clear u_ahb.read_blank

@@ -1,16 +1,17 @@
 --- a/rtl/eri_ahb.sv
 +++ b/rtl/eri_ahb.sv
-@@ -362,9 +362,18 @@
+@@ -362,9 +362,19 @@
  
    // Read data
    logic [31:0] read_data;
 +  logic        read_blank;
  
-+  // Blank the read data in the cycle after an address phase sampled in reset,
-+  // because read_data has no reset and would otherwise show a cut-off read.
++  // Clear the read data from the second cycle of a reset on, because read_data
++  // has no reset. Reset seen in the address phase and still asserted blocks
++  // every load in the next cycle, so the clear never meets a read.
    always_ff @(posedge clk) begin
 -    if (start_read && !is_grid)
-+    read_blank <= in_reset;
++    read_blank <= in_reset && !rst_n;
 +  end
 +
 +  always_ff @(posedge clk) begin
