@@ -14,8 +14,9 @@ The trial's function
 
 The slave's ``read_data`` register has no reset, so after a reset
 ``ahb_hrdata`` shows whatever the last read left. The trial adds the register
-``read_blank``, loaded with ``in_reset`` every cycle, and clears all 32 bits of
-``read_data`` in the cycle after an address phase sampled in reset.
+``read_blank`` and clears all 32 bits of ``read_data`` from the second cycle
+of a reset on. The slave's ``rst_n`` is the hub's reset register
+(``hub_rst_n``).
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +24,15 @@ The slave's ``read_data`` register has no reset, so after a reset
    * - Register
      - Next state
    * - ``u_ahb.read_blank`` (new)
-     - ``u_ahb.in_reset``
+     - ``in_reset && !rst_n``
    * - ``u_ahb.read_data[31:0]``
      - zero while ``read_blank`` is set, otherwise as in revision 3
+
+The clear never meets a read. When ``read_blank`` is set, ``in_reset`` is
+set in the same cycle, so no read starts, and ``reading`` was cleared by the
+reset a cycle earlier. A first try that loaded ``read_blank`` with
+``in_reset`` alone cleared the first read after reset, because that read may
+start in the cycle in which ``in_reset`` has just fallen.
 
 The folder holds the change twice:
 
@@ -50,7 +57,8 @@ copy. That netlist is what both comparisons below use as the reference.
 ``scripts/eco_logic.py plan`` simulates revision 3's routed netlist to find
 nets that carry each term, in either polarity or as two nets together, and
 writes the gates of the patch. An added register becomes a spare flop whose
-QN output feeds the gates that name it.
+QN output feeds the gates that name it, and the gate for its own term (here a
+NOR2 on the complements of ``in_reset`` and ``hub_rst_n``) drives its D.
 
 ``flow/top/metal_eco.tcl`` then maps the plan onto spares within the spare
 reach of 50 um and rewires them in metal:
@@ -110,7 +118,8 @@ Result
 
 The trial was run on revision 3's layout with the top spare stage's 38
 clusters. The stage counted 45 AND2, NAND2 and NOR2 spares and 10 flops within
-reach of all 32 ``read_data`` flops.
+reach of all 32 ``read_data`` flops. Every spare used is in the six west-end
+clusters (w00 to w05).
 
 .. list-table::
    :header-rows: 1
@@ -121,10 +130,13 @@ reach of all 32 ``read_data`` flops.
    * - ``DFFHQNx1`` (``read_blank``, cluster w01)
      - 1
      - 5.2 um
+   * - ``NOR2x1`` for the flop's D
+     - 1
+     - 5.0 um
    * - ``INVx2`` on the clock gate's enable
      - 1
      - in the flop's cluster
-   * - ``BUFx4`` fanout buffers (w00 to w05)
+   * - ``BUFx4`` fanout buffers
      - 6
      - 2.6 to 47.3 um from the flop
    * - ``AND2x2``
@@ -137,15 +149,40 @@ reach of all 32 ``read_data`` flops.
      - 9 pairs
      - 9.8 to 36.4 um (inverter)
 
-Every spare is in the six west-end clusters. The ECO touched 88 nets and added
-1607.4 um of wire, with no router marker left. No cell was added, removed,
-resized or moved. Setup and hold slack at SS and FF in all four modes are those
-of revision 3 (worst hold 13.8 ps at FF), with no slew, capacitance or fanout
-miss. The worst setup slack through a used spare is 57.6 ps (a NAND2 and
-inverter pair), and the worst hold slack 51.3 ps. The comparison passed on 4,217
-registers and 172 outputs over 16,384 vectors, and both self-tests failed as
-they should.
+The ECO touched 90 nets and added 1654.3 um of wire, with no router marker
+left, and no cell was added, removed, resized or moved. The sign-off command
+counts 108 nets rerouted. The comparison passed on 4,217 registers and 172
+outputs over 16,384 vectors, and both self-tests failed as they should.
 
-Note that the NAND2 and inverter pairs are taken greedily, bit by bit, so late
-bits find their inverter in a farther cluster (up to 48 um from its NAND2).
-Note also that the spare flop is not scanned, as no spare flop is.
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off check
+     - Result
+   * - frozen
+     - 10 of 10 items (ports, placement, base layers, clock tree, pins, pin
+       order, outline, M8, V8, M9)
+   * - equiv
+     - 6 of 6 items, 4,218 registers' next states, with scan held off
+   * - goals
+     - cells added, removed and moved 0, die area 89,158 um2
+   * - slack
+     - 78 of 78 items, worst hold 7.7 ps
+   * - electrical
+     - 25 of 25 items
+
+``make trial-signoff`` alone ends with an error on the two goals of the
+included limits, because ``--only frozen,equiv,goals`` measures neither the die
+area nor the bench's FMA utilization. The die area was measured with the
+placement check. The bench on this branch still expects revision 1's ID and
+IDCODE, so its runs fail on revision 3 with or without the trial. With a copy
+of the testbench that expects revision 3's values (under build/trial/bench,
+not committed), all 16 bench items passed on the trial's RTL and the FMA
+utilization read 93.16%.
+
+Note that the hold slack into the spare flop (8.2 ps at FF through the NOR2)
+is now the top's worst, against 13.8 ps in revision 3, because the flop's clock
+arrives through the spare clock gate. Note also that the NAND2 and inverter
+pairs are taken greedily, bit by bit, so late bits find their inverter in a
+farther cluster (up to 48 um from its NAND2), and that the spare flop is not
+scanned, as no spare flop is.
