@@ -1,0 +1,23 @@
+--- a/rtl/eri_ahb.sv
++++ b/rtl/eri_ahb.sv
+@@ -362,9 +362,19 @@
+ 
+   // Read data
+   logic [31:0] read_data;
++  logic        read_blank;
+ 
++  // Clear the read data from the second cycle of a reset on, because read_data
++  // has no reset. Reset seen in the address phase and still asserted blocks
++  // every load in the next cycle, so the clear never meets a read.
+   always_ff @(posedge clk) begin
+-    if (start_read && !is_grid)
++    read_blank <= in_reset && !rst_n;
++  end
++
++  always_ff @(posedge clk) begin
++    if (read_blank)
++      read_data <= '0;
++    else if (start_read && !is_grid)
+       read_data <= read_value;
+     else if (reading && grid_returned)
+       read_data <= grid_rdata;
