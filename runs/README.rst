@@ -323,6 +323,16 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0
      - release 1.2; SIGNOFF PASS at three levels; revision 2 frozen, 0 cells changed, 22 nets rerouted
+   * - r28
+     - b56a23a, 7797d00
+     - top (revision 3)
+     - routed and ECO; sign-off command with --only
+     - -12.6 (grid SRAM address, estimate)
+     - -0.04
+     - +6.8 at FF
+     - 0
+     - 0
+     - revision 3 laid out on release 1.2's lanes and pins; frozen pins and outline pass, electrical pass, slack fails on one path; bench, coverage and mutants pass
 
 Records:
 
@@ -341,6 +351,7 @@ Records:
 - ``r18_closure.rst``: the closure and release run from a clean checkout, its hand-off, and what changed since r12.
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
 - ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
+- ``r28_revision_3.rst``: revision 3 of the top laid out in the working tree, the checks that ran and the one setup miss that keeps it from sign-off.
 - ``r27_release_1_2.rst``: release 1.2 from a clean checkout: spare cells in both levels, revision 2 of the top as a metal-only ECO, SIGNOFF PASS at three levels, the release bars, the hand-off of revision 2, and the figures against r25.
 - ``r26_spare_cells.rst``: the first layout with spare cells, with their flip-flops clocked, the trial with the clocks tied, and the revision 2 trials, among them the record port's fix that missed setup.
 - ``r25_release_1_1_1.rst``: release 1.1.1 from a clean checkout: SIGNOFF PASS at both levels with the new bench phases, the release bars, the hand-off, the layouts checked against release 1.1, and the top's IR figure explained.
