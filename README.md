@@ -19,6 +19,18 @@ the chip team (`doc/integration.rst`).
 
 ## Status
 
+Release 1.3, revision 3 of the top, is not signed off. Its RTL fixes the
+design review's faults M1 to M3 and a fault the revision 3 review found (N2),
+the bench judges M1 to M3, the top carries spare cells placed by region with
+spare flip-flops on tied-off clock gates, and a metal-only trial uses one of
+them. Run r28 laid revision 3 out on release 1.2's lanes and pins: the frozen
+check of ports, pins, pin order and outline against release 1.2 passes, and so
+do the electrical, bench, coverage and mutant checks, but the slack check
+fails by 12.6 ps at SS on the grid SRAM's address from the slave's write
+commit (an estimate, since the SRAM's view is typical only). No whole
+`make signoff`, release bars or hand-off ran on revision 3. The section
+Release 1.3 gives what stands and what is open.
+
 Release 1.2 (commit 186fcae, run r27) is signed off at three levels: the
 lane, the base top and revision 2 of the top. Both levels now carry spare
 cells, and revision 2 is the top's first metal-only revision, made on the
@@ -58,12 +70,100 @@ derived again from its counts: 659.016 x 135.29 um for `eri_top`
 (die_area_um2 89,158) and 125.064 x 115.29 um for `eri_lane` (14,419). The
 derivation is in the plan, section "Outline at RTL freeze".
 
+## Release 1.3 (not signed off)
+
+Revision 3 is an all-layer revision of `eri_top` on release 1.2's lanes, in
+the same outline (659.016 x 135.29 um) and with the same pins in the same
+order. `signoff/eri_top.toml` holds `[frozen]` against an extract of release
+1.2's routed top (`signoff/frozen/eri_top_release_1_2.def`, written by
+`scripts/def_outline_pins.py`: die, rows, the eight macros and the 713 pins),
+keeping ports, pins, pin order and outline, and the top's floorplan takes
+every signal pin from that extract. `make signoff`, `make release-bars` and
+`make handoff` now take `eri_lane` and `eri_top` alone, and the hand-off names
+revision 3 on release 1.2's lanes. Release 1.2 with revision 2 builds from its
+own commit: `git checkout 186fcae` and run its `make signoff` there.
+
+### What revision 3 changes
+
+| Item | Change | Judged by |
+|---|---|---|
+| M1 | The dispatcher and output FIFO clear on the START commit (AHB START or the TAP request's acknowledge), so `out_valid`, `rec_ready` and `rec_space` are low from the run's first busy cycle, each port still driven by its own register | `bist_edge` after `reset_jtag`; fails on release 1.2's base and revision 2, passes on revision 3 |
+| M2 | The slave's legal check takes the start of a run, so a grid access right behind START gets ERROR | `bist_edge` (a grid read and a grid write behind START); fails on both older revisions, passes |
+| M3 | BIST_FAIL_LO/HI, BIST_ADDR n and the fail bit read zero over AHB until done, as over the TAP | `bist_tap` (AHB polls during the TAP's run); fails on both older revisions, passes |
+| N2 | A TAP-started run waits while an AHB read or grid write is under way, so a grid read across its start no longer ends with OKAY and a stale word | the review's case only |
+| Identification | ID 0x5E21_0003, IDCODE 0x35E2_1001 | every run, the whole-chip test's defaults |
+
+The bench guide gives each check's failing line on release 1.2. The four
+notes of the revision 2 review each have a bench case: three show no fault
+(the interface document now states lane busy, `out_valid` between beats and
+`rec_space` with the Boys unit full), and one, `error_second` holding
+`ahb_hreadyout` at X in a four-state simulation with transfers from time 0,
+is a listed miss (`make ahb-power-up` fails on every revision, design review
+N5). The revision 3 review (design review, section Findings of the revision 3
+review) leaves N3 open: for two `tck` periods after a new start or a `clk`
+reset, the TAP's BIST_STATUS can read done with no fail bit.
+
+### Spare cells by region
+
+The top's spare stage (`flow/top/spare.tcl`) places one cluster for every 500
+placed control cells of the west end (AHB slave, TAP, BIST control) and of the
+hub (dispatcher, output FIFO, Boys control), and clusters in the channels only
+where the 50 um reach needs them. West-end clusters carry two AND2, a NAND2 and
+a NOR2 more. West-end and hub clusters hang their two flops on a spare clock
+gate whose enables are tied low, so a metal fix can use a flop without
+changing the clock tree; channel clusters carry no flops. The lane keeps
+release 1.2's stage unchanged. Figures of run r28 (plan, section Spare cells,
+gives the derivation and the clock cost):
+
+| Region | Clusters | Spare cells | Share of the top's 37,670 placed cells |
+|---|---|---|---|
+| West end | 6 | 138 | 0.37% |
+| Hub | 17 | 323 | 0.86% |
+| Channels | 16 | 256 | 0.68% |
+| Top in all | 39 | 717 (46 flops, 23 clock gates) | 1.90% |
+
+Within 50 um of all 32 read-data flops of the slave lie 45 AND2-equivalent
+spare gates and 10 usable flops, where an M3-sized fix needs 32 and 1
+(release 1.2's layout had 10 and 4). The floorplan check fails a layout under
+that count.
+
+### Trial of a metal-only fix
+
+`eco/trial` holds a trial that is no part of the release's views: a new
+register (`read_blank`) on a spare flop and a gate on each of the 32
+read-data bits, mapped by `make trial-eco` onto 50 west-end spares of
+revision 3's routed top (the spare clock gate enabled through a cluster
+inverter, six buffer spares for the fanout). On its helper layout (revision 3
+before commit b56a23a, in the trial's own build) the sign-off command passed
+frozen (ports, placement, base layers, clock tree, pins, pin order, outline,
+M8, V8 and M9 unchanged, 10 of 10), equiv (4,218 registers), slack and
+electrical, with no cell added, removed or moved and 108 nets rerouted. `make
+trial-signoff` alone ends with two goals that its `--only` list cannot
+measure (die area, bench utilization). The eco guide gives the details. The
+trial was not run again on the final revision 3 layout.
+
+![Trial patch of eri_top: the spares the trial uses (red) in the six west-end clusters and its new nets](runs/trial_patch.png)
+
+### Open
+
+- The slack check of the top fails by 12.6 ps at SS (8 endpoints, grid SRAM
+  address from `u_ahb.commit_grid`, an estimate on the typical-only SRAM
+  view); hold at FF reads +6.8 ps against release 1.2's +13.4 ps (run r28).
+- No whole sign-off, release bars, hand-off, scan shift, power-up check,
+  whole-chip test or flat timing ran on revision 3; the table of targets
+  below still gives release 1.2's figures.
+- N3 and N5 of the design review.
+- Bench time: 44.3 s of CPU with a layout running beside it (r28); the bench
+  guide gives 30.4 to 37.2 s with light load. No measurement on an idle
+  machine was made.
+- The pictures of the lane and top layouts still show earlier releases.
+
 ## Release 1.2
 
 Release 1.2 adds spare cells to both levels and the top's first metal-only
 revision. Its base is commit d443903 (spare cells in both levels, the spare
 flip-flops' clocks tied low), whose routed databases are revision 2's frozen
-start. Revision 2 is the patch in `eco/rev2` (commits 3f2a5fb and 186fcae),
+start. Revision 2 is the patch in that commit's `eco/rev2` (commits 3f2a5fb and 186fcae),
 made on that base. Release 1.2 is commit 186fcae. From one clean checkout of
 it, with the locked limits beside it, run r27 ran these targets on 15 cores
 (the CI run shared them for the first half hour):
@@ -442,8 +542,8 @@ IR-drop split pass, and each of these checks fails on a broken input
 `ir-split-selftest`, `timing-figures-selftest`, `clock-figures-selftest`,
 `handoff-selftest`, `handoff-manifest-selftest`, `handoff-compare-selftest`,
 `eco-repair-demo-selftest`, `scan-gate-selftest`, `bump-sources-selftest`,
-`register-area-selftest`, and for revision 2 `rev2-eco-selftest` and
-`rev2-compare-selftest`).
+`register-area-selftest`, `check-floorplan-top-selftest`, and for the trial
+`trial-eco-selftest` and `trial-compare-selftest`).
 
 Open:
 
@@ -522,12 +622,12 @@ equal to the RTL.
 | `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database, reroutes the touched nets, and fails if a slew, capacitance, fanout, setup or hold miss is left; `eco.rpt` names the timing scenes that the repair works on |
 | `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test, which also plants drivers that repair cannot clear and sees the stage fail) |
-| `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels and revision 2 of the top to GDS, the sign-off command on `eri_lane`, `eri_top` and `eri_top_rev2`, and the own checks on the base and on revision 2; with the option, the command's figures are written to `runs/signoff.csv` |
-| `make release-bars` | the sign-off command's release bars on the three configurations, in `build/release/` (nothing may be open) |
+| `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels to GDS, the sign-off command on `eri_lane` and `eri_top`, and the own checks; with the option, the command's figures are written to `runs/signoff.csv` |
+| `make release-bars` | the sign-off command's release bars on both levels, in `build/release/` (nothing may be open) |
 | `make lane-spare`, `make top-spare` | the spare stage after global placement, with the reach check; `build/LEVEL/spares.txt` lists the clusters |
-| `make rev2-eco`, `make rev2-gds` | revision 2: the patches of `eco/rev2` on a copy, its synthesis, the plan of spare gates, the metal-only ECO on the base's routed top and its compare, and the GDS (`rev2-eco-selftest`, `rev2-compare-selftest` for their self-tests; see `eco/README.rst`) |
-| `make spare-pictures` | the spare clusters of both levels and revision 2's patch, in `runs/` |
-| `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for the lane and revision 2 of the top (`HANDOFF_REVISION=1` for the base's top), with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
+| `make trial-eco`, `make trial-signoff` | the metal-only trial: the patch of `eco/trial` on a copy, its synthesis, the plan of spare gates, the ECO on the routed top and its compare, and the sign-off command's frozen, equiv and goals checks (`trial-eco-selftest`, `trial-compare-selftest` for their self-tests; see `eco/README.rst`) |
+| `make spare-pictures` | the spare clusters of both levels and the trial's patch, in `runs/` |
+| `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for the lane and revision 3 of the top, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
 | `make check-floorplan`, `make final-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers and SLVT share of the placed or routed levels |
 | `make scan-shift LEVEL=lane` or `LEVEL=top` | shift simulation through every chain |
 | `make x-check`, with `NETLIST=` for a netlist | four-state power-up check, BIST status words included |
