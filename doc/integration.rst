@@ -251,6 +251,49 @@ and read BIST_FAIL_LO/HI and BIST_ADDR n. Macro n is lane n/8 bank n mod 8 for
 n below 32, the two grid SRAMs are 32 and 33 and the two output FIFO SRAMs are
 34 and 35.
 
+Revision 3
+----------
+
+Revision 3 is an all-layer revision of the top that takes revision 2's place
+in the chip's floorplan. Its ports, pin shapes and layers, the pins' order
+along each edge, and the die and core outline are release 1.2's, which the
+sign-off command's frozen check holds against an extract of release 1.2's
+routed top. The lanes are release 1.2's. Cells, placement, wiring and the
+clock tree are new.
+
+.. list-table:: What revision 3 changes
+   :header-rows: 1
+
+   * - Item
+     - Revision 2
+     - Revision 3
+   * - ID register (0x000)
+     - 0x5E21_0002
+     - 0x5E21_0003
+   * - TAP IDCODE
+     - 0x25E2_1001
+     - 0x35E2_1001
+   * - ``rec_ready``, ``rec_space`` in the first busy cycle of a BIST run
+     - may be high
+     - low
+   * - Grid access whose data phase starts in the START commit cycle
+     - OKAY
+     - ERROR
+   * - BIST_FAIL_LO/HI, BIST_ADDR n and the fail bit over AHB before done
+     - may show the run's results
+     - zero
+   * - TAP-started run during AHB grid traffic
+     - a grid read across the start can return a stale word with OKAY
+     - the start waits until the access ends
+   * - Ports, pins, timing budgets
+     - as listed above
+     - unchanged
+
+The interface document (BIST section) gives the cycle in which a run starts
+and what an access in that cycle sees. Software written for revision 2's
+workarounds runs unchanged on revision 3. Revision 3 is not signed off yet
+(run r28): its layout misses setup by 12.6 ps at SS on the grid SRAM's address.
+
 Revision 2
 ----------
 
