@@ -34,9 +34,15 @@ The path runs from the slave's write commit at the west end through about
 only, so the figure is an estimate. The routed top's own extraction read it
 as met, so the ECO stage repaired nothing. The same layout before commit
 b56a23a, whose TAP hold adds a load on ``commit_grid``, passed the slack check
-with hold +16.3 ps. A trial with 20 ps more setup margin in the routing stage
-and a 15 ps setup guard in the ECO stage made it worse (-8.9 ps in the ECO's
-own timing) and was dropped. Hold at FF reads +6.8 ps against release 1.2's
+with hold +16.3 ps. Two trials were dropped. With 20 ps more setup margin in the routing
+stage and a 15 ps guard in the ECO stage, the routed top read -8.9 ps in the
+ECO's own timing. With a 12 ps guard in the ECO stage alone, the repair resized
+16 cells and reached +12.4 ps on the five endpoints it saw, which were lockup
+latch inputs, but the ECO stage's setup figure stays at 0 at the top because
+latch endpoints that borrow time read 0, so the stage failed its own guard
+check. The ECO's extraction sees the grid SRAM path above the guard, so about
+25 ps separate its view of that path from the sign-off command's. The cause
+of that difference was not found in this run. Hold at FF reads +6.8 ps against release 1.2's
 +13.4 ps.
 
 Not run on revision 3: the whole sign-off (equivalence, rtl, gatesim, DRC,
