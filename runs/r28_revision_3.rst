@@ -42,7 +42,16 @@ latch inputs, but the ECO stage's setup figure stays at 0 at the top because
 latch endpoints that borrow time read 0, so the stage failed its own guard
 check. The ECO's extraction sees the grid SRAM path above the guard, so about
 25 ps separate its view of that path from the sign-off command's. The cause
-of that difference was not found in this run. Hold at FF reads +6.8 ps against release 1.2's
+of that difference was not found in this run. The sign-off report shows the
+grid SRAM clocked through the Boys unit's clock gate (``u_boys.u_clock_gate``)
+at 371.6 ps of insertion, against 451.3 ps at the launching flop, so the path
+loses 80 ps to skew before its 50 ps library setup time::
+
+    1.4826 ^ u_boys.g_grid[1].u_sram.u_macro/clk (fakeram_256x128)
+   -0.0500    1.4055   library setup time
+   -0.0126   slack (VIOLATED)
+
+How the ECO stage times that gated branch is the first thing to compare. Hold at FF reads +6.8 ps against release 1.2's
 +13.4 ps.
 
 Not run on revision 3: the whole sign-off (equivalence, rtl, gatesim, DRC,
