@@ -54,6 +54,10 @@ loses 80 ps to skew before its 50 ps library setup time::
 How the ECO stage times that gated branch is the first thing to compare. Hold at FF reads +6.8 ps against release 1.2's
 +13.4 ps.
 
+With no other job of the project on the machine (load average 3.2 falling
+to 1.9), ``signoff run signoff/eri_top.toml --only bench -j 12`` passed with
+``rtl_simulation_s`` 39.5 s, under the 40 s but with no margin.
+
 Not run on revision 3: the whole sign-off (equivalence, rtl, gatesim, DRC,
 LVS, IR, clocks, crossings and the rest), the release bars, the hand-off, scan
 shift, the four-state power-up check, the whole-chip test and flat timing.
