@@ -46,7 +46,7 @@ MODES := func shift capture bist
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
 	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
 	FLOW_LANE_SUMMARY=$(LANE)/synth/summary.tcl FLOW_TOP_SUMMARY=$(TOP)/synth/summary.tcl \
-	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt FLOW_TOP_PINS=$(TOP_PINS) \
+	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt FLOW_TOP_PINS=$(TOP_PINS) FLOW_EXTRACT_RUN="$(EXTRACT_RUN)" \
 	FLOW_EXTRA_LEFS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane.lef)" \
 	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane_SS.lib)"
 
@@ -375,7 +375,7 @@ $(TOP)/route.done: $(TOP)/route.hash
 
 $(TOP)/eco.hash: FORCE $(TOP)/route.done
 	@scripts/stage_hash.sh $@ "$(ECO_SETTINGS)" $(TOP)/route.odb $(TOP)/route.def $(TOP_LANE_VIEWS) flow/top/eco.tcl \
-		flow/common/eco.tcl $(COMMON) constraints/eri_top.sdc
+		flow/top/extract.tcl flow/common/eco.tcl $(COMMON) constraints/eri_top.sdc
 $(TOP)/eco.done: private THREADS := $(ECO_THREADS)
 $(TOP)/eco.done: $(TOP)/eco.hash
 	$(call run_layout,top,eco,flow/top/eco.tcl)
