@@ -16,6 +16,25 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
     -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# Delay the grid SRAMs' clock by one buffer at the pin. The tree clocks them behind the Boys
+# unit's clock gate about 80 ps before the slave's flops at the west end, whose paths to the
+# SRAMs' address pins are the top's longest; their read data keep about 400 ps of setup slack,
+# and the hold repair below covers their inputs.
+set grid_clock_delay_master BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $top_grid_master} continue
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set name [$inst getName]
+    set unit [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell $grid_clock_delay_master -load_pins [get_pins $name/clk] \
+                    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+                    -buffer_name grid_clock_delay -net_name grid_clock_delay]
+    [$pin getNet] setSigType CLOCK
+    puts "cts: [get_full_name $buffer] ($grid_clock_delay_master) before $name/clk"
+}
 detailed_placement
 
 # count port budgets from the built tree
