@@ -131,6 +131,7 @@ MARK_LEFS = $(foreach lef,$(CELL_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_2201
 	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(LANE)/abstract/eri_lane.lef,--lef $(lef))
 spare-pictures: $(LANE)/eco.done $(TOP)/eco.done $(TRIAL)/eco.done
 	python3 scripts/layout_marks.py --def $(LANE)/eco.def $(MARK_LEFS) --width 700 --out runs/lane_spares.png
-	python3 scripts/layout_marks.py --def $(TOP)/eco.def $(MARK_LEFS) --width 1400 --out runs/top_spares.png
+	python3 scripts/layout_marks.py --def $(TOP)/eco.def $(MARK_LEFS) --width 1400 --regions $(TOP)/spares.txt \
+		--out runs/top_spares.png
 	python3 scripts/layout_marks.py --def $(TRIAL)/eco.def $(MARK_LEFS) --width 1400 --nets 'eco_.*' \
 		$$(grep -o 'on spare_[a-z0-9_]*' $(TRIAL)/eco.rpt | awk '{ print "--used " $$2 }') --out runs/trial_patch.png

@@ -11,6 +11,7 @@ import numpy as np
 MACRO = (70, 70, 80)
 CELLS = (200, 200, 200)
 SPARE = (30, 110, 230)
+REGION_COLOURS = {"west": (0, 150, 60), "hub": (30, 110, 230), "channel": (220, 140, 0)}
 USED = (230, 40, 30)
 WIRE = (230, 40, 30)
 EMPTY = (255, 255, 255)
@@ -80,10 +81,22 @@ def main():
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--used", action="append", default=[], help="spare cells drawn as used")
     parser.add_argument("--nets", action="append", default=[], help="regular expressions of nets whose wires are drawn")
+    parser.add_argument("--regions", help="list of spare clusters and their regions, which colour the spares")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
+    regions = {}
+    if args.regions:
+        for line in Path(args.regions).read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 4 or words[1] not in REGION_COLOURS:
+                raise SystemExit(f"layout marks: unread line in {args.regions}: {line}")
+            regions[words[0]] = words[1]
+        if not regions:
+            raise SystemExit(f"layout marks: no cluster in {args.regions}")
     die, components, wires = read_def(args.def_file, args.nets)
     scale = args.width / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale))
@@ -121,8 +134,18 @@ def main():
     for points in wires:
         line(points, WIRE)
     grow = max(1, int(round(0.6 * scale)))
+    counts = {}
     for name, x, y, width, tall in spares:
-        box(x, y, x + width, y + tall, USED if name in used else SPARE, grow=grow + (1 if name in used else 0))
+        colour = SPARE
+        if regions:
+            cluster = name.split("_")[1]
+            if cluster not in regions:
+                raise SystemExit(f"layout marks: spare {name} has no cluster in {args.regions}")
+            colour = REGION_COLOURS[regions[cluster]]
+            counts[regions[cluster]] = counts.get(regions[cluster], 0) + 1
+        box(x, y, x + width, y + tall, USED if name in used else colour, grow=grow + (1 if name in used else 0))
+    for region, count in sorted(counts.items()):
+        print(f"{region}: {count} spare cells, drawn in RGB {REGION_COLOURS[region]}")
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = MACRO
     write_png(args.out, image)
     print(f"wrote {args.out}: {args.width} x {height}, {len(spares)} spare cells ({len(used)} used), "
