@@ -155,8 +155,10 @@ trial was not run again on the final revision 3 layout.
 - N3 and N5 of the design review.
 - Bench time: 39.5 s of CPU for the twelve runs with no other job of the
   project running (load average 3.2 falling to 1.9, run r28), 42 to 44 s
-  beside a layout or another check. That is under the description's 40 s,
-  but without the margin asked for.
+  beside a layout or another check. The runs have since been cut by 13% of
+  their cycles with every check kept (see the bench guide, section Bench
+  time), which puts them near 34 s on a quiet machine. That was estimated
+  from the cycles and not measured on a quiet machine.
 - The pictures of the lane and top layouts still show earlier releases.
 
 ## Release 1.2
