@@ -113,11 +113,36 @@ The configuration eri_top_trial takes revision 3's routed top as the start of
 and outline must be unchanged, and so must M8, V8 and M9, which carry the power
 grid alone. The goals allow no cell to be added, removed or moved.
 
-Result
-------
+Result on the final layout
+--------------------------
 
-The trial was run on revision 3's layout with the top spare stage's 38
-clusters. The stage counted 45 AND2, NAND2 and NOR2 spares and 10 flops within
+On revision 3's final layout (run r29), which the release builds, the trial
+misses, and the patch is not laid in:
+
+- Five of its 34 gates find no spare within the 50 um reach. The AND2 that
+  feeds the new register (t1p) and three read-data gates (g30 to g32) miss
+  by 0.5 to 4.2 um to the nearest free AND2 in cluster w01 or w05, and g33
+  would need an AND2 of the channel cluster c06, over 90 um away, once the
+  west-end AND2 are used.
+  The spare stage counted its reach from the read-data flops alone, while a
+  gate must also lie within reach of the nets that feed it.
+- With the reach set to 60 um for a trial run (``FLOW_ECO_REACH=60``), all
+  gates map and route, and the patched top misses setup by 45.8 ps at SS in
+  the ECO's own timing, from ``u_boys.grid_word[9]`` to
+  ``u_ahb.read_data[9]``. That path crosses the strip from the hub to the
+  west end through 13 BUFx2 repeaters, and the AND2 in front of the flop adds
+  52 ps.
+
+A fix of M3's size at the read-data register therefore needs more AND2
+spares at the west end, counted from the nets as well as the flops, and read
+data paths with the gate's delay in hand. The sign-off command was not run on
+the trial on this layout.
+
+Result on the layout before commit b56a23a
+------------------------------------------
+
+The trial was first run on revision 3's layout before commit b56a23a, in the
+trial's own build, with the top spare stage's 38 clusters. The stage counted 45 AND2, NAND2 and NOR2 spares and 10 flops within
 reach of all 32 ``read_data`` flops. Every spare used is in the six west-end
 clusters (w00 to w05).
 
