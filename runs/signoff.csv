@@ -23,19 +23,19 @@ eri_top,bench_fma_utilization_pct,93.16
 eri_top,bench_streams_fma_utilization_pct,89.21
 eri_top,bench_streams_lane_idle_pct,2.49
 eri_top,bench_streams_max_record_wait,11
-eri_top,cell_area_um2,4143.58
+eri_top,cell_area_um2,4292.44
 eri_top,core_area_um2,87434.1
 eri_top,die_area_um2,89158.3
 eri_top,excepted_endpoints,406
 eri_top,exceptions,14
-eri_top,hold_slack_ns,0.013421
+eri_top,hold_slack_ns,0.01775
 eri_top,max_delays_ns,31.111
 eri_top,period_ns,1.111
-eri_top,power_mw,191.361
+eri_top,power_mw,191.908
 eri_top,setup_slack_ns,0
-eri_top,synth_cells,18077
+eri_top,synth_cells,18108
 eri_top,timed_endpoints,38210
-eri_top,wire_length_um,426879
+eri_top,wire_length_um,439846
 eri_top_rev2,bench_bist_cycles,5197
 eri_top_rev2,bench_cycles,175252
 eri_top_rev2,bench_fma_utilization_pct,93.16
