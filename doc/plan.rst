@@ -1382,6 +1382,15 @@ The routed top holds 44 AND2 equivalents and 10 flops within reach of all 32
 read-data flops, 12 gates above the need, which leaves room for the legalizer
 and for a second fix in the same region.
 
+The count is taken from the flops alone, and it is not enough. The trial on
+release 1.3's layout (eco guide, section Result on the final layout) found no
+free AND2 within 50 um for five of its 34 gates, because a gate must also lie
+within reach of the nets that feed it, and the gates taken first leave the
+farther clusters for the last bits. The read data paths from the hub had
+only about 6 ps in hand for the gate's delay. The next layout of the top
+should count its spares from the nets of the fix as well as from its flops,
+and keep the gate's delay in hand on the read data paths.
+
 Clocked spare flops at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
