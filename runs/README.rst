@@ -333,6 +333,26 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0
      - revision 3 laid out on release 1.2's lanes and pins; frozen pins and outline pass, electrical pass, slack fails on one path; bench, coverage and mutants pass
+   * - r29
+     - 082e37e, b2a9059
+     - top (revision 3)
+     - working tree: clock tree to ECO; sign-off command with --only
+     - 0.0 at latches, +1.3 into flip-flops (ECO's figure, the sign-off command's parasitics)
+     - 0
+     - +17.75 at FF
+     - 0
+     - 0
+     - the ECO stage times with the open extractor; a buffer before each grid SRAM's clock; slack, electrical, frozen and power pass
+   * - r30
+     - 2a18cb8
+     - lane, top (revision 3)
+     - release checkout: make signoff, release-bars, handoff
+     - lane +48.4, top 0.0 at latches, +19.1 into flip-flops (+1.7 in capture)
+     - 0
+     - lane +11.6, top +17.75, flat +12.8
+     - 0
+     - 0
+     - release 1.3; SIGNOFF PASS at both levels; lane DEF equal to release 1.2's; frozen pins and outline pass
 
 Records:
 
@@ -352,6 +372,8 @@ Records:
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
 - ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
 - ``r28_revision_3.rst``: revision 3 of the top laid out in the working tree, the checks that ran and the one setup miss that keeps it from sign-off.
+- ``r29_top_setup.rst``: the top's setup miss of r28 traced to the router's extraction and the grid SRAMs' early clock, the flow's changes, the trials dropped and the loss left open.
+- ``r30_release_1_3.rst``: release 1.3 from a clean checkout: SIGNOFF PASS at both levels with revision 3 of the top, the release bars, the hand-off, and the figures against r27.
 - ``r27_release_1_2.rst``: release 1.2 from a clean checkout: spare cells in both levels, revision 2 of the top as a metal-only ECO, SIGNOFF PASS at three levels, the release bars, the hand-off of revision 2, and the figures against r25.
 - ``r26_spare_cells.rst``: the first layout with spare cells, with their flip-flops clocked, the trial with the clocks tied, and the revision 2 trials, among them the record port's fix that missed setup.
 - ``r25_release_1_1_1.rst``: release 1.1.1 from a clean checkout: SIGNOFF PASS at both levels with the new bench phases, the release bars, the hand-off, the layouts checked against release 1.1, and the top's IR figure explained.
