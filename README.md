@@ -10,7 +10,7 @@ the top (`eri_top`) holds the dispatcher, the Boys unit, the output FIFO, an
 AHB-Lite slave, the memory BIST controller and an IEEE 1149.1 TAP. The design
 has full scan and March C- BIST over all 36 SRAM macros.
 
-![Routed eri_top of release 1.1 with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 grid of both nets hatched over the whole core; release 1.1.1, run r25, commit 6a7acb1](runs/top_routed.png)
+![Routed eri_top of release 1.3 (revision 3) with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 grid of both nets hatched over the whole core; run r30, commit 2a18cb8](runs/top_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review (`doc/design_review.rst`),
@@ -19,19 +19,24 @@ the chip team (`doc/integration.rst`).
 
 ## Status
 
-Release 1.3, revision 3 of the top, is not signed off. Its RTL fixes the
-design review's faults M1 to M3 and a fault the revision 3 review found (N2),
-the bench judges M1 to M3, the top carries spare cells placed by region with
-spare flip-flops on tied-off clock gates, and a metal-only trial uses one of
-them. Run r28 laid revision 3 out on release 1.2's lanes and pins: the frozen
-check of ports, pins, pin order and outline against release 1.2 passes, and so
-do the electrical, bench, coverage and mutant checks, but the slack check
-fails by 12.6 ps at SS on the grid SRAM's address from the slave's write
-commit (an estimate, since the SRAM's view is typical only). No whole
-`make signoff`, release bars or hand-off ran on revision 3. The section
-Release 1.3 gives what stands and what is open.
+Release 1.3 (commit 2a18cb8, run r30) is signed off at `eri_lane` and
+`eri_top`, the top now being revision 3, an all-layer revision on release
+1.2's lanes, pins and outline. From one clean checkout, `make signoff` gave
+SIGNOFF PASS for `eri_lane` (28 checks passed) and `eri_top` (30, the frozen
+check of ports, pins, pin order and outline against release 1.2 among them),
+and every own check passed: the floorplan, chain and spare check, scan shift
+through all 24 and 96 chains, the four-state power-up check, the whole-chip
+BIST and TAP test with revision 3's ID and IDCODE, the bank checker, flat
+timing with the ports judged (8 of 8), the endpoint and clock tree figures and
+the IR-drop split (2.26% of 2.4%). `make release-bars` gave SIGNOFF PASS in the
+release mode at both levels with nothing open, and `make handoff` delivered
+revision 3's top on release 1.2's lanes (28 files, READBACK PASS). Revision 3 fixes the design review's faults M1 to M3
+and the revision 3 review's N2, and the bench judges M1 to M3 with checks that
+fail on release 1.2. The lane's routed database is release 1.2's, byte for
+byte. Setup into the top's flip-flops is thinner than in release 1.2 (+1.7 ps
+in capture mode against +58.1 ps); the section Release 1.3 gives the cause.
 
-Release 1.2 (commit 186fcae, run r27) is signed off at three levels: the
+Release 1.2 (commit 186fcae, run r27) stays signed off at three levels: the
 lane, the base top and revision 2 of the top. Both levels now carry spare
 cells, and revision 2 is the top's first metal-only revision, made on the
 spare cells of the base's routed database. From one clean checkout of it,
@@ -70,18 +75,28 @@ derived again from its counts: 659.016 x 135.29 um for `eri_top`
 (die_area_um2 89,158) and 125.064 x 115.29 um for `eri_lane` (14,419). The
 derivation is in the plan, section "Outline at RTL freeze".
 
-## Release 1.3 (not signed off)
+## Release 1.3
 
-Revision 3 is an all-layer revision of `eri_top` on release 1.2's lanes, in
-the same outline (659.016 x 135.29 um) and with the same pins in the same
-order. `signoff/eri_top.toml` holds `[frozen]` against an extract of release
-1.2's routed top (`signoff/frozen/eri_top_release_1_2.def`, written by
+Release 1.3 is commit 2a18cb8, built and signed off from one clean checkout
+in run r30 (records r28, r29 and r30 give the work). Revision 3 is an
+all-layer revision of `eri_top` on release 1.2's lanes, in the same outline
+(659.016 x 135.29 um) and with the same pins in the same order.
+`signoff/eri_top.toml` holds `[frozen]` against an extract of release 1.2's
+routed top (`signoff/frozen/eri_top_release_1_2.def`, written by
 `scripts/def_outline_pins.py`: die, rows, the eight macros and the 713 pins),
 keeping ports, pins, pin order and outline, and the top's floorplan takes
 every signal pin from that extract. `make signoff`, `make release-bars` and
 `make handoff` now take `eri_lane` and `eri_top` alone, and the hand-off names
 revision 3 on release 1.2's lanes. Release 1.2 with revision 2 builds from its
 own commit: `git checkout 186fcae` and run its `make signoff` there.
+
+| Step of run r30 | Result |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_RECORD=1` (81 min) | SIGNOFF PASS `eri_lane` (28 passed) and `eri_top` (30 passed); every own check passed |
+| `make release-bars` (63 min, beside the own checks and the hand-off) | SIGNOFF PASS in the release mode, nothing open: `eri_lane` 29 passed, `eri_top` 31 passed |
+| `make handoff` (10 min) | 28 files, READBACK PASS, scan shift and the whole-chip test (211 checks) passing on the hand-off netlists, which equal the sign-off command's cell by cell; the manifest reads "Top level: revision 3, on the lanes of release 1.2" |
+| Lane | routed DEF equal to release 1.2's (sha256 7cb208e7...), and so its views |
+| Top | routed DEF equal to that of run r29 in the working tree (sha256 7a1314a2...) |
 
 ### What revision 3 changes
 
@@ -103,6 +118,18 @@ N5). The revision 3 review (design review, section Findings of the revision 3
 review) leaves N3 open: for two `tck` periods after a new start or a `clk`
 reset, the TAP's BIST_STATUS can read done with no fail bit.
 
+### New bench checks
+
+Each of M1 to M3 is judged in a phase of an existing run, and each check
+fails on release 1.2's base and on revision 2 (the bench guide gives the
+failing lines) and passes on revision 3. The twelve runs were also cut by 13%
+of their cycles (827,194 to 716,762) with no judged check removed, by ending
+waits that judged nothing and dropping batches that repeated another, so
+their CPU time now has margin under the description's 40 s: 27.3 s at the top
+and 26.4 s at the lane on a quiet machine (load average 0.5 to 2.3, the
+release checkout after run r30), and 34.8 s at the top and 36.2 s at the lane in run r30,
+beside the release bars and the hand-off (load average about 10).
+
 ### Spare cells by region
 
 The top's spare stage (`flow/top/spare.tcl`) places one cluster for every 500
@@ -112,54 +139,103 @@ where the 50 um reach needs them. West-end clusters carry two AND2, a NAND2 and
 a NOR2 more. West-end and hub clusters hang their two flops on a spare clock
 gate whose enables are tied low, so a metal fix can use a flop without
 changing the clock tree; channel clusters carry no flops. The lane keeps
-release 1.2's stage unchanged. Figures of run r28 (plan, section Spare cells,
-gives the derivation and the clock cost):
+release 1.2's stage unchanged. Figures of run r30 (the floorplan check; plan,
+section Spare cells, gives the derivation and the clock cost):
 
-| Region | Clusters | Spare cells | Share of the top's 37,670 placed cells |
+| Region | Clusters | Spare cells | Share of the top's 38,949 placed cells |
 |---|---|---|---|
-| West end | 6 | 138 | 0.37% |
-| Hub | 17 | 323 | 0.86% |
-| Channels | 16 | 256 | 0.68% |
-| Top in all | 39 | 717 (46 flops, 23 clock gates) | 1.90% |
+| West end | 6 | 138 | 0.35% |
+| Hub | 17 | 323 | 0.83% |
+| Channels | 16 | 256 | 0.66% |
+| Top in all | 39 | 717 (46 flops, 23 clock gates) | 1.84% |
 
 Within 50 um of all 32 read-data flops of the slave lie 45 AND2-equivalent
 spare gates and 10 usable flops, where an M3-sized fix needs 32 and 1
 (release 1.2's layout had 10 and 4). The floorplan check fails a layout under
 that count.
 
+![Routed eri_top of release 1.3 with its spare cells by region: west end green, hub blue, channels orange, other cells grey, SRAMs and lanes dark; run r30, commit 2a18cb8](runs/top_spares.png)
+
 ### Trial of a metal-only fix
 
 `eco/trial` holds a trial that is no part of the release's views: a new
-register (`read_blank`) on a spare flop and a gate on each of the 32
-read-data bits, mapped by `make trial-eco` onto 50 west-end spares of
-revision 3's routed top (the spare clock gate enabled through a cluster
-inverter, six buffer spares for the fanout). On its helper layout (revision 3
-before commit b56a23a, in the trial's own build) the sign-off command passed
-frozen (ports, placement, base layers, clock tree, pins, pin order, outline,
-M8, V8 and M9 unchanged, 10 of 10), equiv (4,218 registers), slack and
-electrical, with no cell added, removed or moved and 108 nets rerouted. `make
-trial-signoff` alone ends with two goals that its `--only` list cannot
-measure (die area, bench utilization). The eco guide gives the details. The
-trial was not run again on the final revision 3 layout.
+register (`read_blank`) on a spare flop behind its spare clock gate and a gate
+on each of the 32 read-data bits, mapped by `make trial-eco` onto west-end
+spares of the routed top. On the release layout it misses (run r29, eco
+guide): five of its 34 gates find no free spare within the 50 um reach of
+their input nets, because the spare count was taken from the flops alone, and
+with the reach set to 60 um the patch maps and routes but misses setup by
+45.8 ps at SS on the grid read data, which had about 6 ps in hand for the
+gate. On the layout before commit b56a23a the same trial had passed frozen
+(10 of 10 items, the clock tree kept), equiv, slack and electrical. The
+picture shows the 60 um run's patch.
 
-![Trial patch of eri_top: the spares the trial uses (red) in the six west-end clusters and its new nets](runs/trial_patch.png)
+![Trial patch of eri_top on the release 1.3 layout with a 60 um reach: the spares it uses (red) in the six west-end clusters and its new wires; run r29 on the layout that commit 2a18cb8 builds](runs/trial_patch.png)
+
+### Layout of revision 3
+
+Run r28's layout missed setup by 12.6 ps at SS on the grid SRAM's address
+from the slave's write commit, which the top's ECO stage read as met. Run r29
+found two causes and the flow changed for both:
+
+- The router's extraction read the long nets from the west end to the hub 3
+  to 5% lighter than the sign-off command's, and that path 45 ps faster. The
+  top's ECO stage now extracts a DEF of the routed top with the open
+  extractor (`flow/top/extract.tcl`), whose parasitics equal the sign-off
+  command's, and repairs setup into flip-flops and SRAM pins under 30 ps and
+  hold under 10 ps. The lane keeps its own stage.
+- The clock tree clocked the grid SRAMs 80 ps before the slave's launching
+  flops. A buffer before each grid SRAM's clock pin now delays them by about
+  35 ps.
+
+The ECO stage then added 983 cells, hold buffers mostly, and resized 195.
+
+### Before and after
+
+Release 1.2's base top (run r27, commit 186fcae) against revision 3 (run r30,
+commit 2a18cb8), both with release 1.2's lanes:
+
+| Figure | r27 | r30 | Cause of a change |
+|---|---|---|---|
+| Top setup at SS into flip-flops | +58.1 ps | +19.1 ps in func and bist, +1.7 ps in capture | see below |
+| Top setup at SS into SRAM pins (estimate) | +153.1 ps | +6.7 ps | see below |
+| Top setup at the lockup latches | 0.0 ps, borrowing | 0.0 ps, borrowing up to 182.4 ps of 528.2 ps | |
+| Top hold at FF | +13.4 ps | +17.75 ps | the ECO stage's hold repair |
+| Flat timing, port setup at SS | +91.3 ps (`out_ready`) | +42.9 ps in capture, +46.3 ps in func (`out_ready` to `u_outfifo.end_count`) | see below |
+| Flat timing, port hold at FF | +16.1 ps | +22.8 ps | |
+| Flat timing, hold inside at FF | +12.8 ps | +12.8 ps | |
+| IR drop, VDD and VSS, of the 1.6% share | 1.390%, 1.541% | 1.389%, 1.540% | |
+| Top standard cells, `synth_cells` | 18,077 | 18,108 | revision 3's RTL |
+| Top placed cells (sign-off command) | 30,639 | 32,496 | ECO hold buffers, route stage's repair |
+| Top cell area | 4,143.6 um2 | 4,292.4 um2 (+3.6%) | as above |
+| Power with the four lanes (estimate) | 191.36 mW | 191.91 mW | clock power 1.62 to 1.94 mW: the spare clock gates (plan: +0.28 mW) and the grid SRAM clock buffers |
+| Utilization of the top's own regions | 48.4% | 48.7% (48.5% without spares) | |
+| SLVT share, top and chip | 11.9%, 5.7% | 12.7%, 5.9% | the route stage's repair of revision 3 took 4,983 SLVT cells, against 4,411, mostly buffers (BUFx3 and BUFx2 make 44% of them) |
+| Clock tree at the top's flops, SS | 386.0 to 446.0 ps, skew 60.0 ps | 390.7 to 427.6 ps, skew 36.8 ps | |
+| Top SRAMs' clock, SS | within the flops' range | 401.9 to 456.7 ps | the grid SRAM buffers |
+| Wire length | 426,879 um | 439,846 um (+3.0%) | |
+
+The setup loss into the top's flip-flops and SRAM pins is not run-to-run
+noise. Its worst paths run from `u_ahb.commit_grid` at the west end to the
+grid SRAMs' address and, in capture mode, to the SRAMs' scan observation
+flops (`bypass_q`). They cross the strip four times, because the inverted
+copy of `commit_grid` that feeds the index multiplexer at the west end is made
+at the hub. Neither the route stage, which repairs by estimates, nor the ECO
+stage, which moves no cell, splits that net, and three ECO trials gained
+nothing (record r29). The port setup loss follows revision 3's M1 fix: the
+output FIFO's clear now takes the START commit, which arrives from the BIST
+control at the west end, in the cone of `end_count` and `quartets` that
+`out_ready` also feeds. Both losses leave positive slack and are open.
 
 ### Open
 
-- The slack check of the top fails by 12.6 ps at SS (8 endpoints, grid SRAM
-  address from `u_ahb.commit_grid`, an estimate on the typical-only SRAM
-  view); hold at FF reads +6.8 ps against release 1.2's +13.4 ps (run r28).
-- No whole sign-off, release bars, hand-off, scan shift, power-up check,
-  whole-chip test or flat timing ran on revision 3; the table of targets
-  below still gives release 1.2's figures.
-- N3 and N5 of the design review.
-- Bench time: 39.5 s of CPU for the twelve runs with no other job of the
-  project running (load average 3.2 falling to 1.9, run r28), 42 to 44 s
-  beside a layout or another check. The runs have since been cut by 13% of
-  their cycles with every check kept (see the bench guide, section Bench
-  time), which puts them near 34 s on a quiet machine. That was estimated
-  from the cycles and not measured on a quiet machine.
-- The pictures of the lane and top layouts still show earlier releases.
+- Setup margin into the top's flip-flops and SRAM pins (above).
+- The trial patch misses on the release layout (above).
+- N3 and N5 of the design review. `make ahb-power-up` fails on every revision
+  and is a listed miss.
+- The lane's timing views are written from the router's extraction, which the
+  top's ECO stage no longer trusts; they are release 1.2's and stay so until
+  the lane's next revision.
 
 ## Release 1.2
 
@@ -270,7 +346,7 @@ base and passes on revision 2.
 
 ![Spare cells of eri_lane (blue) among its logic (grey) and the eight scratch-bank SRAMs (dark); run r27, commit 186fcae](runs/lane_spares.png)
 
-![Spare cells of eri_top (blue), with the four lanes and the hub's SRAMs dark; run r27, commit 186fcae](runs/top_spares.png)
+The picture of the top's spare cells in the section Release 1.3 shows revision 3's layout; release 1.2's is in its own commit.
 
 ![Revision 2 of eri_top: the eight spare cells that the patch uses (red), at the west end for the ID and IDCODE and in the hub for out_valid, with the patch's new nets; run r27, commit 186fcae](runs/rev2_patch.png)
 
@@ -458,32 +534,32 @@ r19 made it later on the same layouts, and it passed.
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit whose files it
-read. Run r27 is release 1.2: the base layouts with spare cells, and revision
-2 of the top where a row says so. Timing, power and IR figures come from the sign-off command on the
+read. Run r30 is release 1.3: release 1.2's lane, rebuilt byte for byte, and
+revision 3 of the top. Timing, power and IR figures come from the sign-off command on the
 routed layouts with extracted parasitics. The SRAMs have the kit's fakeram
 models, which carry typical timing only, so every figure that involves an
 SRAM path is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r27, 186fcae |
-| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +48.4 ps at SS, hold +11.6 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +58.1 ps into flip-flops, hold +13.4 ps at FF; revision 2 the same | r27, 186fcae |
-| Every mode at SS and FF | slack not negative | lane, top and revision 2 pass in func, shift, capture and bist at SS, TT and FF | r27, 186fcae |
-| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +35.6 ps at SS and +12.8 ps at FF inside, port setup +91.3 ps and port hold +16.1 ps; revision 2 8 of 8, port setup +32.8 ps at SS on `out_valid` | r27, 186fcae |
-| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1), and 396 spare cells placed by the layout | r27, 186fcae |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,077 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells`, and 594 spare cells placed by the layout; revision 2's patched copy synthesizes to 18,108 | r27, 186fcae |
-| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.5% routed (55.2% without spares); top 48.4% of its own regions routed (48.2%) | r27, 186fcae |
-| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2), unchanged | r27, 186fcae |
-| Channels between partitions | at most 10 um | 9.7 um | r27, 186fcae |
-| SLVT share | at most 25% of cells | lane 3.9%, top 11.9%, chip 5.7% of 169,596 placed standard cells and taps, spares included (fill left out) | r27, 186fcae |
-| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 303 to 304; no spare flop in a chain | r27, 186fcae |
-| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists, revision 2 96 of 96 | r27, 186fcae |
-| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 211 of 211 checks at the base and at revision 2: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE and the AHB ID of each revision, BYPASS and both private instructions | r27, 186fcae |
-| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.3 mW; top 191.4 mW with its four lanes (estimates: SRAM power from the plan's table) | r27, 186fcae |
-| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.72%; top 1.39% on VDD, 1.54% on VSS, fed at the chip's bumps; sum 2.26% at the batch power (2.82% at 1.25 times); revision 2 the same | r27, 186fcae |
-| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.46%; revision 2 the same | r27, 186fcae |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 29 of 30 (96.7%), 18 of 20 (90%); revision 2 the same | r27, 186fcae |
-| DRC and LVS | no violation | lane, top and revision 2: 0 and pass (the deck on sampled windows) | r27, 186fcae |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r30, 2a18cb8 |
+| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +48.4 ps at SS, hold +11.6 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +19.1 ps into flip-flops in func and bist and +1.7 ps in capture, +6.7 ps at SRAM pins (estimate), hold +17.75 ps at FF (release 1.2: +58.1 ps into flip-flops; section Release 1.3 gives the cause) | r30, 2a18cb8 |
+| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r30, 2a18cb8 |
+| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +35.9 ps at SS and +12.8 ps at FF inside, port setup +42.9 ps (capture, `out_ready`) and port hold +22.8 ps | r30, 2a18cb8 |
+| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1), and 396 spare cells placed by the layout | r30, 2a18cb8 |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,108 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells`, and 717 spare cells placed by the layout (release 1.2: 18,077 and 594) | r30, 2a18cb8 |
+| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.5% routed (55.2% without spares); top 48.7% of its own regions routed (48.5%) | r30, 2a18cb8 |
+| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2), unchanged and held by the frozen check | r30, 2a18cb8 |
+| Channels between partitions | at most 10 um | 9.7 um | r30, 2a18cb8 |
+| SLVT share | at most 25% of cells | lane 3.9%, top 12.7%, chip 5.9% of 171,453 placed standard cells and taps, spares included (fill left out) | r30, 2a18cb8 |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 303 to 304; no spare flop in a chain | r30, 2a18cb8 |
+| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r30, 2a18cb8 |
+| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 211 of 211 checks on revision 3: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE 0x35E2_1001 and ID 0x5E21_0003, BYPASS and both private instructions | r30, 2a18cb8 |
+| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.3 mW; top 191.9 mW with its four lanes (estimates: SRAM power from the plan's table) | r30, 2a18cb8 |
+| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.72%; top 1.39% on VDD, 1.54% on VSS, fed at the chip's bumps; sum 2.26% at the batch power (2.82% at 1.25 times) | r30, 2a18cb8 |
+| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.46% | r30, 2a18cb8 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 29 of 30 (96.7%), 18 of 20 (90%) | r30, 2a18cb8 |
+| DRC and LVS | no violation | lane and top: 0 and pass (the deck on sampled windows) | r30, 2a18cb8 |
 
 Cell counts come from four counters, which differ by what they include, so
 compare a figure only with one from the same counter. The figures below are
@@ -502,67 +578,77 @@ and the chip's SLVT share counts standard cells and taps of the top and of
 four lanes (169,596).
 
 Worst setup slack at SS by endpoint kind, in ps (`make timing-figures`, run
-r27, base layouts; func, capture and bist read alike; shift runs at 10 ns):
+r30; func and bist read alike, and capture differs at the top's flip-flops
+alone; shift runs at 10 ns):
 
 | Level | Flip-flops | Latches | SRAM pins (estimate) | Lane pins | Clock gate enables | Output ports |
 |---|---|---|---|---|---|---|
 | `eri_lane`, func | +48.4 | none | +213.2 | | +155.7 | +272.2 |
 | `eri_lane`, shift | +8,670.7 | none | +8,835.6 | | +8,778.1 | +8,894.5 |
-| `eri_top`, func | +58.1 | 0.0, 47 of 192 `clk` latches borrowing up to 200.1 ps of 531.7 ps | +153.1 | +157.2 | +241.4 | +191.7 |
-| `eri_top`, shift | +3,925.8 | 0.0, one `tck` latch borrowing 388.2 ps of 4,976.2 ps | +8,775.5 | +4,348.1 | +8,863.7 | +506.8 |
+| `eri_top`, func | +19.1 | 0.0, 43 of 192 `clk` latches borrowing up to 182.4 ps of 528.2 ps | +6.7 | +175.4 | +156.0 | +186.7 |
+| `eri_top`, capture | +1.7 | as func | +6.7 | +175.4 | +156.0 | +186.7 |
+| `eri_top`, shift | +3,921.9 | 0.0, one `tck` latch borrowing 378.4 ps of 4,978.2 ps | +8,629.0 | +4,370.7 | +8,778.3 | +519.3 |
 
 Clock trees in the functional mode, insertion delay from the clock pin and
-skew in ps (`make clock-figures`, run r27):
+skew in ps (`make clock-figures`, run r30):
 
 | Sinks | SS min to max | SS skew | FF min to max | FF skew |
 |---|---|---|---|---|
 | `eri_lane` alone, `clk` | 207.7 to 226.8 | 19.1 | 126.4 to 136.2 | 9.9 |
-| `eri_top`, `clk` at its own registers | 386.0 to 446.0 | 60.0 | 232.4 to 271.3 | 38.9 |
-| `eri_top`, `clk` at the four lane pins | 187.0 to 201.5 | 14.4 | 116.1 to 126.8 | 10.7 |
-| `eri_top`, `tck` | 80.1 to 82.3 | 2.3 | 44.4 to 47.6 | 3.3 |
-| flat, every register of the top and its lanes | 386.0 to 446.0 | 60.0 | 232.4 to 271.3 | 38.9 |
+| `eri_top`, `clk` at its own flip-flops and latches | 390.7 to 431.2 | 40.4 | 233.7 to 262.1 | 28.4 |
+| `eri_top`, `clk` at its four SRAMs | 401.9 to 456.7 | 54.8 | 241.1 to 268.8 | 27.7 |
+| `eri_top`, `clk` at the four lane pins | 205.6 to 211.9 | 6.3 | 126.5 to 131.4 | 4.9 |
+| `eri_top`, `tck` | 77.9 to 81.4 | 3.5 | 44.2 to 46.7 | 2.5 |
+| flat, every register of the top and its lanes | 390.7 to 434.3 | 43.5 | 233.7 to 265.2 | 31.5 |
 
-The routed layouts of release 1.1.1, drawn from each level's ECO-stage DEF
+The routed layouts of release 1.3, drawn from each level's ECO-stage DEF
 (`make images`):
 
-![Routed eri_lane of release 1.1.1: the eight scratch-bank SRAMs along the north edge and the logic below them; run r25, commit 6a7acb1](runs/lane_placed.png)
+![Routed eri_lane of release 1.3 (release 1.2's layout): the eight scratch-bank SRAMs along the north edge and the logic below them; run r30, commit 2a18cb8](runs/lane_placed.png)
 
-![Routed eri_top of release 1.1.1 with the four lanes as their abstracts, the two grid SRAMs and the output FIFO pair in the middle; run r25, commit 6a7acb1](runs/top_placed.png)
+![Routed eri_top of release 1.3 with the four lanes as their abstracts, the two grid SRAMs and the output FIFO pair in the middle; run r30, commit 2a18cb8](runs/top_placed.png)
 
 ## What is closed and what is open
 
-Closed in release 1.2 (run r27): both levels, with their spare cells, are
-routed with no router marker, pass the ECO stage unchanged, are streamed to
-GDS and pass every sign-off check; revision 2 of the top passes every check
-too, its frozen check included, with no cell added, removed, resized or
-moved. Flat timing across the top and its lanes with the ports judged, scan
+Closed in release 1.3 (run r30): both levels are routed with no router
+marker, streamed to GDS and pass every sign-off check, the top's frozen check
+of ports, pins, pin order and outline against release 1.2 included, and the
+lane's layout is release 1.2's byte for byte. The design review's faults M1 to
+M3 are fixed in revision 3 and judged by bench checks that fail on release
+1.2. Flat timing across the top and its lanes with the ports judged, scan
 shift through every chain, the four-state power-up check and the whole-chip
-BIST and TAP test on the routed netlists of the base and of revision 2, the
-bank checker, the floorplan, chain and spare check, the SLVT share and the
-IR-drop split pass, and each of these checks fails on a broken input
+BIST and TAP test on the routed netlists, the bank checker, the floorplan,
+chain and spare check, the SLVT share and the IR-drop split pass, and each of
+these checks fails on a broken input
 (`make flat-timing-selftest`, `scan-shift-selftest`, `x-check-selftest`,
 `chip-test-selftest`, `bank-check-selftest`, `check-floorplan-selftest`,
 `ir-split-selftest`, `timing-figures-selftest`, `clock-figures-selftest`,
 `handoff-selftest`, `handoff-manifest-selftest`, `handoff-compare-selftest`,
 `eco-repair-demo-selftest`, `scan-gate-selftest`, `bump-sources-selftest`,
 `register-area-selftest`, `check-floorplan-top-selftest`, and for the trial
-`trial-eco-selftest` and `trial-compare-selftest`).
+`trial-eco-selftest` and `trial-compare-selftest`). The top's ECO stage
+stopped with an error when its extraction failed, as it must (record r29).
 
 Open:
 
-- faults of the top shown by the revision 2 review that revision 2 does not
-  fix, for the next all-layer revision (design review M1 to M3): the record
-  port's `rec_ready` and `rec_space` in a BIST run's first cycle (the fix
-  missed setup at SS by up to 68 ps in metal), a grid access in the slot
-  right behind an AHB START, and the BIST fail words over AHB before done;
-  no bench run judges them
+- setup margin at the top: +1.7 ps into flip-flops in capture mode, +19.1 ps
+  in func, +6.7 ps at the grid SRAM pins (estimate) and +42.9 ps at the ports,
+  against +58.1, +153.1 and +91.3 ps in release 1.2; the section Release 1.3
+  gives the causes (the slave's commit net crossing the strip four times,
+  and the output FIFO's clear on the START commit)
+- the trial of an M3-sized metal fix misses on the release layout: five gates
+  without a spare in reach of their nets, and 45.8 ps of setup on the grid
+  read data with a 60 um reach (eco guide)
+- design review N3 (the TAP's BIST_STATUS for two `tck` periods after a start)
+  and N5 (`error_second` without reset, X in a four-state simulation; `make
+  ahb-power-up` is a listed miss)
+- the SLVT share of the top rose from 11.9% to 12.7% (chip 5.7% to 5.9%) with
+  the route stage's repair of revision 3
 - the lane's clock tree grew from 320 to 337 buffers with the spares, for
   the same registers, so the lane draws 0.19 mW more (0.5%) and the chip
   0.80 mW; the top's VSS drop rose with it from 1.533% to 1.541% of its 1.6%
   share, and the SLVT share from 5.5% to 5.7% of the chip's cells; neither
   was brought back
-- revision 2's `out_valid` now passes through a spare gate: flat port setup
-  at SS reads +32.8 ps there, against +91.3 ps at the base
 - mutant survivors within the bars, each analysed in the bench guide
   (section Known misses): at the lane the BIST chip enable, which changes
   only idle reads at address 0 and which the bank checker catches outside the
@@ -590,10 +676,9 @@ Open:
   the lane GDS was then checked for that rule alone in six tiles, of which
   five finished with no marker (the sixth holds no bank, and its run was
   stopped)
-- the bench's twelve runs took 44.3 s of simulation at the lane and 45.2 s at
-  the top in run r27, with the CI run sharing the machine, and 31.0 s for
-  revision 2 after it ended; the sign-off command's bench check passed each
-  time
+- the bench's twelve runs took 36.2 s of simulation at the lane and 34.8 s at
+  the top in run r30, beside the release bars and the hand-off, and 26.4 s
+  and 27.3 s on a quiet machine
 
 ## Running it
 
