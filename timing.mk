@@ -148,3 +148,26 @@ clock-cost:
 	@grep -E '^clock cost|^Clock|^Total' $(CLOCK_COST_BUILD)/clock_cost_$(CLOCK_COST_STAGE).log
 
 .PHONY: clock-cost
+
+# Worst paths of the routed top in every mode at SS, each cell's region read from its place: no
+# path may run between the west end and the hub more than once. STRIP_SPEF defaults to the
+# sign-off command's parasitics; the record of run r31 gives a layout on which it failed.
+STRIP_SPEF ?= $(SIGNOFF_OUT)/eri_top/parasitics/SS.spef
+STRIP_PATHS ?= 2000
+STRIP_BUILD ?= $(TOP)
+strip-check:
+	@[ -f $(STRIP_SPEF) ] || { echo "strip check: no parasitics $(STRIP_SPEF)"; exit 1; }
+	@for mode in $(MODES); do \
+		rm -f $(STRIP_BUILD)/strip_$$mode.rpt; \
+		env FLOW_MODE=$$mode FLOW_STRIP_SPEF=$(STRIP_SPEF) FLOW_STRIP_PATHS=$(STRIP_PATHS) \
+			$(filter-out FLOW_BUILD=%,$(call LAYOUT_ENV,top)) FLOW_BUILD=$(STRIP_BUILD) \
+			$(LAYOUT_RUN) flow/top/strip_paths.tcl > $(STRIP_BUILD)/strip_$$mode.log 2>&1 \
+			|| { tail -20 $(STRIP_BUILD)/strip_$$mode.log; echo "strip check FAILED to run in $$mode"; exit 1; }; \
+		grep -E '^strip: (PASS|FAIL)|paths read' $(STRIP_BUILD)/strip_$$mode.rpt \
+			|| { echo "strip check: no verdict in $(STRIP_BUILD)/strip_$$mode.rpt"; exit 1; }; \
+	done
+	@for mode in $(MODES); do grep -q '^strip: PASS' $(STRIP_BUILD)/strip_$$mode.rpt \
+		|| { echo "strip check FAILED in $$mode"; exit 1; }; done
+	@echo "strip check passed: no path crosses between the west end and the hub more than once"
+
+.PHONY: strip-check
