@@ -13,7 +13,7 @@ SYNTH_SUMMARY   = python3 tools/synth_summary.py
 # the router and placer take OpenROAD Tcl
 LAYOUT_RUN      = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
-# the top's ECO stage extracts its routed metal with OpenROAD itself
+# the top's ECO stage and the lane's extract stage extract routed metal with OpenROAD itself
 EXTRACT_RUN     = $(EXTRACT_TOOL) -exit -no_splash -threads $(THREADS)
 
 # pictures come from OpenROAD itself
