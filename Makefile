@@ -40,8 +40,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DLL* DHL* ICGx
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 LANE_CLOCK_GATE_BITS := 32
 
-# the spare, ECO and hand-off scripts are no input of the layout stages before them
-COMMON := $(filter-out flow/common/eco.tcl flow/common/spare.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
+# the spare, ECO, extraction and hand-off scripts are no input of the layout stages before them
+COMMON := $(filter-out flow/common/eco.tcl flow/common/spare.tcl flow/common/extract.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
 MODES := func shift capture bist
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
 	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
@@ -375,7 +375,7 @@ $(TOP)/route.done: $(TOP)/route.hash
 
 $(TOP)/eco.hash: FORCE $(TOP)/route.done
 	@scripts/stage_hash.sh $@ "$(ECO_SETTINGS)" $(TOP)/route.odb $(TOP)/route.def $(TOP_LANE_VIEWS) flow/top/eco.tcl \
-		flow/top/extract.tcl flow/common/eco.tcl $(COMMON) constraints/eri_top.sdc
+		flow/common/extract.tcl flow/common/eco.tcl $(COMMON) constraints/eri_top.sdc
 $(TOP)/eco.done: private THREADS := $(ECO_THREADS)
 $(TOP)/eco.done: $(TOP)/eco.hash
 	$(call run_layout,top,eco,flow/top/eco.tcl)

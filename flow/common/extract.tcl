@@ -1,12 +1,12 @@
-# Parasitics of a routed top, read from its DEF by the open extractor
+# Parasitics of a routed level from its DEF
 #
-# The top's ECO stage times with this extraction, because the router's own one read the long,
-# buffered nets from the slave at the west end to the hub 3 to 5% lighter in capacitance, and the
-# grid SRAM's address paths about 45 ps faster (record r29). The kit's technology LEF gives the
-# cut layers no resistance, so they take the values of the kit's wire estimate (setRC.tcl, in
-# kilohms), which the extraction then counts for each via.
+# The top's ECO stage and the lane's views time with this extraction, because the router's own one
+# read the long, buffered nets from the slave at the west end to the hub 3 to 5% lighter in
+# capacitance, and the grid SRAM's address paths about 45 ps faster (record r29). The kit's
+# technology LEF gives the cut layers no resistance, so they take the values of the kit's wire
+# estimate (setRC.tcl, in kilohms), which the extraction then counts for each via.
 
-source [file join [file dirname [info script]] .. common settings.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
@@ -15,7 +15,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master [list $top_grid_master $top_fifo_master] {
+if {$::env(FLOW_LEVEL) eq "lane"} {
+    set macro_masters [list $lane_bank_master]
+} else {
+    set macro_masters [list $top_grid_master $top_fifo_master]
+}
+foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
 foreach lef [expr {[info exists ::env(FLOW_EXTRA_LEFS)] ? $::env(FLOW_EXTRA_LEFS) : ""}] {

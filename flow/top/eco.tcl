@@ -15,7 +15,7 @@ file mkdir $build/eco
 # The top times its routed metal with the open extractor (extract.tcl), run on a DEF of the
 # session's layout, in place of the router's own extraction, which read the long nets from the
 # west end to the hub lighter; its log must end with the written file.
-set eco_extract_script [file join [file dirname [info script]] extract.tcl]
+set eco_extract_script [file join [file dirname [info script]] .. common extract.tcl]
 proc eco_extract {name} {
     global build eco_modes eco_corners eco_extract_script
     set def $build/eco/$name.def
