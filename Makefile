@@ -11,6 +11,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM)/lib/NLDM
 LANE := build/lane
 TOP := build/top
+LANE_SPEF := $(LANE)/extract/eco.spef
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -46,7 +47,7 @@ MODES := func shift capture bist
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
 	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
 	FLOW_LANE_SUMMARY=$(LANE)/synth/summary.tcl FLOW_TOP_SUMMARY=$(TOP)/synth/summary.tcl \
-	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt FLOW_TOP_PINS=$(TOP_PINS) FLOW_EXTRACT_RUN="$(EXTRACT_RUN)" \
+	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt FLOW_TOP_PINS=$(TOP_PINS) FLOW_EXTRACT_RUN="$(EXTRACT_RUN)" FLOW_LANE_SPEF=$(LANE_SPEF) \
 	FLOW_EXTRA_LEFS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane.lef)" \
 	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane_SS.lib)"
 
@@ -62,7 +63,7 @@ define run_layout
 	fi
 endef
 
-.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-abstract \
+.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-extract lane-abstract \
 	lane-timing lane-equiv top top-synth top-floorplan top-scan top-pdn top-gpl top-dpl top-timing \
 	top-ci lane-ci-selftest check check-floorplan early images picture status clean-lane clean-top ci ci-bench vectors-check
 
@@ -160,8 +161,23 @@ $(LANE)/dpl.done: $(LANE)/dpl.hash
 	$(call run_layout,lane,dpl,flow/lane/dpl.tcl)
 	@touch $@
 
-$(LANE)/abstract.hash: FORCE $(LANE)/eco.done
-	@scripts/stage_hash.sh $@ "" $(LANE)/eco.odb flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
+# Parasitics of the routed lane from the open extractor, which the views, the hand-off and the
+# export read. The router's own extraction read long nets 3 to 5% lighter than sign-off's.
+$(LANE)/extract.hash: FORCE $(LANE)/eco.done
+	@scripts/stage_hash.sh $@ "$(EXTRACT_TOOL)" $(LANE)/eco.def flow/common/extract.tcl flow/common/settings.tcl
+$(LANE)/extract.done: $(LANE)/extract.hash
+	@echo "== lane extract"
+	@mkdir -p $(LANE)/extract && rm -f $(LANE_SPEF)
+	@start=$$(date +%s); \
+	env $(call LAYOUT_ENV,lane) FLOW_EXTRACT_DEF=$(LANE)/eco.def FLOW_EXTRACT_SPEF=$(LANE_SPEF) \
+		$(EXTRACT_RUN) flow/common/extract.tcl > $(LANE)/extract.log 2>&1 \
+		&& grep -q '^extract: wrote $(LANE_SPEF)$$' $(LANE)/extract.log && [ -s $(LANE_SPEF) ] \
+		|| { tail -20 $(LANE)/extract.log; echo "   lane extract FAILED ($(LANE)/extract.log)"; exit 1; }; \
+	echo "   lane extract done in $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+$(LANE)/abstract.hash: FORCE $(LANE)/eco.done $(LANE)/extract.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/eco.odb $(LANE_SPEF) flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
 $(LANE)/abstract.done: $(LANE)/abstract.hash
 	@mkdir -p $(LANE)/abstract
 	$(call run_layout,lane,abstract_SS,flow/lane/abstract.tcl)
@@ -223,6 +239,7 @@ $(LANE)/gds.done: $(LANE)/gds.hash
 lane-cts: $(LANE)/cts.done
 lane-route: $(LANE)/route.done
 lane-eco: $(LANE)/eco.done
+lane-extract: $(LANE)/extract.done
 lane-gds: $(LANE)/gds.done
 
 # Run the ECO stage on a copy of the routed lane with weak drivers planted, in a folder of its

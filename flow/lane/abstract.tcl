@@ -10,9 +10,11 @@ set ::clock_tree_built 1
 read_mode flow
 set_propagated_clock [all_clocks]
 set_wire_values
-# Extraction reaches the timer only with -for_timing; without it the views carried no wire
-# delay, and the clock-to-output arcs read 95 ps short at SS.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# Time with the open extractor's parasitics of eco.def, as the top's ECO stage does. ASAP7 has
+# one RC set, so the same file serves every corner.
+read_spef $::env(FLOW_LANE_SPEF)
+report_parasitic_annotation
 report_clock_latency -digits 1
 
 file mkdir $build/abstract
