@@ -315,6 +315,13 @@ eco-repair-demo-selftest: eco-repair-demo
 	$(call run_layout,$(notdir $*),export,flow/common/export.tcl)
 	@touch $@
 
+# The lane's SPEF is replaced by the open extractor's, which its views read. The script itself
+# stays as it is, because it is an input of every layout stage.
+$(LANE)/export.done: $(LANE)/eco.done $(LANE)/extract.done flow/common/export.tcl
+	$(call run_layout,lane,export,flow/common/export.tcl)
+	cp $(LANE_SPEF) $(LANE)/export/lane.spef
+	@touch $@
+
 lane-floorplan: $(LANE)/floorplan.done
 lane-scan: $(LANE)/scan.done
 lane-pdn: $(LANE)/pdn.done

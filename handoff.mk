@@ -17,7 +17,8 @@ HANDOFF_LEVELS := lane top
 HANDOFF_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 HANDOFF_SS_LIBS = $(call KIT_LIBS,SS,$(LAYOUT_VTS))
 
-# The top's views read the lane's hand-off models, which carry the lane's extracted wires.
+# The top's views read the lane's hand-off models, which carry the lane's extracted wires, those of
+# the open extractor.
 HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF) \
 	$(filter-out FLOW_EXTRA_LIBS=%,$(call LAYOUT_ENV,$(1))) \
 	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(HANDOFF)/eri_lane_SS.lib)" \
@@ -38,7 +39,8 @@ handoff_step = start=$$(date +%s); \
 .PHONY: handoff handoff-views handoff-readback handoff-tests handoff-manifest handoff-selftest handoff-manifest-selftest handoff-compare handoff-compare-selftest
 
 # netlists, parasitics, abstract and one model a corner, the slow corner first
-$(HANDOFF_WORK)/lane_views.done: $(LANE)/$(HANDOFF_STAGE).done flow/common/handoff_views.tcl $(COMMON) constraints/eri_lane.sdc
+$(HANDOFF_WORK)/lane_views.done: $(LANE)/$(HANDOFF_STAGE).done $(LANE)/extract.done flow/common/handoff_views.tcl $(COMMON) \
+		constraints/eri_lane.sdc
 	@echo "== lane hand-off views"
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@for corner in $(HANDOFF_CORNERS); do \

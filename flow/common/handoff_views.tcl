@@ -18,10 +18,18 @@ set_propagated_clock [all_clocks]
 
 # extract once, at the slow corner's session
 # Extraction alone leaves the timer without wires, so every corner reads the SPEF back.
-# ASAP7 has one RC set, which serves every corner.
+# ASAP7 has one RC set, which serves every corner. The lane hands off the open extractor's SPEF
+# of its eco.def, the file that its own views are timed with.
 if {$corner eq "SS"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
+    if {$level eq "lane"} {
+        if {$stage ne "eco"} {
+            error "handoff: the lane's parasitics are those of eco.def, not of $stage"
+        }
+        file copy -force $::env(FLOW_LANE_SPEF) $spef
+    } else {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+    }
 }
 read_spef $spef
 report_parasitic_annotation
