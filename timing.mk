@@ -148,3 +148,21 @@ clock-cost:
 	@grep -E '^clock cost|^Clock|^Total' $(CLOCK_COST_BUILD)/clock_cost_$(CLOCK_COST_STAGE).log
 
 .PHONY: clock-cost
+
+# The routed top in every mode at SS and FF with a folder of lane views, so that two sets of
+# views can be compared on one layout without rebuilding the top
+TOP_VIEWS := build/top_views
+TOP_VIEWS_DB ?= $(TOP)/eco.odb
+TOP_VIEWS_SPEF ?= $(TOP)/eco/after.spef
+TOP_VIEWS_LIBS ?= $(LANE)/abstract
+TOP_VIEWS_NAME ?= current
+top-lane-views:
+	@mkdir -p $(TOP_VIEWS)/$(TOP_VIEWS_NAME)
+	@echo "== top timing with the lane views in $(TOP_VIEWS_LIBS) ($(TOP_VIEWS)/$(TOP_VIEWS_NAME).log)"
+	@env $(filter-out FLOW_BUILD=% FLOW_EXTRA_LIBS=%,$(call LAYOUT_ENV,top)) FLOW_BUILD=$(TOP_VIEWS)/$(TOP_VIEWS_NAME) \
+		FLOW_EXTRA_LIBS=$(TOP_VIEWS_LIBS)/eri_lane_SS.lib VIEWS_TOP_DB=$(TOP_VIEWS_DB) VIEWS_TOP_SPEF=$(TOP_VIEWS_SPEF) \
+		$(LAYOUT_RUN) scripts/top_lane_views.tcl > $(TOP_VIEWS)/$(TOP_VIEWS_NAME).log 2>&1 \
+		|| { tail -20 $(TOP_VIEWS)/$(TOP_VIEWS_NAME).log; echo "top timing with lane views FAILED"; exit 1; }
+	@cat $(TOP_VIEWS)/$(TOP_VIEWS_NAME)/eco.rpt
+
+.PHONY: top-lane-views
