@@ -63,7 +63,7 @@ define run_layout
 	fi
 endef
 
-.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-extract lane-abstract \
+.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-extract lane-abstract lane-eco-check \
 	lane-timing lane-equiv top top-synth top-floorplan top-scan top-pdn top-gpl top-dpl top-timing \
 	top-ci lane-ci-selftest check check-floorplan early images picture status clean-lane clean-top ci ci-bench vectors-check
 
@@ -309,6 +309,22 @@ eco-repair-demo-selftest: eco-repair-demo
 			"$$(grep -m1 '^eco misses left' $(ECO_DEMO_SELFTEST)/locked$$locked/eco.rpt)"; \
 	done
 	@echo "eco-repair-demo-selftest passed: every bad outcome failed"
+
+# The lane's ECO analysis timed with the open extractor's parasitics, on a copy of the routed lane
+# in a folder of its own: what its repair would change. The real lane's files must not change.
+ECO_CHECK := build/eco_check
+lane-eco-check: private THREADS := $(ECO_THREADS)
+lane-eco-check: $(LANE)/eco.done $(LANE)/extract.done
+	@rm -rf $(ECO_CHECK) && mkdir -p $(ECO_CHECK)
+	@cmp -s $(LANE)/route.def $(LANE)/eco.def || { echo "lane eco check: eco.def is no copy of route.def"; exit 1; }
+	@sha256sum $(ECO_DEMO_REAL) $(LANE_SPEF) > $(ECO_CHECK)/real_lane.sha256
+	@cp $(LANE)/route.odb $(LANE)/route.def $(ECO_CHECK)/
+	@echo "== lane ECO analysis on a copy ($(ECO_CHECK)/check.log)"
+	@env $(call ECO_DEMO_ENV,$(ECO_CHECK)) $(LAYOUT_RUN) scripts/lane_eco_check.tcl > $(ECO_CHECK)/check.log 2>&1 \
+		|| { tail -30 $(ECO_CHECK)/check.log; echo "lane eco check FAILED"; exit 1; }
+	@grep -v ' setup_ps .* hold_ps ' $(ECO_CHECK)/eco.rpt
+	@sha256sum --quiet -c $(ECO_CHECK)/real_lane.sha256 || { echo "lane eco check: FAIL: the real lane's files changed"; exit 1; }
+	@echo "lane eco check: the real lane's routed and ECO files are unchanged"
 
 # hand-off netlists and parasitics
 %/export.done: %/eco.done flow/common/export.tcl
