@@ -311,7 +311,8 @@ eco-repair-demo-selftest: eco-repair-demo
 	@echo "eco-repair-demo-selftest passed: every bad outcome failed"
 
 # The lane's ECO analysis timed with the open extractor's parasitics, on a copy of the routed lane
-# in a folder of its own: what its repair would change. The real lane's files must not change.
+# in a folder of its own: what its repair would change, cell by cell in its eco.rpt. The real lane's
+# files must not change.
 ECO_CHECK := build/eco_check
 lane-eco-check: private THREADS := $(ECO_THREADS)
 lane-eco-check: $(LANE)/eco.done $(LANE)/extract.done
@@ -322,7 +323,7 @@ lane-eco-check: $(LANE)/eco.done $(LANE)/extract.done
 	@echo "== lane ECO analysis on a copy ($(ECO_CHECK)/check.log)"
 	@env $(call ECO_DEMO_ENV,$(ECO_CHECK)) $(LAYOUT_RUN) scripts/lane_eco_check.tcl > $(ECO_CHECK)/check.log 2>&1 \
 		|| { tail -30 $(ECO_CHECK)/check.log; echo "lane eco check FAILED"; exit 1; }
-	@grep -v ' setup_ps .* hold_ps ' $(ECO_CHECK)/eco.rpt
+	@grep -v -e ' setup_ps .* hold_ps ' -e '^eco check would have ' $(ECO_CHECK)/eco.rpt
 	@sha256sum --quiet -c $(ECO_CHECK)/real_lane.sha256 || { echo "lane eco check: FAIL: the real lane's files changed"; exit 1; }
 	@echo "lane eco check: the real lane's routed and ECO files are unchanged"
 
