@@ -356,7 +356,7 @@ those of revision 2, and the manifest's first line names the revision.
      - Without and with power pins
    * - Parasitics
      - ``eri_top.spef``, ``eri_lane.spef``
-     - One RC set, which serves every corner
+     - One RC set, which serves every corner. The lane's file comes from the open extractor, which its timing models read too.
    * - Constraints
      - ``eri_top_{func,shift,capture,bist}.sdc`` and the lane's
      - One file per mode. Each stands alone and names no installed file, and each exception keeps its reason as a comment.

@@ -63,8 +63,8 @@ function (section Lane area in release 1.1).
 The top reads the routed lane through its views: an abstract LEF with its
 occupied layers blocked, and a Liberty timing view for each of the SS, TT and
 FF corners. Each view is written in a session of its own with only that
-corner's libraries loaded, from the routed lane with extracted parasitics and
-propagated clocks, so that the fast view carries the fast corner's
+corner's libraries loaded, from the routed lane with the open extractor's
+parasitics and propagated clocks, so that the fast view carries the fast corner's
 clock-to-output delays and hold at the top is judged on them. The views are
 written from the lane's constraints without the input driving cell, whose
 delay would otherwise enter every arc of the view. The top's clock tree

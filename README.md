@@ -75,6 +75,65 @@ derived again from its counts: 659.016 x 135.29 um for `eri_top`
 (die_area_um2 89,158) and 125.064 x 115.29 um for `eri_lane` (14,419). The
 derivation is in the plan, section "Outline at RTL freeze".
 
+## Lane views from the open extractor
+
+The lane's timing views now take their parasitics from the open extractor's
+SPEF of the lane's `eco.def` (`make lane-extract`, written to
+`build/lane/extract/eco.spef`), the extraction that the top's ECO stage has
+used since release 1.3. The lane's hand-off models and SPEF and its export SPEF
+are that same file, so the hand-off models equal the views byte for byte and
+the top's hand-off views read the same lane timing. The layout is release
+1.2's: `eco.def` keeps its sha256 (7cb208e7...), the abstract LEF is unchanged,
+and only the extract and abstract stages ran.
+
+On this lane the router's extraction was the heavier one, with 33.08 pF of
+wire capacitance against 30.203 pF from the open extractor, which is the
+figure that the sign-off command gave for the lane in run r30. Most arcs of
+the views became faster. `scripts/compare_views.py` compares two sets of views:
+
+| Corner | Arcs | Changed by more than 1 ps | Slower | Faster |
+|---|---|---|---|---|
+| SS | 420 | 348 | 69 | 279 |
+| TT | 420 | 316 | 57 | 259 |
+| FF | 420 | 236 | 47 | 189 |
+
+The largest change is the setup arc of `test_mode` at SS, 17.7 ps shorter
+(1053.95 to 1036.27 ps). Clock to output moved by at most 9.8 ps (`res_data[59]`
+at SS, 437.49 to 427.74 ps), and the largest increase is 8.9 ps on the setup
+arc of `feed_data[42]` at SS. Pin capacitances moved by at most 0.077 fF
+(`feed_data[35]` at SS, 0.836 to 0.759 fF).
+
+`make top-lane-views` times a routed top with a folder of lane views. On
+release 1.3's routed top with its own SPEF, the views of release 1.2
+reproduce run r30's ECO figures, and the new views change only the paths
+into and out of the lanes (worst of func, capture and bist, in ps):
+
+| Figure | SS, 1.2 views | SS, new views | FF, 1.2 views | FF, new views |
+|---|---|---|---|---|
+| Setup, every endpoint | 0.0 | 0.0 | 0.0 | 0.0 |
+| Setup into flip-flops and SRAM pins | +1.3 | +1.3 | +272.4 | +272.4 |
+| Hold | +42.1 | +42.1 | +17.7 | +17.7 |
+| Setup into the lanes | +175.5 | +177.8 | +368.9 | +370.6 |
+| Hold into the lanes | +144.7 | +144.3 | +60.0 | +59.4 |
+| Setup out of the lanes | +168.2 | +170.3 | +552.5 | +553.0 |
+| Hold out of the lanes | +178.1 | +176.9 | +78.5 | +76.6 |
+
+`make flat-timing` reads the sign-off command's netlists and SPEFs, not the
+lane's views or its build SPEF, so its result is run r30's. It was not run
+again here.
+
+`make lane-eco-check` runs the lane ECO stage's analysis on a copy of the
+routed lane timed with the new SPEF. It gives setup +45.2 ps at SS and +250.8 ps
+at FF, hold +35.9 ps and +11.2 ps, and no slew, capacitance or fanout
+violation (the router's extraction gave +38.6, +249.1, +36.6 and +11.3 ps).
+Nothing falls under the 6 ps hold guard, so the repair would change no cell.
+With `FLOW_ECO_HOLD_GUARD=12` the same analysis adds 707 hold buffers and
+resizes 105 cells, which shows that it does repair where a miss is seen.
+
+Note that the top's floorplan, placement, clock tree and ECO stages take the
+lane's SS view as an input, so the next `make top` rebuilds the top from its
+floorplan.
+
 ## Release 1.3
 
 Release 1.3 is commit 2a18cb8, built and signed off from one clean checkout
@@ -709,6 +768,9 @@ equal to the RTL.
 | `make lane top` | both levels through detailed placement, with the lane's abstract |
 | `make lane-gds top-gds` | both levels routed, through the ECO stage, and streamed to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage: repairs what the sign-off modes miss on the routed database, reroutes the touched nets, and fails if a slew, capacitance, fanout, setup or hold miss is left; `eco.rpt` names the timing scenes that the repair works on |
+| `make lane-extract` | the open extractor's SPEF of the lane's `eco.def`, which the lane's views, hand-off and export read |
+| `make lane-eco-check` | the lane ECO stage's analysis on a copy timed with that SPEF, and what its repair would change (`build/eco_check/eco.rpt`) |
+| `make top-lane-views` | the routed top in every mode at SS and FF with the lane views of `TOP_VIEWS_LIBS`; `scripts/compare_views.py --old DIR --new DIR` compares two sets of views arc by arc |
 | `make eco-repair-demo` | the lane's ECO stage on a copy with four weak drivers planted, in `build/eco_demo`, checked to see the slew misses and repair them (`eco-repair-demo-selftest` for its self-test, which also plants drivers that repair cannot clear and sees the stage fail) |
 | `make signoff`, with `SIGNOFF_RECORD=1` to record | both levels to GDS, the sign-off command on `eri_lane` and `eri_top`, and the own checks; with the option, the command's figures are written to `runs/signoff.csv` |
 | `make release-bars` | the sign-off command's release bars on both levels, in `build/release/` (nothing may be open) |
