@@ -11,6 +11,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM)/lib/NLDM
 LANE := build/lane
 TOP := build/top
+LANE_SPEF := $(LANE)/extract/eco.spef
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -40,13 +41,13 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DLL* DHL* ICGx
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 LANE_CLOCK_GATE_BITS := 32
 
-# the spare, ECO and hand-off scripts are no input of the layout stages before them
-COMMON := $(filter-out flow/common/eco.tcl flow/common/spare.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
+# the spare, ECO, extraction and hand-off scripts are no input of the layout stages before them
+COMMON := $(filter-out flow/common/eco.tcl flow/common/spare.tcl flow/common/extract.tcl flow/common/handoff%.tcl,$(wildcard flow/common/*.tcl))
 MODES := func shift capture bist
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
 	FLOW_SDC=constraints/eri_$(1).sdc FLOW_NETLIST=build/$(1)/synth/synth.v \
 	FLOW_LANE_SUMMARY=$(LANE)/synth/summary.tcl FLOW_TOP_SUMMARY=$(TOP)/synth/summary.tcl \
-	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt FLOW_TOP_PINS=$(TOP_PINS) FLOW_EXTRACT_RUN="$(EXTRACT_RUN)" \
+	FLOW_LANE_CHAINS=$(LANE)/scan_chains.txt FLOW_TOP_PINS=$(TOP_PINS) FLOW_EXTRACT_RUN="$(EXTRACT_RUN)" FLOW_LANE_SPEF=$(LANE_SPEF) \
 	FLOW_EXTRA_LEFS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane.lef)" \
 	FLOW_EXTRA_LIBS="$(if $(filter top,$(1)),$(LANE)/abstract/eri_lane_SS.lib)"
 
@@ -62,7 +63,7 @@ define run_layout
 	fi
 endef
 
-.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-abstract \
+.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-extract lane-abstract lane-eco-check \
 	lane-timing lane-equiv top top-synth top-floorplan top-scan top-pdn top-gpl top-dpl top-timing \
 	top-ci lane-ci-selftest check check-floorplan early images picture status clean-lane clean-top ci ci-bench vectors-check
 
@@ -160,8 +161,23 @@ $(LANE)/dpl.done: $(LANE)/dpl.hash
 	$(call run_layout,lane,dpl,flow/lane/dpl.tcl)
 	@touch $@
 
-$(LANE)/abstract.hash: FORCE $(LANE)/eco.done
-	@scripts/stage_hash.sh $@ "" $(LANE)/eco.odb flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
+# Parasitics of the routed lane from the open extractor, which the views, the hand-off and the
+# export read. The router's own extraction read long nets 3 to 5% lighter than sign-off's.
+$(LANE)/extract.hash: FORCE $(LANE)/eco.done
+	@scripts/stage_hash.sh $@ "$(EXTRACT_TOOL)" $(LANE)/eco.def flow/common/extract.tcl flow/common/settings.tcl
+$(LANE)/extract.done: $(LANE)/extract.hash
+	@echo "== lane extract"
+	@mkdir -p $(LANE)/extract && rm -f $(LANE_SPEF)
+	@start=$$(date +%s); \
+	env $(call LAYOUT_ENV,lane) FLOW_EXTRACT_DEF=$(LANE)/eco.def FLOW_EXTRACT_SPEF=$(LANE_SPEF) \
+		$(EXTRACT_RUN) flow/common/extract.tcl > $(LANE)/extract.log 2>&1 \
+		&& grep -q '^extract: wrote $(LANE_SPEF)$$' $(LANE)/extract.log && [ -s $(LANE_SPEF) ] \
+		|| { tail -20 $(LANE)/extract.log; echo "   lane extract FAILED ($(LANE)/extract.log)"; exit 1; }; \
+	echo "   lane extract done in $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+$(LANE)/abstract.hash: FORCE $(LANE)/eco.done $(LANE)/extract.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/eco.odb $(LANE_SPEF) flow/lane/abstract.tcl $(COMMON) constraints/eri_lane.sdc
 $(LANE)/abstract.done: $(LANE)/abstract.hash
 	@mkdir -p $(LANE)/abstract
 	$(call run_layout,lane,abstract_SS,flow/lane/abstract.tcl)
@@ -223,6 +239,7 @@ $(LANE)/gds.done: $(LANE)/gds.hash
 lane-cts: $(LANE)/cts.done
 lane-route: $(LANE)/route.done
 lane-eco: $(LANE)/eco.done
+lane-extract: $(LANE)/extract.done
 lane-gds: $(LANE)/gds.done
 
 # Run the ECO stage on a copy of the routed lane with weak drivers planted, in a folder of its
@@ -293,9 +310,33 @@ eco-repair-demo-selftest: eco-repair-demo
 	done
 	@echo "eco-repair-demo-selftest passed: every bad outcome failed"
 
+# The lane's ECO analysis timed with the open extractor's parasitics, on a copy of the routed lane
+# in a folder of its own: what its repair would change, cell by cell in its eco.rpt. The real lane's
+# files must not change.
+ECO_CHECK := build/eco_check
+lane-eco-check: private THREADS := $(ECO_THREADS)
+lane-eco-check: $(LANE)/eco.done $(LANE)/extract.done
+	@rm -rf $(ECO_CHECK) && mkdir -p $(ECO_CHECK)
+	@cmp -s $(LANE)/route.def $(LANE)/eco.def || { echo "lane eco check: eco.def is no copy of route.def"; exit 1; }
+	@sha256sum $(ECO_DEMO_REAL) $(LANE_SPEF) > $(ECO_CHECK)/real_lane.sha256
+	@cp $(LANE)/route.odb $(LANE)/route.def $(ECO_CHECK)/
+	@echo "== lane ECO analysis on a copy ($(ECO_CHECK)/check.log)"
+	@env $(call ECO_DEMO_ENV,$(ECO_CHECK)) $(LAYOUT_RUN) scripts/lane_eco_check.tcl > $(ECO_CHECK)/check.log 2>&1 \
+		|| { tail -30 $(ECO_CHECK)/check.log; echo "lane eco check FAILED"; exit 1; }
+	@grep -v -e ' setup_ps .* hold_ps ' -e '^eco check would have ' $(ECO_CHECK)/eco.rpt
+	@sha256sum --quiet -c $(ECO_CHECK)/real_lane.sha256 || { echo "lane eco check: FAIL: the real lane's files changed"; exit 1; }
+	@echo "lane eco check: the real lane's routed and ECO files are unchanged"
+
 # hand-off netlists and parasitics
 %/export.done: %/eco.done flow/common/export.tcl
 	$(call run_layout,$(notdir $*),export,flow/common/export.tcl)
+	@touch $@
+
+# The lane's SPEF is replaced by the open extractor's, which its views read. The script itself
+# stays as it is, because it is an input of every layout stage.
+$(LANE)/export.done: $(LANE)/eco.done $(LANE)/extract.done flow/common/export.tcl
+	$(call run_layout,lane,export,flow/common/export.tcl)
+	cp $(LANE_SPEF) $(LANE)/export/lane.spef
 	@touch $@
 
 lane-floorplan: $(LANE)/floorplan.done
@@ -375,7 +416,7 @@ $(TOP)/route.done: $(TOP)/route.hash
 
 $(TOP)/eco.hash: FORCE $(TOP)/route.done
 	@scripts/stage_hash.sh $@ "$(ECO_SETTINGS)" $(TOP)/route.odb $(TOP)/route.def $(TOP_LANE_VIEWS) flow/top/eco.tcl \
-		flow/top/extract.tcl flow/common/eco.tcl $(COMMON) constraints/eri_top.sdc
+		flow/common/extract.tcl flow/common/eco.tcl $(COMMON) constraints/eri_top.sdc
 $(TOP)/eco.done: private THREADS := $(ECO_THREADS)
 $(TOP)/eco.done: $(TOP)/eco.hash
 	$(call run_layout,top,eco,flow/top/eco.tcl)
