@@ -51,7 +51,7 @@ a run in progress and clears the BIST status words (see BIST).
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - Open quartets are lost and the lanes, dispatcher, Boys unit and output FIFO return to idle. ``rec_ready``, ``rec_space`` and ``out_valid`` are low. AHB NONSEQ and SEQ transfers get the two-cycle ERROR response. The CONTROL, ERROR and counter registers return to zero. The BIST status words clear: busy, done and fail read 0, every fail bit and first failing address reads 0, and the bit that names the TAP as the last run's origin reads 0. The Boys grid and the TAP keep their contents.
+     - Open quartets are lost and the lanes, dispatcher, Boys unit and output FIFO return to idle. ``rec_ready``, ``rec_space`` and ``out_valid`` are low. AHB transfers complete with OKAY and no wait state from revision 4 on, and get the two-cycle ERROR response in revisions 1 to 3 (see AHB-Lite). The CONTROL, ERROR and counter registers return to zero. The BIST status words clear: busy, done and fail read 0, every fail bit and first failing address reads 0, and the bit that names the TAP as the last run's origin reads 0. The Boys grid and the TAP keep their contents.
    * - ``rst_n`` released
      - The dispatcher drops record beats until the first beat (``rec_first`` high) of a quartet header record. A primitive record whose tag has no header accepted since the reset is dropped, however late it arrives. If the TAP's BIST request is high when the reset ends, it is acknowledged without a run (see Test access).
    * - ``trst_n`` low
@@ -300,14 +300,46 @@ addresses are served. Bursts are taken as single transfers. ``ahb_hprot``
 and ``ahb_hmastlock`` are ignored.
 
 A write completes with no wait state. A register read takes one wait state,
-with its data in the second data-phase cycle. A grid read takes three wait
-states, because the grid SRAM and the read register beside it each add a
-cycle between the address register and the read data register, and four when
-it follows a grid write directly. IDLE and BUSY transfers get a zero-wait
-OKAY. A transfer with another size, an unaligned address, an address outside
-the map, a write to a read-only register, or any transfer while the ``clk``
-domain is in reset gets the two-cycle ERROR response (``ahb_hreadyout`` low
-and ``ahb_hresp`` high, then both high), and a write then changes nothing.
+with its data in the second data-phase cycle. A grid read waits for the grid
+SRAM and the read register beside it, and from revision 4 on also for a
+register at each end of the wire between the slave and the grid SRAMs, since
+the slave sits at the far end of the block from them. IDLE and BUSY transfers
+get a zero-wait OKAY. A transfer with another size, an unaligned address, an
+address outside the map or a write to a read-only register gets the two-cycle
+ERROR response (``ahb_hreadyout`` low and ``ahb_hresp`` high, then both
+high), and a write then changes nothing.
+
+.. list-table:: Grid access timing by revision
+   :header-rows: 1
+
+   * - Access
+     - Revisions 1 to 3
+     - Revision 4
+   * - Grid write
+     - no wait state
+     - no wait state
+   * - Grid read
+     - three wait states
+     - five wait states
+   * - Grid read directly after a grid write
+     - four wait states
+     - six wait states
+
+A grid write is posted, and a grid read always returns the data of every
+write before it.
+
+While the ``clk`` domain is in reset, revision 4 drives ``ahb_hreadyout``
+high and ``ahb_hresp`` OKAY, as AHB asks of a slave in reset. Every transfer
+then completes with no wait state and changes nothing, and its read data are
+undefined. A transfer in its data phase when the reset takes hold ends at
+once with OKAY. The response is defined from the third rising ``clk`` edge
+with ``rst_n`` low, once the reset synchronizer holds the pin's value, and
+every register that decides it takes the reset. Revisions 1 to 3 give every
+transfer in reset the two-cycle ERROR response instead. Their response
+register has no reset, so a four-state simulation that drives transfers from
+time 0 with ``ahb_hready`` taken from ``ahb_hreadyout`` shows X there that
+never settles (Sungazer-ERI design review, finding N5). Keep the bus idle
+during the first cycles of reset when you simulate them.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -472,6 +504,11 @@ so are the pins and the outline.
      - 0x5E21_0003
      - 0x35E2_1001
      - ID and IDCODE; the first cycle of a BIST run behaves as every other cycle of the run, and the BIST result words read zero until done
+   * - 4
+     - all layers
+     - 0x5E21_0004
+     - 0x45E2_1001
+     - ID and IDCODE; grid reads take two more wait states, the slave answers OKAY in reset, and the TAP's BIST_STATUS is a consistent snapshot
 
 BIST
 ----
@@ -488,8 +525,25 @@ set starts a run unless one is running. The TAP's request crosses to ``clk``
 as a four-phase handshake. At the start of a run, done, fail and every failing
 address are cleared and busy is set. At the end, busy falls and done rises.
 The status words do not change again until the next run starts or a ``clk``
-reset clears them, so the TAP can capture them at any time once it has seen
-done.
+reset clears them. AHB reads these words directly.
+
+The TAP reads a copy of them that the ``clk`` side keeps for it, so that
+BIST_STATUS is always a consistent snapshot. The copy takes a finished run's
+fail bits and first failing addresses all at once, and only while the TAP
+shows done low. Its done rises with the copy. After a new start, or when a
+newer run has finished, it falls once the TAP has seen it high, and the next
+copy waits until the TAP has seen it low. A ``clk`` reset lowers it at once
+and leaves the copied words. While ``tck`` runs, the TAP's done therefore
+lags the ``clk`` side by two to three ``tck`` periods, and while it is high
+the TAP shows the fail bits and addresses of the run that set it. Busy in the TAP's BIST_STATUS is high while
+a run is under way and the TAP's done is low. A stopped ``tck`` holds only
+the TAP's view, never a run or the AHB view. This holds from revision 4 on.
+In revisions 1 to 3 the TAP reads the words themselves, whose clear at a new
+start or a ``clk`` reset reaches the TAP two ``tck`` periods before its
+synchronized done falls, so for those periods it can capture done with no
+fail bit after a run that failed (Sungazer-ERI design review, finding N3).
+On those revisions, wait two ``tck`` periods after a start or a ``clk``
+reset before you capture BIST_STATUS.
 
 A ``clk`` reset aborts a run in progress and clears every status word: busy,
 done and fail read 0, every fail bit and first failing address reads 0, and
