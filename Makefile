@@ -101,8 +101,8 @@ lane-synth: $(LANE)/synth.done
 top-synth: $(TOP)/synth.done
 
 # ---------------------------------------------------------------- lane layout
-$(LANE)/floorplan.hash: FORCE $(LANE)/synth.done $(TOP)/synth.done
-	@scripts/stage_hash.sh $@ "" $(LANE)/synth/synth.v $(LANE)/synth/summary.tcl $(TOP)/synth/summary.tcl \
+$(LANE)/floorplan.hash: FORCE $(LANE)/synth.done
+	@scripts/stage_hash.sh $@ "" $(LANE)/synth/synth.v $(LANE)/synth/summary.tcl \
 		flow/lane/floorplan.tcl $(COMMON) constraints/eri_lane.sdc
 $(LANE)/floorplan.done: $(LANE)/floorplan.hash
 	$(call run_layout,lane,floorplan,flow/lane/floorplan.tcl)

@@ -9,11 +9,11 @@ read_mode flow
 set_wire_values
 set_dont_use $dont_use_cells
 
-# size the strip from both levels' synthesis
+# The outline stays release 1.2's, derived from the synthesis of both levels at the RTL freeze, so
+# that a new revision of the top, whose cells once sized the strip, leaves the hardened lane as it is.
+set lane_die_size {125.064 115.29}
 source $::env(FLOW_LANE_SUMMARY)
 set lane_scan_area $synth_scan_area
-source $::env(FLOW_TOP_SUMMARY)
-set top_scan_area $synth_scan_area
 
 set banks [get_cells -filter "ref_name == $lane_bank_master"]
 set bank_master [[ord::get_db] findMaster $lane_bank_master]
@@ -23,10 +23,7 @@ if {[llength $banks] != 8} {
     error "lane floorplan: expected 8 banks of $lane_bank_master, found [llength $banks]"
 }
 set lane_macro_area [expr {[llength $banks] * $bank_w * $bank_h}]
-set plan [strip_plan $lane_scan_area $lane_macro_area $top_scan_area]
-report_strip $plan
-set die_w [dict get $plan lane_w]
-set die_h [dict get $plan lane_h]
+lassign $lane_die_size die_w die_h
 set core_lx $lane_core_margin
 set core_ly $lane_core_margin
 set core_ux [expr {$die_w - $lane_core_margin}]
@@ -91,7 +88,6 @@ set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set plan_file [open $build/floorplan.txt w]
 puts $plan_file [format "die_um %.3f %.3f" $die_w $die_h]
 puts $plan_file [format "core_um %.3f %.3f %.3f %.3f" $core_lx $core_ly $core_ux $core_uy]
-puts $plan_file [format "strip_um %.3f %.3f" [dict get $plan width] [dict get $plan height]]
 puts $plan_file [format "utilization_with_scan %.4f" [expr {($lane_scan_area + $lane_macro_area) / $core_area}]]
 puts $plan_file [format "bank_channel_um %.3f" $channel]
 close $plan_file
