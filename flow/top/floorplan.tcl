@@ -56,14 +56,18 @@ dict set area dispatch [expr {[dict get $area dispatch] + $shared}]
 # strip height from the hardened lane and the channels
 set height [expr {$lane_h + $channel_north + $channel_south}]
 set core_h [expr {$height - 2 * $lane_core_margin}]
-set west_w [snap_up [expr {max([dict get $area west] / $util_target / $core_h, $west_min_width)}] 0.216]
 set column_a_min [expr {2 * $grid_w + 4 * $macro_halo}]
 set column_b_min [expr {2 * $fifo_w + 3 * $macro_halo}]
-set boys_w [expr {[dict get $area boys] / $util_target / $core_h}]
-set dispatch_w [expr {[dict get $area dispatch] / $util_target / ($core_h - $fifo_h - 2 * $macro_halo)}]
-set column_a [snap_up [expr {$column_a_min + $boys_w}] 0.216]
-set column_b [snap_up [expr {max($column_b_min, $dispatch_w)}] 0.216]
-set hub_w [expr {$column_a + $column_b}]
+proc size_columns {util} {
+    global area core_h west_min_width column_a_min column_b_min fifo_h macro_halo west_w column_a column_b hub_w
+    set west_w [snap_up [expr {max([dict get $area west] / $util / $core_h, $west_min_width)}] 0.216]
+    set boys_w [expr {[dict get $area boys] / $util / $core_h}]
+    set dispatch_w [expr {[dict get $area dispatch] / $util / ($core_h - $fifo_h - 2 * $macro_halo)}]
+    set column_a [snap_up [expr {$column_a_min + $boys_w}] 0.216]
+    set column_b [snap_up [expr {max($column_b_min, $dispatch_w)}] 0.216]
+    set hub_w [expr {$column_a + $column_b}]
+}
+size_columns $util_target
 
 # check each hub column's macros and channels against the strip height
 set columns [dict create grid [expr {$grid_h + 2 * $macro_halo + $channel_north + $channel_south}] \
@@ -99,10 +103,25 @@ proc strip_positions {west_w} {
 }
 set width [strip_positions $west_w]
 
+set top_util_max 0.60
+
 # Hold the outline frozen with the RTL, so that a later change inside the top moves no pin or
 # macro against the chip's bumps. The strip must fit in it, and the west end takes what it leaves.
+# A revision with more cells than the outline was sized for packs the top's own columns more
+# densely, up to a ceiling.
+set top_util 0.0
 if {$width > $top_die_width + 1e-6} {
-    error [format "top floorplan: the strip needs %.3f um, the frozen outline is %.3f um" $width $top_die_width]
+    set top_util $util_target
+    while {$width > $top_die_width + 1e-6} {
+        set top_util [expr {$top_util + 0.001}]
+        if {$top_util > $top_util_max + 1e-9} {
+            error [format "top floorplan: the strip does not fit the frozen outline of %.3f um at a utilization of %.3f" \
+                       $top_die_width $top_util_max]
+        }
+        size_columns $top_util
+        set width [strip_positions $west_w]
+    }
+    puts [format "strip: the top's own columns sized at a utilization of %.3f to fit the frozen outline" $top_util]
 }
 puts [format "strip: %.3f um of %.3f um frozen, %.3f um added to the west end" $width $top_die_width [expr {$top_die_width - $width}]]
 set west_w [expr {$west_w + $top_die_width - $width}]
