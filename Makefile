@@ -457,19 +457,19 @@ TOP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level top --settings 
 	--spare-settings flow/top/spare.tcl --lef $(LANE)/abstract/eri_lane.lef \
 	--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-# The west end's gate spares turned into OR2 must fail the reach of a fix at the slave's
-# read-data register, and a spare flop in a top chain must fail as in the lane.
+# The west end's AND2 and AO22 spares turned into OR2 must leave the nets of a fix at the slave's
+# read-data register without a gate, and a spare flop in a top chain must fail as in the lane.
 TOP_FLOORPLAN_SELFTEST := $(TOP)/floorplan_selftest
 check-floorplan-top-selftest: $(TOP)/dpl.done
 	@rm -rf $(TOP_FLOORPLAN_SELFTEST) && mkdir -p $(TOP_FLOORPLAN_SELFTEST)
 	@echo "== top floorplan check on a copy without the west end's gate spares"
-	@sed -E 's/^( *- spare_w[0-9]+_(and2x2|nand2x1|nor2x1)_[0-9]+ )[A-Z0-9]+x[0-9]+_ASAP7_75t_L/\1OR2x2_ASAP7_75t_L/' \
+	@sed -E 's/^( *- spare_w[0-9]+_(and2x2|ao22x1|nor2x1)_[0-9]+ )[A-Z0-9]+x[0-9]+_ASAP7_75t_L/\1OR2x2_ASAP7_75t_L/' \
 		$(TOP)/dpl.def > $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.def
 	@if $(TOP_FLOORPLAN_CHECK) --def $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.def --chains $(TOP)/scan_chains.txt \
 		> $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.log; then echo "selftest: a west end without gate spares was NOT caught"; exit 1; fi
-	@grep -q '^FAIL spares within .* of all 32 flops of u_ahb.read_data' $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.log \
-		|| { echo "selftest: the copy failed the check, but not on the reach of a fix"; exit 1; }
-	@echo "selftest: west end without gate spares caught: $$(grep -m1 '^FAIL spares within' $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.log)"
+	@grep -q '^FAIL spares for a fix at u_ahb.read_data .*, [1-9][0-9]* nets without a spare' $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.log \
+		|| { echo "selftest: the copy failed the check, but not on nets of a fix without a spare"; exit 1; }
+	@echo "selftest: west end without gate spares caught: $$(grep -m1 '^FAIL spares for a fix' $(TOP_FLOORPLAN_SELFTEST)/no_west_gates.log)"
 	@echo "== top floorplan check with a spare flop in chain 0"
 	@spare=$$(awk '$$3 ~ /^DFFHQN/ && $$2 ~ /^spare_w/ { print $$2; exit }' $(TOP)/dpl.def); \
 		[ -n "$$spare" ] || { echo "selftest: no spare flop in $(TOP)/dpl.def"; exit 1; }; \

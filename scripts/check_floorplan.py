@@ -145,27 +145,166 @@ def report_spare_regions(spares, cells, macros, lane_def):
               f"of each lane's {lane_cells} placed cells")
 
 
-# A fix of the revision 2 review's M3 size needs a gate on every bit of a register and one flop,
-# each spare within the reach of all the register's flops. NAND2 and NOR2 count as AND2.
-def check_fix_reach(checker, spares, cells, sizes, spare_settings):
+def read_nets(path):
+    """Instance pins of every net, from a DEF's NETS section."""
+    nets = {}
+    with open(path) as handle:
+        inside = collecting = False
+        net = None
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            text = line.strip()
+            if text.startswith("- "):
+                words = text[2:].split(None, 1)
+                net = words[0].replace("\\", "")
+                nets[net] = []
+                collecting = True
+                text = words[1] if len(words) > 1 else ""
+            if not collecting:
+                continue
+            head = re.split(r"[+;]", text, 1)
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0]):
+                if inst != "PIN":
+                    nets[net].append((inst.replace("\\", ""), pin))
+            collecting = len(head) == 1
+    return nets
+
+
+def matching(demands, options):
+    """Distinct units for as many demands as augmenting paths find."""
+    owner = {}
+
+    def assign(demand, seen):
+        for unit in options[demand]:
+            if unit in seen:
+                continue
+            seen.add(unit)
+            if unit not in owner or assign(owner[unit], seen):
+                owner[unit] = demand
+                return True
+        return False
+
+    for demand in demands:
+        assign(demand, set())
+    return {demand: unit for unit, demand in owner.items()}
+
+
+# The fix of the revision 2 review's M3 size: a gate on the D input of every flop of a register,
+# and one added register loaded by a gate on the source registers' outputs. Reach is measured as
+# the ECO measures it, from a spare's centre to the nearest cell on a net, spares aside.
+def check_fix_reach(checker, def_file, spares, cells, sizes, spare_settings):
     register = spare_settings["fix_register"]
     reach = spare_settings["spare_reach"]
-    pattern = re.compile(re.escape(register) + r"\[\d+\]")
-    targets = [centre(c, sizes) for c in cells if pattern.match(c["name"]) and "DF" in c["master"]]
-    gates = flops = 0
-    for spare in spares:
-        x, y = centre(spare, sizes)
-        if not targets or any(abs(x - tx) + abs(y - ty) > reach for tx, ty in targets):
-            continue
-        kind = spare["master"].split("_")[0]
-        gates += kind in spare_settings["gate_equivalents"].split()
-        flops += kind.startswith("DFF")
-    needed_gates = int(spare_settings["fix_gates"])
-    needed_flops = int(spare_settings["fix_flops"])
-    checker.check(targets and gates >= needed_gates and flops >= needed_flops,
-                  f"spares within {reach:.0f} um of all {len(targets)} flops of {register}: {gates} AND2-equivalent gates "
-                  f"and {flops} flops (a fix needs {needed_gates} and {needed_flops})")
+    sources = spare_settings["fix_source"].split()
+    forms = spare_settings["fix_gate_forms"].split()
+    source_forms = forms + spare_settings["fix_source_forms"].split()
+    by_name = {c["name"]: c for c in cells}
+    where = {c["name"]: centre(c, sizes) for c in cells}
+    nets = read_nets(def_file)
+    pin_net = {pin: net for net, pins in nets.items() for pin in pins}
 
+    def distance(spare, net):
+        points = [where[inst] for inst, _pin in nets.get(net, []) if inst in where and not inst.startswith("spare_")]
+        x, y = where[spare]
+        return min((abs(x - px) + abs(y - py) for px, py in points), default=float("inf"))
+
+    def gap(first, second):
+        return abs(where[first][0] - where[second][0]) + abs(where[first][1] - where[second][1])
+
+    # free spares: every input but the clock still on its cluster's tie net
+    spare_inputs = {}
+    for (inst, pin), net in pin_net.items():
+        if inst.startswith("spare_") and pin not in ("Y", "QN", "GCLK", "L", "CLK"):
+            spare_inputs.setdefault(inst, []).append(net)
+    free = {s["name"] for s in spares if all(net.endswith("_tie_lo") for net in spare_inputs.get(s["name"], []))}
+    clusters = {}
+    for spare in spares:
+        if spare["name"] in free:
+            clusters.setdefault(spare["name"].split("_")[1], []).append(spare)
+
+    def kind(spare):
+        return spare["master"].split("_")[0]
+
+    # the register's flops with their present D nets, and the source registers' output nets
+    pattern = re.compile(re.escape(register) + r"\[(\d+)\]")
+    flops = sorted(((int(m.group(1)), c["name"]) for c in cells
+                    for m in [pattern.match(c["name"])] if m and "DF" in c["master"]))
+    fix_nets = [(f"{register}[{bit}] D", name, pin_net.get((name, "D"))) for bit, name in flops]
+    source_nets = []
+    for source in sources:
+        flop = next((c["name"] for c in cells if c["name"].split("$")[0] == source and "DF" in c["master"]), None)
+        net = flop and (pin_net.get((flop, "QN")) or pin_net.get((flop, "Q")))
+        copies = [net] if net else []
+        for inst, pin in nets.get(net, []):
+            master = by_name[inst]["master"] if inst in by_name else ""
+            if master.startswith(("INV", "BUF")) and pin_net.get((inst, "Y")):
+                copies.append(pin_net[(inst, "Y")])
+        source_nets.append((source, net and copies))
+    if not flops or any(net is None for _l, _f, net in fix_nets) or any(net is None for _s, net in source_nets):
+        checker.check(False, f"the fix's nets are found: {len(flops)} flops of {register}, sources "
+                             f"{' '.join(s for s, net in source_nets if net)} of {' '.join(sources)}")
+        return
+
+    # Gates take one-cell forms alone, since a NAND2 with an inverter behind it adds a second
+    # cell's delay to paths that have little in hand.
+    gate_spares = [(kind(spare), spare["name"]) for members in clusters.values() for spare in members
+                   if kind(spare) in source_forms]
+
+    def near(name, targets):
+        return all(gap(name, target) <= reach for target in targets)
+
+    # flops behind a clock gate that a free inverter of the same cluster can enable
+    usable = []
+    for cluster, members in clusters.items():
+        gate = next((s["name"] for s in members if kind(s).startswith("ICG")), None)
+        inverter = next((s["name"] for s in members if kind(s).startswith("INV")), None)
+        for spare in members:
+            if kind(spare).startswith("DFF") and gate and inverter \
+                    and pin_net.get((spare["name"], "CLK")) == pin_net.get((gate, "GCLK")):
+                usable.append((spare["name"], inverter))
+    targets = [name for _bit, name in flops]
+    candidates = [(flop, inverter) for flop, inverter in usable if all(gap(flop, t) <= reach for t in targets)]
+
+    # per-net counts of free gate spares within reach
+    counts = []
+    for label, flop, net in fix_nets:
+        counts.append((sum(1 for form, name in gate_spares if form in forms and distance(name, net) <= reach),
+                       f"{label} ({net})"))
+        counts.append((sum(1 for form, name in gate_spares if form in forms and near(name, [flop])), f"{label} new net"))
+    for source, net in source_nets:
+        counts.append((sum(1 for form, name in gate_spares if min(distance(name, n) for n in net) <= reach),
+                       f"{source} ({net[0]})"))
+    counts.append((len(candidates), f"spare flops within {reach:.0f} um of all {len(targets)} flops"))
+    counts.sort()
+    print(f"spare fix at {register}: free gate spares within {reach:.0f} um of each of the fix's {len(counts)} nets, "
+          f"min {counts[0][0]}; worst: " + ", ".join(f"{label} {count}" for count, label in counts[:5]))
+
+    # assignment: distinct spares for every gate and the flop
+    best = {}
+    best_flop = None
+    for flop, _inverter in sorted(candidates, key=lambda c: max(gap(c[0], t) for t in targets)):
+        options = {label: [name for form, name in gate_spares if form in forms and near(name, [target])
+                           and distance(name, net) <= reach] for label, target, net in fix_nets}
+        options["source"] = [name for form, name in gate_spares if near(name, targets + [flop])
+                             and all(min(distance(name, n) for n in net) <= reach for _s, net in source_nets)]
+        mapped = matching(list(options), options)
+        if len(mapped) > len(best) or best_flop is None:
+            best, best_flop = mapped, flop
+        if len(mapped) == len(options):
+            break
+    needed = len(fix_nets) + 1
+    unplaced = [label for count, label in counts if count == 0]
+    print(f"spare fix at {register}: {len(best)} of {needed} gates assigned distinct spares"
+          + (f" with flop {best_flop}, in clusters {' '.join(sorted({n.split('_')[1] for n in best.values()}))}"
+             if best_flop else ", no spare flop in reach"))
+    checker.check(not unplaced and best_flop is not None and len(best) == needed,
+                  f"spares for a fix at {register} within {reach:.0f} um of its nets: {len(best)} of {needed} gates and "
+                  f"{1 if best_flop else 0} of 1 flop assigned, {len(unplaced)} nets without a spare "
+                  f"({', '.join(unplaced[:5])})")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -248,7 +387,7 @@ def main():
     if args.level == "top":
         report_spare_regions(spares, cells, macros, args.lane_def)
         if args.spare_settings:
-            check_fix_reach(checker, spares, cells, sizes, read_settings(args.spare_settings))
+            check_fix_reach(checker, args.def_file, spares, cells, sizes, read_settings(args.spare_settings))
 
     # The hub's macro columns set the top's own width, so its figure may sit further below
     low = settings["util_target"] - settings["util_tolerance" if args.level == "lane" else "util_tolerance_top"]
