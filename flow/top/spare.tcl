@@ -6,10 +6,10 @@ load_stage gpl
 read_mode flow
 set_wire_values
 
-# The cluster is the lane's, and the west end's clusters carry four more two-input gates, so
-# that a fix on a whole register word of the AHB slave finds its gates in reach.
+# The cluster is the lane's. The west end's clusters carry four more AND2 and a NAND2 and a NOR2,
+# so that a fix on a whole register word of the AHB slave finds one-cell gates in reach.
 set spare_cluster {INVx2 2 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 AO22x1 1 XOR2x1 1 DFFHQNx1 2}
-set spare_west_extra {AND2x2 2 NAND2x1 1 NOR2x1 1}
+set spare_west_extra {AND2x2 4 NAND2x1 1 NOR2x1 1}
 set spare_vt L
 set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_reach 50.0
@@ -33,14 +33,22 @@ set control_excluded {u_boys.u_fma.* u_boys.g_thread* u_boys.g_grid*}
 set control_cells_per_cluster 500
 if {[info exists ::env(FLOW_SPARE_CONTROL_CELLS)]} { set control_cells_per_cluster $::env(FLOW_SPARE_CONTROL_CELLS) }
 
-# An M3-sized fix: one gate on each bit of the slave's read-data register and one register.
+# An M3-sized fix: one gate on each bit of the slave's read-data register, and one register
+# loaded by a gate on its source registers. A gate takes an AND2 or an AO22 with its B pins tied;
+# the register's own gate may also be a NOR2 on the sources' complements.
 set fix_register u_ahb.read_data
 set fix_gates 32
 set fix_flops 1
 set fix_source {u_ahb.in_reset hub_rst_n}
 set fix_gate_forms {AND2x2 AO22x1}
 set fix_source_forms {NOR2x1}
-set gate_equivalents {AND2x2 NAND2x1 NOR2x1}
+
+# The west end's clusters stand among the fix's flops and the drivers of their D nets, as many
+# as the fix's gates need with a quarter more for a second fix, and at least one for 500 control
+# cells. Clusters closer than the pitch are spread along the register's column, which is about
+# 3 um wide, so that the legalizer need not move them far.
+set fix_headroom 0.25
+set spare_fix_pitch 4.0
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -173,12 +181,66 @@ proc split_cells {points count} {
         [split_cells [lrange $sorted $cut end] [expr {$count - $low_count}]]
 }
 
+# gather the fix's flops and the drivers of their D nets
+set fix_points {}
+set fix_flop_names {}
+foreach inst [$block getInsts] {
+    if {![regexp "^[string map {. \\.} $fix_register]\\\\?\\\[" [$inst getName]] || ![string match {*DF*} [[$inst getMaster] getName]]} { continue }
+    lappend fix_flop_names [$inst getName]
+    lappend fix_points [centre $inst]
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL"} { continue }
+    foreach iterm [$data getITerms] {
+        if {[$iterm isOutputSignal]} { lappend fix_points [centre [$iterm getInst]] }
+    }
+}
+
+# west-end clusters for the fix: one-cell gates per cluster set the count
+set forms_per_cluster 0
+foreach {type count} [concat $spare_cluster $spare_west_extra] {
+    if {$type in $fix_gate_forms} { incr forms_per_cluster $count }
+}
+set fix_clusters [expr {int(ceil(($fix_gates + 1) * (1.0 + $fix_headroom) / $forms_per_cluster))}]
+puts [format "spare: fix at %s: %d flops and %d D-net drivers, %d gates, %d one-cell gates per west cluster, %d clusters" \
+          $fix_register [llength $fix_flop_names] [expr {[llength $fix_points] - [llength $fix_flop_names]}] \
+          [expr {$fix_gates + 1}] $forms_per_cluster $fix_clusters]
+
 set centres {}
 set region_counts [dict create west 0 hub 0 channel 0]
+if {[llength $fix_points]} {
+    set fix_centres [lsort -integer -index 1 [split_cells $fix_points $fix_clusters]]
+    set pitch [expr {round($spare_fix_pitch * $dbu)}]
+    set tight 0
+    foreach lower [lrange $fix_centres 0 end-1] upper [lrange $fix_centres 1 end] {
+        if {[lindex $upper 1] - [lindex $lower 1] < $pitch} { set tight 1 }
+    }
+    # spread along the column about the centres' mean
+    if {$tight} {
+        set mean_y [expr {[tcl::mathop::+ {*}[lmap centre $fix_centres {lindex $centre 1}]] / [llength $fix_centres]}]
+        set index 0
+        set fix_centres [lmap centre $fix_centres {
+            set y [expr {round($mean_y + ($index - ([llength $fix_centres] - 1) / 2.0) * $pitch)}]
+            incr index
+            list [lindex $centre 0] $y
+        }]
+    }
+    foreach point $fix_centres {
+        set point [snap_point {*}$point]
+        if {$point eq ""} { continue }
+        lappend centres [list {*}$point west]
+        dict incr region_counts west
+    }
+}
 foreach region {west hub} {
     set points [dict get $control $region]
     if {[llength $points] == 0} { continue }
     set count [expr {max(1, int(ceil(double([llength $points]) / $control_cells_per_cluster)))}]
+    set count [expr {$count - [dict get $region_counts $region]}]
+    if {$count <= 0} {
+        puts [format "spare: %s: %d control cells, %d clusters, all at the fix" \
+                  $region [llength $points] [dict get $region_counts $region]]
+        continue
+    }
     foreach point [split_cells $points $count] {
         set point [snap_point {*}$point]
         if {$point eq ""} { continue }
@@ -360,33 +422,63 @@ if {$worst > $reach} {
               [um [lindex $worst_point 0]] [um [lindex $worst_point 1]] [um $worst] $spare_reach]
 }
 
-# count the spares within reach of every flop of the fix's register
-set targets {}
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {[regexp "^[string map {. \\.} $fix_register]\\\\?\\\[" [$inst getName]] && [string match {*DF*} $master_name]} {
-        lappend targets [centre $inst]
+# count the one-cell gates within reach of each flop of the fix and of its D net
+proc net_reach {net point} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {[string match spare_* [[$iterm getInst] getName]]} continue
+        set gap [distance [centre [$iterm getInst]] $point]
+        if {$best eq "" || $gap < $best} { set best $gap }
     }
+    return $best
 }
-set gates 0
-set flops 0
+set gate_spares {}
+set flop_spares {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} { continue }
-    set point [centre $inst]
-    set far 0
-    foreach target $targets {
-        if {[distance $point $target] > $reach} { set far 1 }
-    }
-    if {$far} { continue }
     set type [lindex [split [[$inst getMaster] getName] _] 0]
-    if {$type in $gate_equivalents} { incr gates }
-    if {[string match DFF* $type]} { incr flops }
+    if {$type in $fix_gate_forms} { lappend gate_spares $inst }
+    if {[string match DFF* $type] && [string match spare_*_gclk [[[$inst findITerm CLK] getNet] getName]]} {
+        lappend flop_spares $inst
+    }
 }
-puts [format "spare: within %.1f um of all %d flops of %s: %d AND2-equivalent gates (AND2, NAND2, NOR2), %d flops (a fix needs %d and %d)" \
-          $spare_reach [llength $targets] $fix_register $gates $flops $fix_gates $fix_flops]
-if {[llength $targets] == 0} { fail "no flop of $fix_register" }
-if {$gates < $fix_gates || $flops < $fix_flops} {
-    fail "$gates gates and $flops flops in reach of $fix_register, fewer than the $fix_gates and $fix_flops of a fix"
+set fewest ""
+set everywhere 0
+foreach spare $gate_spares {
+    set all 1
+    foreach name $fix_flop_names {
+        set flop [$block findInst $name]
+        set point [centre $spare]
+        if {[distance $point [centre $flop]] > $reach || [net_reach [[$flop findITerm D] getNet] $point] > $reach} {
+            set all 0
+        }
+    }
+    incr everywhere $all
+}
+foreach name $fix_flop_names {
+    set flop [$block findInst $name]
+    set count 0
+    foreach spare $gate_spares {
+        set point [centre $spare]
+        if {[distance $point [centre $flop]] <= $reach && [net_reach [[$flop findITerm D] getNet] $point] <= $reach} {
+            incr count
+        }
+    }
+    if {$fewest eq "" || $count < $fewest} { set fewest $count }
+}
+set flops 0
+foreach spare $flop_spares {
+    set far 0
+    foreach name $fix_flop_names {
+        if {[distance [centre $spare] [centre [$block findInst $name]]] > $reach} { set far 1 }
+    }
+    if {!$far} { incr flops }
+}
+puts [format "spare: fix at %s: %d one-cell gates within %.1f um of every flop and D net, at least %d of each, %d clocked flops (a fix needs %d and %d)" \
+          $fix_register $everywhere $spare_reach [expr {$fewest eq "" ? 0 : $fewest}] $flops [expr {$fix_gates + 1}] $fix_flops]
+if {[llength $fix_flop_names] == 0} { fail "no flop of $fix_register" }
+if {$everywhere < $fix_gates + 1 || $flops < $fix_flops} {
+    fail "$everywhere gates and $flops flops in reach of every flop of $fix_register, fewer than the [expr {$fix_gates + 1}] and $fix_flops of a fix"
 }
 
 if {$failures} { error "spare: $failures checks failed" }
