@@ -202,7 +202,6 @@ def check_fix_reach(checker, def_file, spares, cells, sizes, spare_settings):
     sources = spare_settings["fix_source"].split()
     forms = spare_settings["fix_gate_forms"].split()
     source_forms = forms + spare_settings["fix_source_forms"].split()
-    by_name = {c["name"]: c for c in cells}
     where = {c["name"]: centre(c, sizes) for c in cells}
     nets = read_nets(def_file)
     pin_net = {pin: net for net, pins in nets.items() for pin in pins}
@@ -229,7 +228,7 @@ def check_fix_reach(checker, def_file, spares, cells, sizes, spare_settings):
     def kind(spare):
         return spare["master"].split("_")[0]
 
-    # the register's flops with their present D nets, and the source registers' output nets
+    # the register's flops with their present D nets, and the source registers' own output nets
     pattern = re.compile(re.escape(register) + r"\[(\d+)\]")
     flops = sorted(((int(m.group(1)), c["name"]) for c in cells
                     for m in [pattern.match(c["name"])] if m and "DF" in c["master"]))
@@ -238,12 +237,7 @@ def check_fix_reach(checker, def_file, spares, cells, sizes, spare_settings):
     for source in sources:
         flop = next((c["name"] for c in cells if c["name"].split("$")[0] == source and "DF" in c["master"]), None)
         net = flop and (pin_net.get((flop, "QN")) or pin_net.get((flop, "Q")))
-        copies = [net] if net else []
-        for inst, pin in nets.get(net, []):
-            master = by_name[inst]["master"] if inst in by_name else ""
-            if master.startswith(("INV", "BUF")) and pin_net.get((inst, "Y")):
-                copies.append(pin_net[(inst, "Y")])
-        source_nets.append((source, net and copies))
+        source_nets.append((source, net))
     if not flops or any(net is None for _l, _f, net in fix_nets) or any(net is None for _s, net in source_nets):
         checker.check(False, f"the fix's nets are found: {len(flops)} flops of {register}, sources "
                              f"{' '.join(s for s, net in source_nets if net)} of {' '.join(sources)}")
@@ -276,8 +270,7 @@ def check_fix_reach(checker, def_file, spares, cells, sizes, spare_settings):
                        f"{label} ({net})"))
         counts.append((sum(1 for form, name in gate_spares if form in forms and near(name, [flop])), f"{label} new net"))
     for source, net in source_nets:
-        counts.append((sum(1 for form, name in gate_spares if min(distance(name, n) for n in net) <= reach),
-                       f"{source} ({net[0]})"))
+        counts.append((sum(1 for form, name in gate_spares if distance(name, net) <= reach), f"{source} ({net})"))
     counts.append((len(candidates), f"spare flops within {reach:.0f} um of all {len(targets)} flops"))
     counts.sort()
     print(f"spare fix at {register}: free gate spares within {reach:.0f} um of each of the fix's {len(counts)} nets, "
@@ -290,7 +283,7 @@ def check_fix_reach(checker, def_file, spares, cells, sizes, spare_settings):
         options = {label: [name for form, name in gate_spares if form in forms and near(name, [target])
                            and distance(name, net) <= reach] for label, target, net in fix_nets}
         options["source"] = [name for form, name in gate_spares if near(name, targets + [flop])
-                             and all(min(distance(name, n) for n in net) <= reach for _s, net in source_nets)]
+                             and all(distance(name, net) <= reach for _s, net in source_nets)]
         mapped = matching(list(options), options)
         if len(mapped) > len(best) or best_flop is None:
             best, best_flop = mapped, flop
