@@ -75,6 +75,17 @@ proc nearest_spare {function point} {
     }
     return $best
 }
+# free spares of a function, nearest first
+proc spares_by_distance {function point} {
+    global spares used
+    set found {}
+    foreach inst $spares {
+        if {$inst in $used || ![string match ${function}x* [[$inst getMaster] getName]]} continue
+        lappend found [list [distance [centre $inst] $point] $inst]
+    }
+    lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}
+}
+
 # Distance from a point to the nearest pin of a net, where a new load joins its tree. Spares
 # wired earlier in this patch count only on the nets that the patch made.
 proc net_distance {net point} {
@@ -323,7 +334,8 @@ foreach gate $gates {
     }
 
     # Try the gate's own function, then its De Morgan form on several masters, each on the nearest
-    # free spare whose inputs lie within reach; an inverter spare on the other polarity comes last.
+    # free spare that lies within reach of its pins and inputs; an inverter spare on the other
+    # polarity comes last.
     set own_pins {}
     for {set index 0} {$index < [llength $inputs]} {incr index} { lappend own_pins $index }
     set forms [list [list $function $inputs $own_pins]]
@@ -341,14 +353,18 @@ foreach gate $gates {
             lappend forms [list OAI21 $alt_inputs {0 0 1}]
         }
     }
+    # A spare farther from the pins' centre than the reach cannot reach all of them.
     set spare ""
     foreach form $forms {
         lassign $form form_function form_inputs form_pins
-        set candidate [nearest_spare $form_function $anchor_point]
-        if {$candidate eq ""} continue
-        set resolved [resolve_inputs $form_inputs $candidate]
-        if {$resolved eq "" || [reach_misses $candidate $points $resolved] ne ""} continue
-        set spare $candidate
+        foreach candidate [spares_by_distance $form_function $anchor_point] {
+            if {[distance [centre $candidate] $anchor_point] > $reach} break
+            set resolved [resolve_inputs $form_inputs $candidate]
+            if {$resolved eq "" || [reach_misses $candidate $points $resolved] ne ""} continue
+            set spare $candidate
+            break
+        }
+        if {$spare eq ""} continue
         set resolved [place_repeaters $resolved $name]
         set nets [lmap index $form_pins {expr {$index eq "-" ? "-" : [lindex $resolved $index]}}]
         set function $form_function
