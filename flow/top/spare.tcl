@@ -224,6 +224,43 @@ if {[llength $fix_points]} {
             list [lindex $centre 0] $y
         }]
     }
+
+    # The added register's gate must reach every flop and a pin of each source's output net.
+    # Where no cluster can, the cluster nearest the farthest source moves halfway to its net.
+    set flop_points [lmap name $fix_flop_names {centre [$block findInst $name]}]
+    set column [list [expr {[tcl::mathop::+ {*}[lmap point $flop_points {lindex $point 0}]] / [llength $flop_points]}] \
+                    [expr {[tcl::mathop::+ {*}[lmap point $flop_points {lindex $point 1}]] / [llength $flop_points]}]]
+    set source_pins {}
+    foreach inst [$block getInsts] {
+        if {[lindex [split [$inst getName] \$] 0] ni $fix_source} { continue }
+        set output [$inst findITerm QN]
+        if {$output eq "NULL"} { set output [$inst findITerm Q] }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+        lappend source_pins [lmap iterm [[$output getNet] getITerms] {centre [$iterm getInst]}]
+    }
+    proc reaches_fix {point} {
+        global flop_points source_pins reach
+        foreach flop $flop_points {
+            if {[distance $point $flop] > $reach} { return 0 }
+        }
+        foreach pins $source_pins {
+            if {[tcl::mathfunc::min {*}[lmap pin $pins {distance $point $pin}]] > $reach} { return 0 }
+        }
+        return 1
+    }
+    if {[llength $source_pins] && ![llength [lmap centre $fix_centres {expr {[reaches_fix $centre] ? 1 : [continue]}}]]} {
+        set far {}
+        foreach pins $source_pins {
+            set nearest [lindex [lsort -integer -index 0 [lmap pin $pins {list [distance $column $pin] {*}$pin}]] 0]
+            if {$far eq "" || [lindex $nearest 0] > [lindex $far 0]} { set far $nearest }
+        }
+        set middle [list [expr {([lindex $column 0] + [lindex $far 1]) / 2}] [expr {([lindex $column 1] + [lindex $far 2]) / 2}]]
+        set moved [lindex [lsort -integer -index 0 [lmap centre $fix_centres {list [distance $centre $middle] {*}$centre}]] 0]
+        set fix_centres [lreplace $fix_centres [lsearch -exact $fix_centres [lrange $moved 1 end]] \
+                             [lsearch -exact $fix_centres [lrange $moved 1 end]] $middle]
+        puts [format "spare: fix at %s: cluster at (%s, %s) um moved to (%s, %s) um, in reach of the register's sources" \
+                  $fix_register [um [lindex $moved 1]] [um [lindex $moved 2]] [um [lindex $middle 0]] [um [lindex $middle 1]]]
+    }
     foreach point $fix_centres {
         set point [snap_point {*}$point]
         if {$point eq ""} { continue }
