@@ -1,9 +1,9 @@
-# Trial of a metal-only fix on revision 3's routed top
+# Trial of a metal-only fix on the routed top
 #
 # eco/trial holds a change of the top's RTL and the same change in register terms. The patch goes
 # onto a copy of the RTL under build/trial/src, and synthesis of the copy gives the netlist that
-# equivalence compares with. Its logic is mapped onto the top's spare cells and rerouted in metal
-# alone. The trial is no part of the release's views.
+# equivalence compares with. Its logic is mapped onto the spare cells of build/top/eco.odb and
+# rerouted in metal alone. The trial is no part of the release's views.
 
 TRIAL := build/trial
 TRIAL_SRC := $(TRIAL)/src

@@ -1,23 +1,23 @@
-# Sungazer-ERI top level, trial of a metal-only fix on revision 3
+# Sungazer-ERI top level, trial of a metal-only fix on revision 4
 
 include = ["signoff/eri_top.limits.toml", "signoff/eri_top.bumps.toml"]
 design = "designs/eri_top_trial.json"
 
-# the patched copy's synthesis, and the layout that the metal-only ECO made from revision 3
+# the patched copy's synthesis, and the layout that the metal-only ECO made from the base
 [files]
 synth = "build/trial/synth/synth.v"
 def = "build/trial/eco.def"
 gds = "build/trial/final.gds"
 
-# Revision 3's routed top is the start. Every cell stays where it was placed, fill included, so the
-# masks below the metal are revision 3's and the netlist changes on spare cells alone. The clock
+# The base's routed top is the start. Every cell stays where it was placed, fill included, so the
+# masks below the metal are the base's and the netlist changes on spare cells alone. The clock
 # tree keeps its cells, places and sinks, because the spare flop the trial uses already hung on
 # its cluster's clock gate. M8 and M9 carry the supply straps alone.
 [frozen]
 start = "build/top/eco.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "metal-only trial on revision 3: base layers, placement and the clock tree are revision 3's (same cells in the same places, fill too, and the spare clock gates with their flops already on the tree); ports, pins, pin order and outline are the chip's floorplan; M8 and M9 hold only the power grid"
+reason = "metal-only trial on revision 4: base layers, placement and the clock tree are the base layout's (same cells in the same places, fill too, and the spare clock gates with their flops already on the tree); ports, pins, pin order and outline are the chip's floorplan; M8 and M9 hold only the power grid"
 
 # a metal-only fix adds, removes and moves no cell
 [[goal]]

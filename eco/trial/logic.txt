@@ -1,4 +1,4 @@
-# Trial on revision 3 in register terms, for scripts/eco_logic.py
+# Trial on revision 4 in register terms, for scripts/eco_logic.py
 #
 # Each line names a register (or port:NAME for a buffered output) and its change: 'clear' ANDs its
 # input with the term's complement, 'set' ORs the term in, and 'new' adds a register loaded with

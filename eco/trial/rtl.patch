@@ -1,6 +1,6 @@
 --- a/rtl/eri_ahb.sv
 +++ b/rtl/eri_ahb.sv
-@@ -362,9 +362,19 @@
+@@ -388,9 +388,19 @@
  
    // Read data
    logic [31:0] read_data;
