@@ -1235,10 +1235,10 @@ largest distance that remains. The top places its clusters by region instead
      - 41.1 um
    * - ``eri_top``
      - by region
-     - 40 (6 west end, 17 hub, 17 channels)
-     - 767
-     - 93.3 um2
-     - 2.01% of 38,066
+     - 40 (7 west end, 17 hub, 16 channels)
+     - 754
+     - 85.8 um2
+     - 1.93% of 39,153
      - 50.0 um
 
 The shares count every placed cell of the routed level, taps included and fill
@@ -1272,7 +1272,7 @@ global placement has placed it. The core is divided into three regions:
    * - West end
      - from the core edge to lane 0
      - AHB slave and register file (``u_ahb``), TAP (``u_tap``), BIST control (``u_bist``)
-     - one for 500 placed control cells, with four more gates each
+     - as many as an M3-sized fix needs, at least one for 500 placed control cells, with six more gates each (see Reach of an M3-sized fix)
    * - Hub
      - between lanes 1 and 2
      - dispatcher (``u_dispatch``), output FIFO (``u_outfifo``), Boys control (``u_boys`` without ``u_fma``, ``g_thread`` and ``g_grid``)
@@ -1289,11 +1289,12 @@ at the centroid of each part, moved off a macro halo where needed. Dense logic
 therefore gets clusters closer together. The lane's fill then adds a cluster at
 the free point farthest from all others until every free point lies within the
 reach, which places clusters only in the channels and in the corners of the
-hub that the control logic leaves empty. The channels still take 17 clusters,
+hub that the control logic leaves empty. The channels still take 16 clusters,
 because their narrow strips along 500 um of lanes need that many for the reach
 alone. The stage reports the control cells, clusters and cells of each region,
 and the floorplan check gives the spares of each region, the lanes' own
-included, on the placed and routed level:
+included, on the placed and routed level. Revision 3's top, placed and routed
+again from the spare stage with the west end taken from the fix, gives:
 
 .. list-table::
    :header-rows: 1
@@ -1302,22 +1303,22 @@ included, on the placed and routed level:
      - Control cells
      - Clusters
      - Spare cells
-     - Share of the routed top's 38,066 cells
+     - Share of the routed top's 39,153 cells
    * - West end
-     - 2,994
-     - 6
-     - 138
-     - 0.36%
+     - 2,969
+     - 7 (from the fix)
+     - 175
+     - 0.45%
    * - Hub
-     - 7,329
+     - 7,369
      - 17 (2 from the fill)
      - 323
-     - 0.85%
+     - 0.82%
    * - Channels
      - none
-     - 17
-     - 306
-     - 0.80%
+     - 16
+     - 256
+     - 0.65%
    * - Lanes' own
      -
      - 4 x 22
@@ -1335,61 +1336,80 @@ west end is 18 um wide. A west-end cluster therefore serves every bit only when
 its centre lies between about 22 and 98 um in y, two thirds of the region's
 height.
 
-A gate of the fix counts as an AND2 equivalent: an AND2, or a NAND2 or NOR2,
-which the ECO maps in their De Morgan forms. The base cluster holds five. The
-spare stage counts the AND2 equivalents and spare flops within reach of every
-flop of the register and fails below 32 gates and one flop, and the floorplan
-check repeats the count on the placed and routed DEFs. The layout of release
-1.2 fails that check with 10 gates and 4 flops.
+A gate of the fix is an ``AND2x2``, or an ``AO22x1`` with its B pins left
+tied low, which the ECO maps as an AND2. A NAND2 with an inverter behind it
+also maps, but it adds a second cell's delay to read data paths that have
+little in hand, so the count leaves it out. The gate that loads the added
+register may also be a ``NOR2x1`` on the complements of its sources
+(``u_ahb.in_reset`` and ``hub_rst_n``).
 
-Two ways reach 32 gates. More base clusters raise the count of every kind of
-spare in the whole region, and more two-input gates per west-end cluster raise
-only what a wide fix needs. The spare stage, run on the same global placement
-with a clock gate in every cluster, gave:
+The count is taken from the nets of the fix, with the measure that the ECO
+uses for reach: the distance from a spare's centre to the nearest cell on a
+net, spares aside. A gate on bit n must lie within reach of the present D net
+of ``read_data[n]`` and of its flop, which the new net joins. The added
+register takes a spare flop behind a clock gate that a free inverter of its
+cluster can enable, within reach of all 32 flops, and its own gate must lie
+within reach of the flop, of both sources' own output nets and of all 32
+flops, as the ECO places it. The
+floorplan check counts the free spares within reach of each of these 67 nets,
+assigns distinct spares to the 33 gates and the flop, and fails where a net
+has none or the assignment leaves a gate out. It prints the smallest counts
+and the clusters used:
 
 .. list-table::
    :header-rows: 1
 
-   * - West-end cluster
-     - One cluster for
-     - Clusters
-     - Top's spare cells
-     - AND2 equivalents in reach
-   * - base mix
-     - 400 control cells
-     - 44
-     - 836
-     - 30 (fails)
-   * - base mix
-     - 300 control cells
-     - 50
-     - 950
-     - 37
-   * - two AND2, a NAND2 and a NOR2 more
-     - 800 control cells
-     - 35
-     - 685
-     - 27 (fails)
-   * - two AND2, a NAND2 and a NOR2 more
-     - 500 control cells
-     - 40
-     - 784
-     - 40
+   * - Layout
+     - Fewest gates in reach of a net
+     - Clocked flops in reach
+     - Gates assigned
+     - Check
+   * - release 1.3, routed
+     - 20
+     - 10
+     - 25 of 33
+     - fails
+   * - west end from the fix, placed
+     - 19
+     - 14
+     - 33 of 33
+     - passes
+   * - west end from the fix, routed
+     - 19
+     - 14
+     - 33 of 33
+     - passes
 
-The richer mix reaches the count with 166 cells fewer, so the west-end
-clusters carry two ``AND2x2``, a ``NAND2x1`` and a ``NOR2x1`` more (23 cells).
-The routed top holds 44 AND2 equivalents and 10 flops within reach of all 32
-read-data flops, 12 gates above the need, which leaves room for the legalizer
-and for a second fix in the same region.
+The fewest counts fall on the 32 flops' D nets in release 1.3 and on
+``hub_rst_n``'s net in the re-run, where the other nets have 42 each. On
+release 1.3 every net has spares within reach, but the six clusters stand over
+the west end's whole height, and those within reach of the read-data column
+hold too few AND2 and AO22 for 33 gates. The ECO, which then took only the
+nearest spare of each form, missed five gates there (eco guide, section Result
+on the final layout).
 
-The count is taken from the flops alone, and it is not enough. The trial on
-release 1.3's layout (eco guide, section Result on the final layout) found no
-free AND2 within 50 um for five of its 34 gates, because a gate must also lie
-within reach of the nets that feed it, and the gates taken first leave the
-farther clusters for the last bits. The read data paths from the hub had
-only about 6 ps in hand for the gate's delay. The next layout of the top
-should count its spares from the nets of the fix as well as from its flops,
-and keep the gate's delay in hand on the read data paths.
+The spare stage therefore takes the west end's clusters from the fix. A
+west-end cluster carries four ``AND2x2`` more than the base mix, and a
+``NAND2x1`` and a ``NOR2x1``, so it holds six one-cell gates. The fix's 33
+gates with a quarter more for a second fix need seven clusters. The 32 flops
+and the drivers of their D nets are split at the median as the control cells
+are, and a cluster is placed at the centroid of each part. Clusters closer
+than 4 um are spread at that pitch along the register's column, about their
+mean, so that the legalizer does not move them far. The region keeps at least
+one cluster for 500 control cells (six for its 2,969), which the seven already
+meet, so every west-end cluster now stands at the slave's read data, and the
+fill still brings every free point of the west end within reach. The added
+register's gate must also reach a pin of each source's output net, and
+``hub_rst_n`` may lie 50 um or more north of the column. Where no cluster
+reaches both, the cluster nearest the farthest source moves halfway from the
+column's centre to that source's nearest pin. The stage prints the fix's count
+of one-cell gates and flops within reach of every flop and D net, and fails
+below 33 and 1.
+
+The check shows that distinct spares exist for the fix, and the ECO then maps
+gate by gate. It takes for each gate the nearest free spare of each form that
+reaches the gate's pins and inputs, so it can still miss where the gates
+taken first use up a region that a later gate needs alone.
 
 Clocked spare flops at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
