@@ -4,10 +4,11 @@ Metal-only trial
 A metal revision of the top changes the metal masks alone. It starts from the
 routed database of its base and rewires spare cells that the base placed
 among the logic (see the plan, section Spare cells). The lanes stay the base's.
-The trial here runs that machinery on revision 3's routed top with a fix of the
-size that M3 of the revision 2 review called for (see the design review,
-section Findings of the revision 2 review): one new register and a gate on each
-of the 32 read-data bits. It is no part of the release's views.
+The trial here runs that machinery with a fix of the size that M3 of the
+revision 2 review called for (see the design review, section Findings of the
+revision 2 review): one new register and a gate on each of the 32 read-data
+bits. It is written for revision 4 and runs on the routed top in
+build/top/eco.odb, which is the base. It is no part of the release's views.
 
 The trial's function
 --------------------
@@ -26,7 +27,7 @@ of a reset on. The slave's ``rst_n`` is the hub's reset register
    * - ``u_ahb.read_blank`` (new)
      - ``in_reset && !rst_n``
    * - ``u_ahb.read_data[31:0]``
-     - zero while ``read_blank`` is set, otherwise as in revision 3
+     - zero while ``read_blank`` is set, otherwise as in the base
 
 The clear never meets a read. When ``read_blank`` is set, ``in_reset`` is
 set in the same cycle, so no read starts, and ``reading`` was cleared by the
@@ -42,8 +43,9 @@ The folder holds the change twice:
    * - File
      - Contents
    * - ``trial/rtl.patch``
-     - The change of ``eri_ahb.sv``, against ``rtl/`` of revision 3. The RTL
-       itself stays locked.
+     - The change of ``eri_ahb.sv``, against ``rtl/`` of revision 4. It also
+       applies to revision 3, 21 lines earlier, because the read-data
+       register is unchanged. The RTL itself stays locked.
    * - ``trial/logic.txt``
      - The change in register terms: each changed register input is cleared
        or set by a conjunction of register values, and a ``new`` line adds a
@@ -54,7 +56,7 @@ How the trial runs
 
 Make applies the patch to a copy under build/trial/src and synthesizes the
 copy. That netlist is what both comparisons below use as the reference.
-``scripts/eco_logic.py plan`` simulates revision 3's routed netlist to find
+``scripts/eco_logic.py plan`` simulates the base's routed netlist to find
 nets that carry each term, in either polarity or as two nets together, and
 writes the gates of the patch. An added register becomes a spare flop whose
 QN output feeds the gates that name it, and the gate for its own term (here a
@@ -71,9 +73,20 @@ reach of 50 um and rewires them in metal:
 - The flop drives one buffer spare of its own cluster, and the loads in every
   other cluster take its output through a buffer spare of their own cluster,
   because a single spare flop cannot drive 32 gates within the slew limit.
-- Each clearing gate takes the nearest free spare of its function. An AND2
-  falls back to an AO22 with its B inputs left tied low, and then to a NAND2
-  spare followed by an inverter spare.
+- Each clearing gate takes the nearest free spare of its function that lies
+  within reach of its pins and input nets. An AND2 falls back to an AO22 with
+  its B inputs left tied low, and then to a NAND2 spare followed by an
+  inverter spare.
+
+The ECO measures reach from a spare's centre to the centre of the nearest
+cell on a net, spares aside, and the floorplan check measures it the same way.
+That check (see the plan, section Spare cells) holds every placed and routed
+top to a fix of this size: it assigns distinct ``AND2x2`` or ``AO22x1`` spares
+to the 33 gates and a clocked spare flop to the register, each within reach of
+the nets it takes and drives, and fails where a net has no spare or the
+assignment leaves a gate out. The ECO maps gate by gate, so a top that passes
+the check can still leave a late gate without a spare, and the trial is the
+test of that.
 
 It stops if a spare is out of reach, or if a cell outside the spares changes
 any pin other than the target pin of a changed register. The touched nets are
@@ -99,7 +112,7 @@ holds (build/trial/eco_registers.txt).
      - the ECO run with a 2 um reach, and with a planted pin change on
        ``u_ahb.read_data[5]``, must each fail on its own check
    * - ``make trial-compare-selftest``
-     - the comparison of revision 3's own netlist must fail on each of the
+     - the comparison of the base's own netlist must fail on each of the
        33 changes
    * - ``make spare-pictures``
      - runs/trial_patch.png with the used spares and the patch's wiring, and
@@ -108,16 +121,66 @@ holds (build/trial/eco_registers.txt).
 Checks of the trial
 -------------------
 
-The configuration eri_top_trial takes revision 3's routed top as the start of
-``[frozen]``. Ports, placement, the base layers, the clock tree, pins, pin order
+The configuration eri_top_trial takes the base's routed top
+(build/top/eco.def) as the start of ``[frozen]``. Ports, placement, the base layers, the clock tree, pins, pin order
 and outline must be unchanged, and so must M8, V8 and M9, which carry the power
 grid alone. The goals allow no cell to be added, removed or moved.
+
+Result on a top with the west end from the fix
+----------------------------------------------
+
+Revision 3's top was placed and routed again from the spare stage, with the
+west end's seven clusters taken from the fix (plan, section Spare cells), in
+a build of its own. It is not a release layout, and revision 4's release
+layout has not been built yet. The trial ran on it with the patch of revision
+4 applied to revision 3's RTL, whose read-data register is the same. All 34
+gates map within reach, every one in the seven west-end clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares used
+     - Count
+     - Distance from their pins
+   * - ``DFFHQNx1`` (``read_blank``, cluster w03)
+     - 1
+     - 3.1 um
+   * - ``AND2x2`` for the register's own gate (w05)
+     - 1
+     - 9.2 um
+   * - ``INVx2`` on the clock gate's enable
+     - 1
+     - in the flop's cluster
+   * - ``BUFx4`` fanout buffers
+     - 7
+     - 2.8 to 14.3 um from the flop
+   * - ``AND2x2`` on the read-data bits
+     - 32
+     - 0.7 to 12.1 um
+
+The ECO touched 83 nets, added 363.0 um of wire and left no router marker,
+and no cell was added, removed, resized or moved. Its own timing of every mode
+at SS and FF found no setup or hold miss (hold 16.5 ps at FF), and the worst
+setup slack through a used spare is 60.4 ps, through the AND2 on
+``read_data[7]``. The comparison passed on 4,217 registers and 172 outputs
+over 16,384 vectors. Both ECO self-tests failed as they should (a 2 um reach,
+and a planted pin on ``u_ahb.read_data[5]``), and the comparison of the
+base's own netlist failed on each of the 33 changes. These steps were run by
+hand on that build, with the commands of trial.mk, because its top's own ECO
+stage had stopped (see below).
+
+Note that the base is not a clean layout. The top's ECO stage on the re-run
+ended with setup missed by 43.6 ps at SS into
+``u_boys.g_grid[1].u_sram.bypass_q[6]`` (43 endpoints), where release 1.3
+kept 1.3 ps. The trial's ECO timing of the same base with its patch reports
+no setup miss. Neither figure has been traced yet.
 
 Result on the final layout
 --------------------------
 
 On revision 3's final layout (run r29), which the release builds, the trial
-misses, and the patch is not laid in:
+misses, and the patch is not laid in. The ECO then took only the nearest spare
+of each form:
 
 - Five of its 34 gates find no spare within the 50 um reach. The AND2 that
   feeds the new register (t1p) and three read-data gates (g30 to g32) miss

@@ -133,10 +133,11 @@ beside the release bars and the hand-off (load average about 10).
 ### Spare cells by region
 
 The top's spare stage (`flow/top/spare.tcl`) places one cluster for every 500
-placed control cells of the west end (AHB slave, TAP, BIST control) and of the
-hub (dispatcher, output FIFO, Boys control), and clusters in the channels only
-where the 50 um reach needs them. West-end clusters carry two AND2, a NAND2 and
-a NOR2 more. West-end and hub clusters hang their two flops on a spare clock
+placed control cells of the hub (dispatcher, output FIFO, Boys control), and
+clusters in the channels only where the 50 um reach needs them. The west end
+(AHB slave, TAP, BIST control) takes as many clusters as an M3-sized fix on the
+slave's read data needs, placed among the read-data flops and the drivers of
+their D nets, and each carries four AND2, a NAND2 and a NOR2 more. West-end and hub clusters hang their two flops on a spare clock
 gate whose enables are tied low, so a metal fix can use a flop without
 changing the clock tree; channel clusters carry no flops. The lane keeps
 release 1.2's stage unchanged. Figures of run r30 (the floorplan check; plan,
@@ -149,10 +150,13 @@ section Spare cells, gives the derivation and the clock cost):
 | Channels | 16 | 256 | 0.66% |
 | Top in all | 39 | 717 (46 flops, 23 clock gates) | 1.84% |
 
-Within 50 um of all 32 read-data flops of the slave lie 45 AND2-equivalent
-spare gates and 10 usable flops, where an M3-sized fix needs 32 and 1
-(release 1.2's layout had 10 and 4). The floorplan check fails a layout under
-that count.
+Release 1.3's stage still placed the west end's six clusters by control
+cells, with two AND2, a NAND2 and a NOR2 more each. The floorplan check now
+counts the spares of an M3-sized fix from the nets that its gates take and
+drive, and assigns distinct AND2 or AO22 spares to its 33 gates and a clocked
+flop to its register. Release 1.3's layout fails it with 25 of 33 gates
+assigned. The top placed and routed again with the west end from the fix
+passes it, with 19 or more gates in reach of every net of the fix.
 
 ![Routed eri_top of release 1.3 with its spare cells by region: west end green, hub blue, channels orange, other cells grey, SRAMs and lanes dark; run r30, commit 2a18cb8](runs/top_spares.png)
 
