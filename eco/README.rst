@@ -169,6 +169,13 @@ base's own netlist failed on each of the 33 changes. These steps were run by
 hand on that build, with the commands of trial.mk, because its top's own ECO
 stage had stopped (see below).
 
+The sign-off command with ``--only frozen,equiv,goals`` passed frozen (10 of
+10 items) and equiv (6 of 6 items, 4,218 registers' next states with scan held
+off), and measured 0 cells added, removed, resized and moved and 85 nets
+rerouted. Goals ended with an error on the die area and the bench's FMA
+utilization, which that selection does not measure, as before. Slack,
+electrical and the bench were not run.
+
 Note that the base is not a clean layout. The top's ECO stage on the re-run
 ended with setup missed by 43.6 ps at SS into
 ``u_boys.g_grid[1].u_sram.bypass_q[6]`` (43 endpoints), where release 1.3
