@@ -1406,6 +1406,11 @@ column's centre to that source's nearest pin. The stage prints the fix's count
 of one-cell gates and flops within reach of every flop and D net, and fails
 below 33 and 1.
 
+The seven clusters cost timing that is not yet recovered. Revision 3's top,
+placed and routed again from the spare stage with them, ends the ECO stage
+with setup missed by 43.6 ps at SS into the grid SRAM wrapper's ``bypass_q``
+(43 endpoints), where the same run with release 1.3's stage keeps 1.3 ps.
+
 The check shows that distinct spares exist for the fix, and the ECO then maps
 gate by gate. It takes for each gate the nearest free spare of each form that
 reaches the gate's pins and inputs, so it can still miss where the gates

@@ -178,9 +178,11 @@ electrical and the bench were not run.
 
 Note that the base is not a clean layout. The top's ECO stage on the re-run
 ended with setup missed by 43.6 ps at SS into
-``u_boys.g_grid[1].u_sram.bypass_q[6]`` (43 endpoints), where release 1.3
-kept 1.3 ps. The trial's ECO timing of the same base with its patch reports
-no setup miss. Neither figure has been traced yet.
+``u_boys.g_grid[1].u_sram.bypass_q[6]`` (43 endpoints). Release 1.3's spare
+stage, run again on the same global placement in the same way, gave release
+1.3's +1.3 ps at ``bypass_q[3]``, so the miss comes with the west end's new
+clusters. The trial's ECO timing of the re-run base with its patch reports no
+setup miss, which disagrees with the ECO stage and has not been traced.
 
 Result on the final layout
 --------------------------
