@@ -214,7 +214,7 @@ def check_fix_reach(checker, def_file, spares, cells, sizes, spare_settings):
     def gap(first, second):
         return abs(where[first][0] - where[second][0]) + abs(where[first][1] - where[second][1])
 
-    # free spares: every input but the clock still on its cluster's tie net
+    # free spares, every input but the clock still on its cluster's tie net
     spare_inputs = {}
     for (inst, pin), net in pin_net.items():
         if inst.startswith("spare_") and pin not in ("Y", "QN", "GCLK", "L", "CLK"):
@@ -276,7 +276,7 @@ def check_fix_reach(checker, def_file, spares, cells, sizes, spare_settings):
     print(f"spare fix at {register}: free gate spares within {reach:.0f} um of each of the fix's {len(counts)} nets, "
           f"min {counts[0][0]}; worst: " + ", ".join(f"{label} {count}" for count, label in counts[:5]))
 
-    # assignment: distinct spares for every gate and the flop
+    # assign distinct spares to every gate and the flop
     best = {}
     best_flop = None
     for flop, _inverter in sorted(candidates, key=lambda c: max(gap(c[0], t) for t in targets)):

@@ -195,7 +195,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# west-end clusters for the fix: one-cell gates per cluster set the count
+# count the fix's west-end clusters from their one-cell gates
 set forms_per_cluster 0
 foreach {type count} [concat $spare_cluster $spare_west_extra] {
     if {$type in $fix_gate_forms} { incr forms_per_cluster $count }
