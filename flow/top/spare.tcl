@@ -46,9 +46,10 @@ set fix_source_forms {NOR2x1}
 # The west end's clusters stand among the fix's flops and the drivers of their D nets, as many
 # as the fix's gates need with a quarter more for a second fix, and at least one for 500 control
 # cells. Clusters closer than the pitch are spread along the register's column, which is about
-# 3 um wide, so that the legalizer need not move them far.
+# 3 um wide. At a 4 um pitch the seven clusters crowded the slave's logic, and the top's ECO
+# stage ended 43.6 ps short at the grid SRAMs' bypass registers; at 8 um it kept 10.0 ps.
 set fix_headroom 0.25
-set spare_fix_pitch 4.0
+set spare_fix_pitch 8.0
 
 set block [ord::get_db_block]
 set db [ord::get_db]
