@@ -1235,10 +1235,10 @@ largest distance that remains. The top places its clusters by region instead
      - 41.1 um
    * - ``eri_top``
      - by region
-     - 40 (7 west end, 17 hub, 16 channels)
-     - 754
-     - 85.8 um2
-     - 1.93% of 39,153
+     - 39 (7 west end, 16 hub, 16 channels)
+     - 735
+     - 83.4 um2
+     - 1.96% of 37,570
      - 50.0 um
 
 The shares count every placed cell of the routed level, taps included and fill
@@ -1294,7 +1294,8 @@ because their narrow strips along 500 um of lanes need that many for the reach
 alone. The stage reports the control cells, clusters and cells of each region,
 and the floorplan check gives the spares of each region, the lanes' own
 included, on the placed and routed level. Revision 3's top, placed and routed
-again from the spare stage with the west end taken from the fix, gives:
+again from the spare stage with the west end taken from the fix (8 um pitch),
+gives:
 
 .. list-table::
    :header-rows: 1
@@ -1303,22 +1304,22 @@ again from the spare stage with the west end taken from the fix, gives:
      - Control cells
      - Clusters
      - Spare cells
-     - Share of the routed top's 39,153 cells
+     - Share of the routed top's 37,570 cells
    * - West end
      - 2,969
      - 7 (from the fix)
      - 175
-     - 0.45%
+     - 0.47%
    * - Hub
      - 7,369
-     - 17 (2 from the fill)
-     - 323
-     - 0.82%
+     - 16 (1 from the fill)
+     - 304
+     - 0.81%
    * - Channels
      - none
      - 16
      - 256
-     - 0.65%
+     - 0.68%
    * - Lanes' own
      -
      - 4 x 22
@@ -1370,12 +1371,12 @@ and the clusters used:
      - 25 of 33
      - fails
    * - west end from the fix, placed
-     - 19
+     - 21
      - 14
      - 33 of 33
      - passes
    * - west end from the fix, routed
-     - 19
+     - 27
      - 14
      - 33 of 33
      - passes
@@ -1394,8 +1395,8 @@ west-end cluster carries four ``AND2x2`` more than the base mix, and a
 gates with a quarter more for a second fix need seven clusters. The 32 flops
 and the drivers of their D nets are split at the median as the control cells
 are, and a cluster is placed at the centroid of each part. Clusters closer
-than 4 um are spread at that pitch along the register's column, about their
-mean, so that the legalizer does not move them far. The region keeps at least
+than 8 um are spread at that pitch along the register's column, about their
+mean. The region keeps at least
 one cluster for 500 control cells (six for its 2,969), which the seven already
 meet, so every west-end cluster now stands at the slave's read data, and the
 fill still brings every free point of the west end within reach. The added
@@ -1406,10 +1407,12 @@ column's centre to that source's nearest pin. The stage prints the fix's count
 of one-cell gates and flops within reach of every flop and D net, and fails
 below 33 and 1.
 
-The seven clusters cost timing that is not yet recovered. Revision 3's top,
-placed and routed again from the spare stage with them, ends the ECO stage
-with setup missed by 43.6 ps at SS into the grid SRAM wrapper's ``bypass_q``
-(43 endpoints), where the same run with release 1.3's stage keeps 1.3 ps.
+The pitch matters for timing. Revision 3's top was placed and routed again
+from the spare stage, from the same global placement. With the clusters 4 um
+apart, crowded into the slave's logic, the ECO stage ended with setup missed
+by 43.6 ps at SS into the grid SRAM wrapper's ``bypass_q`` (43 endpoints).
+Release 1.3's stage gives 1.3 ps there, and the 8 um pitch 10.0 ps. These are
+single runs, and the margin has not been studied further.
 
 The check shows that distinct spares exist for the fix, and the ECO then maps
 gate by gate. It takes for each gate the nearest free spare of each form that

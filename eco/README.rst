@@ -130,11 +130,11 @@ Result on a top with the west end from the fix
 ----------------------------------------------
 
 Revision 3's top was placed and routed again from the spare stage, with the
-west end's seven clusters taken from the fix (plan, section Spare cells), in
-a build of its own. It is not a release layout, and revision 4's release
-layout has not been built yet. The trial ran on it with the patch of revision
-4 applied to revision 3's RTL, whose read-data register is the same. All 34
-gates map within reach, every one in the seven west-end clusters:
+west end's seven clusters taken from the fix at an 8 um pitch (plan, section
+Spare cells), in a build of its own. It is not a release layout, and revision
+4's release layout has not been built yet. The trial ran on it with the patch
+of revision 4 applied to revision 3's RTL, whose read-data register is the
+same. All 34 gates map within reach, every one in the seven west-end clusters:
 
 .. list-table::
    :header-rows: 1
@@ -144,45 +144,42 @@ gates map within reach, every one in the seven west-end clusters:
      - Distance from their pins
    * - ``DFFHQNx1`` (``read_blank``, cluster w03)
      - 1
-     - 3.1 um
-   * - ``AND2x2`` for the register's own gate (w05)
+     - 1.6 um
+   * - ``AND2x2`` for the register's own gate (w04)
      - 1
-     - 9.2 um
+     - 9.3 um
    * - ``INVx2`` on the clock gate's enable
      - 1
      - in the flop's cluster
    * - ``BUFx4`` fanout buffers
      - 7
-     - 2.8 to 14.3 um from the flop
+     - 0.6 to 24.9 um from the flop
    * - ``AND2x2`` on the read-data bits
      - 32
-     - 0.7 to 12.1 um
+     - 1.9 to 24.4 um
 
-The ECO touched 83 nets, added 363.0 um of wire and left no router marker,
+The ECO touched 83 nets, added 894.7 um of wire and left no router marker,
 and no cell was added, removed, resized or moved. Its own timing of every mode
-at SS and FF found no setup or hold miss (hold 16.5 ps at FF), and the worst
-setup slack through a used spare is 60.4 ps, through the AND2 on
-``read_data[7]``. The comparison passed on 4,217 registers and 172 outputs
-over 16,384 vectors. Both ECO self-tests failed as they should (a 2 um reach,
-and a planted pin on ``u_ahb.read_data[5]``), and the comparison of the
-base's own netlist failed on each of the 33 changes. These steps were run by
-hand on that build, with the commands of trial.mk, because its top's own ECO
-stage had stopped (see below).
+at SS and FF found no setup or hold miss (hold 14.3 ps at FF), and the worst
+setup slack through a used spare is 126.9 ps. The comparison passed on 4,217
+registers and 172 outputs over 16,384 vectors. The base's own ECO stage
+ended with 10.0 ps of setup in hand at SS.
 
-The sign-off command with ``--only frozen,equiv,goals`` passed frozen (10 of
-10 items) and equiv (6 of 6 items, 4,218 registers' next states with scan held
-off), and measured 0 cells added, removed, resized and moved and 85 nets
-rerouted. Goals ended with an error on the die area and the bench's FMA
-utilization, which that selection does not measure, as before. Slack,
-electrical and the bench were not run.
-
-Note that the base is not a clean layout. The top's ECO stage on the re-run
-ended with setup missed by 43.6 ps at SS into
-``u_boys.g_grid[1].u_sram.bypass_q[6]`` (43 endpoints). Release 1.3's spare
-stage, run again on the same global placement in the same way, gave release
-1.3's +1.3 ps at ``bypass_q[3]``, so the miss comes with the west end's new
-clusters. The trial's ECO timing of the re-run base with its patch reports no
-setup miss, which disagrees with the ECO stage and has not been traced.
+The same trial also ran on the first re-run, with the clusters 4 um apart,
+where it mapped likewise (363.0 um of wire, 60.4 ps through the worst used
+spare). On that layout both ECO self-tests failed as they should (a 2 um
+reach, and a planted pin on ``u_ahb.read_data[5]``), the comparison of the
+base's own netlist failed on each of the 33 changes, and the sign-off command
+with ``--only frozen,equiv,goals`` passed frozen (10 of 10 items) and equiv
+(6 of 6 items, 4,218 registers' next states with scan held off) with 0 cells
+added, removed, resized and moved and 85 nets rerouted. Goals ended with an
+error on the die area and the bench's FMA utilization, which that selection
+does not measure. That base's own ECO stage had ended 43.6 ps short at the
+grid SRAMs' bypass registers, which the trial's timing did not report, and
+this disagreement has not been traced. The self-tests and the sign-off command
+were not run on the 8 um layout, and slack, electrical and the bench were not
+run on either. Every step was run by hand with the commands of trial.mk,
+because neither build has an ``eco.done`` for make.
 
 Result on the final layout
 --------------------------

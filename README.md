@@ -156,7 +156,7 @@ counts the spares of an M3-sized fix from the nets that its gates take and
 drive, and assigns distinct AND2 or AO22 spares to its 33 gates and a clocked
 flop to its register. Release 1.3's layout fails it with 25 of 33 gates
 assigned. The top placed and routed again with the west end from the fix
-passes it, with 19 or more gates in reach of every net of the fix.
+passes it, with 27 or more gates in reach of every net of the fix.
 
 ![Routed eri_top of release 1.3 with its spare cells by region: west end green, hub blue, channels orange, other cells grey, SRAMs and lanes dark; run r30, commit 2a18cb8](runs/top_spares.png)
 
