@@ -15,9 +15,9 @@ The trial's function
 
 The slave's ``read_data`` register has no reset, so after a reset
 ``ahb_hrdata`` shows whatever the last read left. The trial adds the register
-``read_blank`` and clears all 32 bits of ``read_data`` from the second cycle
-of a reset on. The slave's ``rst_n`` is the hub's reset register
-(``hub_rst_n``).
+``read_blank`` and clears all 32 bits of ``read_data`` from the third cycle of
+a reset on. In revision 4 the slave's ``rst_n`` is the synchronizer's output,
+and the slave registers it twice (``reset_seen``, then ``in_reset``).
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +25,15 @@ of a reset on. The slave's ``rst_n`` is the hub's reset register
    * - Register
      - Next state
    * - ``u_ahb.read_blank`` (new)
-     - ``in_reset && !rst_n``
+     - ``reset_seen && in_reset``
    * - ``u_ahb.read_data[31:0]``
      - zero while ``read_blank`` is set, otherwise as in the base
 
-The clear never meets a read. When ``read_blank`` is set, ``in_reset`` is
-set in the same cycle, so no read starts, and ``reading`` was cleared by the
-reset a cycle earlier. A first try that loaded ``read_blank`` with
+The clear never meets a read. When ``read_blank`` is set, ``rst_n`` was low
+two and three cycles before, so ``in_reset`` is set in the same cycle and no
+read starts, and ``reading`` was cleared by the reset before. On revision 3,
+whose slave took the hub's reset register, the trial loaded ``read_blank``
+with ``in_reset && !rst_n``. A first try there that loaded it with
 ``in_reset`` alone cleared the first read after reset, because that read may
 start in the cycle in which ``in_reset`` has just fallen.
 
@@ -43,9 +45,9 @@ The folder holds the change twice:
    * - File
      - Contents
    * - ``trial/rtl.patch``
-     - The change of ``eri_ahb.sv``, against ``rtl/`` of revision 4. It also
-       applies to revision 3, 21 lines earlier, because the read-data
-       register is unchanged. The RTL itself stays locked.
+     - The change of ``eri_ahb.sv``, against ``rtl/`` of revision 4. It
+       names ``reset_seen``, which revision 3 lacks. The RTL itself stays
+       locked.
    * - ``trial/logic.txt``
      - The change in register terms: each changed register input is cleared
        or set by a conjunction of register values, and a ``new`` line adds a
@@ -132,9 +134,10 @@ Result on a top with the west end from the fix
 Revision 3's top was placed and routed again from the spare stage, with the
 west end's seven clusters taken from the fix at an 8 um pitch (plan, section
 Spare cells), in a build of its own. It is not a release layout, and revision
-4's release layout has not been built yet. The trial ran on it with the patch
-of revision 4 applied to revision 3's RTL, whose read-data register is the
-same. All 34 gates map within reach, every one in the seven west-end clusters:
+4's release layout has not been built yet. The trial ran on it in revision 3's
+form (``read_blank`` loaded with ``in_reset && !rst_n``, the patch placed
+against revision 4's read-data block, which is revision 3's). All 34 gates
+map within reach, every one in the seven west-end clusters:
 
 .. list-table::
    :header-rows: 1

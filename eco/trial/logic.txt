@@ -5,9 +5,8 @@
 # the term every cycle. A term is a conjunction of register values, and a term that names an added
 # register holds that register alone.
 
-# read_blank is set from the second cycle of a reset on; the slave's rst_n is the hub's reset
-# register
-u_ahb.read_blank new u_ahb.in_reset & !hub_rst_n
+# read_blank is set once the slave's two reset registers both hold the reset
+u_ahb.read_blank new u_ahb.reset_seen & u_ahb.in_reset
 
 # every read-data bit loads zero while read_blank is set
 u_ahb.read_data[0] clear u_ahb.read_blank
