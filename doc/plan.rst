@@ -1341,8 +1341,10 @@ A gate of the fix is an ``AND2x2``, or an ``AO22x1`` with its B pins left
 tied low, which the ECO maps as an AND2. A NAND2 with an inverter behind it
 also maps, but it adds a second cell's delay to read data paths that have
 little in hand, so the count leaves it out. The gate that loads the added
-register may also be a ``NOR2x1`` on the complements of its sources
-(``u_ahb.in_reset`` and ``hub_rst_n``).
+register may also be a ``NOR2x1`` on the complements of its sources. These
+are ``u_ahb.reset_seen`` and ``u_ahb.in_reset`` in revision 4, and were
+``u_ahb.in_reset`` and ``hub_rst_n`` in revision 3, on whose layouts the
+figures below were taken.
 
 The count is taken from the nets of the fix, with the measure that the ECO
 uses for reach: the distance from a spare's centre to the nearest cell on a
@@ -1400,8 +1402,8 @@ mean. The region keeps at least
 one cluster for 500 control cells (six for its 2,969), which the seven already
 meet, so every west-end cluster now stands at the slave's read data, and the
 fill still brings every free point of the west end within reach. The added
-register's gate must also reach a pin of each source's output net, and
-``hub_rst_n`` may lie 50 um or more north of the column. Where no cluster
+register's gate must also reach a pin of each source's output net, and in
+revision 3 ``hub_rst_n`` lay 50 um or more north of the column. Where no cluster
 reaches both, the cluster nearest the farthest source moves halfway from the
 column's centre to that source's nearest pin. The stage prints the fix's count
 of one-cell gates and flops within reach of every flop and D net, and fails

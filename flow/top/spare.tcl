@@ -39,7 +39,7 @@ if {[info exists ::env(FLOW_SPARE_CONTROL_CELLS)]} { set control_cells_per_clust
 set fix_register u_ahb.read_data
 set fix_gates 32
 set fix_flops 1
-set fix_source {u_ahb.in_reset hub_rst_n}
+set fix_source {u_ahb.reset_seen u_ahb.in_reset}
 set fix_gate_forms {AND2x2 AO22x1}
 set fix_source_forms {NOR2x1}
 
