@@ -4,19 +4,20 @@ Metal-only trial
 A metal revision of the top changes the metal masks alone. It starts from the
 routed database of its base and rewires spare cells that the base placed
 among the logic (see the plan, section Spare cells). The lanes stay the base's.
-The trial here runs that machinery on revision 3's routed top with a fix of the
-size that M3 of the revision 2 review called for (see the design review,
-section Findings of the revision 2 review): one new register and a gate on each
-of the 32 read-data bits. It is no part of the release's views.
+The trial here runs that machinery with a fix of the size that M3 of the
+revision 2 review called for (see the design review, section Findings of the
+revision 2 review): one new register and a gate on each of the 32 read-data
+bits. It is written for revision 4 and runs on the routed top in
+build/top/eco.odb, which is the base. It is no part of the release's views.
 
 The trial's function
 --------------------
 
 The slave's ``read_data`` register has no reset, so after a reset
 ``ahb_hrdata`` shows whatever the last read left. The trial adds the register
-``read_blank`` and clears all 32 bits of ``read_data`` from the second cycle
-of a reset on. The slave's ``rst_n`` is the hub's reset register
-(``hub_rst_n``).
+``read_blank`` and clears all 32 bits of ``read_data`` from the third cycle of
+a reset on. In revision 4 the slave's ``rst_n`` is the synchronizer's output,
+and the slave registers it twice (``reset_seen``, then ``in_reset``).
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +25,15 @@ of a reset on. The slave's ``rst_n`` is the hub's reset register
    * - Register
      - Next state
    * - ``u_ahb.read_blank`` (new)
-     - ``in_reset && !rst_n``
+     - ``reset_seen && in_reset``
    * - ``u_ahb.read_data[31:0]``
-     - zero while ``read_blank`` is set, otherwise as in revision 3
+     - zero while ``read_blank`` is set, otherwise as in the base
 
-The clear never meets a read. When ``read_blank`` is set, ``in_reset`` is
-set in the same cycle, so no read starts, and ``reading`` was cleared by the
-reset a cycle earlier. A first try that loaded ``read_blank`` with
+The clear never meets a read. When ``read_blank`` is set, ``rst_n`` was low
+two and three cycles before, so ``in_reset`` is set in the same cycle and no
+read starts, and ``reading`` was cleared by the reset before. On revision 3,
+whose slave took the hub's reset register, the trial loaded ``read_blank``
+with ``in_reset && !rst_n``. A first try there that loaded it with
 ``in_reset`` alone cleared the first read after reset, because that read may
 start in the cycle in which ``in_reset`` has just fallen.
 
@@ -42,8 +45,9 @@ The folder holds the change twice:
    * - File
      - Contents
    * - ``trial/rtl.patch``
-     - The change of ``eri_ahb.sv``, against ``rtl/`` of revision 3. The RTL
-       itself stays locked.
+     - The change of ``eri_ahb.sv``, against ``rtl/`` of revision 4. It
+       names ``reset_seen``, which revision 3 lacks. The RTL itself stays
+       locked.
    * - ``trial/logic.txt``
      - The change in register terms: each changed register input is cleared
        or set by a conjunction of register values, and a ``new`` line adds a
@@ -54,7 +58,7 @@ How the trial runs
 
 Make applies the patch to a copy under build/trial/src and synthesizes the
 copy. That netlist is what both comparisons below use as the reference.
-``scripts/eco_logic.py plan`` simulates revision 3's routed netlist to find
+``scripts/eco_logic.py plan`` simulates the base's routed netlist to find
 nets that carry each term, in either polarity or as two nets together, and
 writes the gates of the patch. An added register becomes a spare flop whose
 QN output feeds the gates that name it, and the gate for its own term (here a
@@ -71,9 +75,20 @@ reach of 50 um and rewires them in metal:
 - The flop drives one buffer spare of its own cluster, and the loads in every
   other cluster take its output through a buffer spare of their own cluster,
   because a single spare flop cannot drive 32 gates within the slew limit.
-- Each clearing gate takes the nearest free spare of its function. An AND2
-  falls back to an AO22 with its B inputs left tied low, and then to a NAND2
-  spare followed by an inverter spare.
+- Each clearing gate takes the nearest free spare of its function that lies
+  within reach of its pins and input nets. An AND2 falls back to an AO22 with
+  its B inputs left tied low, and then to a NAND2 spare followed by an
+  inverter spare.
+
+The ECO measures reach from a spare's centre to the centre of the nearest
+cell on a net, spares aside, and the floorplan check measures it the same way.
+That check (see the plan, section Spare cells) holds every placed and routed
+top to a fix of this size: it assigns distinct ``AND2x2`` or ``AO22x1`` spares
+to the 33 gates and a clocked spare flop to the register, each within reach of
+the nets it takes and drives, and fails where a net has no spare or the
+assignment leaves a gate out. The ECO maps gate by gate, so a top that passes
+the check can still leave a late gate without a spare, and the trial is the
+test of that.
 
 It stops if a spare is out of reach, or if a cell outside the spares changes
 any pin other than the target pin of a changed register. The touched nets are
@@ -99,7 +114,7 @@ holds (build/trial/eco_registers.txt).
      - the ECO run with a 2 um reach, and with a planted pin change on
        ``u_ahb.read_data[5]``, must each fail on its own check
    * - ``make trial-compare-selftest``
-     - the comparison of revision 3's own netlist must fail on each of the
+     - the comparison of the base's own netlist must fail on each of the
        33 changes
    * - ``make spare-pictures``
      - runs/trial_patch.png with the used spares and the patch's wiring, and
@@ -108,16 +123,73 @@ holds (build/trial/eco_registers.txt).
 Checks of the trial
 -------------------
 
-The configuration eri_top_trial takes revision 3's routed top as the start of
-``[frozen]``. Ports, placement, the base layers, the clock tree, pins, pin order
+The configuration eri_top_trial takes the base's routed top
+(build/top/eco.def) as the start of ``[frozen]``. Ports, placement, the base layers, the clock tree, pins, pin order
 and outline must be unchanged, and so must M8, V8 and M9, which carry the power
 grid alone. The goals allow no cell to be added, removed or moved.
+
+Result on a top with the west end from the fix
+----------------------------------------------
+
+Revision 3's top was placed and routed again from the spare stage, with the
+west end's seven clusters taken from the fix at an 8 um pitch (plan, section
+Spare cells), in a build of its own. It is not a release layout, and revision
+4's release layout has not been built yet. The trial ran on it in revision 3's
+form (``read_blank`` loaded with ``in_reset && !rst_n``, the patch placed
+against revision 4's read-data block, which is revision 3's). All 34 gates
+map within reach, every one in the seven west-end clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares used
+     - Count
+     - Distance from their pins
+   * - ``DFFHQNx1`` (``read_blank``, cluster w03)
+     - 1
+     - 1.6 um
+   * - ``AND2x2`` for the register's own gate (w04)
+     - 1
+     - 9.3 um
+   * - ``INVx2`` on the clock gate's enable
+     - 1
+     - in the flop's cluster
+   * - ``BUFx4`` fanout buffers
+     - 7
+     - 0.6 to 24.9 um from the flop
+   * - ``AND2x2`` on the read-data bits
+     - 32
+     - 1.9 to 24.4 um
+
+The ECO touched 83 nets, added 894.7 um of wire and left no router marker,
+and no cell was added, removed, resized or moved. Its own timing of every mode
+at SS and FF found no setup or hold miss (hold 14.3 ps at FF), and the worst
+setup slack through a used spare is 126.9 ps. The comparison passed on 4,217
+registers and 172 outputs over 16,384 vectors. The base's own ECO stage
+ended with 10.0 ps of setup in hand at SS.
+
+The same trial also ran on the first re-run, with the clusters 4 um apart,
+where it mapped likewise (363.0 um of wire, 60.4 ps through the worst used
+spare). On that layout both ECO self-tests failed as they should (a 2 um
+reach, and a planted pin on ``u_ahb.read_data[5]``), the comparison of the
+base's own netlist failed on each of the 33 changes, and the sign-off command
+with ``--only frozen,equiv,goals`` passed frozen (10 of 10 items) and equiv
+(6 of 6 items, 4,218 registers' next states with scan held off) with 0 cells
+added, removed, resized and moved and 85 nets rerouted. Goals ended with an
+error on the die area and the bench's FMA utilization, which that selection
+does not measure. That base's own ECO stage had ended 43.6 ps short at the
+grid SRAMs' bypass registers, which the trial's timing did not report, and
+this disagreement has not been traced. The self-tests and the sign-off command
+were not run on the 8 um layout, and slack, electrical and the bench were not
+run on either. Every step was run by hand with the commands of trial.mk,
+because neither build has an ``eco.done`` for make.
 
 Result on the final layout
 --------------------------
 
 On revision 3's final layout (run r29), which the release builds, the trial
-misses, and the patch is not laid in:
+misses, and the patch is not laid in. The ECO then took only the nearest spare
+of each form:
 
 - Five of its 34 gates find no spare within the 50 um reach. The AND2 that
   feeds the new register (t1p) and three read-data gates (g30 to g32) miss
