@@ -315,3 +315,22 @@ register-area-selftest:
 	@echo "register-area-selftest passed: every broken netlist failed"
 
 .DEFAULT_GOAL := $(GATECHECK_DEFAULT_GOAL)
+
+# The revision 4 review's cases, each a short bench at the top's ports that failed on the RTL
+# before its fix (design review, section Findings of the revision 4 review)
+REVIEW_CASES := tb_tap_start_status_read tb_grid_write_before_reset tb_tap_view_busy_gap
+REVIEW_DIR := $(GATECHECK)/review
+.PHONY: review-cases
+review-cases: $(CELL_MODELS)
+	@mkdir -p $(REVIEW_DIR) && rm -f $(REVIEW_DIR)/failed
+	@for case in $(REVIEW_CASES); do \
+		echo "== review case $$case ($(REVIEW_DIR)/$$case.log)"; \
+		if timeout $(GATECHECK_TIMEOUT) $(SIM_RUN) --top $$case tests/unit/review/$$case.sv $(XCHECK_RTL) \
+			$(MACRO_MODELS) $(CELL_MODELS) > $(REVIEW_DIR)/$$case.log 2>&1; then \
+			echo "   $$case passed"; \
+		else \
+			grep -m3 -E 'ERROR|FATAL|[Ee]rror' $(REVIEW_DIR)/$$case.log; echo "   $$case FAILED"; echo $$case >> $(REVIEW_DIR)/failed; \
+		fi; \
+	done
+	@[ ! -s $(REVIEW_DIR)/failed ] || { echo "review cases failed: $$(cat $(REVIEW_DIR)/failed)"; exit 1; }
+	@echo "review cases passed"
