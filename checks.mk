@@ -130,14 +130,41 @@ x-check-selftest: $(CELL_MODELS)
 # older revision
 AHB_POWER_UP_DIR := $(GATECHECK)/ahb_power_up
 AHB_POWER_UP_ARGS ?=
-.PHONY: ahb-power-up
+.PHONY: ahb-power-up ahb-power-up-selftest
+
+# $(1) design files, $(2) folder
+define ahb_power_up
+	( mkdir -p $(2) && \
+	timeout $(GATECHECK_TIMEOUT) $(SIM_RUN) --top ahb_power_up_tb $(BENCH_TB)/ahb_power_up_tb.sv $(1) \
+		$(MACRO_MODELS) $(CELL_MODELS) $(AHB_POWER_UP_ARGS) > $(2)/sim.log 2>&1; status=$$?; \
+	grep -E '^(ahb power-up|AHB POWER-UP|ERROR)' $(2)/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^AHB POWER-UP PASS' $(2)/sim.log )
+endef
+
 ahb-power-up: $(CELL_MODELS)
-	@mkdir -p $(AHB_POWER_UP_DIR)
 	@echo "== AHB from power-up on the RTL ($(AHB_POWER_UP_DIR)/sim.log)"
-	@timeout $(GATECHECK_TIMEOUT) $(SIM_RUN) --top ahb_power_up_tb $(BENCH_TB)/ahb_power_up_tb.sv $(XCHECK_RTL) \
-		$(MACRO_MODELS) $(CELL_MODELS) $(AHB_POWER_UP_ARGS) > $(AHB_POWER_UP_DIR)/sim.log 2>&1; status=$$?; \
-	grep -E '^(ahb power-up|AHB POWER-UP|ERROR)' $(AHB_POWER_UP_DIR)/sim.log; \
-	[ $$status -eq 0 ] && grep -q '^AHB POWER-UP PASS' $(AHB_POWER_UP_DIR)/sim.log
+	@start=$$(date +%s); \
+	if $(call ahb_power_up,$(XCHECK_RTL),$(AHB_POWER_UP_DIR)); then \
+		echo "ahb-power-up passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "ahb-power-up FAILED in $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+# The slave with the reset of its read-state flop removed must fail on an X response.
+AHB_POWER_UP_SELFTEST := $(GATECHECK)/ahb_power_up_selftest
+AHB_POWER_UP_BROKEN ?= reading
+ahb-power-up-selftest: $(CELL_MODELS)
+	@rm -rf $(AHB_POWER_UP_SELFTEST) && mkdir -p $(AHB_POWER_UP_SELFTEST)
+	@python3 scripts/x_check.py --file rtl/eri_ahb.sv --register $(AHB_POWER_UP_BROKEN) \
+		--output $(AHB_POWER_UP_SELFTEST)/eri_ahb.sv
+	@if $(call ahb_power_up,$(patsubst rtl/eri_ahb.sv,$(AHB_POWER_UP_SELFTEST)/eri_ahb.sv,$(XCHECK_RTL)),$(AHB_POWER_UP_SELFTEST)/broken) \
+		> $(AHB_POWER_UP_SELFTEST)/broken.log 2>&1; then \
+		echo "selftest: $(AHB_POWER_UP_BROKEN) without reset was NOT caught"; exit 1; fi
+	@grep -q 'FAIL .*hreadyout [x01]* hresp [x01]*' $(AHB_POWER_UP_SELFTEST)/broken/sim.log \
+		&& grep -q 'hreadyout x\|hresp x' $(AHB_POWER_UP_SELFTEST)/broken/sim.log \
+		|| { echo "selftest: the run failed, but not on an X response"; tail $(AHB_POWER_UP_SELFTEST)/broken/sim.log; exit 1; }
+	@echo "selftest: $(AHB_POWER_UP_BROKEN) without reset caught: $$(grep -m1 'FAIL' $(AHB_POWER_UP_SELFTEST)/broken/sim.log)"
+	@echo "ahb-power-up-selftest passed"
 
 # whole-chip BIST and TAP test of the top, on the RTL or on NETLIST with LANE_NETLIST
 CHIP_TEST_DIR = $(GATECHECK)/chip_test_$(if $(NETLIST),netlist,rtl)

@@ -54,8 +54,10 @@ module ahb_power_up_tb;
   int failures = 0;
   int edges = 0;
   int errors = 0;
+  int completions = 0;
   int idle_edges = 0;
-  logic [31:0] expect_id = 32'h5E21_0003;
+  int revision;
+  logic [31:0] expect_id = 32'h5E21_0004;
 
   task automatic fail(input string text);
     failures++;
@@ -64,15 +66,23 @@ module ahb_power_up_tb;
 
   always @(posedge clk) edges++;
 
+  // From revision 4 the response carries no X from the third edge on, in reset and after it
+  always @(negedge clk)
+    if (revision >= 4 && edges >= 3 && edges > idle_edges && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail($sformatf("after edge %0d: hreadyout %b hresp %b, expected no X from the third edge", edges,
+                     ahb_hreadyout, ahb_hresp));
+
   initial begin
     void'($value$plusargs("id=%h", expect_id));
     void'($value$plusargs("idle_edges=%d", idle_edges));
+    revision = int'(expect_id[7:0]);
+    void'($value$plusargs("rev=%d", revision));
     $timeformat(-9, 3, " ns", 0);
 
-    // NONSEQ reads of ID from time 0, or after some idle edges, with rst_n low; from the fourth edge
-    // each gets ERROR
-    $display("ahb power-up: NONSEQ reads of ID from edge %0d, rst_n low for %0d cycles", idle_edges,
-             RESET_CYCLES);
+    // NONSEQ reads of ID from time 0, or after some idle edges, with rst_n low. Revision 4 answers
+    // each with a zero-wait OKAY from the third edge; older revisions give ERROR from the fourth.
+    $display("ahb power-up: revision %0d, NONSEQ reads of ID from edge %0d, rst_n low for %0d cycles", revision,
+             idle_edges, RESET_CYCLES);
     if (idle_edges > 0) begin
       ahb_htrans = 2'b00;
       while (edges < idle_edges) @(negedge clk);
@@ -80,7 +90,13 @@ module ahb_power_up_tb;
     end
     while (edges < RESET_CYCLES) begin
       @(negedge clk);
-      if (edges >= 4 && edges > idle_edges) begin
+      if (revision >= 4 && edges >= 3 && edges > idle_edges) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("in reset after edge %0d: hreadyout %b hresp %b, expected OKAY with hreadyout high", edges,
+                         ahb_hreadyout, ahb_hresp));
+        else
+          completions++;
+      end else if (revision < 4 && edges >= 4 && edges > idle_edges) begin
         if ($isunknown({ahb_hreadyout, ahb_hresp}))
           fail($sformatf("in reset after edge %0d: hreadyout %b hresp %b, expected the ERROR response",
                          edges, ahb_hreadyout, ahb_hresp));
@@ -91,26 +107,37 @@ module ahb_power_up_tb;
           errors++;
       end
     end
-    $display("ahb power-up: %0d ERROR responses while in reset", errors);
-    if (errors == 0) fail("no ERROR response completed while in reset");
+    if (revision >= 4) begin
+      $display("ahb power-up: %0d zero-wait OKAY responses while in reset", completions);
+      if (completions == 0) fail("no OKAY response completed while in reset");
+    end else begin
+      $display("ahb power-up: %0d ERROR responses while in reset", errors);
+      if (errors == 0) fail("no ERROR response completed while in reset");
+    end
 
-    // Release and read ID once the slave is out of reset
+    // Release and read ID once the slave is out of reset: a wait state shows a read served, and its
+    // OKAY carries the ID
     rst_n = 1'b1;
-    repeat (4) @(negedge clk);
     begin
       int waits;
       waits = 0;
-      while (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      while (ahb_hreadyout !== 1'b0 && waits < 20) begin
         @(negedge clk);
         waits++;
-        if (waits == 20) break;
+      end
+      while ((ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && waits < 20) begin
+        @(negedge clk);
+        waits++;
       end
       ahb_htrans = 2'b00;
       ahb_hsel = 1'b0;
-      if (waits == 20)
-        fail($sformatf("no OKAY after the release: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      if (waits >= 20)
+        fail($sformatf("no read served after the release: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
       else if (ahb_hrdata !== expect_id)
         fail($sformatf("ID %h after the release, expected %h", ahb_hrdata, expect_id));
+      else
+        $display("ahb power-up: ID %h read %0d cycles after the release", ahb_hrdata, waits);
+      repeat (4) @(negedge clk);
     end
 
     if (failures == 0)
