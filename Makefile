@@ -516,7 +516,8 @@ check-floorplan-selftest: $(LANE)/dpl.done
 check: lane-ci lane-ci-selftest check-floorplan
 
 # continuous integration: both benches with coverage and the top's mutants, the lane through global
-# placement with its checks, equivalence with the RTL, early sign-off and the floorplan check
+# placement with its checks, equivalence with the RTL, early sign-off, the floorplan check, the bank
+# checker and the AHB power-up check
 CI := build/ci
 SIGNOFF_JOBS ?= 12
 ci-bench:
@@ -534,6 +535,7 @@ ci: vectors-check ci-bench
 	$(MAKE) lane-equiv
 	$(MAKE) check-floorplan check-floorplan-selftest early
 	$(MAKE) bank-check bank-check-selftest
+	$(MAKE) ahb-power-up ahb-power-up-selftest
 	@echo "ci passed"
 
 # pictures of the placed levels
@@ -601,7 +603,7 @@ include checks.mk
 # Every level to GDS, the sign-off command on the lane and then the top, and the project's own
 # checks on the final layouts. Every step runs, so that one report shows all that fails.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final chip-test-final bank-check flat-timing timing-figures clock-figures ir-split
+OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final ahb-power-up chip-test-final bank-check flat-timing timing-figures clock-figures ir-split
 SIGNOFF_LEVELS := eri_lane eri_top
 signoff:
 	$(MAKE) lane-gds top-gds $(LANE)/export.done $(TOP)/export.done

@@ -687,13 +687,15 @@ committed vectors with their generators and runs the sign-off command's lock, de
 top's mutants, the lane's flow through global placement with its checks and
 their self-test, the equivalence proof of the placed lane netlist, the
 sign-off command's early checks at both levels, the floorplan check with its
-self-test, and the bank checker with its self-test.
+self-test, the bank checker with its self-test, and the four-state AHB
+power-up check with its self-test.
 
 `make signoff` rebuilds both levels from the RTL to GDS through the ECO
 stage, makes revision 2 of the top on the routed base, runs the sign-off
 command on the lane, the top and revision 2, and then the project's own
 checks on the routed layouts, revision 2's included: the floorplan check, the
-scan shift simulation, the four-state power-up check, the whole-chip BIST
+scan shift simulation, the four-state power-up check, the four-state AHB
+power-up check on the RTL, the whole-chip BIST
 and TAP test, the bank checker, flat timing, the endpoint and clock tree
 figures and the IR-drop split. It took 107 minutes on 15 cores in run r27,
 with the CI run sharing the machine for its first half hour.
