@@ -150,20 +150,20 @@ ahb-power-up: $(CELL_MODELS)
 		echo "ahb-power-up FAILED in $$(( $$(date +%s) - start )) s"; exit 1; \
 	fi
 
-# The slave with the reset of its read-state flop removed must fail on an X response.
+# A slave whose reset leaves it in the second ERROR cycle must fail. Removing the reset of one
+# response flop is not enough on revision 4: the slave ignores transfers while in reset, and the
+# response decode's conditions take their else branch on X, so no X reaches the port.
 AHB_POWER_UP_SELFTEST := $(GATECHECK)/ahb_power_up_selftest
-AHB_POWER_UP_BROKEN ?= reading
 ahb-power-up-selftest: $(CELL_MODELS)
 	@rm -rf $(AHB_POWER_UP_SELFTEST) && mkdir -p $(AHB_POWER_UP_SELFTEST)
-	@python3 scripts/x_check.py --file rtl/eri_ahb.sv --register $(AHB_POWER_UP_BROKEN) \
-		--output $(AHB_POWER_UP_SELFTEST)/eri_ahb.sv
+	@sed 's/^\( *\)error_second <= 1'"'"'b0;/\1error_second <= 1'"'"'b1;/' rtl/eri_ahb.sv > $(AHB_POWER_UP_SELFTEST)/eri_ahb.sv
+	@! cmp -s rtl/eri_ahb.sv $(AHB_POWER_UP_SELFTEST)/eri_ahb.sv || { echo "selftest: the slave copy is unchanged"; exit 1; }
 	@if $(call ahb_power_up,$(patsubst rtl/eri_ahb.sv,$(AHB_POWER_UP_SELFTEST)/eri_ahb.sv,$(XCHECK_RTL)),$(AHB_POWER_UP_SELFTEST)/broken) \
 		> $(AHB_POWER_UP_SELFTEST)/broken.log 2>&1; then \
-		echo "selftest: $(AHB_POWER_UP_BROKEN) without reset was NOT caught"; exit 1; fi
-	@grep -q 'FAIL .*hreadyout [x01]* hresp [x01]*' $(AHB_POWER_UP_SELFTEST)/broken/sim.log \
-		&& grep -q 'hreadyout x\|hresp x' $(AHB_POWER_UP_SELFTEST)/broken/sim.log \
-		|| { echo "selftest: the run failed, but not on an X response"; tail $(AHB_POWER_UP_SELFTEST)/broken/sim.log; exit 1; }
-	@echo "selftest: $(AHB_POWER_UP_BROKEN) without reset caught: $$(grep -m1 'FAIL' $(AHB_POWER_UP_SELFTEST)/broken/sim.log)"
+		echo "selftest: ERROR in reset was NOT caught"; exit 1; fi
+	@grep -q 'FAIL in reset after edge' $(AHB_POWER_UP_SELFTEST)/broken/sim.log \
+		|| { echo "selftest: the run failed, but not on the response in reset"; tail $(AHB_POWER_UP_SELFTEST)/broken/sim.log; exit 1; }
+	@echo "selftest: ERROR in reset caught: $$(grep -m1 'FAIL in reset' $(AHB_POWER_UP_SELFTEST)/broken/sim.log)"
 	@echo "ahb-power-up-selftest passed"
 
 # whole-chip BIST and TAP test of the top, on the RTL or on NETLIST with LANE_NETLIST

@@ -6,8 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-# a reset branch that holds only plain assignments: "if (!rst_n) begin ... end" or "if (in_reset) begin ... end"
-RESET_BLOCK = re.compile(r"if \((?:!\w+|in_reset)\) begin\n((?:[ \t]*\w+ <= [^;\n]+;\n)+)([ \t]*end)")
+# a reset branch that holds only plain assignments: "if (!rst_n) begin ... end"
+RESET_BLOCK = re.compile(r"if \(!\w+\) begin\n((?:[ \t]*\w+ <= [^;\n]+;\n)+)([ \t]*end)")
 
 
 def remove_reset(text, register):
