@@ -46,7 +46,10 @@ report_clock_skew -digits 1
 
 # repair setup, then hold at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# The top repairs setup with 50 ps in hand, because its Boys FMA paths and the slave's response
+# lost 20 to 40 ps between the estimates and the extracted layout (record r31).
+set top_setup_margin 50
+repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

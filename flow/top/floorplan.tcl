@@ -201,6 +201,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# Keep the buffer that carries the BIST start to the hub's clears, so that the start's logic
+# stays at the west end with its other loads: repair rebuilt it at the hub once the buffer was
+# gone, and fed the west end's status words back from there.
+set_dont_touch [get_cells u_bist.u_clear_start]
+
 # keep the west-end units in the west end
 # Without a region the placer pulls the AHB slave towards the hub, and its address-phase
 # decode to ahb_hreadyout then crosses two lanes and back.

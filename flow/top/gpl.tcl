@@ -11,6 +11,38 @@ set_dont_use $dont_use_cells
 # first placement
 global_placement -timing_driven -density $place_density -skip_io
 
+# hold the hub's registers at the hub
+# The grid request's second register and the hub's BIST engines take logic at the hub and feed
+# the west end, or the reverse. Placed by wire length alone, some of their cells stood at the west
+# end, and their paths then crossed the die twice in one cycle. Detailed placement legalizes them
+# where they are moved to, at the nearer edge of the hub.
+set lane_spans {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq "eri_lane"} {
+        set box [$inst getBBox]
+        lappend lane_spans [list [$box xMin] [$box xMax]]
+    }
+}
+set lane_spans [lsort -integer -index 0 $lane_spans]
+set hub_low [expr {[lindex $lane_spans 1 1] + [ord::microns_to_dbu 2.0]}]
+set hub_high [expr {[lindex $lane_spans 2 0] - [ord::microns_to_dbu 2.0]}]
+set moved 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![string match {grid_hub_*} $name] && ![string match {u_grid_bist.*} $name] && ![string match {u_fifo_bist.*} $name]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $hub_low} {
+        $inst setLocation $hub_low $y
+        incr moved
+    } elseif {$x > $hub_high} {
+        $inst setLocation $hub_high $y
+        incr moved
+    }
+}
+puts "hub cells: $moved of the grid request register and the hub engines moved into the hub"
+
 # lane chains, as the lane's stitching wrote them
 set lane_chain_list {}
 set in [open $::env(FLOW_LANE_CHAINS)]

@@ -20,7 +20,10 @@ global_route -congestion_iterations 50 -congestion_report_file $build/route_cong
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# The top repairs setup with 50 ps in hand, because its Boys FMA paths and the slave's response
+# lost 20 to 40 ps between the estimates and the extracted layout (record r31).
+set top_setup_margin 50
+repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_incremental.rpt
