@@ -576,7 +576,7 @@ ci: vectors-check ci-bench
 	$(MAKE) lane-equiv
 	$(MAKE) check-floorplan check-floorplan-selftest early
 	$(MAKE) bank-check bank-check-selftest
-	$(MAKE) ahb-power-up ahb-power-up-selftest
+	$(MAKE) ahb-power-up ahb-power-up-selftest review-cases
 	@echo "ci passed"
 
 # pictures of the placed levels
@@ -644,7 +644,7 @@ include checks.mk
 # Every level to GDS, the sign-off command on the lane and then the top, and the project's own
 # checks on the final layouts. Every step runs, so that one report shows all that fails.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final ahb-power-up chip-test-final bank-check flat-timing timing-figures clock-figures ir-split
+OWN_CHECKS := final-floorplan scan-shift-lane scan-shift-top x-check-final ahb-power-up review-cases chip-test-final bank-check flat-timing timing-figures clock-figures ir-split strip-check
 SIGNOFF_LEVELS := eri_lane eri_top
 signoff:
 	$(MAKE) lane-gds top-gds $(LANE)/export.done $(TOP)/export.done

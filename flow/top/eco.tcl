@@ -45,7 +45,7 @@ proc eco_extract {name} {
 # Setup into flip-flops and SRAM pins at SS, the lockup latches left out. Below the target the
 # stage repairs setup up to it, because the route stage repairs by estimates, with which the
 # Boys unit's FMA paths came out of routing at -21 ps (record r29).
-set eco_flop_setup_target 30.0
+set eco_flop_setup_target 60.0
 proc eco_flop_setup {tag} {
     global eco_modes
     set latches {}
