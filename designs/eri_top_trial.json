@@ -107,11 +107,11 @@
       "+test=classes +seed=2",
       "+test=backpressure +seed=4",
       "+test=reset_clk +seed=5",
-      "+test=reset_jtag",
+      "+test=reset_jtag +then=bist_edge",
       "+test=ahb +seed=7",
       "+test=boys_edge +then=lane_cycles",
       "+test=bist_ahb +fault=u_boys.g_grid[1].u_sram.u_macro,255,127 +fault_macros=33",
-      "+test=bist_tap +fault=u_lane2.g_bank[5].u_bank.u_macro,60,7:u_boys.g_grid[0].u_sram.u_macro,3,40 +fault_macros=21:32",
+      "+test=bist_tap +fault=u_lane2.g_bank[5].u_bank.u_macro,60,7:u_boys.g_grid[0].u_sram.u_macro,3,40 +fault_macros=21:32 +then=tap_snapshot",
       "+test=bist_powerup +verilator+rand+reset+2",
       "+test=streams +then=acc_drain",
       "+test=capture +then=capture_drain"
