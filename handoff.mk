@@ -6,8 +6,8 @@ HANDOFF_WORK := build/handoff_work
 # The database that the views are written from; the GDS comes from the levels' GDS merge.
 HANDOFF_STAGE ?= eco
 
-# The chip takes revision 3 of the top, an all-layer revision, on release 1.2's lanes.
-HANDOFF_REVISION := 3
+# The chip takes revision 4 of the top, an all-layer revision, on release 1.2's lanes.
+HANDOFF_REVISION := 4
 HANDOFF_TOP_BUILD = $(TOP)
 HANDOFF_TOP_CONFIG = eri_top
 HANDOFF_BENCH_VARS =

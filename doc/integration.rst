@@ -216,8 +216,9 @@ BIST and TAP
 ------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IDCODE is
-0x25E2_1001 in revision 2, which the hand-off carries, and 0x15E2_1001 in the
-base layout (revision 1).
+0x45E2_1001 in revision 4, which the hand-off carries. Older revisions carry
+their number in the IDCODE's version field (interface document,
+Identification).
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +251,49 @@ Over AHB, write 1 to BIST_CTRL (0x040), poll BIST_STATUS (0x044) until done,
 and read BIST_FAIL_LO/HI and BIST_ADDR n. Macro n is lane n/8 bank n mod 8 for
 n below 32, the two grid SRAMs are 32 and 33 and the two output FIFO SRAMs are
 34 and 35.
+
+Revision 4
+----------
+
+Revision 4 is an all-layer revision of the top that takes revision 3's place
+in the chip's floorplan, with the same ports, pin shapes and layers, pin order
+and outline (release 1.2's, held by the sign-off command's frozen check) and
+release 1.2's lanes. Cells, placement, wiring and the clock tree are new.
+
+.. list-table:: What revision 4 changes
+   :header-rows: 1
+
+   * - Item
+     - Revision 3
+     - Revision 4
+   * - ID register (0x000)
+     - 0x5E21_0003
+     - 0x5E21_0004
+   * - TAP IDCODE
+     - 0x35E2_1001
+     - 0x45E2_1001
+   * - Grid read wait states (directly after a grid write)
+     - 3 (4)
+     - 5 (6)
+   * - Grid write
+     - no wait state
+     - no wait state; a write that completed before a ``clk`` reset reaches the grid
+   * - AHB response while the ``clk`` domain is in reset
+     - two-cycle ERROR; X in a four-state simulation with transfers from time 0
+     - zero-wait OKAY, defined from the third rising ``clk`` edge with ``rst_n`` low
+   * - TAP BIST_STATUS after a new start or a ``clk`` reset
+     - can show done with no fail bit for two ``tck`` periods
+     - a consistent copy of the last finished run; a stopped ``tck`` holds only the TAP's view
+   * - Ports, pins, timing budgets
+     - as listed above
+     - unchanged
+
+Software that polls the grid with a timeout must allow the two extra wait
+states. A bus master that may see the engine's ``clk`` domain reset while it
+reads gets OKAY with undefined data in revision 4 where revision 3 gave ERROR,
+so it should not trust data read during a reset it caused. A tester can
+capture BIST_STATUS at any time after a start or a reset; busy and done may
+read high together for a moment as a run starts or ends.
 
 Revision 3
 ----------
@@ -291,14 +335,14 @@ clock tree are new.
 
 The interface document (BIST section) gives the cycle in which a run starts
 and what an access in that cycle sees. Software written for revision 2's
-workarounds runs unchanged on revision 3. Revision 3 is not signed off yet
-(run r28): its layout misses setup by 12.6 ps at SS on the grid SRAM's address.
+workarounds runs unchanged on revision 3. Revision 3 was signed off in
+release 1.3 (run r30).
 
 Revision 2
 ----------
 
-The chip takes revision 2 of the top, a metal-only revision of the base
-layout, with the base's four lanes. Its cells, their places, the fill, the
+Revision 2 of the top, released in release 1.2, was a metal-only revision of
+the base layout, with the base's four lanes. Its cells, their places, the fill, the
 clock tree, the outline, the pins and the M8 and M9 grid are the base's; the
 sign-off command's frozen check holds them. Eight spare cells near the changed
 logic carry the patch; the ECO touched 21 nets, and the frozen check counts 22 as
@@ -333,8 +377,8 @@ Hand-off views
 
 ``make handoff`` builds the views below into build/handoff/ from a clean
 checkout and lists them in build/handoff/MANIFEST.txt. The top's views are
-those of revision 2, and the manifest's first line names the revision.
-``make handoff HANDOFF_REVISION=1`` builds the base's top instead.
+those of revision 4, on release 1.2's lanes, and the manifest's first line
+names the revision.
 
 .. list-table::
    :header-rows: 1
