@@ -330,9 +330,9 @@ TAP-started runs, every TAP instruction, TAP requests around resets and with
    * - N3
      - A run fails, the TAP sees done, then a new START or a ``clk`` reset clears the status words. For two ``tck`` periods the TAP's BIST_STATUS captures done 1, busy 0 and no fail bit, a passing run that never took place, because the TAP's done is synchronized and lags the words, which clear at once.
      - low
-     - None in revision 3. A fix needs the ``clk`` side to hold the words until the TAP has seen done fall, which a stopped ``tck`` must not block. A tester that starts the next run or resets ``clk`` itself knows to wait two ``tck`` periods before it captures.
-     - the review's case only
-     - open
+     - Revision 4. The ``clk`` side keeps a copy of the last finished run's results for the TAP, taken only while the TAP shows done low, and lowers the TAP's done only once the TAP has seen it high, by an echo of the TAP's synchronized done. A stopped ``tck`` holds only the TAP's view (interface document, BIST).
+     - ``tap_snapshot`` after ``bist_tap``, which fails on revision 3
+     - fixed in revision 4
    * - N4
      - Three streams have primitives in flight, so the Boys unit's three threads are full. ``rec_space`` reads 0000, yet a primitive of stream 0 offered then is taken at once.
      - low
@@ -342,6 +342,57 @@ TAP-started runs, every TAP instruction, TAP requests around resets and with
    * - N5
      - A four-state simulation drives NONSEQ transfers from time 0 with ``rst_n`` low and ``ahb_hready`` taken from ``ahb_hreadyout``. The response flop ``error_second`` has no reset, its X reaches ``ahb_hreadyout``, comes back through ``ahb_hready`` and stays, after the release too.
      - low
-     - None in revision 3. Transfers during reset get the two-cycle ERROR response, so the response state must run while ``rst_n`` is low, and no synchronous reset can clear it without breaking that response. In silicon the flop settles within a cycle. A system simulation keeps the bus idle for the first cycle of reset.
-     - ``make ahb-power-up`` (four-state), which fails on every revision
-     - open, a listed miss
+     - Revision 4. Every register that decides the response takes the reset, and the slave answers every transfer in reset with a zero-wait OKAY, as AHB asks of a slave in reset. The response is defined from the third rising edge with ``rst_n`` low.
+     - ``make ahb-power-up`` (four-state), one of the own checks of ``make signoff``; it fails on revision 3
+     - fixed in revision 4
+
+Findings of the revision 4 review
+---------------------------------
+
+Revision 4 was read against the interface document in the same way, by a
+reader who had written neither its RTL nor its bench, and a fault was counted
+only where a short testbench driving the ports failed. The reader also drove
+grid reads and writes in every order and around START and resets, the wait
+states of every access, transfers from time 0, the ID and IDCODE, TAP requests
+across a ``clk`` reset and the record and output ports around a START, with no
+difference. Each case below is kept in ``tests/unit/review`` and runs with
+``make review-cases``. It failed on the RTL as reviewed (commit 295ef20) and
+passes on revision 4 as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A run started from the TAP commits in the first data-phase cycle of a register read, which the TAP's hold does not cover yet. The read completes in the first busy cycle and returns BIST_STATUS with busy clear, and the previous run's done and fail bits.
+     - low
+     - The slave's overlay for the commit cycle takes the start of either kind of run, so a read that completes in the first busy cycle shows the run, as for a START written over AHB. Revision 3 has the same fault.
+     - ``tb_tap_start_status_read``
+     - fixed in revision 4
+   * - P2
+     - A grid write whose data phase ends at the second rising edge after ``rst_n`` falls completes with OKAY, but the reset then clears the two request registers on its way, and the grid keeps the old word.
+     - medium
+     - A request register on the way to the grid loads a committed write also while it is reset, so every write that completed before the reset reaches the grid.
+     - ``tb_grid_write_before_reset``
+     - fixed in revision 4
+   * - P3
+     - The TAP's done and busy crossed to ``tck`` as separate bits that changed a ``clk`` cycle apart at a new start, so a ``tck`` edge between them captured done 0 and busy 0 while the run was under way.
+     - low
+     - The TAP's busy covers a run until its results are copied, rises before the TAP's done falls and falls after it rises, so a capture between them reads both high.
+     - ``tb_tap_view_busy_gap``
+     - fixed in revision 4
+
+The reader noted without a failing case that the TAP's BIST_CTRL capture shows
+busy 0 while the TAP still shows the last run done (as the document defines
+the TAP's busy), that a record dropped in the START commit cycle sets no error
+bit, that STATUS shows the old lane busy and FIFO bits in the commit cycle,
+that the CYCLES and FMA counters are a cycle off where COUNT changes, and that
+the TAP's status synchronizer is unknown until ``tck`` runs after power-up,
+which had no effect at the ports.
+

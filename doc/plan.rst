@@ -1070,6 +1070,61 @@ between partitions are at most 10 um. The north channel is fullest over lane
 10 um, so it is planned at the full 10 um. Over the hub the top routes on M5
 to M7 above the macros, which block M1 to M4.
 
+West end and hub
+~~~~~~~~~~~~~~~~
+
+The AHB slave, the TAP and the BIST control sit at the west end, and the grid
+SRAMs, the dispatcher and the output FIFO at the hub, 260 to 300 um away
+across lanes 0 and 1. Buffered, one crossing took 150 to 210 ps at SS in
+revision 3's layout, so a signal may cross only once in a cycle, with logic at
+one end at most. Revision 3 broke the rule in the grid request, which the
+slave decoded and multiplexed at the west end while the Boys unit used it at
+the hub, and the tools split the decode between both ends: its worst path
+crossed four times (record r29). Revision 4 keeps every class of signal to one
+crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal class
+     - Direction
+     - Structure from revision 4
+   * - Grid request (valid, write, index, write data)
+     - west to hub
+     - A register in the slave, then a register beside the grid SRAMs (``grid_hub_*``, loaded in every cycle) in front of every grid input of the Boys unit. Grid reads take two more wait states.
+   * - Grid read word
+     - hub to west
+     - The Boys unit's ``grid_word`` register to the slave's ``read_data``, through the read-data multiplexer alone, whose select comes from west-end registers.
+   * - BIST START clear of the dispatcher and output FIFO
+     - west to hub
+     - The start is computed at the west end and leaves through a buffer of its own (``u_bist.u_clear_start``), then enters each of the 90 cleared registers through a kit AND2 or OR2 directly in front of it, so no cone from a port or from local state contains the wire.
+   * - Reset of the BIST control
+     - within the west end
+     - A distribution register of its own (``west_rst_n``), beside the hub's and the lanes'.
+   * - End of the hub's BIST engines
+     - hub to west
+     - Combined beside the engines, then registered in the BIST control.
+   * - ``bist_active``, ``hub_start``, ``lane_start``
+     - west to hub
+     - Registers at the west end; logic at the hub only.
+   * - STATUS and ERROR samples, FMA issue counts
+     - hub to west
+     - Logic at the hub only; registered at the slave.
+   * - BIST fail bits and first failing addresses
+     - hub and lanes to west
+     - Engine registers, collected into the BIST control's registers.
+
+Two placement rules keep the structure in the layout. The west-end units
+stay in a region of their own. After global placement, the cells of the
+hub's grid request register and of the hub's two BIST engines that stand
+outside the hub are moved to its nearer edge, because placement by wire
+length had put some of them at the west end, where their paths crossed
+twice.
+
+The strip check (``make strip-check``) reads the worst 2,000 paths of every
+mode at SS from the routed top and fails any that runs between the west end
+and the hub more than once.
+
 Pins
 ~~~~
 
