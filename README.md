@@ -746,22 +746,23 @@ Open:
 ## Running it
 
 The test command is `make ci` (what `.ci/run` calls). It compares the
-committed vectors with their generators and runs the sign-off command's lock, design, bench and coverage checks at both levels with the
-top's mutants, the lane's flow through global placement with its checks and
-their self-test, the equivalence proof of the placed lane netlist, the
-sign-off command's early checks at both levels, the floorplan check with its
-self-test, the bank checker with its self-test, and the four-state AHB
-power-up check with its self-test.
+committed vectors with their generators and runs the sign-off command's lock,
+design, bench and coverage checks at both levels with the top's mutants, the
+lane's flow through global placement with its checks and their self-test, the
+equivalence proof of the placed lane netlist, the sign-off command's early
+checks at both levels, the floorplan check with its self-test, the bank
+checker with its self-test, the four-state AHB power-up check with its
+self-test and the revision 4 review's cases.
 
 `make signoff` rebuilds both levels from the RTL to GDS through the ECO
-stage, makes revision 2 of the top on the routed base, runs the sign-off
-command on the lane, the top and revision 2, and then the project's own
-checks on the routed layouts, revision 2's included: the floorplan check, the
-scan shift simulation, the four-state power-up check, the four-state AHB
-power-up check on the RTL, the whole-chip BIST
-and TAP test, the bank checker, flat timing, the endpoint and clock tree
-figures and the IR-drop split. It took 107 minutes on 15 cores in run r27,
-with the CI run sharing the machine for its first half hour.
+stage, the lane on release 1.2's frozen outline and the top as revision 4,
+runs the sign-off command on `eri_lane` and `eri_top`, and then the
+project's own checks on the routed layouts: the floorplan, chain and spare
+check, the scan shift simulation of both levels, the four-state power-up
+check, the four-state AHB power-up check and the review cases on the RTL, the
+whole-chip BIST and TAP test, the bank checker, flat timing, the endpoint and
+clock tree figures, the IR-drop split and the strip check. It took 81 minutes
+on 15 cores in run r30.
 `make handoff` then writes the hand-off views and runs the scan shift and
 the whole-chip test again on the hand-off netlists, which are not the
 sign-off command's files. Each result names its netlists by sha256, and the
@@ -789,6 +790,9 @@ equal to the RTL.
 | `make x-check`, with `NETLIST=` for a netlist | four-state power-up check, BIST status words included |
 | `make chip-test`, with `NETLIST=` for a netlist; `make chip-test-final` | BIST runs and TAP sequence on the whole chip |
 | `make bank-check` | every bench run with the checker bound into the lanes' bank wrappers |
+| `make strip-check` | the routed top's worst 2,000 paths of each mode at SS with each cell's region; fails any path that runs between the west end and the hub more than once (`STRIP_SPEF=` for other parasitics) |
+| `make review-cases` | the design review's revision 4 cases (`tests/unit/review`) on the RTL |
+| `make ahb-power-up` | AHB transfers from time 0 with `rst_n` low, four-state, judged by revision (`ahb-power-up-selftest` for its self-test) |
 | `make flat-timing` | the top and its lanes in one timing run, every mode and corner, ports judged (reads the sign-off's netlists and parasitics) |
 | `make timing-figures`, `make clock-figures` | setup by endpoint kind with latch borrowing, and clock tree insertion and skew (`build/figures/`) |
 | `make ir-split` | the lane's and the top's drops against the shared limit |
