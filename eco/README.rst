@@ -128,13 +128,52 @@ The configuration eri_top_trial takes the base's routed top
 and outline must be unchanged, and so must M8, V8 and M9, which carry the power
 grid alone. The goals allow no cell to be added, removed or moved.
 
+Result on revision 4's release layout
+-------------------------------------
+
+The trial ran on the routed top that the release commit afb59bc builds
+(``build/top/eco.def``, sha256 d1f4bbd8...), with the 50 um reach, by
+``make trial-eco trial-gds`` and then the sign-off command with ``--only
+frozen,equiv,slack,electrical`` into an output folder of its own (run r31).
+All 34 gates and the register map onto west-end spares, nothing is added,
+removed or moved, and every check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Spares used
+     - 42: the flop for ``read_blank`` (cluster w03, 2.1 um from its pins), a NOR2 for its gate, an INV that enables the cluster's clock gate, 5 BUFx4 fanout buffers and 32 AND2 on the read-data bits, 0.4 to 18.7 um from their pins, in clusters w00 to w07
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - 83 (630.6 um of wire added)
+   * - frozen
+     - PASS, 10 of 10 items (ports, placement, base layers, clock tree, pins, pin order, outline, M8, V8, M9)
+   * - equiv
+     - PASS, 6 of 6 items, against the patched RTL's synthesis
+   * - slack
+     - PASS, 78 of 78 items; hold +16.6 ps at FF
+   * - electrical
+     - PASS, 25 of 25 items
+   * - Setup at SS into ``u_ahb.read_data``, func
+     - +215.0 ps before the patch (from ``bus_addr``), +160.7 ps after (from the grid word, through the new AND2)
+   * - Comparison of register inputs
+     - 4,641 registers and 172 outputs over 16,384 vectors, none differ
+
+The gates lie much closer to their pins than on release 1.3's layout,
+because the spare stage now places the west end's clusters among the
+read-data flops and the drivers of their inputs, and the read word now
+arrives from a register at the hub with over 200 ps in hand.
+
 Result on a top with the west end from the fix
 ----------------------------------------------
 
 Revision 3's top was placed and routed again from the spare stage, with the
 west end's seven clusters taken from the fix at an 8 um pitch (plan, section
 Spare cells), in a build of its own. It is not a release layout, and revision
-4's release layout has not been built yet. The trial ran on it in revision 3's
+4's release layout came later (above). The trial ran on it in revision 3's
 form (``read_blank`` loaded with ``in_reset && !rst_n``, the patch placed
 against revision 4's read-data block, which is revision 3's). All 34 gates
 map within reach, every one in the seven west-end clusters:
@@ -184,8 +223,8 @@ were not run on the 8 um layout, and slack, electrical and the bench were not
 run on either. Every step was run by hand with the commands of trial.mk,
 because neither build has an ``eco.done`` for make.
 
-Result on the final layout
---------------------------
+Result on release 1.3's layout
+------------------------------
 
 On revision 3's final layout (run r29), which the release builds, the trial
 misses, and the patch is not laid in. The ECO then took only the nearest spare
