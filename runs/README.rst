@@ -372,6 +372,8 @@ Records:
 - ``r19_release_bars.rst``: the release bars on the layouts of release 1.0, and the mutant draws of that run.
 - ``r20_release_1_0_1.rst``: release 1.0.1 from a clean checkout, the new record, the hand-off with its netlist hashes, and what changed since 1.0.
 - ``r28_revision_3.rst``: revision 3 of the top laid out in the working tree, the checks that ran and the one setup miss that keeps it from sign-off.
+- ``r32_release_1_4.rst``: release 1.4 from a clean checkout: SIGNOFF PASS at both levels with revision 4 of the top on release 1.2's lanes, the release bars, the hand-off of revision 4, and the figures against r30 and r27.
+- ``r31_revision_4_layout.rst``: the layouts of revision 4 in the working tree, the strip check on release 1.3's layout and on each try, the placement rules that kept one crossing per cycle, and the trial on the release layout.
 - ``r29_top_setup.rst``: the top's setup miss of r28 traced to the router's extraction and the grid SRAMs' early clock, the flow's changes, the trials dropped and the loss left open.
 - ``r30_release_1_3.rst``: release 1.3 from a clean checkout: SIGNOFF PASS at both levels with revision 3 of the top, the release bars, the hand-off, and the figures against r27.
 - ``r27_release_1_2.rst``: release 1.2 from a clean checkout: spare cells in both levels, revision 2 of the top as a metal-only ECO, SIGNOFF PASS at three levels, the release bars, the hand-off of revision 2, and the figures against r25.

@@ -39,7 +39,7 @@ Layouts
      - stopped: the lane's floorplan followed the top's synthesis and moved
      - not run
    * - b
-     - lane outline frozen at release 1.2's; the top's own columns packed to fit the frozen outline (utilization 0.546)
+     - lane outline frozen at release 1.2's; the top's own columns packed to fit the frozen outline (utilization 0.546, and 0.545 in layout g)
      - +30.9 ps
      - 171 paths over one crossing: the BIST start computed at the hub and fed back west; hub BIST engines' result registers placed near the west end
    * - c
@@ -108,6 +108,25 @@ pointer, passes two hold buffers of 41 and 38 ps::
 The pointer's clock arrives 31 ps after the clock from which the port's budget
 counts, so the input's hold at 0 ps outside needs the buffers, which cost the
 port its setup margin.
+
+Trial on layout g
+-----------------
+
+The trial of a metal-only fix (eco guide) mapped all 34 gates and the
+register onto 42 west-end spares at the 50 um reach, 0.4 to 18.7 um from
+their pins, touched 83 nets and added 630.6 um of wire. The sign-off command
+on the trial configuration, with ``--only frozen,equiv,slack,electrical`` and
+an output folder of its own::
+
+    PASS  frozen       10 of 10 items passed, 224 s
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  electrical   25 of 25 items passed, 629 s
+    PASS  slack        78 of 78 items passed, 631 s
+
+Cells added, removed, moved and resized were all 0. Setup at SS into
+``u_ahb.read_data`` was +215.0 ps before the patch and +160.7 ps after it.
+The sign-off command on layout g itself, with ``--only slack,electrical``,
+passed 78 of 78 and 25 of 25 items, with hold +16.5 ps at FF.
 
 What was not done
 -----------------
