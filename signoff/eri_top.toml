@@ -8,13 +8,13 @@ synth = "build/top/synth/synth.v"
 def = "build/top/eco.def"
 gds = "build/top/final.gds"
 
-# The chip's floorplan takes revision 3 in place of revision 2 unchanged: ports, pin shapes, their
+# The chip's floorplan takes revision 4 in place of revision 3 unchanged: ports, pin shapes, their
 # order along each edge, die and core are release 1.2's. The start holds only those, extracted
 # from release 1.2's routed top by scripts/def_outline_pins.py.
 [frozen]
 start = "signoff/frozen/eri_top_release_1_2.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "all-layer revision 3 of the top: the chip's floorplan and bumps take it in revision 2's place, so the ports, the pin shapes and layers, their order along each edge, and the die and core outline stay release 1.2's; cells, placement and wiring change"
+reason = "all-layer revision 4 of the top: the chip's floorplan and bumps take it in revision 3's place, so the ports, the pin shapes and layers, their order along each edge, and the die and core outline stay release 1.2's; cells, placement and wiring change"
 
 [[mode]]
 name = "func"
@@ -179,14 +179,20 @@ scheme = "synchroniser"
 from = ["u_tap.bist_request"]
 reason = "four-phase request, idle on both sides after reset"
 
-# Acknowledge, busy and done back into tck
+# Acknowledge and the TAP's view of busy and done back into tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.ack_q", "u_bist.busy_q", "u_bist.done_q"]
-reason = "four-phase acknowledge and the run's status flags"
+from = ["u_bist.ack_q", "u_bist.view_busy_q", "u_bist.view_done_q"]
+reason = "four-phase acknowledge, and the busy and done of the TAP's copy of the status; busy rises before done falls and falls after it rises, so the two bits never change together"
 
-# Status words, held from the end of a run until the next start
+# The TAP's synchronized done, echoed back into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.u_status_sync.q[0]"]
+reason = "a level that changes only after the TAP's view of done has changed and crossed; u_bist.u_done_echo brings it back so that the copy changes only while the TAP holds done low"
+
+# The TAP's copy of the status words
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist.fail_q", "u_bist.address_q"]
-reason = "stable while done is seen through u_tap.u_status_sync; cleared only when a run starts"
+from = ["u_bist.view_fail", "u_bist.view_address"]
+reason = "loaded only while the TAP's synchronized done is low, as its echo shows, and stable while it is high; the TAP qualifies them with done from u_tap.u_status_sync"
