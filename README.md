@@ -10,7 +10,7 @@ the top (`eri_top`) holds the dispatcher, the Boys unit, the output FIFO, an
 AHB-Lite slave, the memory BIST controller and an IEEE 1149.1 TAP. The design
 has full scan and March C- BIST over all 36 SRAM macros.
 
-![Routed eri_top of release 1.3 (revision 3) with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 grid of both nets hatched over the whole core; run r30, commit 2a18cb8](runs/top_routed.png)
+![Routed eri_top of release 1.4 (revision 4) with the four lanes' layouts inside, the SRAMs in grey, the lanes framed in red and the M9 grid of both nets hatched over the whole core; run r31, the layout of commit 25a3085 (sha256 equal to run r32's)](runs/top_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review (`doc/design_review.rst`),
@@ -18,6 +18,24 @@ the reference model's guide (`doc/model.rst`) and the integration notes for
 the chip team (`doc/integration.rst`).
 
 ## Status
+
+Release 1.4 (commit 25a3085, run r32) is signed off at `eri_lane` and
+`eri_top`, the top now being revision 4, an all-layer revision on release
+1.2's lanes, pins and outline. From one clean checkout, `make signoff` gave
+SIGNOFF PASS for `eri_lane` (28 checks passed) and `eri_top` (30, the frozen
+check among them), and every own check passed, the new ones included: the
+four-state AHB power-up check, the design review's revision 4 cases and the
+strip check, which finds no path among the worst 2,000 of any mode that
+crosses between the west end and the hub more than once. {{STATUS_BARS}}
+Revision 4 registers the grid request at both ends of the strip, makes the
+BIST START the last gate before the registers it clears, and fixes N3 and N5
+of the design review and P1 to P3 of its own review. Setup into the top's
+flip-flops and SRAM pins is +64.8 ps at SS in every mode (release 1.3: +1.7
+ps), and the read data of a metal-only trial fix has +160.7 ps. Two targets
+are missed: flat port setup (+63.2 ps against +80 ps) and hold at FF at the
+top (+16.5 ps against release 1.3's +17.75 ps); the section Release 1.4 gives
+the causes. The lane's timing views now come from the open extractor's
+parasitics, its layout unchanged.
 
 Release 1.3 (commit 2a18cb8, run r30) is signed off at `eri_lane` and
 `eri_top`, the top now being revision 3, an all-layer revision on release
@@ -75,7 +93,101 @@ derived again from its counts: 659.016 x 135.29 um for `eri_top`
 (die_area_um2 89,158) and 125.064 x 115.29 um for `eri_lane` (14,419). The
 derivation is in the plan, section "Outline at RTL freeze".
 
-## Lane views from the open extractor
+## Release 1.4
+
+Release 1.4 is commit afb59bc, built and signed off from one clean checkout
+in run r32 (record r31 gives the layout work). Revision 4 is an all-layer
+revision of `eri_top` on release 1.2's lanes, in the same outline and with the
+same pins in the same order (`[frozen]` against release 1.2's extract, as in
+release 1.3). The lane's layout is release 1.2's byte for byte; its timing
+views now come from the open extractor's parasitics. Release 1.3 builds from
+its own commit: `git checkout 2a18cb8` and run its `make signoff` there.
+
+| Step of run r32 | Result |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_RECORD=1` (94 min) | SIGNOFF PASS `eri_lane` (28 passed) and `eri_top` (30 passed, frozen ports, pins, pin order and outline against release 1.2 among them); every own check passed, the AHB power-up check, the review cases and the strip check among them |
+| Release bars, the two commands of `make release-bars` run level by level (the lane's as soon as its sign-off ended) | {{BARS}} |
+| `make handoff` | {{HANDOFF}} |
+| Lane | routed DEF equal to release 1.2's (sha256 7cb208e7...) |
+| Top | routed DEF equal to that of run r31's layout g in the working tree (sha256 d1f4bbd8...), on which the trial and the pictures were made |
+
+A first clean run of commit afb59bc stopped at the sign-off command's
+crossings check on the top, whose entries still named revision 3's status
+registers; commit 25a3085 names the TAP's copy and the echo, and nothing else
+changed.
+
+### What revision 4 changes and why
+
+Release 1.3's top lost most of its setup margin because signals crossed the
+300 um between the west end and the hub more than once in a cycle. Its worst
+path (record r29) ran from the slave's grid write commit at x 12.6 um to an
+inverter at the hub, back to the index multiplexer at the west end, to the hub
+again and on to a grid SRAM: four crossings. The slave drove the grid SRAMs'
+valid, index and data from its transfer decode, so decode and SRAM pins made
+one path, and the read word came back into `read_data` with about 6 ps to
+spare. The output FIFO's clear on the START commit brought the same long wire
+into the cone of `out_ready`.
+
+| Item | Change | Judged by |
+|---|---|---|
+| Grid request | leaves the slave from registers and is registered again beside the grid SRAMs; grid reads take 5 wait states (6 behind a grid write) instead of 3 (4) | strip check; the bench's AHB checker, which judges the protocol and bounds the waits by revision |
+| Grid read word | the Boys unit's register to the slave's `read_data` through its multiplexer alone | strip check |
+| START clear | computed at the west end, carried by a buffer of its own, and the last gate (a kit AND2 or OR2) before each of the 90 registers it clears; M1's behaviour unchanged | `bist_edge`; strip check |
+| BIST control reset | a distribution register of its own at the west end | strip check |
+| N5 | every register that decides the AHB response takes the reset; in reset the slave answers OKAY with no wait state | `make ahb-power-up`, now an own check of `make signoff` and part of CI; fails on revision 3 |
+| N3 | the TAP reads a copy of the last finished run that the `clk` side keeps for it, handed over by an echo of the TAP's synchronized done | `tap_snapshot` after `bist_tap`; fails on revision 3 |
+| Review P1 to P3 | a read in a TAP-started run's commit cycle shows the run; a grid write completed before a reset reaches the grid; the TAP's busy and done never both read low during a run | `make review-cases` |
+| Identification | ID 0x5E21_0004, IDCODE 0x45E2_1001 | every run, the whole-chip test's defaults |
+
+The plan's section West end and hub lists every signal class that crosses and
+how it is registered, and the design review's section Findings of the
+revision 4 review gives P1 to P3. The floorplan packs the top's own columns at
+a utilization of 0.545 to keep the frozen outline, and the lane's floorplan now
+takes release 1.2's outline as fixed instead of deriving it from both levels'
+synthesis, which revision 4's cells had moved.
+
+The strip check (`make strip-check`, now an own check of `make signoff`)
+reads the worst 2,000 paths of each mode at SS from the routed top and fails
+any path that runs between the west end and the hub more than once. On
+release 1.3's layout it failed in every mode (83 to 98 paths, all from
+`u_ahb.commit_grid`, up to three changes of region). On revision 4's release
+layout no path among them crosses more than once (record r31, layout g; the
+sign-off run r32 repeats it). The crossing classes keep this slack at SS:
+grid request to the hub register +191.2 ps, hub register to the grid SRAMs
++390.1 ps, grid read word to `read_data` +233.5 ps (about 6 ps in release
+1.3), START clear +290.3 ps. Getting there took eight layouts (record r31):
+a fence around the hub's BIST engines pushed the Boys unit over the lanes and
+the route failed, registers and their enable multiplexers ended up at
+opposite ends, and the route stage's repair rebuilt the START logic at the
+hub. The flow now moves the cells of the hub's request register and BIST
+engines into the hub after global placement, keeps the START's buffer, gives
+the BIST control its own reset register and repairs setup with 50 ps in hand
+before routing.
+
+### Spares and the trial
+
+The spare check now counts what an M3-sized fix needs: the free spares
+within 50 um of each net that the fix's 33 gates take or drive, and an
+assignment of distinct spares to them and one clocked flop (plan, section
+Spare cells). It failed on release 1.3's layout (25 of 33 gates assigned) and
+passes on revision 4's. The spare stage takes the west end's clusters from the
+fix's gates: seven clusters among the read-data flops and the drivers of
+their D nets, with more AND2.
+
+The trial (`eco/trial`, reworked for revision 4) ran on the release commit's
+routed top (sha256 d1f4bbd8..., equal to run r32's) at the 50 um reach. It
+used 42 west-end spares, 0.4 to 18.7 um from their pins, rerouted 83 nets
+and added, removed and moved no cell. The sign-off command on the trial
+configuration with `--only frozen,equiv,slack,electrical` passed all four
+(frozen 10 of 10 items, base layers, placement, clock tree, pins, pin order
+and outline kept). Setup at SS into `u_ahb.read_data` is +215.0 ps before the
+patch and +160.7 ps after it (eco guide).
+
+![Trial patch of eri_top on the release 1.4 layout: the spares it uses (red) in the west-end clusters and its new wires; run r31 on the layout that commit 25a3085 builds (sha256 equal to run r32's)](runs/trial_patch.png)
+
+![Routed eri_top of release 1.4 with its spare cells by region: west end green, hub blue, channels orange; run r31, the layout of commit 25a3085](runs/top_spares.png)
+
+### Lane views from the open extractor
 
 The lane's timing views now take their parasitics from the open extractor's
 SPEF of the lane's `eco.def` (`make lane-extract`, written to
@@ -130,9 +242,61 @@ Nothing falls under the 6 ps hold guard, so the repair would change no cell.
 With `FLOW_ECO_HOLD_GUARD=12` the same analysis adds 707 hold buffers and
 resizes 105 cells, which shows that it does repair where a miss is seen.
 
-Note that the top's floorplan, placement, clock tree and ECO stages take the
-lane's SS view as an input, so the next `make top` rebuilds the top from its
-floorplan.
+
+### Before and after
+
+Release 1.2's base top (run r27, commit 186fcae), release 1.3 (run r30,
+commit 2a18cb8) and revision 4 (run r32, commit 25a3085), all with release
+1.2's lanes. SRAM figures rest on the typical-only fakeram models and are
+estimates.
+
+| Figure | r27 | r30 | r32 | Cause of a change |
+|---|---|---|---|---|
+| Top setup at SS into flip-flops, func / capture / bist | +58.1 ps | +19.1 / +1.7 / +19.1 ps | +64.8 ps in all three (`out_ready` to the output FIFO's read pointer) | the crossings made single (record r31) and setup repaired with 50 ps in hand |
+| Top setup at SS into SRAM pins (estimate) | +153.1 ps | +6.7 ps | +64.8 ps (FIFO read enable from `out_ready`) | as above |
+| Flat timing, port setup at SS | +91.3 ps | +42.9 ps | +63.2 ps (`out_ready`) | two hold buffers on `out_ready` (see Open) |
+| Flat timing, port hold at FF | +16.1 ps | +22.8 ps | +26.9 ps | |
+| Flat timing, hold inside at FF | +12.8 ps | +12.8 ps | +12.8 ps | inside the lanes |
+| Top hold at FF | +13.4 ps | +17.75 ps | +16.5 ps | the ECO stage's 10 ps guard; 1.25 ps short of r30 (see Open) |
+| IR drop of the top, VDD and VSS, of the 1.6% share | 1.390%, 1.541% | 1.389%, 1.540% | 1.43%, 1.453% | VDD 0.04 points higher and VSS 0.09 lower; not traced |
+| Top standard cells, `synth_cells` | 18,077 | 18,108 | 19,419 | revision 4's registers: 327 for the TAP's copy, 45 at the hub, 49 in the slave |
+| Top placed cells (sign-off command) | 30,639 | 32,496 | 34,053 | the new registers and their hold buffers |
+| Top cell area | 4,143.6 um2 | 4,292.4 um2 | 4,525.4 um2 (+5.4% on r30) | as above |
+| Power with the four lanes (estimate) | 191.36 mW | 191.91 mW | 192.62 mW | |
+| Clock power of the top | 1.62 mW | 1.94 mW | 2.15 mW | 423 more flip-flops on the tree |
+| Utilization of the top's own regions | 48.4% | 48.7% | 49.1% (48.8% without spares) | |
+| SLVT share, top and chip | 11.9%, 5.7% | 12.7%, 5.9% | 11.8%, 5.8% | |
+| Clock tree at the top's flops, SS | 386.0 to 446.0 ps, skew 60.0 ps | 390.7 to 427.6 ps, skew 36.8 ps | 379.9 to 417.5 ps, skew 37.6 ps | |
+| Top SRAMs' clock, SS | within the flops' range | 401.9 to 456.7 ps | 400.8 to 447.5 ps | |
+| Lane clock pins, SS | | 205.6 to 211.9 ps | 177.6 to 191.8 ps | the lane views from the open extractor carry a shorter clock tree arc |
+| Wire length of the top | 426,879 um | 439,846 um | 442,455 um (+0.6%) | |
+| Bench time, top and lane, in the release run | 45.2 s, 44.3 s | 34.8 s, 36.2 s | 39.0 s, 34.0 s | {{BENCHQUIET}} |
+| Mutants of the top, all and control | | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | new survivors (see Open) |
+
+### Open
+
+- Flat port setup is +63.2 ps at SS on `out_ready`, short of the +80 ps
+  target. The path passes two hold buffers (41 and 38 ps), placed because the
+  output FIFO's pointer flops are clocked 31 ps after the clock from which the
+  port budget counts and the input's hold budget is 0 ps. Not fixed: it needs
+  the clock tree to clock those flops nearer the reference, which was not
+  tried.
+- Hold at FF at the top is +16.5 ps against release 1.3's +17.75 ps. A hold
+  guard of 20 ps in the ECO stage (record r31, layout h) added 2,943 cells and
+  still left a path at 20.0 ps, so the 10 ps guard was kept.
+- Mutants of the top: 28 of 30 and 17 of 20 (bars 26 and 14). Two survivors
+  are new. The dispatcher's START clear `u_beat_clear.start_n` stuck at 1 is
+  equivalent by a reading of the RTL (the run's first cycle clears the same
+  registers through `bist_active`), which the sign-off command's proof did not
+  settle. A flipped bit of QUIET_NAN in lane 3's FMA survives since the bench's
+  second `boys_edge` pass was cut to the quartets that set ERROR bit 0, which no
+  longer put a NaN quartet on lane 3. Neither has a better test yet.
+- Bench time in the release run is 39.0 s at the top, under the 40 s but
+  with little margin under the release run's load; the cuts took 10% of the
+  cycles (741,005 to 665,322).
+- The AHB power-up self-test plants a reset that sets `error_second`, because
+  removing any single response flop's reset is not caught on revision 4 (the
+  slave ignores transfers in reset); the bench guide lists it.
 
 ## Release 1.3
 
@@ -217,7 +381,7 @@ flop to its register. Release 1.3's layout fails it with 25 of 33 gates
 assigned. The top placed and routed again with the west end from the fix
 passes it, with 27 or more gates in reach of every net of the fix.
 
-![Routed eri_top of release 1.3 with its spare cells by region: west end green, hub blue, channels orange, other cells grey, SRAMs and lanes dark; run r30, commit 2a18cb8](runs/top_spares.png)
+The picture of release 1.3's spare cells by region is in its commit (`git show 2a18cb8:runs/top_spares.png`).
 
 ### Trial of a metal-only fix
 
@@ -233,7 +397,7 @@ gate. On the layout before commit b56a23a the same trial had passed frozen
 (10 of 10 items, the clock tree kept), equiv, slack and electrical. The
 picture shows the 60 um run's patch.
 
-![Trial patch of eri_top on the release 1.3 layout with a 60 um reach: the spares it uses (red) in the six west-end clusters and its new wires; run r29 on the layout that commit 2a18cb8 builds](runs/trial_patch.png)
+The picture of that patch is in release 1.3's commit (`git show 2a18cb8:runs/trial_patch.png`).
 
 ### Layout of revision 3
 
@@ -597,32 +761,32 @@ r19 made it later on the same layouts, and it passed.
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit whose files it
-read. Run r30 is release 1.3: release 1.2's lane, rebuilt byte for byte, and
-revision 3 of the top. Timing, power and IR figures come from the sign-off command on the
+read. Run r32 is release 1.4: release 1.2's lane, rebuilt byte for byte, and
+revision 4 of the top. Timing, power and IR figures come from the sign-off command on the
 routed layouts with extracted parasitics. The SRAMs have the kit's fakeram
 models, which carry typical timing only, so every figure that involves an
 SRAM path is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r30, 2a18cb8 |
-| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +48.4 ps at SS, hold +11.6 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +19.1 ps into flip-flops in func and bist and +1.7 ps in capture, +6.7 ps at SRAM pins (estimate), hold +17.75 ps at FF (release 1.2: +58.1 ps into flip-flops; section Release 1.3 gives the cause) | r30, 2a18cb8 |
-| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r30, 2a18cb8 |
-| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +35.9 ps at SS and +12.8 ps at FF inside, port setup +42.9 ps (capture, `out_ready`) and port hold +22.8 ps | r30, 2a18cb8 |
-| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1), and 396 spare cells placed by the layout | r30, 2a18cb8 |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 18,108 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells`, and 717 spare cells placed by the layout (release 1.2: 18,077 and 594) | r30, 2a18cb8 |
-| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.5% routed (55.2% without spares); top 48.7% of its own regions routed (48.5%) | r30, 2a18cb8 |
-| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2), unchanged and held by the frozen check | r30, 2a18cb8 |
-| Channels between partitions | at most 10 um | 9.7 um | r30, 2a18cb8 |
-| SLVT share | at most 25% of cells | lane 3.9%, top 12.7%, chip 5.9% of 171,453 placed standard cells and taps, spares included (fill left out) | r30, 2a18cb8 |
-| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 303 to 304; no spare flop in a chain | r30, 2a18cb8 |
-| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r30, 2a18cb8 |
-| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 211 of 211 checks on revision 3: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE 0x35E2_1001 and ID 0x5E21_0003, BYPASS and both private instructions | r30, 2a18cb8 |
-| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.3 mW; top 191.9 mW with its four lanes (estimates: SRAM power from the plan's table) | r30, 2a18cb8 |
-| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.72%; top 1.39% on VDD, 1.54% on VSS, fed at the chip's bumps; sum 2.26% at the batch power (2.82% at 1.25 times) | r30, 2a18cb8 |
-| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.46% | r30, 2a18cb8 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 29 of 30 (96.7%), 18 of 20 (90%) | r30, 2a18cb8 |
-| DRC and LVS | no violation | lane and top: 0 and pass (the deck on sampled windows) | r30, 2a18cb8 |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r32, 25a3085 |
+| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +48.4 ps at SS, hold +11.6 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +64.8 ps into flip-flops and SRAM pins (estimate) in func, capture and bist, hold +16.5 ps at FF (release 1.3: +17.75 ps, a listed miss) | r32, 25a3085 |
+| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r32, 25a3085 |
+| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +35.9 ps at SS and +12.8 ps at FF inside, port setup +63.2 ps (`out_ready`, under the +80 ps that revision 4 aimed at) and port hold +26.9 ps | r32, 25a3085 |
+| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1), and 396 spare cells placed by the layout | r32, 25a3085 |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 19,419 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells`, and 788 spare cells placed by the layout (release 1.3: 18,108 and 717) | r32, 25a3085 |
+| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.5% routed (55.2% without spares); top's own columns sized at 54.5% to fit the frozen outline, 49.1% of its own regions routed (48.8%) | r32, 25a3085 |
+| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2), unchanged and held by the frozen check and the lane floorplan | r32, 25a3085 |
+| Channels between partitions | at most 10 um | 9.7 um | r32, 25a3085 |
+| SLVT share | at most 25% of cells | lane 3.9%, top 11.8%, chip 5.8% of 173,010 placed standard cells and taps, spares included (fill left out) | r32, 25a3085 |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 308 to 309 (spread 0.32%); no spare flop in a chain | r32, 25a3085 |
+| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r32, 25a3085 |
+| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 211 of 211 checks on revision 4: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE 0x45E2_1001 and ID 0x5E21_0004, BYPASS and both private instructions | r32, 25a3085 |
+| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.3 mW; top 192.6 mW with its four lanes (estimates: SRAM power from the plan's table) | r32, 25a3085 |
+| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.72%; top 1.43% on VDD, 1.45% on VSS, fed at the chip's bumps; sum 2.17% at the batch power (2.71% at 1.25 times) | r32, 25a3085 |
+| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.47% | r32, 25a3085 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 28 of 30 (93.3%), 17 of 20 (85%) | r32, 25a3085 |
+| DRC and LVS | no violation | lane and top: 0 and pass (the deck on sampled windows) | r32, 25a3085 |
 
 Cell counts come from four counters, which differ by what they include, so
 compare a figure only with one from the same counter. The figures below are
@@ -641,35 +805,31 @@ and the chip's SLVT share counts standard cells and taps of the top and of
 four lanes (169,596).
 
 Worst setup slack at SS by endpoint kind, in ps (`make timing-figures`, run
-r30; func and bist read alike, and capture differs at the top's flip-flops
-alone; shift runs at 10 ns):
+r32; func, capture and bist read alike at the top; shift runs at 10 ns):
 
-| Level | Flip-flops | Latches | SRAM pins (estimate) | Lane pins | Clock gate enables | Output ports |
-|---|---|---|---|---|---|---|
-| `eri_lane`, func | +48.4 | none | +213.2 | | +155.7 | +272.2 |
-| `eri_lane`, shift | +8,670.7 | none | +8,835.6 | | +8,778.1 | +8,894.5 |
-| `eri_top`, func | +19.1 | 0.0, 43 of 192 `clk` latches borrowing up to 182.4 ps of 528.2 ps | +6.7 | +175.4 | +156.0 | +186.7 |
-| `eri_top`, capture | +1.7 | as func | +6.7 | +175.4 | +156.0 | +186.7 |
-| `eri_top`, shift | +3,921.9 | 0.0, one `tck` latch borrowing 378.4 ps of 4,978.2 ps | +8,629.0 | +4,370.7 | +8,778.3 | +519.3 |
+| Level | Flip-flops | Latches | SRAM pins (estimate) | Output ports |
+|---|---|---|---|---|
+| `eri_lane`, func | +48.4 | none | +213.2 | +272.2 |
+| `eri_top`, func, capture, bist | +64.8 (`out_ready` to `u_outfifo.read_pointer[7]`) | 0.0, lockup latches borrowing | +64.8 (FIFO read enable) | +142.3 (`ahb_hresp`) |
+| `eri_top`, shift | +3,805.2 | 0.0 | +8,687.2 | +511.9 |
 
 Clock trees in the functional mode, insertion delay from the clock pin and
-skew in ps (`make clock-figures`, run r30):
+skew in ps (`make clock-figures`, run r32):
 
 | Sinks | SS min to max | SS skew | FF min to max | FF skew |
 |---|---|---|---|---|
 | `eri_lane` alone, `clk` | 207.7 to 226.8 | 19.1 | 126.4 to 136.2 | 9.9 |
-| `eri_top`, `clk` at its own flip-flops and latches | 390.7 to 431.2 | 40.4 | 233.7 to 262.1 | 28.4 |
-| `eri_top`, `clk` at its four SRAMs | 401.9 to 456.7 | 54.8 | 241.1 to 268.8 | 27.7 |
-| `eri_top`, `clk` at the four lane pins | 205.6 to 211.9 | 6.3 | 126.5 to 131.4 | 4.9 |
-| `eri_top`, `tck` | 77.9 to 81.4 | 3.5 | 44.2 to 46.7 | 2.5 |
-| flat, every register of the top and its lanes | 390.7 to 434.3 | 43.5 | 233.7 to 265.2 | 31.5 |
+| `eri_top`, `clk` at its own flip-flops and latches | 379.9 to 417.5 | 37.6 | 232.0 to 257.3 | 25.3 |
+| `eri_top`, `clk` at its four SRAMs | 400.8 to 447.5 | 46.7 | 246.5 to 269.9 | 23.5 |
+| `eri_top`, `clk` at the four lane pins | 177.6 to 191.8 | 14.2 | 110.8 to 117.7 | 6.9 |
+| `eri_top`, `tck` | 71.2 to 74.2 | 2.9 | 40.2 to 42.6 | 2.4 |
 
-The routed layouts of release 1.3, drawn from each level's ECO-stage DEF
+The routed layouts of release 1.4, drawn from each level's ECO-stage DEF
 (`make images`):
 
-![Routed eri_lane of release 1.3 (release 1.2's layout): the eight scratch-bank SRAMs along the north edge and the logic below them; run r30, commit 2a18cb8](runs/lane_placed.png)
+![Routed eri_lane of release 1.4 (release 1.2's layout, so the picture of run r30 is unchanged): the eight scratch-bank SRAMs along the north edge and the logic below them](runs/lane_placed.png)
 
-![Routed eri_top of release 1.3 with the four lanes as their abstracts, the two grid SRAMs and the output FIFO pair in the middle; run r30, commit 2a18cb8](runs/top_placed.png)
+![Routed eri_top of release 1.4 (revision 4) with the four lanes as their abstracts, the two grid SRAMs and the output FIFO pair in the middle; run r31, the layout of commit 25a3085 (sha256 equal to run r32's)](runs/top_placed.png)
 
 ## What is closed and what is open
 
