@@ -833,12 +833,16 @@ The routed layouts of release 1.4, drawn from each level's ECO-stage DEF
 
 ## What is closed and what is open
 
-Closed in release 1.3 (run r30): both levels are routed with no router
+Closed in release 1.4 (run r32): both levels are routed with no router
 marker, streamed to GDS and pass every sign-off check, the top's frozen check
 of ports, pins, pin order and outline against release 1.2 included, and the
-lane's layout is release 1.2's byte for byte. The design review's faults M1 to
-M3 are fixed in revision 3 and judged by bench checks that fail on release
-1.2. Flat timing across the top and its lanes with the ports judged, scan
+lane's layout is release 1.2's byte for byte, with its views from the open
+extractor. The design review's faults M1 to M3 are fixed in revision 3, and N3,
+N5 and P1 to P3 in revision 4, each judged by a check that fails on the
+revision before. No path among the worst 2,000 of any mode crosses between the
+west end and the hub more than once (`make strip-check`, which failed on
+release 1.3's layout). The trial of an M3-sized metal fix passes frozen,
+equiv, slack and electrical on the release layout at the 50 um reach. Flat timing across the top and its lanes with the ports judged, scan
 shift through every chain, the four-state power-up check and the whole-chip
 BIST and TAP test on the routed netlists, the bank checker, the floorplan,
 chain and spare check, the SLVT share and the IR-drop split pass, and each of
@@ -849,24 +853,18 @@ these checks fails on a broken input
 `handoff-selftest`, `handoff-manifest-selftest`, `handoff-compare-selftest`,
 `eco-repair-demo-selftest`, `scan-gate-selftest`, `bump-sources-selftest`,
 `register-area-selftest`, `check-floorplan-top-selftest`, and for the trial
-`trial-eco-selftest` and `trial-compare-selftest`). The top's ECO stage
+`trial-eco-selftest` and `trial-compare-selftest`, and `ahb-power-up-selftest`). The top's ECO stage
 stopped with an error when its extraction failed, as it must (record r29).
 
 Open:
 
-- setup margin at the top: +1.7 ps into flip-flops in capture mode, +19.1 ps
-  in func, +6.7 ps at the grid SRAM pins (estimate) and +42.9 ps at the ports,
-  against +58.1, +153.1 and +91.3 ps in release 1.2; the section Release 1.3
-  gives the causes (the slave's commit net crossing the strip four times,
-  and the output FIFO's clear on the START commit)
-- the trial of an M3-sized metal fix misses on the release layout: five gates
-  without a spare in reach of their nets, and 45.8 ps of setup on the grid
-  read data with a 60 um reach (eco guide)
-- design review N3 (the TAP's BIST_STATUS for two `tck` periods after a start)
-  and N5 (`error_second` without reset, X in a four-state simulation; `make
-  ahb-power-up` is a listed miss)
-- the SLVT share of the top rose from 11.9% to 12.7% (chip 5.7% to 5.9%) with
-  the route stage's repair of revision 3
+- flat port setup +63.2 ps at SS on `out_ready` against the +80 ps aimed
+  at, and top hold at FF +16.5 ps against release 1.3's +17.75 ps (section
+  Release 1.4, Open)
+- two new mutant survivors at the top (section Release 1.4, Open), within the
+  bars
+- bench time 39.0 s at the top in the release run, under 40 s with little
+  margin
 - the lane's clock tree grew from 320 to 337 buffers with the spares, for
   the same registers, so the lane draws 0.19 mW more (0.5%) and the chip
   0.80 mW; the top's VSS drop rose with it from 1.533% to 1.541% of its 1.6%
@@ -880,7 +878,7 @@ Open:
   bit, which are performance-only with no quartet at the ports losing a
   cycle; at the top an HRR read channel (performance-only) and two changes
   that are equivalent by reasoning
-- the top's IR drop on VSS is 1.54% against its share of 1.6%, fed at the
+- the top's IR drop on VSS is 1.45% against its share of 1.6%, fed at the
   chip's bumps; the chip's package and bump network come on top (see the
   integration notes)
 - the lane is 26,423 standard cells, 1.6% over the plan's estimate of 26,000;
@@ -899,9 +897,8 @@ Open:
   the lane GDS was then checked for that rule alone in six tiles, of which
   five finished with no marker (the sixth holds no bank, and its run was
   stopped)
-- the bench's twelve runs took 36.2 s of simulation at the lane and 34.8 s at
-  the top in run r30, beside the release bars and the hand-off, and 26.4 s
-  and 27.3 s on a quiet machine
+- the bench's twelve runs took 34.0 s of simulation at the lane and 39.0 s at
+  the top in run r32, beside the release bars and the hand-off
 
 ## Running it
 
