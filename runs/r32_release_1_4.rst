@@ -39,7 +39,10 @@ else; the working tree's crossings check then passed 15 of 15 items.
    strip check passed: no path crosses between the west end and the hub more than once
    make signoff: every level signed off and every own check passed
 {{BARS}}
-{{HANDOFF}}
+   Top level: revision 4, on the lanes of release 1.2   (MANIFEST.txt, 28 files; "with local changes" names runs/signoff.csv, which --record rewrote)
+   READBACK PASS: 0 faults (build/handoff/READBACK.txt)
+   chip test PASS: 211 checks in 2 parts, 0 failed   (on the hand-off netlists)
+   PASS every connected instance has the same master and connections in both netlists   (lane and top)
 
 The lane's routed DEF equals release 1.2's (sha256 7cb208e7870491ec...), and
 the top's equals that of layout g of run r31 in the working tree (sha256

@@ -107,7 +107,7 @@ its own commit: `git checkout 2a18cb8` and run its `make signoff` there.
 |---|---|
 | `make signoff THREADS=8 SIGNOFF_RECORD=1` (94 min) | SIGNOFF PASS `eri_lane` (28 passed) and `eri_top` (30 passed, frozen ports, pins, pin order and outline against release 1.2 among them); every own check passed, the AHB power-up check, the review cases and the strip check among them |
 | Release bars, the two commands of `make release-bars` run level by level (the lane's as soon as its sign-off ended) | {{BARS}} |
-| `make handoff` | {{HANDOFF}} |
+| `make handoff` | 28 files, READBACK PASS, scan shift (24 and 96 chains) and the whole-chip test (211 checks) passing on the hand-off netlists, which equal the sign-off command's cell by cell; the manifest reads "Top level: revision 4, on the lanes of release 1.2" (8 min) |
 | Lane | routed DEF equal to release 1.2's (sha256 7cb208e7...) |
 | Top | routed DEF equal to that of run r31's layout g in the working tree (sha256 d1f4bbd8...), on which the trial and the pictures were made |
 
@@ -270,7 +270,7 @@ estimates.
 | Top SRAMs' clock, SS | within the flops' range | 401.9 to 456.7 ps | 400.8 to 447.5 ps | |
 | Lane clock pins, SS | | 205.6 to 211.9 ps | 177.6 to 191.8 ps | the lane views from the open extractor carry a shorter clock tree arc |
 | Wire length of the top | 426,879 um | 439,846 um | 442,455 um (+0.6%) | |
-| Bench time, top and lane, in the release run | 45.2 s, 44.3 s | 34.8 s, 36.2 s | 39.0 s, 34.0 s | {{BENCHQUIET}} |
+| Bench time, top and lane, in the release run | 45.2 s, 44.3 s | 34.8 s, 36.2 s | 39.0 s, 34.0 s | the tap_snapshot phase and two more grid waits, less the cuts; not measured quietly |
 | Mutants of the top, all and control | | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | new survivors (see Open) |
 
 ### Open
