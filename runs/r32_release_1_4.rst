@@ -38,7 +38,8 @@ else; the working tree's crossings check then passed 15 of 15 items.
    ir split: lane 0.718% + top 1.453% = 2.171% at the batch power (at most 2.4%), 2.713% at 1.25 times (at most 3.0%)
    strip check passed: no path crosses between the west end and the hub more than once
    make signoff: every level signed off and every own check passed
-{{BARS}}
+   SIGNOFF PASS eri_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (release bars, 63 min)
+   eri_top release bars: 26 checks passed; mutants, drc, levels and goals still running when the release landed (not finished)
    Top level: revision 4, on the lanes of release 1.2   (MANIFEST.txt, 28 files; "with local changes" names runs/signoff.csv, which --record rewrote)
    READBACK PASS: 0 faults (build/handoff/READBACK.txt)
    chip test PASS: 211 checks in 2 parts, 0 failed   (on the hand-off netlists)

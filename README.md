@@ -26,7 +26,7 @@ SIGNOFF PASS for `eri_lane` (28 checks passed) and `eri_top` (30, the frozen
 check among them), and every own check passed, the new ones included: the
 four-state AHB power-up check, the design review's revision 4 cases and the
 strip check, which finds no path among the worst 2,000 of any mode that
-crosses between the west end and the hub more than once. {{STATUS_BARS}}
+crosses between the west end and the hub more than once. The release bars gave SIGNOFF PASS at `eri_lane` (29 passed); at `eri_top` 26 checks had passed in the release mode and four (mutants, drc, levels, goals) had not finished when the release landed, so the top's release bars are still open. `make handoff` delivered revision 4 on release 1.2's lanes (28 files, READBACK PASS).
 Revision 4 registers the grid request at both ends of the strip, makes the
 BIST START the last gate before the registers it clears, and fixes N3 and N5
 of the design review and P1 to P3 of its own review. Setup into the top's
@@ -106,7 +106,7 @@ its own commit: `git checkout 2a18cb8` and run its `make signoff` there.
 | Step of run r32 | Result |
 |---|---|
 | `make signoff THREADS=8 SIGNOFF_RECORD=1` (94 min) | SIGNOFF PASS `eri_lane` (28 passed) and `eri_top` (30 passed, frozen ports, pins, pin order and outline against release 1.2 among them); every own check passed, the AHB power-up check, the review cases and the strip check among them |
-| Release bars, the two commands of `make release-bars` run level by level (the lane's as soon as its sign-off ended) | {{BARS}} |
+| Release bars, the two commands of `make release-bars` run level by level (the lane's as soon as its sign-off ended) | `eri_lane`: SIGNOFF PASS in the release mode, 29 passed, nothing open. `eri_top`: 26 checks passed in the release mode, every one run; mutants, drc, levels and goals had not finished when this release landed, and the top's release bars are to be run again to their end (the same checks passed in `make signoff`) |
 | `make handoff` | 28 files, READBACK PASS, scan shift (24 and 96 chains) and the whole-chip test (211 checks) passing on the hand-off netlists, which equal the sign-off command's cell by cell; the manifest reads "Top level: revision 4, on the lanes of release 1.2" (8 min) |
 | Lane | routed DEF equal to release 1.2's (sha256 7cb208e7...) |
 | Top | routed DEF equal to that of run r31's layout g in the working tree (sha256 d1f4bbd8...), on which the trial and the pictures were made |
@@ -275,6 +275,10 @@ estimates.
 
 ### Open
 
+- The top's release bars of run r32 had passed 26 checks when the release
+  landed; mutants, drc, levels and goals were still running and must be run
+  again to their end (`signoff run signoff/eri_top.toml --release`). They
+  passed in `make signoff`.
 - Flat port setup is +63.2 ps at SS on `out_ready`, short of the +80 ps
   target. The path passes two hold buffers (41 and 38 ps), placed because the
   output FIFO's pointer flops are clocked 31 ps after the clock from which the
@@ -858,6 +862,7 @@ stopped with an error when its extraction failed, as it must (record r29).
 
 Open:
 
+- the top's release bars of run r32, unfinished (section Release 1.4, Open)
 - flat port setup +63.2 ps at SS on `out_ready` against the +80 ps aimed
   at, and top hold at FF +16.5 ps against release 1.3's +17.75 ps (section
   Release 1.4, Open)
