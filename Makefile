@@ -63,7 +63,7 @@ define run_layout
 	fi
 endef
 
-.PHONY: FORCE all lane lane-ci lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-extract lane-abstract lane-eco-check \
+.PHONY: FORCE all lane lane-ci lane-unit lane-synth lane-floorplan lane-scan scan-gate-selftest lane-pdn lane-gpl lane-dpl lane-extract lane-abstract lane-eco-check \
 	lane-timing lane-equiv top top-synth top-floorplan top-scan top-pdn top-gpl top-dpl top-timing \
 	top-ci lane-ci-selftest check check-floorplan early images picture status clean-lane clean-top ci ci-bench vectors-check
 
@@ -571,7 +571,11 @@ vectors-check:
 	python3 model/quartet_cycles.py --check
 	python3 model/lane_cycles.py --check
 
-ci: vectors-check ci-bench
+# the lane's own testbench with one and two FMA pipes, cases from the reference model compared bit for bit
+lane-unit:
+	LANE_SIM="$(BENCH_SIM)" bash tests/unit/lane/run.sh
+
+ci: vectors-check ci-bench lane-unit
 	$(MAKE) lane-ci lane-ci-selftest
 	$(MAKE) lane-equiv
 	$(MAKE) check-floorplan check-floorplan-selftest early

@@ -22,6 +22,12 @@ python3 tests/unit/lane/make_cases.py --seed 2 --out "$build/dddd" --quartet 2,2
   > /dev/null
 python3 tests/unit/lane/make_cases.py --seed 3 --out "$build/dddd_batch" --quartet 2,2,2,2,1 \
   --quartet 2,2,2,2,3 --quartet 2,2,2,2,1 --quartet 2,2,2,2,2 > /dev/null
+# Four (ps|ss) quartets of one primitive, then a contracted (dd|ps) or (dd|dd) quartet: with two pipes,
+# both issue last steps of target chains in consecutive cycles, which fills the accumulator's queue
+python3 tests/unit/lane/make_cases.py --seed 4 --out "$build/queue_ddps" --quartet 1,0,0,0,1 --quartet 1,0,0,0,1 \
+  --quartet 1,0,0,0,1 --quartet 1,0,0,0,1 --quartet 2,2,1,0,2 > /dev/null
+python3 tests/unit/lane/make_cases.py --seed 5 --out "$build/queue_dddd" --quartet 1,0,0,0,1 --quartet 1,0,0,0,1 \
+  --quartet 1,0,0,0,1 --quartet 1,0,0,0,1 --quartet 2,2,2,2,2 > /dev/null
 
 files=(rtl/eri_pkg.sv rtl/eri_lane_pkg.sv rtl/macros/fakeram7_256x32.v rtl/eri_sram_256x32.sv rtl/eri_clock_gate.sv
        rtl/eri_fp_fma.sv rtl/eri_fp_add.sv rtl/eri_bist_engine.sv rtl/eri_lane_program.sv rtl/eri_lane_staging.sv
@@ -32,13 +38,13 @@ passed=0
 failed=0
 for pipes in 2 1; do
   echo "lane: building with FMA_PIPES=$pipes"
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-LATCH -Wno-INITIALDLY \
+  ${LANE_SIM:-verilator} --binary --timing --assert -j 4 -Wno-fatal -Wno-LATCH -Wno-INITIALDLY \
     --top-module tb_lane -GFMA_PIPES=$pipes -Mdir "$build/obj_p$pipes" -o tb_lane "${files[@]}" \
     > "$build/verilate_p$pipes.log" 2>&1
   if grep -q "%Warning" "$build/verilate_p$pipes.log"; then
     grep "%Warning" "$build/verilate_p$pipes.log" | head -n 5
   fi
-  for run in "small 0 0" "small 30 20" "dddd 0 0" "dddd 25 10" "dddd_batch 0 0"; do
+  for run in "small 0 0" "small 30 20" "dddd 0 0" "dddd 25 10" "dddd_batch 0 0" "queue_ddps 0 0" "queue_dddd 0 0"; do
     set -- $run
     echo "lane: FMA_PIPES=$pipes case $1 stall $2% gap $3%"
     if "$build/obj_p$pipes/tb_lane" +feed="$build/$1.feed" +exp="$build/$1.exp" +stall=$2 +gap=$3 \
