@@ -138,7 +138,7 @@ These cases were found by working through the plan after the fixes above.
      - ``bist_tap``
      - passes on RTL
    * - S4
-     - Four streams are open on four lanes, and the source starts a new header as soon as a stream closes. The header waits at the head of the dispatcher's queue until a lane is free, and the records of the other streams wait behind it, so their lanes run dry. By a rough count this costs about 17% of peak.
+     - Four streams are open on four lanes, and the source starts a new header as soon as a stream closes. The header waits in the dispatcher until a lane is free, and the records of the other streams wait behind it, so their lanes run dry. By a rough count this costs about 17% of peak.
      - high
      - ``rec_space`` beside the record port has one bit per stream. For a closed stream it is high only while a lane is free and no other header waits for it, so a new header is offered only when it can be granted.
      - ``streams``, ``workload``

@@ -1,7 +1,7 @@
 Sungazer-ERI integration notes
 ==============================
 
-``eri_top`` is a hardened block of 698.976 x 142.85 um in ASAP7 that computes
+``eri_top`` is a hardened block of 659.016 x 135.29 um in ASAP7 that computes
 two-electron repulsion integrals at 900 MHz. It holds four instances of the
 hardened lane ``eri_lane`` and 36 SRAM macros, and it is placed as a whole: you
 integrate the top, never a lane on its own. A chip that places 16 engines
@@ -18,7 +18,7 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 698.976 x 142.85 um (99,849 um2), origin at the south-west corner
+     - 659.016 x 135.29 um (89,158 um2), origin at the south-west corner
    * - Core
      - 1.08 um inside the die on every side
    * - Orientation
@@ -63,8 +63,7 @@ in vertical straps of both nets, 2 um wide, VDD and VSS alternating every
 pins. Put the chip's bumps at the 50 um pitch in two rows over the block's
 height, on columns 0 to 13 counted from the core's west edge at x = 1.08 um.
 The two rows stand 50 um apart and are centred on the core's height
-(y = 42.645 um and 92.645 um from the die's south-west corner for the
-release 1.1 outline). VDD and VSS alternate along each row and each column:
+(y = 42.645 um and 92.645 um from the die's south-west corner). VDD and VSS alternate along each row and each column:
 the bump of column c in row r carries VDD where c + r is even, and VSS where
 it is odd. Every column thus has one bump of each net, and each net's bumps
 stand 50 um apart along the strip.
@@ -81,18 +80,18 @@ The static IR-drop limit is 3% per rail at 1.25 times the power of a (dd|dd)
 batch with all four lanes busy. At the batch power that is 2.4%, shared as
 1.6% in the top's grid and 0.8% in each lane's. The chip's package and bump
 network are not part of that budget and must be added by the chip team.
-With its rails fed at the bumps, the release 1.1 top drops 1.38% on VDD and
-1.53% on VSS at the batch power, both at lane 0 (the sign-off command's ir
-check, runs r24 and r25 on the same layout). That check takes its power from the power check of the same
-run: the top's own cells and SRAMs from the (dd|dd) workload on the routed
-netlist, about 30 mW, and each lane instance at the power of the lane's own
-sign-off run (40.1 mW), 190.6 mW in all. It is an estimate, because the SRAMs'
-power comes from typical-only models. VDD is fed at 260 points and VSS at 232,
-the vias under the bumps' landings. Note that the ir check run alone
-(``--only ir``) with no lane run in the build folder gives each lane instance
-0 W, so it feeds the top's own 30.2 mW only, at the same points, and reads
-1.20% on VDD and 0.81% on VSS. Those figures leave out the lanes' current and
-must not be compared with the limit. The release 1.0.1 grid, with one net to each 50 um band and
+With its rails fed at the bumps, the delivered top drops 1.43% on VDD and
+1.453% on VSS at the batch power, and a lane 0.718% inside, 2.171% of the
+2.4% in all (the sign-off command's ir check, run r32). That check takes its
+power from the power check of the same run: the top's own cells and SRAMs
+from the (dd|dd) workload on the routed netlist, about 31.6 mW, and each lane
+instance at the power of the lane's own sign-off run (40.3 mW), 192.6 mW in
+all. It is an estimate, because the SRAMs' power comes from typical-only
+models. VDD is fed at 260 points and VSS at 232, the vias under the bumps'
+landings. Note that the ir check run alone (``--only ir``) with no lane run in
+the build folder gives each lane instance 0 W, so it feeds the top's own power
+only, at the same points. Its figures leave out the lanes' current and must
+not be compared with the limit. The release 1.0.1 grid, with one net to each 50 um band and
 each net's bumps 100 um apart, dropped 2.05% on VDD at a lane centred on a
 VSS band when the outline of release 1.1 moved the lanes against the bump
 columns.
@@ -119,10 +118,10 @@ Clocks
 ``tck`` is asynchronous to ``clk`` in operation. In scan shift both pins are
 driven from one 100 MHz shift clock. The block's tree figures at each pin, for
 balancing the chip's tree to the block, are in the table below. The insertion
-delay is from the clock pin to the register clock pins of the whole block,
-lanes included.
+delay is from the block's clock pin; inside a lane it is from the lane's own
+clock pin.
 
-.. list-table:: Clock tree, functional mode, run r18
+.. list-table:: Clock tree, functional mode, run r32
    :header-rows: 1
 
    * - Clock and sinks
@@ -130,24 +129,35 @@ lanes included.
      - Skew at SS
      - Insertion delay at FF
      - Skew at FF
-   * - ``clk``, every register of the block, lanes included
-     - 332.8 to 376.8 ps
-     - 44.1 ps
-     - 195.2 to 237.9 ps
-     - 42.7 ps
-   * - ``clk``, the lanes' registers alone
-     - 344.6 to 369.0 ps
-     - 24.4 ps
-     - 207.2 to 237.9 ps
-     - 30.7 ps
+   * - ``clk``, the top's own flip-flops and latches
+     - 379.9 to 417.5 ps
+     - 37.6 ps
+     - 232.0 to 257.3 ps
+     - 25.3 ps
+   * - ``clk``, the top's four SRAMs
+     - 400.8 to 447.5 ps
+     - 46.7 ps
+     - 246.5 to 269.9 ps
+     - 23.5 ps
+   * - ``clk``, the four lanes' clock pins
+     - 177.6 to 191.8 ps
+     - 14.2 ps
+     - 110.8 to 117.7 ps
+     - 6.9 ps
+   * - ``clk`` inside a lane, from the lane's pin
+     - 207.7 to 226.8 ps
+     - 19.1 ps
+     - 126.4 to 136.2 ps
+     - 9.9 ps
    * - ``tck``, every register
-     - 75.9 to 79.7 ps
-     - 3.8 ps
-     - 42.9 to 45.0 ps
-     - 2.1 ps
+     - 71.2 to 74.2 ps
+     - 2.9 ps
+     - 40.2 to 42.6 ps
+     - 2.4 ps
 
-The block's registers therefore see ``clk`` about 355 ps at SS (216 ps at FF)
-after its pin. Balance the chip's tree so that it reaches the block's pin
+The top's own registers therefore see ``clk`` 379.9 to 417.5 ps at SS (232.0
+to 257.3 ps at FF) after its pin, and a lane's registers, by the sum of the
+two lane rows, 385.3 to 418.6 ps at SS (237.2 to 253.9 ps at FF). Balance the chip's tree so that it reaches the block's pin
 that much ahead of the chip registers that exchange data with the block. The
 Liberty models carry this latency as their clock tree arcs. The port budgets
 below count from the clock at the block's own port registers, so the
@@ -203,7 +213,7 @@ Scan
 ----
 
 The block has full scan with mux-D scan flops and 96 chains, ``scan_in[i]``
-to ``scan_out[i]``, each of 328 or 329 flops. Every chain runs through a
+to ``scan_out[i]``, each of 308 or 309 flops (run r32). Every chain runs through a
 segment of top flops, a lockup latch, one of the 24 chains of a lane, a
 second lockup latch and back. The ``tck`` flops form their own segment inside
 one chain, with a lockup latch at each end. Shift at up to 100 MHz with
@@ -239,7 +249,7 @@ Identification).
      - BYPASS (and every unused code)
      - 1 bit
 
-A BIST run tests all 36 SRAMs with March C- at 900 MHz in about 5,200 cycles.
+A BIST run tests all 36 SRAMs with March C- at 900 MHz in 5,194 cycles.
 It overwrites every SRAM, clears open quartets and needs the Boys grid to be
 reloaded afterwards. To run it over the TAP:
 
@@ -249,8 +259,8 @@ reloaded afterwards. To run it over the TAP:
 
 Over AHB, write 1 to BIST_CTRL (0x040), poll BIST_STATUS (0x044) until done,
 and read BIST_FAIL_LO/HI and BIST_ADDR n. Macro n is lane n/8 bank n mod 8 for
-n below 32, the two grid SRAMs are 32 and 33 and the two output FIFO SRAMs are
-34 and 35.
+n below 32; grid SRAM 32 holds columns 0 to 3 and 33 columns 4 to 7; output
+FIFO SRAM 34 holds bits 63 to 0 of a FIFO line and 35 bits 127 to 64.
 
 Revision 4
 ----------

@@ -38,8 +38,11 @@ logic is therefore in reset from the fourth rising ``clk`` edge after
 ``rst_n`` low for at least 8 ``clk`` cycles. After release, ``rec_ready``
 first rises in the cycle that follows the fourth rising edge, so the first
 record beat can be taken at the fifth edge. The AHB slave, which takes the
-synchronizer output without the distribution register, already accepts a
-transfer whose address phase is in the cycle that follows the third edge.
+synchronizer output without the distribution register, already serves a
+transfer whose address phase is sampled at the fourth rising edge after
+``rst_n`` rises; one sampled at the third still gets the reset response (OKAY,
+no effect). A grid write whose data phase ends at the third rising edge after
+``rst_n`` falls is lost; one that ends earlier reaches the grid.
 
 The table gives what each reset alone does. A reset of one domain never
 changes the other domain and never starts a BIST run. A ``clk`` reset aborts
@@ -89,11 +92,12 @@ Records
    * - ``rec_space``
      - out
      - 4
-     - Bit s is high when a record of stream s (tag bits 1 to 0) whose first beat is offered now will be taken without waiting for any other stream. The bits can be low while such a record would still be taken (see Records).
+     - Bit s is high when a record of stream s (tag bits 1 to 0) started now will wait neither for a lane nor behind a record that waits for one, to a source that starts every record only under its stream's bit. The bits can be low while such a record would still be taken (see Records).
 
 A record is 512 bits, two beats. Bits 63 to 0 are the record header, and bits
 64 + 32k + 31 to 64 + 32k hold payload word k (k = 0 to 13). Reserved bits are
-written as zero and ignored.
+written as zero and ignored. A first beat that is not taken may be withdrawn
+or changed, and the source may offer another record instead.
 
 .. list-table:: Record header
    :header-rows: 1
@@ -134,8 +138,10 @@ A quartet opens when its header is taken and closes when its last primitive
 is taken. The class must have la >= lb and lc >= ld, with every momentum at
 most 2; the source orders the shells of a quartet to meet this. A header with
 any other class is dropped, its stream stays closed and ERROR bit 2 is set. A
-header for a stream that is still open is dropped and sets ERROR bit 1. A
-primitive of a closed stream is dropped and sets ERROR bit 3.
+header for a stream that is still open is dropped and sets ERROR bit 1 alone,
+whatever its class. A primitive of a closed stream is dropped and sets ERROR
+bit 3. Beats dropped after a ``clk`` reset while the dispatcher waits for a
+header set no ERROR bit.
 
 A new quartet is given to a lane that has no open quartet. Every later record
 of the quartet goes to the same lane. For a closed stream, ``rec_space`` is
@@ -143,17 +149,24 @@ high only while such a lane is free and no other header waits for it. For an
 open stream, it is high while the stream's lane has room for one more record
 and the Boys unit can take a primitive at once. The Boys unit serves the four
 lanes with three threads, so the bits of open streams can fall together while
-it is full, although a primitive offered then may still be taken.
-A source that starts a record only when its stream's bit is high is never
-held up by another stream. ``rec_ready`` stays the handshake, so a source that
-ignores ``rec_space`` is still served correctly, only more slowly. The bits are
-registered, and they are updated within one cycle of a record's first beat,
-so they are valid again when the next record starts.
+it is full, although a primitive offered then may still be taken. With every
+lane free and no record held, all four bits are high. ``rec_ready`` stays the
+handshake, so a source that ignores ``rec_space`` is still served correctly,
+only more slowly. The bits are registered, and they are updated within one
+cycle of a record's first beat, so they are valid again when the next record
+starts.
+
+The dispatcher holds one record and takes no first beat until the record it
+holds has gone to its lane: ``rec_ready`` stays low for up to 12 cycles after
+a record's second beat (10 after a header's) while it goes. A high bit
+promises, to a source that starts every record only under its stream's bit,
+that the record will wait neither for a lane nor behind a record that waits
+for one.
 
 Records for a lane that is busy wait in that lane's one-record staging slot
-and then at the head of the dispatcher's queue, where they hold up later
-records (``rec_ready`` low). In-order streams are handled this way, more
-slowly.
+and then in the dispatcher, where they hold up later records of every stream
+(``rec_ready`` low), also while those streams' bits are high. In-order streams
+are handled this way, more slowly.
 
 Integrals
 ---------
@@ -187,7 +200,9 @@ Integrals
      - Beat data.
 
 While ``out_valid`` is low, ``out_first``, ``out_last`` and ``out_data`` have
-no meaning and can change in any cycle.
+no meaning and can change in any cycle. Once ``out_valid`` is high, it and the
+beat stay unchanged until the beat is taken, except at a ``clk`` reset or the
+start of a BIST run.
 
 Each quartet leaves as one unbroken sequence of beats, with no beat of another
 quartet between them, although ``out_valid`` can fall between two of its beats
@@ -321,12 +336,11 @@ high), and a write then changes nothing.
    * - Grid read
      - three wait states
      - five wait states
-   * - Grid read directly after a grid write
+   * - Grid read whose address phase lies in a grid write's data phase
      - four wait states
-     - six wait states
+     - six wait states; with one idle cycle or more between them, five
 
-A grid write is posted, and a grid read always returns the data of every
-write before it.
+A grid write is posted.
 
 While the ``clk`` domain is in reset, revision 4 drives ``ahb_hreadyout``
 high and ``ahb_hresp`` OKAY, as AHB asks of a slave in reset. Every transfer
@@ -363,11 +377,11 @@ during the first cycles of reset when you simulate them.
    * - 0x00C
      - STATUS
      - RO
-     - Bits 3:0 lane busy: the lane holds an open quartet or a record waits for it. The bit falls once the quartet's last primitive is taken, while the lane still computes and sends its integrals. Bit 4 output FIFO not empty. Bit 8 BIST busy. Bit 9 BIST done.
+     - Bits 3:0 lane busy: the lane holds an open quartet or a record waits for it. The bit falls when the lane frees the staging slot of the quartet's last primitive, as that primitive starts, while the lane still computes and sends its integrals. Bit 4 output FIFO not empty. Bit 8 BIST busy. Bit 9 BIST done.
    * - 0x010
      - ERROR
      - RW1C
-     - Bit 0 a T was NaN, infinite or negative. Bit 1 a record was dropped for its kind or stream state. Bit 2 a header had a class outside the supported set. Bit 3 a primitive of a closed stream was dropped.
+     - Bit 0 a T was NaN, infinite or negative. Bit 1 a record was dropped for its kind or stream state. Bit 2 a header had a class outside the supported set. Bit 3 a primitive of a closed stream was dropped. An event that sets a bit in the cycle of a write that clears it leaves the bit set.
    * - 0x020 + 4n
      - FMA_COUNT n (n = 0 to 3)
      - RO
@@ -375,7 +389,7 @@ during the first cycles of reset when you simulate them.
    * - 0x030
      - CYCLES
      - RO
-     - ``clk`` cycles while COUNT was set, modulo 2^32.
+     - ``clk`` cycles while COUNT was set, modulo 2^32. A read that completes N cycles after the write that set COUNT (and CLEAR) completed returns N - 3.
    * - 0x040
      - BIST_CTRL
      - RW
@@ -401,13 +415,16 @@ during the first cycles of reset when you simulate them.
      - RW
      - Boys grid word for point k (T = k/8, k = 0 to 255) and column c (0 to 7).
 
+Bits that the table does not list read 0.
+
 The grid columns hold F_8, F_9, F_10, F_11 and F_12 at T = k/8, then
 exp(-k/8), then two columns that must be zero. Columns 0 to 3 of point k form
 one line of the first grid SRAM and columns 4 to 7 one line of the second.
 The SRAMs have no write mask, so a write is held in a line register and the
-line is written to the SRAM when column 3 or 7 is written. Write the four
-columns of a line in order, ending with column 3 or 7. A read returns the
-word in the SRAM.
+line is written to the SRAM when column 3 or 7 is written. The two grid SRAMs
+share one line register, so write the four columns of a line in order, ending
+with column 3 or 7, with no other grid write between them. A read returns the
+word in the SRAM, which holds every line written up to its column 3 or 7.
 
 An AHB access to the grid and a Boys lookup can meet on one SRAM port. The
 AHB access wins and the lookup waits one cycle, so records and integrals are
@@ -416,8 +433,9 @@ for lookups after the line is written. Which primitives see the old line and
 which the new one is not specified, so load the grid while no primitive is
 being processed.
 
-Macros are numbered for BIST as follows: lane n bank b is macro 8n + b, the
-two grid SRAMs are 32 and 33, and the two output FIFO SRAMs are 34 and 35.
+Macros are numbered for BIST as follows: lane n bank b is macro 8n + b; grid
+SRAM 32 holds columns 0 to 3 and 33 columns 4 to 7; output FIFO SRAM 34 holds
+bits 63 to 0 of a FIFO line and 35 bits 127 to 64.
 
 The FMA counters count every FMA that a lane issues, including coefficient
 set-up. Software can compare them with the operation counts of the reference
@@ -465,7 +483,7 @@ The TAP follows IEEE 1149.1. The instruction register is 4 bits and captures
      - 32 bits, the revision's IDCODE (see Identification). Selected in Test-Logic-Reset.
    * - 1000
      - BIST_CTRL
-     - 8 bits. Bit 0 START, bits 6:1 SELECT (a macro number), bit 7 zero. Capture loads SELECT and bit 0 = BIST busy. Update-DR stores SELECT and, if START is 1, requests a run.
+     - 8 bits. Bit 0 START, bits 6:1 SELECT (a macro number), bit 7 zero. Capture loads SELECT and bit 0 = BIST busy. Update-DR stores SELECT and, if START is 1, requests a run. SELECT has no reset value: ``trst_n`` clears it only while ``tck`` runs (two rising edges and a falling one with ``trst_n`` low), and it is otherwise undefined until written, so write it before relying on it.
    * - 1001
      - BIST_STATUS
      - 48 bits. Bit 0 done. Bit 1 busy. Bit 2 fail. Bits 38:3 the fail bits of macros 0 to 35. Bits 46:39 the first failing address of the macro that SELECT names. Bit 47 zero.
@@ -478,7 +496,8 @@ Identification
 
 Each revision of the top reads its own ID register and IDCODE, so that
 software and the tester can tell them apart. The IDCODE's version field (bits
-31 to 28) counts the revision. The lanes are the same in every revision, and
+31 to 28) counts the revision. Its manufacturer identity (bits 11 to 1) is 0,
+which is not a JEDEC manufacturer code as IEEE 1149.1 asks. The lanes are the same in every revision, and
 so are the pins and the outline.
 
 .. list-table:: Identification by revision
@@ -518,11 +537,12 @@ w1; up r1 w0; down r0 w1; down r1 w0; either r0), first with a solid
 background (all zeros and all ones) and then with a checkerboard (0x5555_5555
 at even addresses and 0xAAAA_AAAA at odd ones, and its complement). Each macro
 records whether it failed and the first address at which it did. A run takes
-about 5,200 cycles (6 us).
+5,194 cycles from its commit to done (5.8 us).
 
 Writing BIST_CTRL START over AHB or updating the TAP's BIST_CTRL with START
 set starts a run unless one is running. The TAP's request crosses to ``clk``
-as a four-phase handshake. At the start of a run, done, fail and every failing
+as a four-phase handshake. A request that reaches the ``clk`` side while a run
+is under way is acknowledged without a run, not queued. At the start of a run, done, fail and every failing
 address are cleared and busy is set. At the end, busy falls and done rises.
 The status words do not change again until the next run starts or a ``clk``
 reset clears them. AHB reads these words directly.
@@ -554,8 +574,9 @@ ends, and done never reads 1 for a run that did not take place. Read a run's
 results before a ``clk`` reset, which discards them. No reset starts a run. A
 ``trst_n`` reset does not affect a run or the status words.
 
-A run overwrites every macro. It clears the lanes, dispatcher and output FIFO
-as a ``clk`` reset does, so open quartets are lost. While it runs,
+A run overwrites every macro. It clears the lanes, the dispatcher and the
+output FIFO, so open quartets are lost, and nothing else: CONTROL, ERROR and
+the counters keep their values. While it runs,
 ``rec_ready``, ``rec_space`` and ``out_valid`` are low and AHB accesses to the
 grid get the ERROR response. Reload the grid after every run.
 
@@ -629,7 +650,7 @@ Lane partition
    * - ``res_valid``, ``res_ready``
      - out, in
      - 1
-     - Result beat handshake.
+     - Result beat handshake. Once ``res_valid`` is high, it and the beat stay unchanged until the beat is taken, except at a ``clk`` reset or the start of a BIST run.
    * - ``res_last``
      - out
      - 1
@@ -649,7 +670,7 @@ Lane partition
    * - ``bist_busy``, ``bist_done``
      - out
      - 1
-     - Engine running; run finished (held until the next start).
+     - Engine running; run finished (held until the next start). ``bist_done`` reads 0 after ``rst_n``.
    * - ``bist_fail``
      - out
      - 8
@@ -665,12 +686,18 @@ Lane partition
 
 A feed record is the 512-bit record in 8 beats, beat n carrying record bits
 64n + 63 to 64n. A primitive record is followed by 9 beats with K times F_m(T)
-in bits 31 to 0 for m = 8 down to 0. Between a record's beats and its Boys
+in bits 31 to 0 for m = 8 down to 0; bits 63 to 32 of a Boys beat are
+ignored. Between a record's beats and its Boys
 beats there may be gaps, but the next record of that lane starts only after
 the lane has returned the credit.
 
 A lane sends a quartet on ``res_*`` as one header beat and then its integrals
 two to a beat (the first in bits 31 to 0), in the order given under
 Integrals, with ``res_last`` on the last beat. The header beat has the tag in
-bits 7 to 0, the class in 15 to 8 and the count in 31 to 16. The unused word
-of a last beat is zero.
+bits 7 to 0, the class in 15 to 8 and the count in 31 to 16, and bits 63 to
+32 are zero. The unused word of a last beat is zero.
+
+A result beat taken in the cycle after the ``bist_start`` pulse belongs to the
+cleared quartet. After ``bist_start`` the hub sends no feed beat until the
+run ends, ignores ``feed_credit`` during the run, and holds one credit per
+lane when it ends.

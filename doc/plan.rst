@@ -39,7 +39,7 @@ Levels
 
 The lane is hardened once and placed four times. The block has about 119,000
 cells and 36 macros. The top's figure has to hold the Boys unit's arithmetic,
-the record queue, about 500 port registers and the hold buffers on the hub's
+the record register, about 500 port registers and the hold buffers on the hub's
 macro inputs, and the first synthesis confirms or corrects it.
 
 ``FMA_PIPES``, a parameter of ``eri_lane`` with its default in ``eri_pkg``, is
@@ -132,7 +132,7 @@ Hub and west end
      - Contents
    * - Dispatcher
      - ``eri_dispatch``
-     - Takes record beats on ``rec_*``, keeps a small record queue, drives ``rec_space`` for each of the four streams, gives each new quartet a lane with no open quartet and routes every later record of that quartet to the same lane by its tag. It sends one record per credit on the lane's feed, followed for a primitive by the Boys values.
+     - Takes record beats on ``rec_*``, holds one record, drives ``rec_space`` for each of the four streams, gives each new quartet a lane with no open quartet and routes every later record of that quartet to the same lane by its tag. It sends one record per credit on the lane's feed, followed for a primitive by the Boys values.
    * - Boys unit
      - ``eri_boys``
      - One FMA pipe and the two grid SRAMs (``eri_sram_256x128``), with its own clock gate. It returns K F_m(T) for m = 8 down to 0 as a burst of nine values.

@@ -130,12 +130,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, and chains with their lockup latches are stitched by location after global placement, so a lane's scan_in comes from the top's own chain segment rather than from the scan_in port as in the RTL; the RTL ties scan_out low"
 
-# Lockup latches where chains cross a partition or the tck segment
+# AHB inputs that the slave does not read
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "the slave decodes a 16 KB region behind the bus decoder's ahb_hsel, so address bits 31 to 14 are not read; it treats NONSEQ and SEQ alike, and bursts, protection and locked transfers ask nothing of a register slave"
 
+# Lockup latches where chains cross a partition or the tck segment
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -161,19 +162,20 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode selects the pin past the synchronizer; the tester changes rst_n only between shift and capture"
 
-# trst_n resets the TAP controller and instruction register at once, as IEEE 1149.1 asks
+# trst_n resets the TAP controller, the instruction register, the BIST request, tdo and tdo_en at once
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "asynchronous reset of the TAP state and instruction flops; the rest of the tck logic takes the copy synchronized by u_tap.u_reset_sync, and test_mode holds trst_n inactive"
+reason = "asynchronous reset of the TAP state and instruction flops, u_tap.bist_request, u_tap.tdo and u_tap.tdo_en, and of the reset synchronizer u_tap.u_reset_sync; the rest of the tck logic takes the copy synchronized by u_tap.u_reset_sync, and test_mode holds trst_n inactive"
 
-# BIST request from the TAP into clk
+# Scan shift from the tck segment into a lane chain
 [[crossing]]
 scheme = "other"
 from = ["scan_lockup_*_tck_out"]
 to = ["u_lane*.scan_in"]
 reason = "scan shift path from the tck segment into a lane chain: the lane's scan flops take scan_in only while scan_en is high, and in shift clk and tck come from one tester clock, with the lockup latch holding the data for half a cycle"
 
+# BIST request from the TAP into clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_request"]

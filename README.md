@@ -946,7 +946,7 @@ equal to the RTL.
 | `make lane-spare`, `make top-spare` | the spare stage after global placement, with the reach check; `build/LEVEL/spares.txt` lists the clusters |
 | `make trial-eco`, `make trial-signoff` | the metal-only trial: the patch of `eco/trial` on a copy, its synthesis, the plan of spare gates, the ECO on the routed top and its compare, and the sign-off command's frozen, equiv and goals checks (`trial-eco-selftest`, `trial-compare-selftest` for their self-tests; see `eco/README.rst`) |
 | `make spare-pictures` | the spare clusters of both levels and the trial's patch, in `runs/` |
-| `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for the lane and revision 3 of the top, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
+| `make handoff` (after `make signoff`) | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and one SDC per mode for the lane and revision 4 of the top, with the scan chains and test results of those netlists, listed in `build/handoff/MANIFEST.txt` and read back into the open tools (`READBACK.txt`); the netlists are compared cell by cell with the sign-off command's |
 | `make check-floorplan`, `make final-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers and SLVT share of the placed or routed levels |
 | `make scan-shift LEVEL=lane` or `LEVEL=top` | shift simulation through every chain |
 | `make x-check`, with `NETLIST=` for a netlist | four-state power-up check, BIST status words included |
