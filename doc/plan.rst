@@ -312,7 +312,10 @@ Every chain result, m = 0 targets included, is written back in cycle 5, because
 later VRR steps of the same primitive read the targets. The accumulator runs
 its own read, add and write in slots of the reservation table once a target's
 last reader has been issued. A target chain issues its last step only while
-the accumulator's queue of eight has room for every target in flight.
+the accumulator's queue of eight has room for every target in flight. The
+room flag is a register, one cycle old at the pick, and a picked step pushes
+its target a cycle after the pick, so the flag keeps room for the targets of
+three pick cycles, 3 x FMA_PIPES, beyond the queue's count.
 
 The HRR starts only after the last primitive's sums are written. Its walker
 produces one step a cycle in program order. The walk position passes two

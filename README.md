@@ -890,8 +890,11 @@ Open:
   the plan's section "Lane area in release 1.1" lists what holds the rest
 - the FIFO SRAMs' pin columns are the router's hardest spot at every
   position tried (run r13)
-- with FMA_PIPES of 2, the lane reaches only 62.5% of its doubled peak, and
-  the bench's quartet cycle bounds hold for FMA_PIPES of 1 only
+- with FMA_PIPES of 2, the engine reaches only 60.9% of its doubled peak in
+  the bench's `workload` run (`make bench-pipes2`) and a lane 64.8% on the
+  lane testbench's (dd|dd) batch (`make lane-unit`); every integral is exact
+  and the lane's assertions hold, but the bench's quartet cycle bounds and its
+  `lane_cycles` counts hold for FMA_PIPES of 1 only
 - the HRR has no read-after-write guard of its own: it rests on every reader
   issuing at least 12 steps behind its producer, which the plan's condition
   d_min >= HQ + 5 + w states and the lane's assertion checks in every run
@@ -914,7 +917,8 @@ lane's flow through global placement with its checks and their self-test, the
 equivalence proof of the placed lane netlist, the sign-off command's early
 checks at both levels, the floorplan check with its self-test, the bank
 checker with its self-test, the four-state AHB power-up check with its
-self-test and the revision 4 review's cases.
+self-test, the revision 4 review's cases, the lane testbench with one and two
+FMA pipes, and the bench's runs with two pipes with their self-test.
 
 `make signoff` rebuilds both levels from the RTL to GDS through the ECO
 stage, the lane on release 1.2's frozen outline and the top as revision 4,
@@ -954,6 +958,8 @@ equal to the RTL.
 | `make bank-check` | every bench run with the checker bound into the lanes' bank wrappers |
 | `make strip-check` | the routed top's worst 2,000 paths of each mode at SS with each cell's region; fails any path that runs between the west end and the hub more than once (`STRIP_SPEF=` for other parasitics) |
 | `make review-cases` | the design review's revision 4 cases (`tests/unit/review`) on the RTL |
+| `make lane-unit` | the lane testbench (`tests/unit/lane`) with FMA_PIPES of 1 and 2: cases from the reference model compared bit for bit, stalls and gaps, the accumulator's queue at its limit, and the lane's BIST |
+| `make bench-pipes2` | the bench's twelve runs on a copy of the RTL with FMA_PIPES of 2 and the assertions on (`boys_edge` without its one-pipe `lane_cycles` phase); `bench-pipes2-selftest` plants the accumulator's old room bound and sees three runs fail on the lane's assertion |
 | `make ahb-power-up` | AHB transfers from time 0 with `rst_n` low, four-state, judged by revision (`ahb-power-up-selftest` for its self-test) |
 | `make flat-timing` | the top and its lanes in one timing run, every mode and corner, ports judged (reads the sign-off's netlists and parasitics) |
 | `make timing-figures`, `make clock-figures` | setup by endpoint kind with latch borrowing, and clock tree insertion and skew (`build/figures/`) |
