@@ -361,3 +361,15 @@ review-cases: $(CELL_MODELS)
 	done
 	@[ ! -s $(REVIEW_DIR)/failed ] || { echo "review cases failed: $$(cat $(REVIEW_DIR)/failed)"; exit 1; }
 	@echo "review cases passed"
+
+# the bench's runs on a copy of the RTL with FMA_PIPES = 2 and the assertions on; the self-test
+# plants the room bound of 2 x FMA_PIPES, which overflows the lane accumulator's queue, and must fail
+bench-pipes2: $(CELL_MODELS)
+	BENCH_SIM="$(BENCH_SIM)" scripts/bench_pipes2.sh build/pipes2
+bench-pipes2-selftest: $(CELL_MODELS)
+	@if BENCH_SIM="$(BENCH_SIM)" scripts/bench_pipes2.sh build/pipes2_selftest --plant-old-room \
+			> build/pipes2_selftest.log 2>&1; then \
+		echo "selftest: the old room bound was NOT caught"; tail build/pipes2_selftest.log; exit 1; fi
+	@grep -q 'Assertion failed' build/pipes2_selftest.log \
+		|| { echo "selftest: the old room bound failed, but not on the lane's assertion"; tail build/pipes2_selftest.log; exit 1; }
+	@echo "bench-pipes2-selftest passed: $$(grep -m1 'bench-pipes2: FAIL' build/pipes2_selftest.log)"
