@@ -353,8 +353,40 @@ global router's, DRC the detailed router's markers and the sign-off DRC.
      - 0
      - 0
      - release 1.3; SIGNOFF PASS at both levels; lane DEF equal to release 1.2's; frozen pins and outline pass
+   * - r31
+     - working tree, before 25a3085
+     - top (revision 4)
+     - working tree: eight layouts through the ECO stage; strip check, trial
+     - top +64.8 into flip-flops at the kept layout (g)
+     - 0
+     - top +16.5 at FF
+     - 0
+     - 0
+     - the layouts of revision 4 and the strip check's classes; record r31
+   * - r32
+     - 25a3085
+     - lane, top (revision 4)
+     - release checkout: make signoff, release bars, handoff
+     - lane +48.4, top 0.0 at latches, +64.8 into flip-flops
+     - 0
+     - lane +11.6, top +16.5, flat +12.8
+     - 0
+     - 0
+     - release 1.4; SIGNOFF PASS at both levels; the top's release bars unfinished
+   * - r33
+     - 84b68e2
+     - lane, top (revision 4)
+     - release checkout: make signoff, release-bars, handoff
+     - lane +48.4, top 0.0 at latches, +64.8 into flip-flops
+     - 0
+     - lane +11.6, top +16.5, flat +12.8
+     - 0
+     - 0
+     - release 1.5; SIGNOFF PASS at both levels; lane synthesis equal to release 1.4's, lane and top DEFs equal to release 1.4's; record unchanged
 
 Records:
+
+- ``r33_release_1_5.rst``: release 1.5 from a clean checkout: the accumulator's room bound for two pipes, the tests that fail without it, the lane netlist unchanged with one pipe, SIGNOFF PASS at both levels, the release bars and the hand-off.
 
 - ``r01_first_synthesis.rst``: cell counts by unit against the estimates, and the choice of FMA_PIPES.
 - ``r02_placed_trial.rst``: the first placement of both levels on the designed floorplan.

@@ -19,6 +19,21 @@ the chip team (`doc/integration.rst`).
 
 ## Status
 
+Release 1.5 (commit 84b68e2, run r33) is release 1.4 with the lane
+accumulator's room bound corrected for two FMA pipes. With one pipe, the
+built configuration, the lane's synthesized netlist is release 1.4's byte for
+byte, the routed lane and top are release 1.4's (the lane's DEF is release
+1.2's), and the equivalence proof finds the routed lane netlist equal to the
+new RTL. From one clean checkout, `make signoff` gave SIGNOFF PASS for
+`eri_lane` (28 checks passed) and `eri_top` (30), every own check passed,
+and the sign-off record is unchanged to the last digit. `make release-bars`
+gave SIGNOFF PASS in the release mode at both levels with nothing open
+(`eri_lane` 29 checks passed, `eri_top` 31), which release 1.4 had left
+unfinished at the top, and `make handoff` delivered revision 4 on release
+1.2's lanes (28 files, READBACK PASS). With two
+pipes every integral is now exact and the lane's assertions hold in every
+bench run (`make lane-unit`, `make bench-pipes2`, both in CI).
+
 Release 1.4 (commit 25a3085, run r32) is signed off at `eri_lane` and
 `eri_top`, the top now being revision 4, an all-layer revision on release
 1.2's lanes, pins and outline. From one clean checkout, `make signoff` gave
@@ -26,7 +41,7 @@ SIGNOFF PASS for `eri_lane` (28 checks passed) and `eri_top` (30, the frozen
 check among them), and every own check passed, the new ones included: the
 four-state AHB power-up check, the design review's revision 4 cases and the
 strip check, which finds no path among the worst 2,000 of any mode that
-crosses between the west end and the hub more than once. The release bars gave SIGNOFF PASS at `eri_lane` (29 passed); at `eri_top` 26 checks had passed in the release mode and four (mutants, drc, levels, goals) had not finished when the release landed, so the top's release bars are still open. `make handoff` delivered revision 4 on release 1.2's lanes (28 files, READBACK PASS).
+crosses between the west end and the hub more than once. The release bars gave SIGNOFF PASS at `eri_lane` (29 passed); at `eri_top` 26 checks had passed in the release mode and four (mutants, drc, levels, goals) had not finished when the release landed; on the same layouts they passed in run r33 (release 1.5). `make handoff` delivered revision 4 on release 1.2's lanes (28 files, READBACK PASS).
 Revision 4 registers the grid request at both ends of the strip, makes the
 BIST START the last gate before the registers it clears, and fixes N3 and N5
 of the design review and P1 to P3 of its own review. Setup into the top's
@@ -93,6 +108,42 @@ derived again from its counts: 659.016 x 135.29 um for `eri_top`
 (die_area_um2 89,158) and 125.064 x 115.29 um for `eri_lane` (14,419). The
 derivation is in the plan, section "Outline at RTL freeze".
 
+## Release 1.5
+
+Release 1.5 is commit 84b68e2, built and signed off from one clean checkout
+in run r33. It changes one line of RTL, the accumulator's room bound, which
+is the same constant with one pipe, and adds the tests that fail without it.
+Release 1.4 builds from its own commit: `git checkout 25a3085` and run its
+`make signoff` there.
+
+The room flag of the lane accumulator (`rtl/eri_lane_accumulator.sv`) is a
+register, one cycle old when the sequencer picks a step, and a picked step
+pushes its target one cycle after the pick, so the targets of three pick
+cycles are not in the queue's count when a pick is allowed. The bound is now
+count + 3 x FMA_PIPES - 1 < 8. With two pipes the old bound, count +
+2 x FMA_PIPES < 8, let nine targets into the queue of eight, and a contracted
+quartet lost a target or read one before its write-back.
+
+| Check, FMA_PIPES = 2 | Release 1.4's accumulator | Release 1.5 |
+|---|---|---|
+| Lane testbench, four (ps\|ss) then (dd\|ps) K = 2 (`queue_ddps`) | 7 wrong beats | bit-exact |
+| Lane testbench, four (ps\|ss) then (dd\|dd) K = 2 (`queue_dddd`) | the lane's assertion: bank 2 word 252 read before its write-back | bit-exact |
+| Lane testbench, (dd\|dd) batch (`dddd_batch`) | the same assertion (word 255) | bit-exact, 64.8% of the doubled peak |
+| The bench's twelve runs (`make bench-pipes2`) | `workload`, `classes` and `streams` stop on the assertion | all pass; `workload` at 60.9% of the doubled peak |
+
+| Step of run r33 | Result |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_RECORD=1` (54 min) | SIGNOFF PASS `eri_lane` (28 passed) and `eri_top` (30 passed, frozen among them); every own check passed; `runs/signoff.csv` written again and unchanged |
+| `make release-bars` (38 min) | SIGNOFF PASS in the release mode, nothing open: `eri_lane` 29 passed, `eri_top` 31 passed (mutants, drc, levels, goals and record among them) |
+| `make handoff THREADS=8` (4 min) | 28 files, READBACK PASS, scan shift (24 and 96 chains) and the whole-chip test (211 checks) passing on the hand-off netlists, which equal the sign-off command's cell by cell; the manifest reads "Top level: revision 4, on the lanes of release 1.2" and names commit 84b68e2 |
+| Bench time, quiet machine | the sign-off command's `design` and `bench` checks alone at `-j 4`: the twelve runs took 11.4 s at the top and 11.6 s at the lane (the simulator's wall times summed; 17.7 s and 24.8 s in `make signoff` beside a CI run) |
+| Lane, one pipe | synthesized netlist equal to release 1.4's (sha256 a377a05e...), routed DEF equal to release 1.2's (sha256 7cb208e7...); `make lane-equiv EQ_NETLIST=build/lane/export/lane.v` proves the routed netlist equal to the RTL of 84b68e2 |
+| Top | routed DEF equal to release 1.4's (sha256 d1f4bbd8...) |
+
+The lane needed no new layout, so no ECO script or metal patch was made for
+this release. Every figure of run r32 holds in run r33; the targets table
+names r33.
+
 ## Release 1.4
 
 Release 1.4 is commit afb59bc, built and signed off from one clean checkout
@@ -106,7 +157,7 @@ its own commit: `git checkout 2a18cb8` and run its `make signoff` there.
 | Step of run r32 | Result |
 |---|---|
 | `make signoff THREADS=8 SIGNOFF_RECORD=1` (94 min) | SIGNOFF PASS `eri_lane` (28 passed) and `eri_top` (30 passed, frozen ports, pins, pin order and outline against release 1.2 among them); every own check passed, the AHB power-up check, the review cases and the strip check among them |
-| Release bars, the two commands of `make release-bars` run level by level (the lane's as soon as its sign-off ended) | `eri_lane`: SIGNOFF PASS in the release mode, 29 passed, nothing open. `eri_top`: 26 checks passed in the release mode, every one run; mutants, drc, levels and goals had not finished when this release landed, and the top's release bars are to be run again to their end (the same checks passed in `make signoff`) |
+| Release bars, the two commands of `make release-bars` run level by level (the lane's as soon as its sign-off ended) | `eri_lane`: SIGNOFF PASS in the release mode, 29 passed, nothing open. `eri_top`: 26 checks passed in the release mode, every one run; mutants, drc, levels and goals had not finished when this release landed, and they passed on the same layouts in run r33 (the same checks passed in `make signoff`) |
 | `make handoff` | 28 files, READBACK PASS, scan shift (24 and 96 chains) and the whole-chip test (211 checks) passing on the hand-off netlists, which equal the sign-off command's cell by cell; the manifest reads "Top level: revision 4, on the lanes of release 1.2" (8 min) |
 | Lane | routed DEF equal to release 1.2's (sha256 7cb208e7...) |
 | Top | routed DEF equal to that of run r31's layout g in the working tree (sha256 d1f4bbd8...), on which the trial and the pictures were made |
@@ -276,9 +327,8 @@ estimates.
 ### Open
 
 - The top's release bars of run r32 had passed 26 checks when the release
-  landed; mutants, drc, levels and goals were still running and must be run
-  again to their end (`signoff run signoff/eri_top.toml --release`). They
-  passed in `make signoff`.
+  landed; mutants, drc, levels and goals were still running. Run r33 ran them
+  to their end on the same layouts: SIGNOFF PASS, 31 passed.
 - Flat port setup is +63.2 ps at SS on `out_ready`, short of the +80 ps
   target. The path passes two hold buffers (41 and 38 ps), placed because the
   output FIFO's pointer flops are clocked 31 ps after the clock from which the
@@ -295,9 +345,10 @@ estimates.
   settle. A flipped bit of QUIET_NAN in lane 3's FMA survives since the bench's
   second `boys_edge` pass was cut to the quartets that set ERROR bit 0, which no
   longer put a NaN quartet on lane 3. Neither has a better test yet.
-- Bench time in the release run is 39.0 s at the top, under the 40 s but
+- Bench time in the release run was 39.0 s at the top, under the 40 s but
   with little margin under the release run's load; the cuts took 10% of the
-  cycles (741,005 to 665,322).
+  cycles (741,005 to 665,322). On a quiet machine the twelve runs take 11.4 s
+  at the top and 11.6 s at the lane (run r33).
 - The AHB power-up self-test plants a reset that sets `error_second`, because
   removing any single response flop's reset is not caught on revision 4 (the
   slave ignores transfers in reset); the bench guide lists it.
@@ -765,32 +816,33 @@ r19 made it later on the same layouts, and it passed.
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit whose files it
-read. Run r32 is release 1.4: release 1.2's lane, rebuilt byte for byte, and
-revision 4 of the top. Timing, power and IR figures come from the sign-off command on the
+read. Run r33 is release 1.5: release 1.2's lane, rebuilt byte for byte, and
+revision 4 of the top, both as in release 1.4 (run r32), whose figures r33
+gave again to the last digit. Timing, power and IR figures come from the sign-off command on the
 routed layouts with extracted parasitics. The SRAMs have the kit's fakeram
 models, which carry typical timing only, so every figure that involves an
 SRAM path is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r32, 25a3085 |
-| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +48.4 ps at SS, hold +11.6 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +64.8 ps into flip-flops and SRAM pins (estimate) in func, capture and bist, hold +16.5 ps at FF (release 1.3: +17.75 ps, a listed miss) | r32, 25a3085 |
-| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r32, 25a3085 |
-| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +35.9 ps at SS and +12.8 ps at FF inside, port setup +63.2 ps (`out_ready`, under the +80 ps that revision 4 aimed at) and port hold +26.9 ps | r32, 25a3085 |
-| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1), and 396 spare cells placed by the layout | r32, 25a3085 |
-| Top size | about 15,000 cells of its own, ceiling 30,000 | 19,419 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells`, and 788 spare cells placed by the layout (release 1.3: 18,108 and 717) | r32, 25a3085 |
-| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.5% routed (55.2% without spares); top's own columns sized at 54.5% to fit the frozen outline, 49.1% of its own regions routed (48.8%) | r32, 25a3085 |
-| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2), unchanged and held by the frozen check and the lane floorplan | r32, 25a3085 |
-| Channels between partitions | at most 10 um | 9.7 um | r32, 25a3085 |
-| SLVT share | at most 25% of cells | lane 3.9%, top 11.8%, chip 5.8% of 173,010 placed standard cells and taps, spares included (fill left out) | r32, 25a3085 |
-| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 308 to 309 (spread 0.32%); no spare flop in a chain | r32, 25a3085 |
-| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r32, 25a3085 |
-| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 211 of 211 checks on revision 4: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE 0x45E2_1001 and ID 0x5E21_0004, BYPASS and both private instructions | r32, 25a3085 |
-| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.3 mW; top 192.6 mW with its four lanes (estimates: SRAM power from the plan's table) | r32, 25a3085 |
-| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.72%; top 1.43% on VDD, 1.45% on VSS, fed at the chip's bumps; sum 2.17% at the batch power (2.71% at 1.25 times) | r32, 25a3085 |
-| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.47% | r32, 25a3085 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 28 of 30 (93.3%), 17 of 20 (85%) | r32, 25a3085 |
-| DRC and LVS | no violation | lane and top: 0 and pass (the deck on sampled windows) | r32, 25a3085 |
+| Sustained (dd\|dd) utilization | at least 85% of peak | 93.16% (peak 4 FMAs per cycle, FMA_PIPES 1); every measured quartet within its locked bound | r33, 84b68e2 |
+| Clock | 900 MHz (1.111 ns) in func, capture and BIST | lane setup +48.4 ps at SS, hold +11.6 ps at FF; top setup 0.0 ps (lockup latches borrowing, a pass), +64.8 ps into flip-flops and SRAM pins (estimate) in func, capture and bist, hold +16.5 ps at FF (release 1.3: +17.75 ps, a listed miss) | r33, 84b68e2 |
+| Every mode at SS and FF | slack not negative | lane and top pass in func, shift, capture and bist at SS, TT and FF | r33, 84b68e2 |
+| Flat timing across the hierarchy | slack not negative | 8 of 8 mode and corner pairs pass, ports included: setup 0.0 ps at lockup latches, hold +35.9 ps at SS and +12.8 ps at FF inside, port setup +63.2 ps (`out_ready`, under the +80 ps that revision 4 aimed at) and port hold +26.9 ps | r33, 84b68e2 |
+| Lane size | about 26,000 cells, ceiling 52,000 | 26,423 standard cells in the synthesized netlist, the sign-off command's `synth_cells` (1.6% over the estimate; 36,523 in release 1.0.1), and 396 spare cells placed by the layout | r33, 84b68e2 |
+| Top size | about 15,000 cells of its own, ceiling 30,000 | 19,419 standard cells of its own in the synthesized netlist, the sign-off command's `synth_cells`, and 788 spare cells placed by the layout (release 1.3: 18,108 and 717) | r33, 84b68e2 |
+| Starting utilization per partition | 52% | lane 51.9% at the floorplan, 55.5% routed (55.2% without spares); top's own columns sized at 54.5% to fit the frozen outline, 49.1% of its own regions routed (48.8%) | r33, 84b68e2 |
+| Strip outline | 5:1, the area that 52% gives | 659.016 x 135.29 um (4.87:1, 89,158 um2); lane 125.064 x 115.29 um (14,419 um2), unchanged and held by the frozen check and the lane floorplan | r33, 84b68e2 |
+| Channels between partitions | at most 10 um | 9.7 um | r33, 84b68e2 |
+| SLVT share | at most 25% of cells | lane 3.9%, top 11.8%, chip 5.8% of 173,010 placed standard cells and taps, spares included (fill left out) | r33, 84b68e2 |
+| Scan chains | within 2%, at most 400 flops | lane 24 chains of 260 to 261; top 96 chains of 308 to 309 (spread 0.32%); no spare flop in a chain | r33, 84b68e2 |
+| Scan shift through every chain | every chain shifts | lane 24 of 24, top 96 of 96 on the routed netlists | r33, 84b68e2 |
+| BIST and TAP on the routed netlists | a BIST run and a TAP sequence pass | 211 of 211 checks on revision 4: clean runs over the TAP and AHB, planted faults in a lane bank, a grid SRAM and a FIFO SRAM found at their first failing addresses, IDCODE 0x45E2_1001 and ID 0x5E21_0004, BYPASS and both private instructions | r33, 84b68e2 |
+| Power at the (dd\|dd) workload | (for IR analysis) | lane 40.3 mW; top 192.6 mW with its four lanes (estimates: SRAM power from the plan's table) | r33, 84b68e2 |
+| Static IR drop | 3% per rail at 1.25 x batch power: lane 0.8%, top 1.6% at batch power | lane 0.72%; top 1.43% on VDD, 1.45% on VSS, fed at the chip's bumps; sum 2.17% at the batch power (2.71% at 1.25 times) | r33, 84b68e2 |
+| Line and branch coverage | at least 90% | lane 99.36% and 99.22%; top 99.58% and 99.47% | r33, 84b68e2 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 (90%), 19 of 20 (95%); top 28 of 30 (93.3%), 17 of 20 (85%) | r33, 84b68e2 |
+| DRC and LVS | no violation | lane and top: 0 and pass (the deck on sampled windows) | r33, 84b68e2 |
 
 Cell counts come from four counters, which differ by what they include, so
 compare a figure only with one from the same counter. The figures below are
@@ -837,7 +889,13 @@ The routed layouts of release 1.4, drawn from each level's ECO-stage DEF
 
 ## What is closed and what is open
 
-Closed in release 1.4 (run r32): both levels are routed with no router
+Closed in release 1.5 (run r33): the lane accumulator keeps room for every
+target in flight with one and two FMA pipes, so with two pipes every integral
+is exact and the lane's assertions hold in every bench run; the lane
+testbench's queue cases and `bench-pipes2-selftest` fail on release 1.4's
+accumulator. Release 1.5's layouts are release 1.4's.
+
+Closed in release 1.4 (run r32), and held in run r33: both levels are routed with no router
 marker, streamed to GDS and pass every sign-off check, the top's frozen check
 of ports, pins, pin order and outline against release 1.2 included, and the
 lane's layout is release 1.2's byte for byte, with its views from the open
@@ -857,19 +915,16 @@ these checks fails on a broken input
 `handoff-selftest`, `handoff-manifest-selftest`, `handoff-compare-selftest`,
 `eco-repair-demo-selftest`, `scan-gate-selftest`, `bump-sources-selftest`,
 `register-area-selftest`, `check-floorplan-top-selftest`, and for the trial
-`trial-eco-selftest` and `trial-compare-selftest`, and `ahb-power-up-selftest`). The top's ECO stage
+`trial-eco-selftest` and `trial-compare-selftest`, `ahb-power-up-selftest` and `bench-pipes2-selftest`). The top's ECO stage
 stopped with an error when its extraction failed, as it must (record r29).
 
 Open:
 
-- the top's release bars of run r32, unfinished (section Release 1.4, Open)
 - flat port setup +63.2 ps at SS on `out_ready` against the +80 ps aimed
   at, and top hold at FF +16.5 ps against release 1.3's +17.75 ps (section
   Release 1.4, Open)
 - two new mutant survivors at the top (section Release 1.4, Open), within the
   bars
-- bench time 39.0 s at the top in the release run, under 40 s with little
-  margin
 - the lane's clock tree grew from 320 to 337 buffers with the spares, for
   the same registers, so the lane draws 0.19 mW more (0.5%) and the chip
   0.80 mW; the top's VSS drop rose with it from 1.533% to 1.541% of its 1.6%
@@ -905,8 +960,9 @@ Open:
   the lane GDS was then checked for that rule alone in six tiles, of which
   five finished with no marker (the sixth holds no bank, and its run was
   stopped)
-- the bench's twelve runs took 34.0 s of simulation at the lane and 39.0 s at
-  the top in run r32, beside the release bars and the hand-off
+- the bench's twelve runs take 11.4 s of simulation at the top and 11.6 s at
+  the lane on a quiet machine (run r33), and up to 39.0 s under a release
+  run's load (run r32)
 
 ## Running it
 
@@ -927,8 +983,8 @@ project's own checks on the routed layouts: the floorplan, chain and spare
 check, the scan shift simulation of both levels, the four-state power-up
 check, the four-state AHB power-up check and the review cases on the RTL, the
 whole-chip BIST and TAP test, the bank checker, flat timing, the endpoint and
-clock tree figures, the IR-drop split and the strip check. It took 81 minutes
-on 15 cores in run r30.
+clock tree figures, the IR-drop split and the strip check. It took 54 minutes
+on 15 cores in run r33, a CI run sharing the machine for 20 of them.
 `make handoff` then writes the hand-off views and runs the scan shift and
 the whole-chip test again on the hand-off netlists, which are not the
 sign-off command's files. Each result names its netlists by sha256, and the
