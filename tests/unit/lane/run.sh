@@ -7,10 +7,16 @@ build=$root/build/lane_unit
 mkdir -p "$build"
 cd "$root"
 
-# Regenerate the block program and check the scratch map
+# Generate the block program beside the build, check the scratch map, and hold the committed
+# program to its generator
 echo "lane: generating the block program"
-python3 model/lane_program.py --report "$build/scratch_map.txt" > "$build/lane_program.log"
+python3 model/lane_program.py --output "$build/eri_lane_program.sv" --report "$build/scratch_map.txt" \
+  > "$build/lane_program.log"
 tail -n 1 "$build/lane_program.log"
+if ! cmp -s "$build/eri_lane_program.sv" rtl/eri_lane_program.sv; then
+  echo "lane: FAIL, rtl/eri_lane_program.sv differs from its generator's output ($build/eri_lane_program.sv)"
+  exit 1
+fi
 
 # Write the cases from the reference model
 echo "lane: writing cases"
