@@ -27,13 +27,21 @@ Tests before and after, FMA_PIPES = 2
 Lane testbench (``make lane-unit``), cases from the reference model fed at
 credit speed with ``res_ready`` high:
 
-=====================================================  ==========================================================  ===========
-Case                                                   Accumulator of release 1.4                                   Release 1.5
-=====================================================  ==========================================================  ===========
-``queue_ddps``: four (ps|ss) K = 1, then (dd|ps) K = 2  7 wrong beats                                                pass
-``queue_dddd``: four (ps|ss) K = 1, then (dd|dd) K = 2  assertion "bank 2 word 252 read before its write-back"       pass
-``dddd_batch``: four (dd|dd), K = 1, 3, 1, 2            assertion "bank 2 word 255 read before its write-back"       pass
-=====================================================  ==========================================================  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Accumulator of release 1.4
+     - Release 1.5
+   * - ``queue_ddps``: four (ps|ss) K = 1, then (dd|ps) K = 2
+     - 7 wrong beats
+     - pass
+   * - ``queue_dddd``: four (ps|ss) K = 1, then (dd|dd) K = 2
+     - assertion "bank 2 word 252 read before its write-back"
+     - pass
+   * - ``dddd_batch``: four (dd|dd), K = 1, 3, 1, 2
+     - assertion "bank 2 word 255 read before its write-back"
+     - pass
 
 The other 14 runs (one pipe, stalls and gaps, the lane's BIST) passed before
 and after. ``dddd_batch`` had been failing with two pipes in the script
